@@ -30,7 +30,15 @@ initialize_floorplan \
     -core_area [list $core_left $core_bottom [expr {$die_width - $core_left}] [expr {$die_height - $core_bottom}]] \
     -site CoreSite
 
-source $platform_dir/make_tracks.tcl
+# The platform's tracks miss the cells' pin grid on Metal2 and Metal4
+# (0.42 um where the sites and pins step by 0.48 um). Upright tracks here
+# follow the site pitch and level ones the 0.42 um row grid, as the
+# technology LEF's pitches give; the top metals keep the platform's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5
 
 set core       [$block getCoreArea]
@@ -90,7 +98,7 @@ foreach {group count} {sample_rams 8 forward_rams 2 param_ram 1 ext_rams 2 aprio
 # Pairs stack bottom to top as sample_ram 0-1, 2-3, gap, 4-5, 6-7. In each
 # pair the lower macro is mirrored so that both face the shared channel.
 set sample_height  118.78
-set sample_channel 80.0
+set sample_channel 110.0
 set back_gap       7.56
 set pair_height    [expr {2 * $sample_height + $sample_channel}]
 set sample_gap     [expr {$core_y1 - $core_y0 - 4 * $pair_height - 2 * $back_gap - $edge_clearance}]
@@ -118,7 +126,7 @@ set sample_right [expr {$core_x0 + 596.48}]
 # apriori_ram, with the pins of both in the shared channel.
 set llr_width    416.64
 set llr_height   191.34
-set llr_channel  60.0
+set llr_channel  80.0
 set llr_left     [expr {$core_x1 - $llr_width - $edge_clearance}]
 set llr_pair     [expr {2 * $llr_height + $llr_channel}]
 
@@ -139,7 +147,7 @@ set llr_gap_top    [expr {$core_y1 - $llr_pair - $edge_clearance}]
 # and forward_ram 1 faces the trellis below.
 set forward_width   784.48
 set forward_height  118.78
-set forward_channel 60.0
+set forward_channel 80.0
 set forward_left    [expr {($sample_right + $llr_left - $forward_width) / 2}]
 set forward_top     [expr {$core_y1 - $forward_height - $edge_clearance}]
 set forward_lower   [expr {$forward_top - $forward_channel - $forward_height}]
@@ -159,7 +167,7 @@ set param_right [expr {$param_left + 784.48}]
 # --------------------------------------------------------------------------
 # Pin channels keep a quarter of their area for the first register stage
 # at the pins and leave the rest of the tracks to the pins.
-set channel_density 25
+set channel_density 10
 
 foreach bottom $sample_channels {
     create_blockage -region [list $core_x0 $bottom $sample_right [expr {$bottom + $sample_channel}]] \
@@ -171,6 +179,15 @@ foreach bottom $llr_channels {
 }
 create_blockage -region [list $forward_left [expr {$forward_lower + $forward_height}] \
     [expr {$forward_left + $forward_width}] $forward_top] -max_density $channel_density
+
+# The gaps in the middle of both columns lie behind the backs of two
+# macros, so logic placed there reaches its SRAM pins only across a macro.
+# They keep a strip at the ports for the port buffers and hold no other
+# cells.
+set port_strip 25.0
+set gap_bottom [expr {$core_y0 + 2 * $pair_height + $back_gap}]
+create_blockage -region [list [expr {$core_x0 + $port_strip}] $gap_bottom $sample_right [expr {$gap_bottom + $sample_gap}]]
+create_blockage -region [list $llr_left $llr_gap_bottom [expr {$core_x1 - $port_strip}] $llr_gap_top]
 
 # Slivers between the backs of two sample pairs hold no useful rows.
 foreach bottom [list [expr {$core_y0 + $pair_height}] [expr {$core_y1 - $pair_height - $back_gap - $edge_clearance}]] {

@@ -22,11 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Core grid
 # --------------------------------------------------------------------------
-# Straps alternate VDD and VSS at half the pitch on both top metals.
+# Straps alternate VDD and VSS at half the pitch on both top metals. The
+# TopMetal1 pitch sets the length of Metal1 rail that each via stack
+# feeds, and the rails are the first elements over their current limit.
 set rail_width   0.44
-set top1_width   5.0
-set top1_pitch   75.6
-set top2_width   5.0
+set top1_width   8.0
+set top1_pitch   37.8
+set top2_width   8.0
 set top2_pitch   75.6
 set top1_spacing [expr {$top1_pitch / 2 - $top1_width}]
 set top2_spacing [expr {$top2_pitch / 2 - $top2_width}]
@@ -35,7 +37,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -spacing $top1_spacing -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -spacing $top2_spacing -offset 10.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A rail carries at most 0.26 mA, which four cuts a level carry with room
+# to spare. Wider stacks only take Metal2 and Metal4 tracks from the router.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # --------------------------------------------------------------------------

@@ -25,16 +25,24 @@ foreach blockage [$block getBlockages] {
 detailed_placement
 estimate_parasitics -placement
 
+# The scan enable is constant under the functional case analysis, and
+# repair_design leaves a constant net alone. It is freed here so that its
+# 7,700 loads get a buffer tree within the fanout limit of 8.
 buffer_ports
+unset_case_analysis [get_ports test_scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_scan_en]
 
 detailed_placement
 
 # Sizing and pin swaps fix the weak drivers that repair_design leaves on
-# wide fan-outs. Buffering is left out because it strung 35 rebuffer cells
+# wide fan-outs. A second round may buffer, for the few paths where a weak
+# gate drives a long wire (the SRAM read into the BIST compare, the trellis
+# tap rotation). Buffering in the first round strung 35 rebuffer cells
 # (3.3 ns) onto a whitening product path. Hold is repaired after the tree.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp -sequence "unbuffer,sizeup,swap"
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -sequence "sizeup,buffer" -max_buffer_percent 1
 
 detailed_placement
 optimize_mirroring
