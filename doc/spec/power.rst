@@ -22,8 +22,8 @@ Layer       Direction   Use                                  Width    Pitch
 ==========  ==========  ===================================  =======  =======
 Metal1      horizontal  follow-pin rails of every row        0.44     7.56
 Metal5      horizontal  straps over each SRAM                2.0      20.0
-TopMetal1   vertical    core straps                          5.0      75.6
-TopMetal2   horizontal  core straps and supply taps          5.0      75.6
+TopMetal1   vertical    core straps                          8.0      37.8
+TopMetal2   horizontal  core straps and supply taps          8.0      75.6
 ==========  ==========  ===================================  =======  =======
 
 The connections are made as follows.
@@ -31,7 +31,8 @@ The connections are made as follows.
 ==========================  ==================================================
 Connection                  Vias
 ==========================  ==================================================
-Metal1 rail to TopMetal1    stack of Via1 to Via4 and TopVia1 at each crossing
+Metal1 rail to TopMetal1    stack of Via1 to Via4 and TopVia1 at each crossing,
+                            at most four cuts wide
 SRAM Metal4 pin to Metal5   Via4 array where a Metal5 strap crosses a pin
 Metal5 to TopMetal1         TopVia1 array at each crossing over an SRAM
 TopMetal1 to TopMetal2      TopVia2 array at each crossing
@@ -121,22 +122,26 @@ is sized for two fifths of it.
 ======================  ==============================================  =========  ==========
 Element                 Worst current at 1.25 x peak                    Capacity   Chosen
 ======================  ==============================================  =========  ==========
-TopMetal2 tap strap     2/5 x 96 mA = 38.4 mA, all in one direction     48 mA      5.0 um
-TopVia2 at a tap        38.4 mA over the two nearest TopMetal1          2 x 24 mA  2 x 2 cuts
+TopMetal2 tap strap     2/5 x 96 mA = 38.4 mA, all in one direction     77 mA      8.0 um
+TopVia2 at a tap        38.4 mA over the two nearest TopMetal1          2 x 96 mA  2 x 16 cuts
                         crossings
-TopMetal1 strap         38.4 mA from one tap                            45 mA      5.0 um
+TopMetal1 strap         38.4 mA from one tap                            72 mA      8.0 um
 Metal5 over an SRAM     7.9 mA of one 256x64 access a cycle over six    2.4 mA     2.0 um
                         straps a net: 1.3 mA
 Via4 at an SRAM pin     1.3 mA                                          5.8 mA     24 cuts
 TopVia1 over an SRAM    1.3 mA                                          4.2 mA     5 cuts
-Metal1 rail             96 mA over 3.0 mm2 of rows, 75.6 um of rail     0.26 mA    0.44 um
-                        between straps: 9 uA
-Via1 to Via4 stack      9 uA at each rail crossing                      2.9 mA     12 cuts
+Metal1 rail             96 mA over 3.0 mm2 of rows, 37.8 um of rail     0.26 mA    0.44 um
+                        between straps: 4.5 uA
+Via1 to Via4 stack      4.5 uA at each rail crossing                    0.96 mA    4 cuts
 ======================  ==============================================  =========  ==========
 
-The top straps are 5 um wide, which gives about 25% of margin at the
-busiest tap. Below the top metals every element has a margin of more than
-ten.
+The top straps are 8 um wide, which gives a margin of two at the busiest
+tap. The mean rail current has a large margin, but the rails are the
+first elements over their limit where the power is dense (section 13.7),
+so the TopMetal1 pitch is half that of TopMetal2, which halves the length
+of rail that each via stack feeds. The stacks are held to four cuts,
+because a wider stack only takes upright Metal2 and Metal4 tracks from
+the router.
 
 13.6 Static IR drop
 -------------------
@@ -178,6 +183,16 @@ meets its limit at 147 mW except the Metal1 rails, which would exceed 60% of
 the LEF limit at 1.25 times that power. At the estimated peak of 92 mW they
 keep a margin of 1.7.
 
+A second analysis was made after the clock tree, on the grid of 5 um top
+straps at a TopMetal1 pitch of 75.6 um, with the power of OpenROAD's timer
+at its default activity (422 mW at the slow corner, an upper bound well
+above any workload). At 1.25 times that power the project's current check
+found the Metal1 rails up to 8.9 times over their limit on 1,046
+segments, all in dense trellis logic, and TopMetal2, TopVia2 and TopVia1
+up to 2.2 times over next to the taps and over the SRAMs. The grid was
+then given the 8 um straps and the halved TopMetal1 pitch of section 13.1.
+The figures at the workload's power come from the sign-off run (README).
+
 A row closer to a macro than the SRAM grid's 2 um halo gets no vias to its
 rails. Such a row under ``sample_ram[5]`` showed a drop of 34 mV in an
 earlier run, and rows are now cut 2 um from every macro edge.
@@ -190,5 +205,9 @@ one piece (``check_power_grid``), that every supply pin of every instance is
 on its net, and that every macro carries Via4 cuts of both nets onto its
 Metal4 pins. Sign-off measures the power of the workload, the static drop
 from the ten taps and the grid's connectivity. Current density against
-section 13.4 is the project's own check on sign-off's current maps, which
-is not yet written.
+section 13.4 is the project's own check on sign-off's current maps
+(``make em``). It scales each segment's and via's current by 1.25, takes
+widths and cut counts from the routed DEF, and fails on any element over
+60% of the LEF limit and on any input it can't read; ``make em-bad`` shows
+it failing on a set of bad inputs. ``make maps`` draws the IR drop and the
+current density of both rails as pictures.
