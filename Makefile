@@ -33,6 +33,7 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+.PHONY: global-route gds views check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean FORCE
 
@@ -77,6 +78,9 @@ $(eval $(call stage,pdn,flow/pdn.tcl,4_pdn.odb,$(BUILD_DIR)/3_scan.odb))
 $(eval $(call stage,global_place,flow/global_place.tcl,5_global_place.odb,$(BUILD_DIR)/4_pdn.odb flow/stitch.tcl))
 $(eval $(call stage,place,flow/place.tcl,6_place.odb,$(BUILD_DIR)/5_global_place.odb))
 $(eval $(call stage,cts,flow/cts.tcl,7_cts.odb,$(BUILD_DIR)/6_place.odb))
+$(eval $(call stage,global_route,flow/global_route.tcl,8_global_route.odb,$(BUILD_DIR)/7_cts.odb))
+$(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/8_global_route.odb))
+$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_route.odb))
 
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
 scan:         $(BUILD_DIR)/3_scan.odb
@@ -136,7 +140,7 @@ ci-flow: global-place
 	$(MAKE) check-floorplan check-floorplan-bad
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) ci-flow
 
 # --------------------------------------------------------------------------
@@ -164,6 +168,17 @@ scan-sim: $(BUILD_DIR)/6_place.odb tb/scan/run.sh tb/scan/scan_tb.sv
 	tb/scan/run.sh $<
 	tb/scan/run.sh --selftest $<
 
+# The same checks on the final layout
+check-floorplan-final: $(BUILD_DIR)/9_final.odb flow/check_floorplan.tcl
+	CHECK_ODB=$< $(OPENROAD) flow/check_floorplan.tcl
+
+check-clock-final: $(BUILD_DIR)/9_final.odb flow/check_clock.tcl
+	CHECK_ODB=$< $(OPENROAD) flow/check_clock.tcl
+
+scan-sim-final: $(BUILD_DIR)/9_final.odb tb/scan/run.sh tb/scan/scan_tb.sv
+	tb/scan/run.sh $<
+	tb/scan/run.sh --selftest $<
+
 # runs/place.png is written by flow/picture.py from the placed database.
 picture: $(BUILD_DIR)/6_place.odb flow/picture.py
 	echo "read_db $<; write_def $(BUILD_DIR)/6_place.def" > $(BUILD_DIR)/picture.tcl
@@ -171,13 +186,117 @@ picture: $(BUILD_DIR)/6_place.odb flow/picture.py
 	python3 flow/picture.py $(BUILD_DIR)/6_place.def runs/place.png 900
 
 # --------------------------------------------------------------------------
+# Supply electromigration and the IR and EM maps
+# --------------------------------------------------------------------------
+# Both read the supply currents of the sign-off run in SIGNOFF_OUT and take
+# wire widths and via cuts from the routed DEF.
+.PHONY: em em-bad maps
+
+EM_DEF  ?= $(BUILD_DIR)/9_final.def
+EM_CASE := tests/cases/em_bad
+
+em: flow/check_em.py
+	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF)
+
+maps: flow/power_maps.py flow/check_em.py
+	python3 flow/power_maps.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --out runs
+
+# The EM check must pass the small grid within its limit, and fail it over
+# the limit and on each kind of broken input.
+em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CASE)/VSS.current.csv
+	rm -rf build/cases/em
+	for variant in within over empty layer garbled offgrid missing; do \
+	    mkdir -p build/cases/em/$$variant; \
+	    cp $(EM_CASE)/VDD.current.csv $(EM_CASE)/VSS.current.csv build/cases/em/$$variant/; \
+	done
+	awk -F, -v OFS=, 'NR > 1 { $$7 = sprintf("%.3e", $$7 / 100) } 1' $(EM_CASE)/VDD.current.csv > build/cases/em/within/VDD.current.csv
+	head -1 $(EM_CASE)/VDD.current.csv > build/cases/em/empty/VDD.current.csv
+	sed -i 's/^TopMetal2,/Metal9,/' build/cases/em/layer/VDD.current.csv
+	echo "Metal1,5.0000,10.0000" >> build/cases/em/garbled/VDD.current.csv
+	echo "Metal1,70.0000,40.0000,Metal1,80.0000,40.0000,1.000e-05" >> build/cases/em/offgrid/VDD.current.csv
+	rm build/cases/em/missing/VSS.current.csv
+	python3 flow/check_em.py build/cases/em/within --def $(EM_CASE)/grid.def > build/cases/em/within.log
+	grep -q "^PASS em:" build/cases/em/within.log
+	for case in "over|(2 over)" "empty|has no segments" "layer|unknown layer Metal9" "garbled|unparsed line" \
+	            "offgrid|not on the grid" "missing|cannot read"; do \
+	    variant=$${case%%|*}; \
+	    expected=$${case#*|}; \
+	    if python3 flow/check_em.py build/cases/em/$$variant --def $(EM_CASE)/grid.def > build/cases/em/$$variant.log; then \
+	        echo "check_em passed the $$variant case"; exit 1; \
+	    fi; \
+	    tail -1 build/cases/em/$$variant.log | grep -q "^FAIL em:" || { echo "check_em ended the $$variant case without a verdict"; exit 1; }; \
+	    grep -qF "$$expected" build/cases/em/$$variant.log || { echo "check_em missed the $$variant case"; exit 1; }; \
+	    tail -1 build/cases/em/$$variant.log; \
+	done
+	@echo "check_em passed the grid within its limit and rejected every bad input"
+
+# --------------------------------------------------------------------------
 # Later stages
 # --------------------------------------------------------------------------
-route final:
-	@echo "$@: not written yet; the flow ends at the clock tree ($(BUILD_DIR)/7_cts.odb)"; exit 1
+global-route: $(BUILD_DIR)/8_global_route.odb
+route:        $(BUILD_DIR)/9_route.odb
+final:        $(BUILD_DIR)/9_final.odb
 
-signoff:
-	@echo "signoff: needs the routed database and GDS, which the flow does not build yet"; exit 1
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+# KLayout finds the LEFs named in its technology file relative to the DEF,
+# so the technology file is written into the build folder beside it.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        = $(shell grep -o 'RM_IHPSG13_1P_[0-9x]*_c2_bm_bist' flow/config.mk | sort -u)
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(BUILD_DIR)
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(BUILD_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ \
+	    --lef-files $(BUILD_DIR)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
+	    --reference-dir $(BUILD_DIR) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD_DIR)/bhaktapur_eq.gds: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/klayout.lyt
+	klayout -zz -rd design_name=bhaktapur_eq \
+	    -rd in_def=$(BUILD_DIR)/9_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/gds.log; exit 1)
+	@if grep -i "warn" $(BUILD_DIR)/logs/gds.log | grep -iv "^.*klayout [0-9]" ; then \
+	    echo "gds: KLayout warned while streaming"; exit 1; fi
+
+gds: $(BUILD_DIR)/bhaktapur_eq.gds
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+views: $(BUILD_DIR)/bhaktapur_eq.gds flow/views.tcl
+	for corner in slow fast; do \
+	    CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || \
+	        { tail -20 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/bhaktapur_eq.gds $(BUILD_DIR)/views/
+	ls -l $(BUILD_DIR)/views
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+# The whole sign-off run, then the project's own checks on the final
+# layout. Every step runs even when an earlier one fails, and the target
+# fails at the end if any did.
+SIGNOFF_OUT ?= build/signoff/bhaktapur_eq
+
+signoff: gds
+	@failed=""; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee build/signoff.log || failed="$$failed signoff"; \
+	for check in check-floorplan-final check-floorplan-bad check-clock-final check-clock-bad \
+	             fourstate scan-sim-final em-bad em maps views; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR) build/cases

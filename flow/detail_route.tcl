@@ -1,0 +1,50 @@
+# ==========================================================================
+# detail_route.tcl : detailed route and antenna repair
+# ==========================================================================
+
+source flow/setup.tcl
+read_db $build/8_global_route.odb
+set ::clock_tree_built 1
+read_mode func
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+# The run is held to 12 passes, so that a layout with congestion left
+# from global routing still ends with its violations listed.
+set route_args [list \
+    -droute_end_iter 12 \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 \
+    -output_drc $build/reports/route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -or_seed 1 \
+    -verbose 1]
+
+detailed_route {*}$route_args
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+# Diodes need free sites, so the fill comes out for each round of repair
+# and goes back before the router runs again.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/antenna_route.rpt
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+if {![design_is_routed]} {
+    utl::error FLW 30 "nets are left unrouted"
+}
+
+write_db $build/9_route.odb

@@ -1,0 +1,42 @@
+# ==========================================================================
+# final.tcl : final database, DEF, netlist and timing report
+# ==========================================================================
+
+source flow/setup.tcl
+read_db $build/9_route.odb
+set ::clock_tree_built 1
+read_mode func
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Supply and checks
+# --------------------------------------------------------------------------
+global_connect
+check_placement -verbose
+check_supply
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_antennas -report_file $build/reports/antenna_final.rpt
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build/9_final.odb
+write_def $build/9_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/9_final.v
+
+# --------------------------------------------------------------------------
+# Timing on extracted parasitics
+# --------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+foreach corner {slow fast} {
+    utl::report [format "timing route %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3

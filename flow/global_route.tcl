@@ -1,0 +1,90 @@
+# ==========================================================================
+# global_route.tcl : global route, repair and antennas
+# ==========================================================================
+
+source flow/setup.tcl
+read_db $build/7_cts.odb
+set ::clock_tree_built 1
+read_mode func
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+# Metal2 and Metal3 keep 30% of their tracks for pin access and the
+# short hops, the layers above 15%.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The SRAM columns leave gcells with no upright capacity, where the router
+# does not clear all overflow, and once its extra iterations fail it drops
+# the trunk rule from clock nets one at a time. One extra iteration is run
+# and the overflow left is reported, so that the detailed router and
+# sign-off show what remains and the trunk keeps its rule.
+file mkdir $build/reports
+pin_access
+global_route -congestion_iterations 1 -allow_congestion \
+    -congestion_report_file $build/reports/congestion.rpt -verbose
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+utl::report [format "timing global route before repair: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+
+# --------------------------------------------------------------------------
+# Hold repair on routed parasitics
+# --------------------------------------------------------------------------
+# Only hold is repaired here. Global-route parasitics read setup far worse
+# than placement parasitics on this block (WNS -0.81 ns and TNS -195 ns,
+# against -0.18 ns after the tree), and repair_design had not passed its
+# first iteration over 99,000 nets after ten minutes. Setup is judged, and
+# repaired where needed, on extracted parasitics after routing. The scan
+# enable is left free, as in the tree stage, so that shift paths get hold
+# repair.
+unset_case_analysis [get_ports test_scan_en]
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_iterations 1 -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repair.rpt
+
+set_case_analysis 0 [get_ports test_scan_en]
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
+check_antennas -report_file $build/reports/antenna_global_route.rpt
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+# Plain fill only: the decap cells break the Metal1 spacing rule M1.b.
+# Fill placed before detailed routing leaves the router to route around it.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    utl::report [format "timing global route %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+write_guides $build/route.guide
+write_db $build/8_global_route.odb
