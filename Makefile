@@ -33,7 +33,7 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: global-route gds views check-floorplan-final check-clock-final scan-sim-final em maps
+.PHONY: global-route eco gds views route-picture check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean FORCE
 
@@ -80,7 +80,8 @@ $(eval $(call stage,place,flow/place.tcl,6_place.odb,$(BUILD_DIR)/5_global_place
 $(eval $(call stage,cts,flow/cts.tcl,7_cts.odb,$(BUILD_DIR)/6_place.odb))
 $(eval $(call stage,global_route,flow/global_route.tcl,8_global_route.odb,$(BUILD_DIR)/7_cts.odb))
 $(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/8_global_route.odb))
-$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_route.odb))
+$(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb))
+$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco.odb))
 
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
 scan:         $(BUILD_DIR)/3_scan.odb
@@ -235,6 +236,7 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 # --------------------------------------------------------------------------
 global-route: $(BUILD_DIR)/8_global_route.odb
 route:        $(BUILD_DIR)/9_route.odb
+eco:          $(BUILD_DIR)/9_eco.odb
 final:        $(BUILD_DIR)/9_final.odb
 
 # --------------------------------------------------------------------------
@@ -269,6 +271,10 @@ $(BUILD_DIR)/bhaktapur_eq.gds: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/klayout.lyt
 	    echo "gds: KLayout warned while streaming"; exit 1; fi
 
 gds: $(BUILD_DIR)/bhaktapur_eq.gds
+
+# runs/route.png is written by flow/layout_picture.py from the GDS.
+route-picture: $(BUILD_DIR)/bhaktapur_eq.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< runs/route.png 900
 
 # --------------------------------------------------------------------------
 # Hand-off views

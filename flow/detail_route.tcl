@@ -14,10 +14,9 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # The run is held to 12 passes, so that a layout with congestion left
 # from global routing still ends with its violations listed.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_args [list \
     -droute_end_iter 12 \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -output_drc $build/reports/route_drc.rpt \
     -drc_report_iter_step 5 \
     -or_seed 1 \
@@ -28,12 +27,16 @@ detailed_route {*}$route_args
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
+# The routed database is written before the repair rounds, since a round's
+# incremental route has stalled on the global overflow of this floorplan.
+write_db $build/9_route_unrepaired.odb
+
 # Diodes need free sites, so the fill comes out for each round of repair
 # and goes back before the router runs again.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
     remove_fillers
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 -allow_congestion
     filler_placement $fill_cells
     global_connect
     detailed_route {*}$route_args

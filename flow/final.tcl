@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/setup.tcl
-read_db $build/9_route.odb
+read_db $build/9_eco.odb
 set ::clock_tree_built 1
 read_mode func
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# global_route.tcl : global route, repair and antennas
+# global_route.tcl : global route, antennas and fill
 # ==========================================================================
 
 source flow/setup.tcl
@@ -34,35 +34,27 @@ global_route -congestion_iterations 1 -allow_congestion \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-utl::report [format "timing global route before repair: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" \
+utl::report [format "timing global route: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast]]
 
 # --------------------------------------------------------------------------
-# Hold repair on routed parasitics
+# No repair here
 # --------------------------------------------------------------------------
-# Only hold is repaired here. Global-route parasitics read setup far worse
-# than placement parasitics on this block (WNS -0.81 ns and TNS -195 ns,
-# against -0.18 ns after the tree), and repair_design had not passed its
-# first iteration over 99,000 nets after ten minutes. Setup is judged, and
-# repaired where needed, on extracted parasitics after routing. The scan
-# enable is left free, as in the tree stage, so that shift paths get hold
-# repair.
-unset_case_analysis [get_ports test_scan_en]
-
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental -congestion_iterations 1 -allow_congestion \
-    -congestion_report_file $build/reports/congestion_repair.rpt
-
-set_case_analysis 0 [get_ports test_scan_en]
+# Global-route parasitics read setup far worse than placement parasitics
+# on this block (WNS -0.81 ns and TNS -195 ns, against -0.18 ns after the
+# tree). repair_design had not passed its first iteration over 99,000
+# nets after ten minutes, nor repair_timing -hold its first over 64
+# endpoints. Setup and hold are repaired on extracted parasitics after
+# detailed routing instead (eco.tcl).
 
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
-repair_antennas -ratio_margin 30 -iterations 5
-check_placement -verbose
+# repair_antennas inserted diodes on 781 nets and then did not finish the
+# incremental route of those nets through the overflow left over the SRAM
+# columns in 17 minutes. The faults are reported here and repaired after
+# detailed routing.
 check_antennas -report_file $build/reports/antenna_global_route.rpt
 
 # --------------------------------------------------------------------------

@@ -1,0 +1,108 @@
+# ==========================================================================
+# eco.tcl : timing repair on extracted parasitics of the routed block
+# ==========================================================================
+
+source flow/setup.tcl
+read_db $build/9_route.odb
+set ::clock_tree_built 1
+read_mode func
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# --------------------------------------------------------------------------
+# Extracted parasitics
+# --------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build/9_route.spef
+read_spef -corner slow $build/9_route.spef
+read_spef -corner fast $build/9_route.spef
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        utl::report [format "timing %s %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+}
+report_slack "route before eco"
+
+# A block that meets timing is passed on unchanged.
+if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corner fast] >= 0.0} {
+    write_db $build/9_eco.odb
+    exit
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+# Each instance's master and place are noted, so that the nets of every
+# cell that repair adds, resizes or moves can be routed again.
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return $states
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+remove_fillers
+set before [instance_states]
+
+global_route -start_incremental
+unset_case_analysis [get_ports test_scan_en]
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
+    -max_buffer_percent 1
+repair_timing -hold -hold_margin 0.02
+set_case_analysis 0 [get_ports test_scan_en]
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::report "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_iterations 1 -allow_congestion
+
+# --------------------------------------------------------------------------
+# Route again
+# --------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -droute_end_iter 12 \
+    -or_seed 1 \
+    -verbose 1
+check_antennas -report_file $build/reports/antenna_eco.rpt
+
+if {![design_is_routed]} {
+    utl::error FLW 31 "nets are left unrouted after the repair"
+}
+
+write_db $build/9_eco.odb

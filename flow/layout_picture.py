@@ -1,0 +1,31 @@
+# ==========================================================================
+# layout_picture.py : PNG of the routed GDS
+# ==========================================================================
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+gds_path = sys.argv[1]
+png_path = sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+
+layer_properties = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp")
+
+view = lay.LayoutView()
+view.load_layout(gds_path, True)
+view.load_layer_props(layer_properties)
+view.max_hier_levels = 1
+view.zoom_fit()
+
+# The top metals carry only the grid and would hide the routing, so they
+# are left out.
+for layer in view.each_layer():
+    if layer.source_layer in (126, 134):
+        layer.visible = False
+
+box = view.box()
+height = int(width * box.height() / box.width())
+view.save_image(png_path, width, height)
