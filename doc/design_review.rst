@@ -148,7 +148,8 @@ named in the README.
        no reset
      - bench runs ``reset_core``, ``reset_fe`` and ``reset_apb``; crossing
        check of the sign-off
-     - bench passes; crossing check not run
+     - bench passes; crossing check passes on the clock-tree netlist
+       (13 of 13 items)
    * - 16
      - BIST started in mid-transfer leaves the decoder holding part of a
        transfer, which the next block's words extend

@@ -9,25 +9,40 @@ Bhaktapur-EQ flow runs
 Every synthesis and placement run is listed below. Setup slack is at the slow
 corner (1.08 V, 125 C) in mode ``func`` (``bist`` gave the same figures in
 every run), hold slack at the fast corner, with ideal clocks before the
-clock tree and propagated clocks after it, all on placement parasitics. No run has reached global routing, so overflow and DRC counts do
-not exist yet. Cells are logic cells without ABC's buffers, and area is the
-standard-cell area in the stage named.
+clock tree and propagated clocks after it, on placement parasitics up to
+the clock tree, global-route parasitics at global route and extracted
+parasitics after detailed routing. Overflow is the global router's total
+after one extra iteration, and DRC is the detailed router's violation
+count. Cells are logic cells without ABC's buffers up to run p6 and all
+placed cells from run p7, and area is the standard-cell area in the stage
+named. RTL is unchanged since d61eed9 (RTL freeze), and the flow commit of
+runs p7 to r7 is a79c632.
 
-=====  ===========  ==========  =========  =========  =========  ========  =====  ========  ==========
-Run    RTL commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Cells     Area (mm2)
-=====  ===========  ==========  =========  =========  =========  ========  =====  ========  ==========
-s1     65d4be5 (1)  synthesis   n/a        n/a        n/a        n/a       n/a    83,165    1.128
-p1     e0a6a5c      placement   -1.536     -53.52     -0.196     n/a       n/a    83,460    n/r
-p2     e0a6a5c      placement   -0.975     -5.31      -0.196     n/a       n/a    83,460    n/r
-s3     50f3bf4      synthesis   n/a        n/a        n/a        n/a       n/a    76,438    0.970
-p3     50f3bf4      placement   -0.401     -1.34      -0.204     n/a       n/a    76,438    n/r
-p4     50f3bf4      placement   -0.253     -0.47      -0.212     n/a       n/a    76,438    1.239
-s5     b4a5a8a      synthesis   n/a        n/a        n/a        n/a       n/a    76,562    0.971
-p5     b4a5a8a      placement   -0.180     -0.54      -0.197     n/a       n/a    76,562    1.241
-s6     d61eed9      synthesis   n/a        n/a        n/a        n/a       n/a    76,696    0.978
-p6     d61eed9      placement   -0.145     -0.26      -0.218     n/a       n/a    76,696    1.248
-c6     d61eed9      clock tree  -0.184     -0.33      +0.040     n/a       n/a    76,696    n/r
-=====  ===========  ==========  =========  =========  =========  ========  =====  ========  ==========
+=====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
+Run    RTL commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Cells     Area (mm2)
+=====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
+s1     65d4be5 (1)  synthesis   n/a        n/a        n/a        n/a       n/a      83,165    1.128
+p1     e0a6a5c      placement   -1.536     -53.52     -0.196     n/a       n/a      83,460    n/r
+p2     e0a6a5c      placement   -0.975     -5.31      -0.196     n/a       n/a      83,460    n/r
+s3     50f3bf4      synthesis   n/a        n/a        n/a        n/a       n/a      76,438    0.970
+p3     50f3bf4      placement   -0.401     -1.34      -0.204     n/a       n/a      76,438    n/r
+p4     50f3bf4      placement   -0.253     -0.47      -0.212     n/a       n/a      76,438    1.239
+s5     b4a5a8a      synthesis   n/a        n/a        n/a        n/a       n/a      76,562    0.971
+p5     b4a5a8a      placement   -0.180     -0.54      -0.197     n/a       n/a      76,562    1.241
+s6     d61eed9      synthesis   n/a        n/a        n/a        n/a       n/a      76,696    0.978
+p6     d61eed9      placement   -0.145     -0.26      -0.218     n/a       n/a      76,696    1.248
+c6     d61eed9      clock tree  -0.184     -0.33      +0.040     n/a       n/a      76,696    n/r
+g1     d61eed9      global      n/r        n/r        n/r        22,280    n/a      n/r       n/r
+                    route
+p7     d61eed9      placement   -0.075     -0.08      n/r        n/a       n/a      96,360    1.257
+c7     d61eed9      clock tree  -0.179     -0.51      +0.040     n/a       n/a      n/r       n/r
+g7     d61eed9      global      -0.814     -194.93    -0.059     5,080     n/a      n/r       n/r
+                    route
+g8     d61eed9      global      n/r        n/r        n/r        9,902     n/a      n/r       n/r
+                    route
+r7     d61eed9      detailed    n/r        n/r        n/r        5,080     35,669   96,360    1.257
+                    route
+=====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 (1) working tree after that commit, with the trellis still being written.
 n/a: the stage does not give the figure. n/r: not recorded.
@@ -40,6 +55,11 @@ The runs that decided something have records of their own:
   compare and the repair settings.
 - ``place_outline.rst``: runs p5 and p6, the outline sized for 56% on the
   current netlist, and the register before the 512x32 BIST compare.
+- ``route_congestion.rst``: runs g1 to g6, the overflow over the SRAM
+  columns and the floorplan that cleared most of it. Runs g2 to g6 are
+  global routes of placed databases and are listed there only.
+- ``route_first_pass.rst``: runs p7 to r7, the first detailed route to
+  GDS, the Metal2 load (run g8) and the sign-off of r7.
 - Run c6 is described with its figures in the datasheet, section 10.6: an
   insertion delay of 2.467 ns and a skew of 0.466 ns on ``clk_core``, the
   largest clock fanout 8, and 452 trunk nets with the double-width rule.

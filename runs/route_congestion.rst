@@ -2,9 +2,9 @@
 .. route_congestion.rst : first global routes and the SRAM columns
 .. ===========================================================================
 
-==================================================
+===================================================
 Runs g1 to g6: global routing over the SRAM columns
-==================================================
+===================================================
 
 1 Cause
 =======

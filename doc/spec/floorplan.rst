@@ -37,10 +37,10 @@ utilization at synthesis           2.159 / 3.829       56.4%
 Scan flops, repair buffers and the clock tree add to the cells after
 synthesis. The flow's placement check allows a utilization of 56% to 72%.
 The outline was derived from the synthesis of commit d61eed9 (run s6 in the
-run records). That netlist is the RTL freeze netlist, since the RTL has not
-changed since, so the die of 2,426.4 x 1,617.6 um and the core of
-2,406.24 x 1,594.92 um above are the sizes at freeze. Its cells fill 56.4%
-of the core at synthesis and 63.7% after placement (run r7).
+run records), the current RTL. Its cells fill 56.4% of the core at
+synthesis and 62.1% after placement (run p7). RTL freeze has not been
+declared, so the die of 2,426.4 x 1,617.6 um and the core of
+2,406.24 x 1,594.92 um are derived again from the freeze netlist.
 
 12.2 Macro placement
 --------------------
