@@ -6,6 +6,7 @@ source flow/setup.tcl
 read_db $build/9_route.odb
 set ::clock_tree_built 1
 read_mode func
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 

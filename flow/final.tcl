@@ -6,6 +6,7 @@ source flow/setup.tcl
 read_db $build/9_eco.odb
 set ::clock_tree_built 1
 read_mode func
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------

@@ -40,7 +40,7 @@ g7     d61eed9      global      -0.814     -194.93    -0.059     5,080     n/a  
                     route
 g8     d61eed9      global      n/r        n/r        n/r        9,902     n/a      n/r       n/r
                     route
-r7     d61eed9      detailed    n/r        n/r        n/r        5,080     35,669   96,360    1.257
+r7     d61eed9      detailed    n/r        n/r        n/r        5,080     33,580   96,360    1.257
                     route
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 

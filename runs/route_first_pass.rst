@@ -49,13 +49,19 @@ wire:
 A run of twelve passes would not have ended in the time available, so it
 was stopped after its first pass. Run r7 routed the same global route with
 a copy of the stage script held to passes 0 to 2 (``-droute_end_iter 2``)
-and without the antenna rounds. Its second pass brought the count to
-35,669:
+and without the antenna rounds. Its second and third passes brought the
+count to 35,669 and 33,580:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 66603.
    [INFO DRT-0199]   Number of violations = 35669.
+   [INFO DRT-0199]   Number of violations = 33580.
+
+The final stage wrote the database, DEF and netlist of r7, and KLayout
+streamed its GDS (``runs/route.png``). Its timing report on extracted
+parasitics was made without propagated clocks, which final.tcl and eco.tcl
+now set, so its figures are not recorded.
 
 3 Diagnosis
 ===========

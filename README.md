@@ -7,13 +7,13 @@ the channel against a cochannel interferer, equalizes each burst with a
 16-lane sliding-window max-log-MAP trellis, and exchanges extrinsic LLRs with
 the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
-![Placed block](runs/place.png)
+![Routed block, run r7](runs/route.png)
 
 **State: not signed off.** The RTL, reference model and bench are complete
 and pass at RTL level. The flow now runs every stage to a routed database:
 the floorplan was reworked for routing over the SRAM columns, the grid was
 strengthened, and a first detailed route was made (run r7), which is far
-from clean. The whole sign-off run has not been made yet. Its logic and
+from clean, and streamed to GDS. The whole sign-off run has not been made yet. Its logic and
 gate-level checks were run on the clock-tree netlist and found two faults
 that are still open (below).
 
@@ -54,7 +54,7 @@ the clock-tree netlist. A target without a figure has not been measured.
 | Port budgets and SDC | as locked | early sign-off passes (sdc, constrained, exceptions) | `signoff --early`, run p7 |
 | Clock insertion, skew | 3.0 ns, 0.6 ns | 2.204 ns, 0.319 ns (placement parasitics) | run c7, `make check-clock` |
 | Trunk rule | 2x width and spacing | 432 of 432 trunk nets | run c7, `make check-clock` |
-| Routing | no overflow, no violation | overflow 5,080; 35,669 violations after two passes of the detailed router | runs g7 and r7 |
+| Routing | no overflow, no violation | overflow 5,080; 33,580 violations after three passes of the detailed router | runs g7 and r7 |
 | Static IR drop | 1.6% at peak power | not measured at the workload's power | |
 | Electromigration | 60% of LEF limit at 1.25x | trial before the grid change: Metal1 rails up to 887% at 422 mW (an upper bound); not measured since | `make em`, `doc/spec/power.rst` section 13.7 |
 | DRC, LVS | clean | not run | |
