@@ -44,7 +44,7 @@ all: place
 # --------------------------------------------------------------------------
 # ABC takes the period from the configuration. ORFS only copies the SDC, so
 # a constraint change does not redo synthesis.
-$(SYNTH_DIR)/synth.sig: $(RTL) flow/config.mk FORCE
+$(SYNTH_DIR)/synth.sig: $(RTL) flow/config.mk flow/synth_canonicalize.tcl FORCE
 	$(sign)
 
 $(SYNTH_ODB): $(SYNTH_DIR)/synth.sig

@@ -48,6 +48,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Register arrays keep the RTL's word index in their flip-flop names.
+export SYNTH_CANONICALIZE_TCL  = $(dir $(DESIGN_CONFIG))synth_canonicalize.tcl
+
 # --------------------------------------------------------------------------
 # Machine
 # --------------------------------------------------------------------------

@@ -50,11 +50,19 @@ module eq_sram_256x64 (
     // BIST compare
     // The compare is split into bytes with a register after each,
     // because the macro's access time leaves no room for a 64-bit tree.
-    always_ff @(posedge clk) begin
-        for (int slice = 0; slice < 8; slice++) begin
-            bist_mismatch[slice] <= bist_check && (dout[8*slice +: 8] != {8{bist_data}});
+    // The compare registers are reset because this wrapper sits on a gated
+    // clock that can first run at the BIST start, and a power-up value left
+    // in them would reach the BIST result in its first cycles.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mismatch <= '0;
+            bist_fail <= 1'b0;
+        end else begin
+            for (int slice = 0; slice < 8; slice++) begin
+                bist_mismatch[slice] <= bist_check && (dout[8*slice +: 8] != {8{bist_data}});
+            end
+            bist_fail <= |bist_mismatch;
         end
-        bist_fail <= |bist_mismatch;
     end
 
     // Enable change rule
