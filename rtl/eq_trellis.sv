@@ -1296,7 +1296,7 @@ module eq_trellis #(
         max_zero_q <= max_zero;
         max_one_q <= max_one;
         apriori_q <= {extrinsic_apriori[2], extrinsic_apriori[1], extrinsic_apriori[0]};
-        if (!llr_valid && (state != ERASE) && (write_left > 2'd1)) begin
+        if (rst_n && !llr_valid && (state != ERASE) && (write_left > 2'd1)) begin
             assert ((max_zero == max_zero_q) && (max_one == max_one_q)
                     && ({extrinsic_apriori[2], extrinsic_apriori[1], extrinsic_apriori[0]} == apriori_q));
         end

@@ -296,7 +296,7 @@ module eq_trellis_forward (
     end
 
     always_ff @(posedge clk) begin
-        if (read_valid) begin
+        if (rst_n && read_valid) begin
             assert (steps_written == (read_first ? steps_issued : steps_issued - 8'd1));
         end
     end
