@@ -119,9 +119,12 @@ named in the README.
    * - 12
      - the 784 um ``param_ram`` does not fit in the west half of the centre
      - moderate
-     - ``param_ram`` on the south edge from about x = 660 to 1,445 um
-     - floorplan run, with the south pin spacing checked
-     - placed; check passes
+     - ``param_ram`` in the middle gap of the sample column, reaching
+       188 um into the centre; ``forward_ram[1]`` on the south edge from
+       about x = 660 to 1,445 um, facing the trellis
+     - floorplan run, with the south pin spacing checked, and global route
+     - placed and globally routed without overflow (run g10); check
+       passes
    * - 13
      - the last burst of a block is lost, so the block waits for ever and
        the next block's bursts are dropped or mixed into it

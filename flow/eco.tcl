@@ -31,8 +31,15 @@ proc report_slack {label} {
 }
 report_slack "route before eco"
 
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+}
+utl::report "eco: [electrical_misses] slew, capacitance and fanout misses before repair"
+
 # A block that meets timing is passed on unchanged.
-if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corner fast] >= 0.0} {
+if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corner slow] >= 0.0
+    && [sta::worst_slack -min -corner fast] >= 0.0 && [electrical_misses] == 0} {
     write_db $build/9_eco.odb
     exit
 }
@@ -61,6 +68,7 @@ set before [instance_states]
 
 global_route -start_incremental
 unset_case_analysis [get_ports test_scan_en]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
     -max_buffer_percent 1
 repair_timing -hold -hold_margin 0.02

@@ -18,10 +18,10 @@ repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
-# Sized from the synthesis of the trellis after its area work, for 56% of
-# the core by cells and macros.
-set die_width   2426.4
-set die_height  1617.6
+# Sized from the synthesis of the freeze netlist, for 56% of the core by
+# cells and macros.
+set die_width   2434.56
+set die_height  1623.04
 set core_left   10.08
 set core_bottom 11.34
 
@@ -141,32 +141,41 @@ set llr_gap_bottom [expr {$core_y0 + $llr_pair}]
 set llr_gap_top    [expr {$core_y1 - $llr_pair - $edge_clearance}]
 
 # --------------------------------------------------------------------------
-# Forward metrics: north centre
+# Forward metrics: north and south edges
 # --------------------------------------------------------------------------
-# Both stay R0. The channel between them carries the pins of forward_ram 0,
-# and forward_ram 1 faces the trellis below.
+# forward_ram 0 stands at the north edge facing down, forward_ram 1 at the
+# south edge mirrored to face up, so that both face the trellis between
+# them and no net of one crosses the other.
 set forward_width   784.48
 set forward_height  118.78
-set forward_channel 80.0
 set forward_left    [expr {($sample_right + $llr_left - $forward_width) / 2}]
 set forward_top     [expr {$core_y1 - $forward_height - $edge_clearance}]
-set forward_lower   [expr {$forward_top - $forward_channel - $forward_height}]
+set forward_south   660.0
 
 place_at [lindex $forward_rams 0] $forward_left $forward_top R0
-place_at [lindex $forward_rams 1] $forward_left $forward_lower R0
+place_at [lindex $forward_rams 1] $forward_south $core_y0 MX
+set south_macro_right [expr {$forward_south + $forward_width}]
 
 # --------------------------------------------------------------------------
-# Parameter RAM: south edge
+# Parameter RAM: middle gap of the sample bank
 # --------------------------------------------------------------------------
-set param_left 660.0
-place_at $param_ram $param_left $core_y0 MX
-set param_right [expr {$param_left + 784.48}]
+# param_ram sits on the back of sample_ram 3 with its pins up, and reaches
+# past the column into the estimator. Its pin channel runs up to the back
+# of sample_ram 4 and out to the east.
+set param_height 64.36
+set gap_bottom   [expr {$core_y0 + 2 * $pair_height + $back_gap}]
+set gap_top      [expr {$gap_bottom + $sample_gap}]
+set param_bottom [expr {$gap_bottom + $back_gap}]
+set param_top    [expr {$param_bottom + $param_height}]
+set param_right  [expr {$core_x0 + 784.48}]
+
+place_at $param_ram $core_x0 $param_bottom MX
 
 # --------------------------------------------------------------------------
 # Keep-outs
 # --------------------------------------------------------------------------
-# Pin channels keep a quarter of their area for the first register stage
-# at the pins and leave the rest of the tracks to the pins.
+# Pin channels keep a tenth of their area for tie cells and the first
+# register stage at the pins and leave the rest of the tracks to the pins.
 set channel_density 10
 
 foreach bottom $sample_channels {
@@ -177,16 +186,19 @@ foreach bottom $llr_channels {
     create_blockage -region [list $llr_left $bottom $core_x1 [expr {$bottom + $llr_channel}]] \
         -max_density $channel_density
 }
-create_blockage -region [list $forward_left [expr {$forward_lower + $forward_height}] \
-    [expr {$forward_left + $forward_width}] $forward_top] -max_density $channel_density
 
-# The gaps in the middle of both columns lie behind the backs of two
-# macros, so logic placed there reaches its SRAM pins only across a macro.
-# They keep a strip at the ports for the port buffers and hold no other
-# cells.
+# The middle gap of the sample bank holds param_ram and its pin channel,
+# with a strip at the west edge for the port buffers. The sliver under
+# param_ram holds no useful rows.
 set port_strip 25.0
-set gap_bottom [expr {$core_y0 + 2 * $pair_height + $back_gap}]
-create_blockage -region [list [expr {$core_x0 + $port_strip}] $gap_bottom $sample_right [expr {$gap_bottom + $sample_gap}]]
+create_blockage -region [list $core_x0 $gap_bottom $param_right $param_bottom]
+create_blockage -region [list [expr {$core_x0 + $port_strip}] $param_top $sample_right $gap_top] \
+    -max_density $channel_density
+
+# The gap in the middle of the LLR bank lies behind the backs of two
+# macros, so logic placed there reaches its SRAM pins only across a macro.
+# It keeps a strip at the ports for the port buffers and holds no other
+# cells.
 create_blockage -region [list $llr_left $llr_gap_bottom [expr {$core_x1 - $port_strip}] $llr_gap_top]
 
 # Slivers between the backs of two sample pairs hold no useful rows.
@@ -219,12 +231,9 @@ set west_pins  [ports_matching {fe_* clk_fe rst_fe_n}]
 set east_pins  [ports_matching {dec_*}]
 set south_pins [ports_matching {apb_* test_* clk_core rst_core_n clk_apb rst_apb_n}]
 
-set sample_gap_bottom [expr {$core_y0 + 2 * $pair_height + $back_gap}]
-set sample_gap_top    [expr {$sample_gap_bottom + $sample_gap}]
-
-set_io_pin_constraint -pin_names $west_pins  -region "left:$sample_gap_bottom-$sample_gap_top"
+set_io_pin_constraint -pin_names $west_pins  -region "left:[expr {$param_top + 5}]-[expr {$gap_top - 5}]"
 set_io_pin_constraint -pin_names $east_pins  -region "right:$llr_gap_bottom-$llr_gap_top"
-set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$param_right + 10}]-[expr {$llr_left - 10}]"
+set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$south_macro_right + 10}]-[expr {$llr_left - 10}]"
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.0 -corner_avoidance 0
 

@@ -22,14 +22,13 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The SRAM columns leave gcells with no upright capacity, where the router
-# does not clear all overflow, and once its extra iterations fail it drops
-# the trunk rule from clock nets one at a time. One extra iteration is run
-# and the overflow left is reported, so that the detailed router and
-# sign-off show what remains and the trunk keeps its rule.
+# Nets between two channels of one SRAM column have to leave the column
+# and come back, and the router takes a dozen or more extra iterations to
+# move them off the macros. The overflow that is left, if any, is reported
+# and listed, so that the detailed router and sign-off show it.
 file mkdir $build/reports
 pin_access
-global_route -congestion_iterations 1 -allow_congestion \
+global_route -congestion_iterations 40 -allow_congestion \
     -congestion_report_file $build/reports/congestion.rpt -verbose
 
 set_propagated_clock [all_clocks]
@@ -51,10 +50,9 @@ utl::report [format "timing global route: setup WNS %.3f ns TNS %.2f ns, hold WN
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
-# repair_antennas inserted diodes on 781 nets and then did not finish the
-# incremental route of those nets through the overflow left over the SRAM
-# columns in 17 minutes. The faults are reported here and repaired after
-# detailed routing.
+# Diodes go in while the routes are still global. The detailed route
+# repairs what is left after it.
+repair_antennas -ratio_margin 10 -iterations 3
 check_antennas -report_file $build/reports/antenna_global_route.rpt
 
 # --------------------------------------------------------------------------

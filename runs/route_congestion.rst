@@ -81,3 +81,71 @@ round of setup repair that may buffer, held to 1% of the instances.
 =========
 
 The run of the fixed floorplan is run r7 in the run table.
+
+==============================================================
+Runs g9 and g10: the forward-metric RAMs and the sample gap
+==============================================================
+
+5 Cause
+=======
+
+The overflow of run g7 (5,080) lay almost all in gcells of no upright
+capacity over ``forward_ram[1]``. Its nets were those of ``forward_ram[0]``:
+the two RAMs were stacked at the north edge, both facing down, so the
+pins of the upper one opened into an 80 um channel whose only way to the
+trellis led across the lower one.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          484105        216163           44.65%             0 /  5 / 939
+   Metal4          596408        116342           19.51%             0 /  5 / 3890
+
+6 Experiments
+=============
+
+Both runs were synthesized, placed and given a clock tree from scratch and
+then routed globally with layer adjustments of 0.3 on Metal2 and Metal3
+and 0.15 above.
+
+=====  ==============================================  ===========  ============
+Run    Change                                          1 extra      40 extra
+                                                       iteration    iterations
+=====  ==============================================  ===========  ============
+g9     ``forward_ram[1]`` mirrored 250 um below        6,062        n/r
+       ``forward_ram[0]``, both facing a band of
+       trellis logic
+g10    ``forward_ram[1]`` on the south edge facing     7,242        0
+       up, ``param_ram`` moved into the middle gap
+       of the sample column
+=====  ==============================================  ===========  ============
+
+In g9 the placer split the trellis between the band and the area below,
+and its nets crossed ``forward_ram[1]`` instead. In g10 both forward RAMs
+face the trellis from the die edges and no hot spot is left over them.
+The overflow left after one iteration is the nets of the sample and LLR
+columns that join cells in two channels of one column (the broadcast
+write data, addresses and BIST controls). The router moves them off the
+macros in its extra iterations: g10 reached zero overflow after 17 of
+them, in 3 minutes 7 seconds at 4 threads.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          483502        232853           48.16%             0 /  0 /  0
+   Metal3          593315        319896           53.92%             0 /  0 /  0
+   Metal4          595545        150221           25.22%             0 /  0 /  0
+   Metal5          712938        141718           19.88%             0 /  0 /  0
+
+With adjustments of 0.65 on Metal2 and 0.5 on Metal3, g9 overflowed by
+9,956 and g10 by 10,615 after one iteration.
+
+7 Fix
+=====
+
+The floorplan takes the placement of g10 (section 12 of the datasheet).
+The global-route stage runs up to 40 extra iterations with the overflow
+still allowed and reported, and repairs antennas while the routes are
+global, which the overflow had prevented before. The clock tree of g10
+gave a setup WNS of -0.098 ns at the slow corner, against -0.179 ns in
+run c7.

@@ -57,11 +57,11 @@ The tap centres of the current floorplan are listed below, in um.
 ============================  ========  ==========  ==========
 Place                         x         ``VDD`` y   ``VSS`` y
 ============================  ========  ==========  ==========
-die centre                    1,213.2   815.1       852.9
-south-west quadrant           606.6     437.1       474.9
-south-east quadrant           1,819.8   437.1       474.9
-north-west quadrant           606.6     1,193.1     1,230.9
-north-east quadrant           1,819.8   1,193.1     1,230.9
+die centre                    1,217.3   815.1       852.9
+south-west quadrant           608.6     437.1       474.9
+south-east quadrant           1,825.9   437.1       474.9
+north-west quadrant           608.6     1,193.1     1,230.9
+north-east quadrant           1,825.9   1,193.1     1,230.9
 ============================  ========  ==========  ==========
 
 13.3 Peak power estimate
