@@ -293,11 +293,12 @@ views: $(BUILD_DIR)/bhaktapur_eq.gds flow/views.tcl
 # The whole sign-off run, then the project's own checks on the final
 # layout. Every step runs even when an earlier one fails, and the target
 # fails at the end if any did.
-SIGNOFF_OUT ?= build/signoff/bhaktapur_eq
+SIGNOFF_OUT  ?= build/signoff/bhaktapur_eq
+SIGNOFF_ARGS ?=
 
 signoff: gds
 	@failed=""; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee build/signoff.log || failed="$$failed signoff"; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || failed="$$failed signoff"; \
 	for check in check-floorplan-final check-floorplan-bad check-clock-final check-clock-bad \
 	             fourstate scan-sim-final em-bad em maps views; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

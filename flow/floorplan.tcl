@@ -174,26 +174,32 @@ place_at $param_ram $core_x0 $param_bottom MX
 # --------------------------------------------------------------------------
 # Keep-outs
 # --------------------------------------------------------------------------
-# Pin channels keep a tenth of their area for tie cells and the first
-# register stage at the pins and leave the rest of the tracks to the pins.
+# Pin channels keep a small share of their area for the tie cells at the
+# pins and leave the rest of the tracks to the pins' nets. In the sample
+# column any other cell there, and in the port strip of its middle gap,
+# would reach the other channels only around the column, so those hold 3%
+# and 1% while the global placer runs. Repair buffers may still be
+# legalized into them (place.tcl).
 set channel_density 10
+set sample_density  3
+set port_strip      25.0
 
 foreach bottom $sample_channels {
     create_blockage -region [list $core_x0 $bottom $sample_right [expr {$bottom + $sample_channel}]] \
-        -max_density $channel_density
+        -max_density $sample_density
 }
 foreach bottom $llr_channels {
     create_blockage -region [list $llr_left $bottom $core_x1 [expr {$bottom + $llr_channel}]] \
         -max_density $channel_density
 }
 
-# The middle gap of the sample bank holds param_ram and its pin channel,
-# with a strip at the west edge for the port buffers. The sliver under
-# param_ram holds no useful rows.
-set port_strip 25.0
+# The middle gap of the sample bank holds param_ram, its pin channel and
+# the port strip of the fe_ pins. The sliver under param_ram holds no
+# useful rows.
 create_blockage -region [list $core_x0 $gap_bottom $param_right $param_bottom]
 create_blockage -region [list [expr {$core_x0 + $port_strip}] $param_top $sample_right $gap_top] \
-    -max_density $channel_density
+    -max_density $sample_density
+create_blockage -region [list $core_x0 $param_top [expr {$core_x0 + $port_strip}] $gap_top] -max_density 1
 
 # The gap in the middle of the LLR bank lies behind the backs of two
 # macros, so logic placed there reaches its SRAM pins only across a macro.

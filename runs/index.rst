@@ -12,11 +12,12 @@ every run), hold slack at the fast corner, with ideal clocks before the
 clock tree and propagated clocks after it, on placement parasitics up to
 the clock tree, global-route parasitics at global route and extracted
 parasitics after detailed routing. Overflow is the global router's total
-after one extra iteration, and DRC is the detailed router's violation
-count. Cells are logic cells without ABC's buffers up to run p6 and all
-placed cells from run p7, and area is the standard-cell area in the stage
-named. RTL is unchanged since d61eed9 (RTL freeze), and the flow commit of
-runs p7 to r7 is a79c632.
+after one extra iteration up to run g10 and after at most 40 from run g11,
+and DRC is the detailed router's violation count. Cells are logic cells
+without ABC's buffers up to run p6 and all placed cells from run p7, and
+area is the standard-cell area in the stage named. The flow commit of runs
+p7 to r7 is a79c632, of runs g9 and g10 the working tree before 70095c3,
+and of the runs from s11 on 70095c3. RTL freeze is declared at ab0a302.
 
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 Run    RTL commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Cells     Area (mm2)
@@ -42,10 +43,35 @@ g8     d61eed9      global      n/r        n/r        n/r        9,902     n/a  
                     route
 r7     d61eed9      detailed    n/r        n/r        n/r        5,080     33,580   96,360    1.257
                     route
+c9     d61eed9      clock tree  -0.178     -0.44      +0.041     n/a       n/a      95,602    1.246
+g9     d61eed9      global      n/r        n/r        n/r        6,062     n/a      n/r       n/r
+                    route
+c10    7972746 (2)  clock tree  -0.098     -0.10      +0.040     n/a       n/a      96,839    1.259
+g10    7972746 (2)  global      n/r        n/r        n/r        7,242;    n/a      n/r       n/r
+                    route                                        0 (3)
+s11    ab0a302      synthesis   n/a        n/a        n/a        n/a       n/a      77,203    0.982
+p11    ab0a302      placement   -0.632     -1.19      n/r        n/a       n/a      96,806    1.258
+c11    ab0a302      clock tree  -0.770     -1.39      +0.040     n/a       n/a      n/r       n/r
+g11    ab0a302      global      -3.153     -339.99    -0.356     0         n/a      n/r       n/r
+                    route
+r11    ab0a302      detailed    n/r        n/r        n/r        0         56,207   n/r       n/r
+                    route (4)
+p12    ab0a302      placement   +0.019     0.00       n/r        n/a       n/a      96,664    1.259
+c12    ab0a302      clock tree  -0.028     -0.03      +0.040     n/a       n/a      n/r       n/r
+g12    ab0a302      global      -1.981     -306.78    -0.035     0         n/a      n/r       n/r
+                    route
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
-(1) working tree after that commit, with the trellis still being written.
-n/a: the stage does not give the figure. n/r: not recorded.
+Notes to the table:
+
+- (1) working tree after that commit, with the trellis still being
+  written.
+- (2) the RTL of that commit, synthesized with an earlier draft of its
+  synthesis script.
+- (3) 7,242 after one extra iteration, 0 after 17.
+- (4) stopped in the second pass of the detailed router, in favour of run
+  p12.
+- n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
 
@@ -60,6 +86,9 @@ The runs that decided something have records of their own:
   global routes of placed databases and are listed there only.
 - ``route_first_pass.rst``: runs p7 to r7, the first detailed route to
   GDS, the Metal2 load (run g8) and the sign-off of r7.
+- ``route_congestion.rst`` also holds runs g9 and g10, which moved the
+  forward-metric RAMs to the die edges.
+- ``signoff_r7.rst``: the first whole sign-off run, on run r7.
 - Run c6 is described with its figures in the datasheet, section 10.6: an
   insertion delay of 2.467 ns and a skew of 0.466 ns on ``clk_core``, the
   largest clock fanout 8, and 452 trunk nets with the double-width rule.

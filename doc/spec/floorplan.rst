@@ -110,19 +110,29 @@ LLR pair (2)             80         71 + 91      380         43%
 ``param_ram``            120.9      146          575         25%
 =======================  =========  ===========  ==========  ===========
 
-Each channel carries a placement blockage of 10% density over its full
-width, which keeps room for tie cells and a few registers at the pins and
-leaves the rest of the tracks to the pins' nets. The channel of
-``param_ram`` starts east of the 25 um port strip of the ``fe_`` pins. The
-gap in the middle of the LLR column lies behind the backs of two macros,
-so logic placed there reaches its own SRAM pins only across a macro. It is
-fully blocked except for a strip of 25 um at the ports, which holds the
-port buffers. The blockages bind the global placer and are made soft
-before legalization, because the detailed placer treats a partial
-blockage as a full one and could then not place the tie cells at the
-macro pins. The 7.56 um gaps between the backs of the sample pairs and
-under ``param_ram`` are fully blocked. Rows are cut 2 um around each
-macro.
+Each channel carries a placement blockage over its full width, which
+keeps room for the tie cells at the pins and leaves the rest of the tracks
+to the pins' nets. The blockages are listed below.
+
+==============================================================  ========
+Region                                                          Density
+==============================================================  ========
+sample pair channels, ``param_ram`` channel                     3%
+LLR pair channels                                               10%
+port strip of the ``fe_`` pins, 25 um wide                      1%
+middle gap of the LLR column, less its 25 um port strip         full
+slivers between sample macros and under ``param_ram``            full
+==============================================================  ========
+
+In the sample column a cell in a channel or in the port strip reaches the
+other channels only around the column, since no upright track crosses a
+macro. With 10% there, the placer put the read multiplexers of the sample
+bank inside the column and the read path missed setup by 0.77 ns after the
+clock tree (run c11), against 0.03 ns with 3% (run c12). The blockages
+bind the global placer and are made soft before legalization, because the
+detailed placer treats a partial blockage as a full one and could then not
+place the tie cells at the macro pins. Repair buffers may therefore be
+legalized into a channel. Rows are cut 2 um around each macro.
 
 The placement of the forward-metric RAMs, the blocked gaps and the channel
 heights follow from the global routes recorded in the run records (route
