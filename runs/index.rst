@@ -17,7 +17,8 @@ and DRC is the detailed router's violation count. Cells are logic cells
 without ABC's buffers up to run p6 and all placed cells from run p7, and
 area is the standard-cell area in the stage named. The flow commit of runs
 p7 to r7 is a79c632, of runs g9 and g10 the working tree before 70095c3,
-and of the runs from s11 on 70095c3. RTL freeze is declared at ab0a302.
+of runs s11 to r11 70095c3, and of the runs from p12 on e0292bb. RTL
+freeze is declared at ab0a302.
 
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 Run    RTL commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Cells     Area (mm2)
