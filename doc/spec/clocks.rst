@@ -213,13 +213,15 @@ are given below.
 ==========================  ===============  ================================
 Quantity                    Target           Measured
 ==========================  ===============  ================================
-insertion delay             3.0 ns at most   2.467 ns
-skew                        0.6 ns at most   0.466 ns
-register arrivals                            2.001 to 2.467 ns (7,157 pins)
-SRAM clock pin arrivals                      2.144 to 2.306 ns (30 pins)
-fanout of any clock net     8 at most        8 (1,638 clock nets)
-trunk nets with the rule    all              452 of 452
+insertion delay             3.0 ns at most   2.328 ns
+skew                        0.6 ns at most   0.378 ns
+register arrivals                            1.950 to 2.328 ns (7,157 pins)
+SRAM clock pin arrivals                      1.956 to 2.256 ns (30 pins)
+fanout of any clock net     8 at most        8 (1,693 clock nets)
+trunk nets with the rule    all              433 of 433
 ==========================  ===============  ================================
+
+The figures are those of run c12 (``make check-clock``).
 
 The check also fails when a flop or SRAM clock pin hangs on none of the
 three trees. A database built to break each rule is kept with its generator
@@ -241,15 +243,15 @@ neighbouring flops are repaired too. The slack after repair is given below.
 Mode    Corner  Setup WNS / TNS     Hold WNS / TNS
                 (ns)                (ns)
 ======  ======  ==================  ==================
-func    slow    -0.184 / -0.33      0.041 / 0.00
-func    fast    2.693 / 0.00        0.040 / 0.00
-bist    slow    -0.184 / -0.33      0.041 / 0.00
-bist    fast    2.693 / 0.00        0.040 / 0.00
-shift   slow    1.702 / 0.00        0.041 / 0.00
-shift   fast    4.155 / 0.00        0.040 / 0.00
+func    slow    -0.028 / -0.03      0.044 / 0.00
+func    fast    2.808 / 0.00        0.040 / 0.00
+bist    slow    -0.028 / -0.03      n/r
+bist    fast    n/r                 0.040 / 0.00
+shift   slow    1.619 / 0.00        n/r
+shift   fast    n/r                 0.040 / 0.00
 ======  ======  ==================  ==================
 
-The three remaining setup misses end at the trellis rotation and weight
-registers (``rotated``, ``weight_flat``), which also miss at placement.
-These figures rest on placement parasitics and have not been checked
-against extracted ones.
+These are the figures of run c12 on placement parasitics (n/r: not
+reported by the flow's timing report). The one setup miss ends at the
+sample bank's read registers. The extracted figures of the routed block
+are those of the sign-off run (README, targets).
