@@ -68,10 +68,12 @@ set before [instance_states]
 
 global_route -start_incremental
 unset_case_analysis [get_ports test_scan_en]
+# Sign-off times setup with 1.12 times the extracted capacitance and hold
+# with 0.88 times, which the margins of 0.05 ns cover.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
     -max_buffer_percent 1
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports test_scan_en]
 detailed_placement
 

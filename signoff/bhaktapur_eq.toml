@@ -5,6 +5,9 @@
 include = "signoff/bhaktapur_eq.limits.toml"
 design  = "design.json"
 
+# DRC of the full block takes close to an hour, past the default time-outs.
+patience = 3
+
 [files]
 synth = "build/synth/results/ihp-sg13g2/bhaktapur_eq/base/1_2_yosys.v"
 odb   = "build/pnr/9_final.odb"
