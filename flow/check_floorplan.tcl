@@ -38,10 +38,18 @@ set die_y1 [microns [$die yMax]]
 # --------------------------------------------------------------------------
 # Cells only grow after synthesis, so the placed figure can't fall below
 # the starting 56%. Above 72% the block is not expected to route.
+# Fill cells of a routed database are not counted.
+proc is_fill {master} {
+    return [regexp {^sg13g2_(fill|decap)_} [$master getName]]
+}
+
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_fill $master]} {
+        continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[$master isBlock]} {
@@ -107,7 +115,7 @@ proc pin_edge {inst} {
 proc cell_area_in {x0 y0 x1 y1} {
     set total 0.0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        if {[[$inst getMaster] isBlock] || [is_fill [$inst getMaster]] || ![$inst isPlaced]} {
             continue
         }
         set b [$inst getBBox]
@@ -253,7 +261,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair may put buffers on a chain, so each hop is followed through them.
+# Repair may put buffers and hold delay cells on a chain, so each hop is
+# followed through them.
 proc scan_hop {net index} {
     set loads {}
     set ended 0
@@ -273,9 +282,9 @@ proc scan_hop {net index} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin    [[$iterm getMTerm] getName]
-            if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dl* $master] && $pin eq "D")} {
+            if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dllr* $master] && $pin eq "D")} {
                 lappend loads $inst
-            } elseif {[string match sg13g2_buf_* $master]} {
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend queue [[$inst findITerm X] getNet]
             }
         }
@@ -305,7 +314,7 @@ for {set index 0} {$index < 8} {incr index} {
         set master [[$next getMaster] getName]
         if {[string match sg13g2_sdf* $master]} {
             set clock [clock_port [$next findITerm CLK]]
-            if {$domain ne "" && $clock ne $domain && ![string match sg13g2_dl* [[$last getMaster] getName]]} {
+            if {$domain ne "" && $clock ne $domain && ![string match sg13g2_dllr* [[$last getMaster] getName]]} {
                 lappend chain_faults "chain $index changes from $domain to $clock at [$next getName] without a lockup latch"
             }
             set domain $clock
