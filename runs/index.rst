@@ -61,6 +61,8 @@ p12    ab0a302      placement   +0.019     0.00       n/r        n/a       n/a  
 c12    ab0a302      clock tree  -0.028     -0.03      +0.040     n/a       n/a      n/r       n/r
 g12    ab0a302      global      -1.981     -306.78    -0.035     0         n/a      n/r       n/r
                     route
+r12    ab0a302      detailed    -2.446     -455.2     -0.068     0         71       n/r       n/r
+                    route (5)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -72,6 +74,9 @@ Notes to the table:
 - (3) 7,242 after one extra iteration, 0 after 17.
 - (4) stopped in the second pass of the detailed router, in favour of run
   p12.
+- (5) slack from the sign-off run on the final layout, which has no ECO
+  (the ECO stage stopped in its detailed route); DRC is the detailed
+  router's last count, where the sign-off's routing check found none.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -90,6 +95,8 @@ The runs that decided something have records of their own:
 - ``route_congestion.rst`` also holds runs g9 and g10, which moved the
   forward-metric RAMs to the die edges.
 - ``signoff_r7.rst``: the first whole sign-off run, on run r7.
+- ``route_r12.rst`` and ``signoff_r12.rst``: run r12 from global route to
+  GDS, and its sign-off runs.
 - Run c6 is described with its figures in the datasheet, section 10.6: an
   insertion delay of 2.467 ns and a skew of 0.466 ns on ``clk_core``, the
   largest clock fanout 8, and 452 trunk nets with the double-width rule.
