@@ -16,9 +16,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # --------------------------------------------------------------------------
 # Extracted parasitics
 # --------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/9_route.spef
+# Extraction rewrites the router's patch wires, and the detailed router
+# then stops on them (DRT-1010, non-orthogonal wire). The parasitics are
+# therefore extracted in a session of their own (extract.tcl).
 read_spef -corner slow $build/9_route.spef
 read_spef -corner fast $build/9_route.spef
 
@@ -48,12 +48,24 @@ if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corne
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
-# Each instance's master and place are noted, so that the nets of every
-# cell that repair adds, resizes or moves can be routed again.
+# Each instance's master, place and pin connections are noted, so that
+# the nets of every cell that repair adds, resizes, moves or swaps pins on
+# can be routed again.
+proc instance_state {inst} {
+    set state "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend state "[[$iterm getMTerm] getName]=[$net getName]"
+        }
+    }
+    return $state
+}
+
 proc instance_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        dict set states [$inst getName] [instance_state $inst]
     }
     return $states
 }
@@ -81,8 +93,7 @@ detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {

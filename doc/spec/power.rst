@@ -191,7 +191,20 @@ found the Metal1 rails up to 8.9 times over their limit on 1,046
 segments, all in dense trellis logic, and TopMetal2, TopVia2 and TopVia1
 up to 2.2 times over next to the taps and over the SRAMs. The grid was
 then given the 8 um straps and the halved TopMetal1 pitch of section 13.1.
-The figures at the workload's power come from the sign-off run (README).
+
+On that grid the routed block of run r12 draws 75.8 mW at the workload
+(sign-off power check, slow corner). The results are listed below.
+
+=====================================  ================  =================
+Figure                                 Run r12           Limit
+=====================================  ================  =================
+worst static drop on ``VDD``           1.78 mV (0.15%)   1.6% at peak
+worst static drop on ``VSS``           1.70 mV (0.14%)   1.6% at peak
+worst element at 1.25 times power      30.8% of limit    60% of the LEF
+                                       (Metal1 rail)     limit
+worst TopMetal2 strap                  13.7% of limit    60% of the LEF
+                                                         limit
+=====================================  ================  =================
 
 A row closer to a macro than the SRAM grid's 2 um halo gets no vias to its
 rails. Such a row under ``sample_ram[5]`` showed a drop of 34 mV in an

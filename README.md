@@ -7,81 +7,101 @@ the channel against a cochannel interferer, equalizes each burst with a
 16-lane sliding-window max-log-MAP trellis, and exchanges extrinsic LLRs with
 the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
-![Routed block, run r7](runs/route.png)
+![Routed block, run r12](runs/route.png)
 
-**State: not signed off.** The RTL, reference model and bench are complete
-and pass at RTL level. The flow now runs every stage to a routed database:
-the floorplan was reworked for routing over the SRAM columns, the grid was
-strengthened, and a first detailed route was made (run r7), which is far
-from clean, and streamed to GDS. The whole sign-off run has not been made yet. Its logic and
-gate-level checks were run on the clock-tree netlist and found two faults
-that are still open (below).
+**State: not signed off.** RTL freeze is declared. The floorplan now
+faces both forward-metric RAMs to the trellis and keeps the sample
+column's channels nearly empty, which took global routing to zero
+overflow and let the detailed router converge. Run r12 is the current
+layout, from synthesis to GDS. The whole sign-off run, DRC included, was
+made on its first routed database, and every check but DRC again on its
+final layout. Its misses are listed below and in `signoff/pending`; setup
+and hold are still open, because the ECO stage stopped in its detailed
+route. The figures are those of the flow at commit 89e914e on the RTL
+of commit ab0a302.
 
 ## RTL freeze
 
-RTL freeze is not declared. The RTL has not changed since commit d61eed9
-and its coverage is 99.3% of lines and 98.7% of branches, but the
-gate-level run of the bench's register-started BIST fails on the
-synthesized netlist, and the sign-off's comparison with the RTL finds
-registers and SRAM inputs of the trellis that differ. Both need a diagnosis
-first, and may need an RTL change. `make ci` already runs the coverage
-check.
+RTL freeze is declared at commit ab0a302. Its last two changes were
+called for by failing runs: the BIST compare registers of the two SRAM
+wrappers on gated clocks get a reset (the register-started BIST failed
+at gate level), and two trellis assertions wait for reset (they fired
+before reset in a simulation with random start values). The
+synthesis script keeps register arrays word by word, so that the
+comparison with the RTL pairs the right registers. Coverage is 99.7% of
+lines and 99.0% of branches, and `make ci` runs the coverage check. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
-The figures below come from the flow at commit a79c632 on the RTL of
-commit d61eed9: synthesis run s6, placement run p7, clock-tree run c7,
-global-route run g7 and detailed-route run r7 (`runs/index.rst`), the
-sign-off command's function checks, and its logic and gate-level checks on
-the clock-tree netlist. A target without a figure has not been measured.
+The figures below come from run r12 (`runs/index.rst`): synthesis s11,
+placement p12, clock tree c12, global route g12, and detailed route and
+final stage r12 without the ECO. "Sign-off of r12" is the sign-off run on
+its final layout, which ran every check but DRC; DRC comes from the whole
+run on its first routed database (`runs/signoff_r12.rst`). Setup is at
+the slow corner and hold at the fast corner unless named otherwise, on
+extracted parasitics. Bench, mutants and coverage are those of CI at the
+freeze commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 32,000 planned, 64,000 ceiling; 96,000 at synthesis for sign-off | 82,652 synthesized (76,696 logic cells, trellis 52,041); 96,360 placed | run s6, `signoff --only size`; run p7 |
+| Cells | about 32,000 planned, 64,000 ceiling; 96,000 at synthesis for sign-off | 83,113 synthesized (77,203 logic cells without ABC's buffers, trellis 52,469); 96,664 placed | run s11, `signoff --only size`; run p12 |
 | Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | bench `workload`, `FIGURE pass_cycles` |
 | Bench, 12 runs | all pass | all pass on RTL | `signoff --only bench` |
-| Gate-level bench | all pass | 22 of 24: `registers` fails on both netlists | `signoff --only gatesim`, clock-tree netlist |
-| Equivalence, final to synthesized | proved | proved | `signoff --only equiv`, clock-tree netlist |
-| Final netlist against RTL | proved or matched | 255 registers and 48 SRAM inputs differ | `signoff --only rtl`, clock-tree netlist |
-| Crossings | every crossing by its scheme | 13 of 13 pass | `signoff --only crossings`, clock-tree netlist |
+| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off of r12 |
+| Equivalence, final to synthesized | proved | proved | sign-off of r12 |
+| Final netlist against RTL | proved or matched | 7,724 of 7,729 registers and all 3,210 SRAM inputs proved, the rest matched in 64 random runs | sign-off of r12 |
+| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off of r12 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 99.3% lines, 98.7% branches | `signoff --only coverage` |
-| Utilization | 56% at synthesis | 56.4% at synthesis, 62.1% placed | runs s6 and p7 |
-| Outline | 3:2 | 2,426.4 x 1,617.6 um | run p7 |
-| Setup, slow corner, `func` | 0 | -0.179 ns after the tree (placement parasitics); not measured extracted | run c7 |
-| Hold, fast corner | 0 | +0.040 ns after the tree; -0.059 ns on global-route parasitics | runs c7 and g7 |
-| Setup and hold, `shift` and `bist` | 0 | not measured on the current layout | |
-| Port budgets and SDC | as locked | early sign-off passes (sdc, constrained, exceptions) | `signoff --early`, run p7 |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.204 ns, 0.319 ns (placement parasitics) | run c7, `make check-clock` |
-| Trunk rule | 2x width and spacing | 432 of 432 trunk nets | run c7, `make check-clock` |
-| Routing | no overflow, no violation | overflow 5,080; 33,580 violations after three passes of the detailed router | runs g7 and r7 |
-| Static IR drop | 1.6% at peak power | not measured at the workload's power | |
-| Electromigration | 60% of LEF limit at 1.25x | trial before the grid change: Metal1 rails up to 887% at 422 mW (an upper bound); not measured since | `make em`, `doc/spec/power.rst` section 13.7 |
-| DRC, LVS | clean | not run | |
-| Scan | 8 chains within 10% | 8 chains of 959 to 960 flops; every chain shifts intact | run c7, `tb/scan/run.sh` on the clock-tree database |
+| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` |
+| Utilization | 56% at synthesis | 56.0% at synthesis, 61.7% placed, 63.8% routed (fill left out) | runs s11, p12, `check_floorplan` on the final database |
+| Outline | 3:2 | 2,434.56 x 1,623.04 um | run s11, datasheet section 12.1 |
+| Setup, slow corner | 0 | func -2.446 ns, bist -2.446 ns (1,299 endpoints, sample bank read into `tr_rdata`); shift +4.025 ns | sign-off of r12, extracted |
+| Hold, fast corner | 0 | -0.068 ns in func, bist and shift (19 endpoints, write data of `apriori_ram[1]`); -0.0005 ns at the slow corner | sign-off of r12, extracted |
+| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3, port skew within its limit on every clock | sign-off of r12 |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.328 ns, 0.378 ns | run r12, `check_clock` on the final database |
+| Clock slew | 0.150 ns at the typical corner | 0.230 ns on 15 register clock pins of `u_param_bank` | sign-off of r12 |
+| Trunk rule | 2x width and spacing | 433 of 433 trunk nets | `check_clock` on the final database |
+| Routing | no overflow, no violation | global overflow 0; the sign-off's routing check passes; the detailed router's own count ended at 71 | runs g12 and r12 |
+| Antennas | none | 1 net at ratio 224 (limit 200) | sign-off of r12 |
+| Slew and capacitance | Liberty limits | 217 pins over slew and 118 over capacitance at the slow corner, sample bank nets | sign-off of r12 |
+| Power at the workload | none given | 75.8 mW | sign-off of r12 |
+| Static IR drop | 1.6% at peak power | 1.78 mV on VDD (0.15%), 1.70 mV on VSS | sign-off of r12, `make maps` (`runs/ir_map.png`) |
+| Electromigration | 60% of LEF limit at 1.25x | worst 30.8% of the limit, on Metal1 | `make em` on the sign-off of r12 (`runs/em_map.png`) |
+| DRC | clean | 103 faults on the first routed database: TopVia1 width and spacing in the grid beside the macros (79), Metal2 at pins (22), Metal5 (2); not run on the final layout | whole sign-off run of r12 |
+| LVS | clean | matches: no open, no short, no port fault (SRAMs as the kit's black boxes) | sign-off of r12 |
+| Scan | 8 chains within 10% | 8 chains of 959 to 960 flops, 0.1% apart; every chain shifts intact | `check_floorplan` and `tb/scan/run.sh` on the final database |
 | No control output unknown after reset | four-state RTL simulation | passes | `make fourstate` |
 
 ## Open items
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
-- The register-started BIST fails at gate level (`BIST_RESULT` 0x700), and
-  the final netlist differs from the RTL in `u_trellis.u_backward.running_q`
-  and the forward-metric RAMs' write data. Neither is diagnosed; RTL freeze
-  waits for both.
-- Routing is not clean. Global routing leaves an overflow of 5,080 over
-  the SRAM columns and the forward metrics, and the detailed router put
-  1.6 m of wire on Metal2. The next pass reserves more of Metal2 (run g8)
-  and keeps repair buffers and registers out of the channels
-  (`runs/route_first_pass.rst`).
-- Setup misses by 0.179 ns after the tree, on the sample bank's read
-  registers, which now sit east of the column. The ECO stage on extracted
-  parasitics (`flow/eco.tcl`) has not yet run on a routed database.
-- Antenna repair stalled at global route and was not run after detailed
-  routing.
-- The whole sign-off run, DRC, LVS, power, IR drop, electromigration at
-  the workload's power, the hand-off views and the final-netlist scan
-  simulation wait for a clean route.
+- The ECO stage (`flow/eco.tcl`) repaired slew, capacitance, setup and hold
+  on extracted parasitics (setup to -0.37 ns with its 0.05 ns margin, 57
+  hold buffers) and then stopped in its detailed route on 55 nets with
+  non-orthogonal wires (DRT-1010). The final layout of r12 is therefore
+  the routed database without the ECO. The extraction had rewritten the
+  router's patch wires in the same session; it now runs in a session of
+  its own (`flow/extract.tcl`), and the ECO also reroutes nets whose pins
+  were swapped. A rerun of the ECO on r12 with these changes passed the point where it
+  had stopped; its result is not in the figures here.
+- The TopVia1 faults of DRC lie in the power grid where the core and SRAM
+  grids meet beside `param_ram` and the LLR column.
+- Setup misses by 2.446 ns at the slow corner on the sample bank's read
+  into `tr_rdata` (worst from `A_DOUT[44]` of `sample_ram[6]`), where the
+  SRAM's access time alone is 5.6 ns of the 8.33 ns period. Hold misses
+  by 0.068 ns at the fast corner on the write data of `apriori_ram[1]`.
+  Both wait for the ECO.
+- Slew and capacitance limits fail on the same nets, and the clock slew
+  limit at the typical corner on 15 clock pins of `u_param_bank`.
+- One antenna net is left at ratio 224. DRC of the final layout has not
+  been run; its first routed database gave the figures in
+  `runs/signoff_r12.rst`. The recording run (`runs/signoff.csv`) waits for
+  a whole run on the final layout.
+- The SRAMs' LEF has no antenna values, so nets across a macro's edge are
+  not checked for antennas by the flow or the sign-off, and no diode
+  stands beside the macro pins yet.
 - Port budgets for `test_*`, `clk_*` and `rst_*` and the shift-mode copies
   of the locked budgets are in `signoff/bhaktapur_eq.toml` as the project's
   own, because the locked limits give none for them.
@@ -97,10 +117,10 @@ Each open sign-off item stands in `signoff/pending` with its figure.
 | `make synth` | ORFS synthesis at both corners, cells per unit |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
 | `make cts` | the clock tree, then timing repair; `make timing-cts` and `make check-clock` report it |
-| `make global-route`, `make route`, `make eco`, `make final` | global route with antenna check and fill, detailed route with antenna repair, timing repair on extracted parasitics, and the final database, DEF and netlist |
+| `make global-route`, `make route`, `make eco`, `make final` | global route with antenna repair and fill, detailed route with antenna repair, electrical and timing repair on extracted parasitics, and the final database, DEF, netlist and extracted timing |
 | `make gds` | the GDS, streamed by KLayout from the final DEF |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC, in `build/pnr/views` |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run, and the project's own checks on the final layout |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run, and the project's own checks on the final layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make em`, `make em-bad`, `make maps` | supply electromigration check on the sign-off run's current files, its bad-input cases, and the IR and current maps |
 | `make timing` | slow- and fast-corner timing of the placed block in each mode |
 | `make cases` | regenerates the bench's case files from the reference model |
