@@ -89,8 +89,13 @@ The IR map gives a worst static drop of 1.78 mV on VDD and 1.70 mV on VSS
 The whole run on the first routed database gave the same slack,
 electrical and clock figures (setup -2.447 ns, hold -0.068 ns at the fast
 corner, 217 slew pins) and the lines below for the checks that differ.
-Gate-level simulation, the RTL comparison and mutants had not reported
-when this record was written, and the record check was not reached.
+Gate-level simulation passed 24 of 24. The RTL comparison of that run
+reported 593 registers, the output ``fe_ready`` and 24 SRAM inputs
+differing from the RTL; run again alone on the same files it passed 7 of
+7 (``signoff run ... --only rtl``, 581 s), as it did on the final layout.
+The two sign-off runs' RTL comparisons had run at the same time. The
+cause of the first result was not established. Mutants and the record
+check had not reported when this record was written.
 
 .. code-block:: text
 

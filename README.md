@@ -84,8 +84,13 @@ Each open sign-off item stands in `signoff/pending` with its figure.
   the routed database without the ECO. The extraction had rewritten the
   router's patch wires in the same session; it now runs in a session of
   its own (`flow/extract.tcl`), and the ECO also reroutes nets whose pins
-  were swapped. A rerun of the ECO on r12 with these changes passed the point where it
-  had stopped; its result is not in the figures here.
+  were swapped. A rerun of the ECO on r12 with these changes passed the
+  point where it had stopped and was routing (4,685 violations after its
+  second pass) when these figures were taken; its result is not in them.
+- The RTL comparison of the whole run on the first routed database
+  reported 593 registers differing while a second sign-off run's
+  comparison ran at the same time; alone on the same files it passed, as
+  on the final layout. The cause was not established.
 - The TopVia1 faults of DRC lie in the power grid where the core and SRAM
   grids meet beside `param_ram` and the LLR column.
 - Setup misses by 2.446 ns at the slow corner on the sample bank's read
