@@ -40,8 +40,8 @@ final stage r12 without the ECO. "Sign-off of r12" is the sign-off run on
 its final layout, which ran every check but DRC; DRC comes from the whole
 run on its first routed database (`runs/signoff_r12.rst`). Setup is at
 the slow corner and hold at the fast corner unless named otherwise, on
-extracted parasitics. Bench, mutants and coverage are those of CI at the
-freeze commit.
+extracted parasitics. Bench, mutants and coverage are those of CI on the
+freeze RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -86,7 +86,9 @@ Each open sign-off item stands in `signoff/pending` with its figure.
   its own (`flow/extract.tcl`), and the ECO also reroutes nets whose pins
   were swapped. A rerun of the ECO on r12 with these changes passed the
   point where it had stopped and was routing (4,685 violations after its
-  second pass) when these figures were taken; its result is not in them.
+  second pass) when these figures were taken; its result is not in them,
+  and `make signoff` from a clean checkout has not yet been run to its
+  end.
 - The RTL comparison of the whole run on the first routed database
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
