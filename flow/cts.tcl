@@ -210,6 +210,59 @@ while {[llength $queue] > 0} {
     lappend queue $input
 }
 
+# --------------------------------------------------------------------------
+# Leaf buffers at their registers
+# --------------------------------------------------------------------------
+# The tree's legalizer can leave a leaf buffer on the far side of a macro
+# from its registers: in run r12 the leaf of u_param_bank's tr_rdata sat
+# 250 um below param_ram with its five registers above it, and its net,
+# routed round the macro, reached 0.230 ns of slew at the typical corner
+# (limit 0.150 ns). A leaf buffer more than 40 um from the centre of its
+# loads is moved there; the register trees above it keep their buffers.
+proc leaf_sink {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[^y])} [$master getName]]}]
+}
+set moved 0
+set queue [clock_nets]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        set loads [clock_loads $output]
+        set leaf [expr {[llength $loads] > 0}]
+        set x_sum 0
+        set y_sum 0
+        foreach load $loads {
+            set sink [$load getInst]
+            if {![leaf_sink $sink] || [[$sink getMaster] isBlock]} {
+                set leaf 0
+                break
+            }
+            lassign [$sink getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        if {!$leaf} {
+            lappend queue $output
+            continue
+        }
+        set x_centre [expr {$x_sum / [llength $loads]}]
+        set y_centre [expr {$y_sum / [llength $loads]}]
+        lassign [$inst getLocation] x y
+        if {abs($x - $x_centre) + abs($y - $y_centre) > [ord::microns_to_dbu 40.0]} {
+            $inst setLocation $x_centre $y_centre
+            incr moved
+        }
+    }
+}
+utl::report "clock leaves: $moved leaf buffers moved to the centre of their registers"
+
 global_connect
 estimate_parasitics -placement
 detailed_placement

@@ -59,6 +59,92 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # --------------------------------------------------------------------------
+# Stacks beside the SRAM grid
+# --------------------------------------------------------------------------
+# Where a TopMetal1 strap crosses a macro edge, the SRAM grid joins its
+# Metal5 strap to it with a TopVia1 array while the core grid drops a
+# rail stack into the same strap a few tenths of a micron away, and the
+# two arrays break the TopVia1 size and spacing rules (TV1.a, TV1.b) and
+# the Metal5 spacing. Such a rail stack is removed: the rail ends at the
+# macro halo and is fed from its other straps.
+proc sbox_um {box} {
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+proc boxes_near {a b distance} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 + $distance && $bx0 < $ax1 + $distance
+                  && $ay0 < $by1 + $distance && $by0 < $ay1 + $distance}]
+}
+
+set sram_straps {}
+set rail_stacks [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                if {[[$box getTechLayer] getName] eq "Metal5" && [$box getWireShapeType] eq "STRIPE"} {
+                    lappend sram_straps [sbox_um $box]
+                }
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || ![regexp {^via[1-5]_[2-6]_[0-9]+_440_} [$via getName]]} {
+                continue
+            }
+            lassign [sbox_um $box] x0 y0 x1 y1
+            set key [format "%s %.3f %.3f" $net_name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            dict lappend rail_stacks $key $box
+        }
+    }
+}
+
+set removed 0
+set removed_boxes {}
+dict for {key boxes} $rail_stacks {
+    set clash 0
+    foreach box $boxes {
+        if {![string match "via5_6_*" [[$box getBlockVia] getName]]} {
+            continue
+        }
+        foreach strap $sram_straps {
+            if {[boxes_near [sbox_um $box] $strap 0.5]} {
+                set clash 1
+                break
+            }
+        }
+    }
+    if {$clash} {
+        foreach box $boxes {
+            lappend removed_boxes [sbox_um $box]
+            odb::dbSBox_destroy $box
+        }
+        incr removed
+    }
+}
+
+# Metal5 fill that pdngen laid between such a stack and the strap would
+# be left floating.
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} {
+                continue
+            }
+            foreach removed_box $removed_boxes {
+                if {[boxes_near [sbox_um $box] $removed_box 0.0]} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+}
+utl::report "grid: $removed rail stacks removed beside the SRAM grid"
+
+# --------------------------------------------------------------------------
 # Supply taps
 # --------------------------------------------------------------------------
 # Each rail enters at five TopMetal2 taps: the die centre and the centres
