@@ -117,11 +117,22 @@ global_route -end_incremental -congestion_iterations 1 -allow_congestion
 # --------------------------------------------------------------------------
 filler_placement $fill_cells
 global_connect
-detailed_route \
+set route_args [list \
     -output_drc $build/reports/eco_drc.rpt \
     -droute_end_iter 12 \
     -or_seed 1 \
-    -verbose 1
+    -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna ratio again (27 nets on r12), so
+# the ECO repeats the detailed route's repair rounds (detail_route.tcl).
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas -ratio_margin 10 -allow_congestion
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_args
+}
 check_antennas -report_file $build/reports/antenna_eco.rpt
 
 if {![design_is_routed]} {

@@ -38,14 +38,36 @@ utl::report [format "timing global route: setup WNS %.3f ns TNS %.2f ns, hold WN
     [sta::worst_slack -min -corner fast]]
 
 # --------------------------------------------------------------------------
-# No repair here
+# Repair on global-route parasitics
 # --------------------------------------------------------------------------
-# Global-route parasitics read setup far worse than placement parasitics
-# on this block (WNS -0.81 ns and TNS -195 ns, against -0.18 ns after the
-# tree). repair_design had not passed its first iteration over 99,000
-# nets after ten minutes, nor repair_timing -hold its first over 64
-# endpoints. Setup and hold are repaired on extracted parasitics after
-# detailed routing instead (eco.tcl).
+# Routed round the macros and the crowded ends of the sample column, some
+# nets come out far longer than placement saw them: in run r12 a read net
+# of the sample bank, 200 um between its cells, was global-routed over
+# 1 mm round param_ram, and a size-1 gate drove 280 fF of it (setup
+# -1.98 ns here, -0.03 ns after the tree). Slew and capacitance are
+# repaired first, then setup and hold, each with an incremental route of
+# the nets it changed. The margins match the ECO's (eco.tcl). On the r12
+# tree this took about ten minutes and left setup at -0.33 ns.
+global_route -start_incremental
+unset_case_analysis [get_ports test_scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
+    -max_buffer_percent 1
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports test_scan_en]
+detailed_placement
+global_route -end_incremental -congestion_iterations 40 -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+utl::report [format "timing global route after repair: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
 
 # --------------------------------------------------------------------------
 # Antennas
