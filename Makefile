@@ -80,9 +80,9 @@ $(eval $(call stage,place,flow/place.tcl,6_place.odb,$(BUILD_DIR)/5_global_place
 $(eval $(call stage,cts,flow/cts.tcl,7_cts.odb,$(BUILD_DIR)/6_place.odb))
 $(eval $(call stage,global_route,flow/global_route.tcl,8_global_route.odb,$(BUILD_DIR)/7_cts.odb))
 $(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/8_global_route.odb))
-$(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.odb))
+$(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.odb flow/parasitics.tcl))
 $(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef))
-$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco.odb))
+$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco.odb flow/parasitics.tcl))
 
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
 scan:         $(BUILD_DIR)/3_scan.odb

@@ -19,8 +19,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Extraction rewrites the router's patch wires, and the detailed router
 # then stops on them (DRT-1010, non-orthogonal wire). The parasitics are
 # therefore extracted in a session of their own (extract.tcl).
-read_spef -corner slow $build/9_route.spef
-read_spef -corner fast $build/9_route.spef
+read_spef -corner slow $build/9_route_slow.spef
+read_spef -corner fast $build/9_route_fast.spef
 
 proc report_slack {label} {
     foreach corner {slow fast} {
@@ -81,11 +81,16 @@ set before [instance_states]
 
 global_route -start_incremental
 unset_case_analysis [get_ports test_scan_en]
-# Sign-off times setup with 1.12 times the extracted capacitance and hold
-# with 0.88 times, which the margins of 0.05 ns cover.
+# Each corner reads its own scaled extraction (parasitics.tcl). A net
+# that repair makes or merges has no extracted parasitics and the timer
+# takes it as having no wire ("no estimated parasitics"), so setup is
+# repaired here by sizing and pin swaps only, which keep the nets; the
+# buffering was done on global-route parasitics (global_route.tcl). The
+# buffers of repair_design and the hold buffers are the exceptions: the
+# first split nets that extraction shows over their limits, the second
+# sit beside their loads.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
-    -max_buffer_percent 1
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports test_scan_en]
 detailed_placement
@@ -103,6 +108,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The detailed router, started on a routed database, leaves opens on the
+# trunk nets it edits: on r12 the ECO left 286 of the 433 trunk nets in
+# two or more pieces, none of them on a moved cell, and the extracted
+# parasitics could not reach their loads. The trunk nets are therefore
+# routed again whole, as in the first detailed route.
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set touched [$net getName] $net
+        incr trunk_nets
+    }
+}
+utl::report "eco: $trunk_nets trunk nets to route again whole"
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -1,10 +1,11 @@
 # ==========================================================================
 # extract.tcl : parasitics of the routed block for the ECO stage
 # ==========================================================================
+# Writes 9_route.spef (nominal) and 9_route_slow.spef and 9_route_fast.spef
+# (parasitics.tcl) in one session, so the nominal file, which the Makefile
+# tracks, changes whenever the corner files do.
 
 source flow/setup.tcl
+source flow/parasitics.tcl
 read_db $build/9_route.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build/9_route.spef
+write_corner_parasitics $build/9_route

@@ -31,13 +31,12 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # --------------------------------------------------------------------------
 # Timing on extracted parasitics
 # --------------------------------------------------------------------------
-# The extracted parasitics are written and read back for each corner, as
+# The extracted parasitics are written for each corner and read back, as
 # in the ECO stage, so that both stages report on the same annotation.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/9_final.spef
-read_spef -corner slow $build/9_final.spef
-read_spef -corner fast $build/9_final.spef
+source flow/parasitics.tcl
+write_corner_parasitics $build/9_final
+read_spef -corner slow $build/9_final_slow.spef
+read_spef -corner fast $build/9_final_fast.spef
 foreach corner {slow fast} {
     utl::report [format "timing route %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \

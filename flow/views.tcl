@@ -29,9 +29,12 @@ set_propagated_clock [all_clocks]
 # Parasitics and timing model
 # --------------------------------------------------------------------------
 file mkdir $views
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $views/bhaktapur_eq_$corner.spef
+# Each corner's view takes its scaled extraction (parasitics.tcl).
+source flow/parasitics.tcl
+write_corner_parasitics $build/views_parasitics
+set corner_spef [expr {$corner eq "typ" ? "$build/views_parasitics.spef" : "$build/views_parasitics_$corner.spef"}]
+file copy -force $corner_spef $views/bhaktapur_eq_$corner.spef
+read_spef $views/bhaktapur_eq_$corner.spef
 write_timing_model -library_name bhaktapur_eq_$corner $views/bhaktapur_eq_$corner.lib
 
 # --------------------------------------------------------------------------
