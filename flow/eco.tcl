@@ -143,15 +143,10 @@ set route_args [list \
     -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted nets can break the antenna ratio again (27 nets on r12), so
-# the ECO repeats the detailed route's repair rounds (detail_route.tcl).
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-    remove_fillers
-    repair_antennas -ratio_margin 10 -allow_congestion
-    filler_placement $fill_cells
-    global_connect
-    detailed_route {*}$route_args
-}
+# No antenna round follows. On r12 the ECO left 23 nets over the ratio,
+# and a round of diodes and routing stopped at 376 violations, shorts to
+# the SRAMs' Metal4 supply bars on sample-bank nets that repair had made,
+# where the route without it had ended at none.
 check_antennas -report_file $build/reports/antenna_eco.rpt
 
 if {![design_is_routed]} {
