@@ -17,8 +17,9 @@ and DRC is the detailed router's violation count. Cells are logic cells
 without ABC's buffers up to run p6 and all placed cells from run p7, and
 area is the standard-cell area in the stage named. The flow commit of runs
 p7 to r7 is a79c632, of runs g9 and g10 the working tree before 70095c3,
-of runs s11 to r11 70095c3, and of the runs from p12 on e0292bb. RTL
-freeze is declared at ab0a302.
+of runs s11 to r11 70095c3, of runs p12 to r12 e0292bb to 89e914e, of
+run r12e 542eb91, and of the runs from s13 on 134183f and the commits
+named in ``route_r13.rst``. RTL freeze is declared at ab0a302.
 
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 Run    RTL commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Cells     Area (mm2)
@@ -63,6 +64,12 @@ g12    ab0a302      global      -1.981     -306.78    -0.035     0         n/a  
                     route
 r12    ab0a302      detailed    -2.446     -455.2     -0.068     0         71       n/r       n/r
                     route (5)
+r12e   ab0a302      ECO (6)     -1.047     -127.5     -0.032     n/a       0        n/r       n/r
+s13    ab0a302      synthesis   n/a        n/a        n/a        n/a       n/a      77,203    0.982
+p13    ab0a302      placement   +0.013     0.00       n/r        n/a       n/a      96,649    1.259
+c13    ab0a302      clock tree  -0.112     -0.15      +0.040     n/a       n/a      n/r       n/r
+g13    ab0a302      global      -0.411     -19.15     +0.011     0         n/a      n/r       n/r
+                    route (7)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -77,6 +84,12 @@ Notes to the table:
 - (5) slack from the sign-off run on the final layout, which has no ECO
   (the ECO stage stopped in its detailed route); DRC is the detailed
   router's last count, where the sign-off's routing check found none.
+- (6) the ECO stage rerun on the routed database of r12 (flow commit
+  542eb91), timed by the sign-off's timing checks; 287 clock trunk nets
+  had opens, so the slack is not a clean figure (``route_r12.rst``,
+  section 5).
+- (7) after repair on global-route parasitics; before it, setup -1.209 ns
+  (TNS -303.82 ns) and hold -0.017 ns.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

@@ -94,3 +94,81 @@ the extraction used in place. Sign-off gave -2.45 ns and -0.001 ns on the
 same database, so that figure was wrong, and the final stage now writes
 and reads back the extracted parasitics for each corner as the ECO stage
 does.
+
+5 The ECO rerun on r12
+======================
+
+With extraction in a session of its own (``flow/extract.tcl``), the ECO
+stage of flow commit 542eb91 ran through on the routed database of r12 at
+12 threads. It started from the same slack and made the same repair
+(43 buffers for slew and capacitance, 218 cells resized and 117 pin swaps
+for setup, to -0.370 ns against its margin, and 57 hold buffers), routed
+2,892 nets again and brought the detailed route to zero violations in 19
+minutes:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      13,197
+1      4,868
+2      4,685
+3      521
+4      74
+5      8
+6      8
+7      0
+=====  ==========
+
+It left 27 nets over the antenna ratio, since it had no repair round. The
+final stage read setup -0.704 ns (TNS -30.57 ns) and hold -0.019 ns on
+its extraction. The sign-off's timing checks on that layout
+(``signoff run --only timing,clocks``) found:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 287 of 99516 loaded nets have no or partial parasitics (unrouted or open?): clk_core, clknet_5_3__leaf_front_clk, ...
+         fail capacitance/func/slow_1p08V_125C: 106 pins over; worst fanout40708/X 723 fF (at most 300)
+         fail setup/func/slow_1p08V_125C: -1.0472 ns (at least 0), u_trellis/counter[3]$_DFFE_PN0P_/Q to u_trellis/rotated[2][49]$_DFFE_PP_/D; 587 of 17163 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.032038 ns (at least 0), u_extrinsic/word_data[24]$_DFF_P_/Q to u_extrinsic/apriori_ram[0].u_ram/u_macro/A_DIN[24]; 5 of 17139 endpoints miss
+         fail slew/func/typ_1p20V_25C: 233.3 ps (at most 150), u_param_bank/tr_rdata[25]$_DFF_P_/CLK; 14 of 7679 pins over
+
+Three faults of the flow were read from it, and each has a change:
+
+- Opens on the clock trunk. A connectivity scan of the extracted SPEF
+  (every pin of a net reached through its resistors) found no split net
+  before the ECO and 286 after, all clock trunk nets with the
+  double-width rule, none of them on a cell that the ECO moved. The
+  detailed router, started on a routed database, left them in pieces
+  (``clknet_4_12_0_front_clk`` lost its Metal2 segment from y 293.58 to
+  302.82 um). The ECO now takes the wires off every trunk net and routes
+  them again whole, as the first detailed route does.
+- Unmodelled nets. The ECO's timer has extracted parasitics for the nets
+  that existed when it started and none for the nets that repair makes
+  (EST-0027: wire load models); ``fanout40708``, a buffer of the ECO's
+  own repair_design, drives 723 fF. Buffering moved to the global-route
+  stage, where the router's estimates cover every new net, and the ECO's
+  setup repair is sizing and pin swaps only.
+- Corner parasitics. The sign-off's wire capacitance is 1,225.4 pF at
+  the slow corner, 1,094.1 pF at the typical and 962.8 pF at the fast,
+  12% over and under nominal, where the flow had timed both corners on
+  the nominal extraction. The slack of the tap rotation path above was
+  -0.704 ns in the flow and -1.047 ns in sign-off. The flow now writes
+  and reads a scaled extraction for each corner (``flow/parasitics.tcl``).
+
+The worst setup path after the ECO is the tap rotation in the trellis
+(``counter`` through the tap multiplexer, the add and the five-term
+multiply by 181 into ``rotated``): 36 cells and 7.63 ns of logic at the
+slow corner, against a period of 8.333 ns. Of the 109 endpoints that
+miss in a timing report on the final stage's extraction, 86 are
+``rotated`` registers.
+
+A second rerun of the ECO on r12, with every trunk net routed again whole
+and two antenna rounds after the route (4 threads), took the detailed
+route from 16,760 violations to none in its first call and left 23 nets
+over the antenna ratio. The first antenna round then stopped at 376
+violations after 12 passes (364 shorts, to the SRAMs' Metal4 supply bars
+in the sample column on sample-bank nets that repair had made), and the
+second at 747. A connectivity scan of its extraction found no split net,
+against 286 in the first rerun. The ECO keeps the whole rerouting of the
+trunk nets and has no antenna round.

@@ -156,6 +156,14 @@ leaf of its clock, or from the next branch up where that one has 8 loads.
 The sample and LLR macros are on the free core clock, ``param_ram`` on
 ``param_clk`` and both ``forward_ram`` on ``trellis_clk``.
 
+The builder's legalizer can leave a leaf buffer on the far side of a macro
+from its registers. In run r12 the leaf of five ``tr_rdata`` registers of
+``u_param_bank`` stood 250 um below ``param_ram`` with its registers above
+it, and its net, routed round the macro, reached 0.230 ns of slew at the
+typical corner against the limit of 0.150 ns. A leaf buffer more than
+40 um from the centre of its registers is therefore moved to that centre
+before the tree is legalized (27 leaves in run c13).
+
 10.6.2 Buffer levels
 ~~~~~~~~~~~~~~~~~~~~
 

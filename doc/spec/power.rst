@@ -38,6 +38,14 @@ Metal5 to TopMetal1         TopVia1 array at each crossing over an SRAM
 TopMetal1 to TopMetal2      TopVia2 array at each crossing
 ==========================  ==================================================
 
+Where a TopMetal1 strap crosses a macro edge, the SRAM grid's TopVia1
+array and a rail stack would land in the same strap a few tenths of a
+micron apart, against the TopVia1 size and spacing rules (TV1.a, TV1.b)
+and the Metal5 spacing. The rail stack is left out there (24 stacks on
+the block; ``flow/pdn.tcl``), and the rail is fed from its other straps.
+The first routed database of run r12, which still had them, gave 79
+TopVia1 and 2 Metal5 faults at these places.
+
 The SRAMs' supply pins are upright Metal4 bars, 2.81 um wide and 11.24 um
 apart for each net. The Metal5 straps cross every bar of every macro, so no
 macro depends on the standard-cell rails. Signals are routed on Metal2 to
