@@ -415,10 +415,19 @@ module eq_trellis #(
         end
     end
 
-    // One rotated field a cycle: 181 a / 256 with a = I - Q or I + Q
+    // One rotated field a cycle: 181 a / 256 with a = I - Q or I + Q, in two
+    // steps. The sum a is registered in the cycle whose counter selects the
+    // field (counter 0 to 11), and 181 a / 256 is written in the next
+    // (counter 1 to 12); the lane table first reads the rotated taps at
+    // counter 16. In one cycle the path from the counter through the tap
+    // multiplexer, the sum and the product was 7.6 ns of logic at the slow
+    // corner (run r12), in a period of 8.33 ns.
     logic [1:0]         rotate_tap;
     logic [1:0]         rotate_field;
     logic signed [12:0] rotate_input;
+    logic signed [12:0] rotate_sum;
+    logic [1:0]         rotate_tap_q;
+    logic [1:0]         rotate_field_q;
     logic signed [20:0] rotate_product;
 
     assign rotate_tap = 2'(counter[3:2]);
@@ -434,9 +443,18 @@ module eq_trellis #(
         end else begin
             rotate_input = 13'(value_i) - 13'(value_q);
         end
-        rotate_product = (21'(rotate_input) <<< 7) + (21'(rotate_input) <<< 5) + (21'(rotate_input) <<< 4)
-                       + (21'(rotate_input) <<< 2) + 21'(rotate_input);
     end
+
+    always_ff @(posedge clk) begin
+        if (state == PREPARE) begin
+            rotate_sum <= rotate_input;
+            rotate_tap_q <= rotate_tap;
+            rotate_field_q <= rotate_field;
+        end
+    end
+
+    assign rotate_product = (21'(rotate_sum) <<< 7) + (21'(rotate_sum) <<< 5) + (21'(rotate_sum) <<< 4)
+                          + (21'(rotate_sum) <<< 2) + 21'(rotate_sum);
 
     // GMSK has no rotated taps and keeps taps 3 and 4 in rotated[0] and [1]
     always_ff @(posedge clk) begin
@@ -447,8 +465,8 @@ module eq_trellis #(
                 end
             end
         end
-        if ((state == PREPARE) && (counter < 6'd12) && modulation) begin
-            rotated[rotate_tap][rotate_field] <= 13'(rotate_product >>> 8);
+        if ((state == PREPARE) && (counter >= 6'd1) && (counter <= 6'd12) && modulation) begin
+            rotated[rotate_tap_q][rotate_field_q] <= 13'(rotate_product >>> 8);
         end
     end
 
