@@ -311,7 +311,10 @@ Port                     Dir    Description
 
 A pass reads parameter words 0 to 5, of which word 0 gives only the training
 sequence code, and builds the rotated taps and the lane table in 28 cycles
-before the first segment. Modulation, presence and a priori input come with
+before the first segment. A rotated field takes two steps: the sum
+a = I - Q or I + Q is registered in the cycle that selects the field, and
+181 a / 256 is written in the next, so the twelve fields of 8PSK are
+written in cycles 1 to 12 and the lane table first reads them in cycle 16. Modulation, presence and a priori input come with
 ``start``, and ``start_modulation`` and ``start_present`` must equal bits 1
 and 0 of parameter word 0. Without a priori input no ``apr_re`` is issued. None of the ports
 has back-pressure, and the unit holds nothing between passes.
