@@ -9,16 +9,20 @@ the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
 ![Routed block, run r12](runs/route.png)
 
-**State: not signed off.** RTL freeze is declared. The floorplan now
-faces both forward-metric RAMs to the trellis and keeps the sample
-column's channels nearly empty, which took global routing to zero
-overflow and let the detailed router converge. Run r12 is the current
-layout, from synthesis to GDS. The whole sign-off run, DRC included, was
-made on its first routed database, and every check but DRC again on its
-final layout. Its misses are listed below and in `signoff/pending`; setup
-and hold are still open, because the ECO stage stopped in its detailed
-route. The figures are those of the flow at commit 89e914e on the RTL
-of commit ab0a302.
+**State: not signed off.** Run r12 is the current layout, from synthesis
+to GDS, and the figures below are those of its sign-off runs (flow
+commit 89e914e, RTL ab0a302), with the ECO rerun on it (run r12e, flow
+commit 542eb91) where named. That rerun showed four faults of the flow,
+each now changed: the ECO's detailed route left opens in 286 clock trunk
+nets, its timer had no parasitics for the nets that repair made, the
+flow timed both corners on the nominal extraction where sign-off scales
+wires 12% up and down, and repair on global-route parasitics was missing,
+so the sample bank's read nets reached the ECO with up to 280 fF on
+size-1 gates. The power grid's TopVia1 clashes beside the macros and the
+far clock leaf of `u_param_bank` are changed too. Run r13, `make signoff`
+from a clean checkout with these changes, had not reached its sign-off
+when this was written (see `runs/route_r13.rst`), so `make signoff` from a
+clean checkout has still not been seen to run to its end.
 
 ## RTL freeze
 
@@ -28,9 +32,21 @@ wrappers on gated clocks get a reset (the register-started BIST failed
 at gate level), and two trellis assertions wait for reset (they fired
 before reset in a simulation with random start values). The
 synthesis script keeps register arrays word by word, so that the
-comparison with the RTL pairs the right registers. Coverage is 99.7% of
-lines and 99.0% of branches, and `make ci` runs the coverage check. Later
-RTL changes need a reason from a report, a review or a failing test.
+comparison with the RTL pairs the right registers. `make ci` runs the
+coverage check. Later RTL changes need a reason from a report, a review or
+a failing test.
+
+One change has been made since, at commit 209d05e: the trellis's tap
+rotation registers the sum before the multiply by 181. The sign-off of
+run r12e missed setup by 1.047 ns at the slow corner on that path (36
+cells and 7.63 ns of logic in the 8.33 ns period; 86 of the 109 endpoints
+that missed in the flow's report). The pass length is unchanged (the lane
+table first reads the rotated taps four cycles after the last is
+written). On the new RTL the bench passes 17 of 17, coverage is 99.7% of
+lines and 99.0% of branches, and mutants are caught 29 of 30 and 17 of 20
+(`signoff --only bench,coverage,mutants`); synthesis, gate-level
+simulation, equivalence and the layout of it have not been run. Runs r12
+and r13 are of the RTL of ab0a302.
 
 ## Targets
 
@@ -56,15 +72,15 @@ freeze RTL.
 | Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` |
 | Utilization | 56% at synthesis | 56.0% at synthesis, 61.7% placed, 63.8% routed (fill left out) | runs s11, p12, `check_floorplan` on the final database |
 | Outline | 3:2 | 2,434.56 x 1,623.04 um | run s11, datasheet section 12.1 |
-| Setup, slow corner | 0 | func -2.446 ns, bist -2.446 ns (1,299 endpoints, sample bank read into `tr_rdata`); shift +4.025 ns | sign-off of r12, extracted |
-| Hold, fast corner | 0 | -0.068 ns in func, bist and shift (19 endpoints, write data of `apriori_ram[1]`); -0.0005 ns at the slow corner | sign-off of r12, extracted |
+| Setup, slow corner | 0 | func -2.446 ns, bist -2.446 ns (1,299 endpoints, sample bank read into `tr_rdata`); shift +4.025 ns. After the ECO: -1.047 ns in func and bist (587 endpoints, tap rotation into `rotated`), with 287 trunk nets open | sign-off of r12; r12e by `signoff --only timing,clocks` |
+| Hold, fast corner | 0 | -0.068 ns in func, bist and shift (19 endpoints, write data of `apriori_ram[1]`); -0.0005 ns at the slow corner. After the ECO: -0.032 ns (5 endpoints, write data of `apriori_ram[0]`) | sign-off of r12; r12e |
 | Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3, port skew within its limit on every clock | sign-off of r12 |
 | Clock insertion, skew | 3.0 ns, 0.6 ns | 2.328 ns, 0.378 ns | run r12, `check_clock` on the final database |
-| Clock slew | 0.150 ns at the typical corner | 0.230 ns on 15 register clock pins of `u_param_bank` | sign-off of r12 |
+| Clock slew | 0.150 ns at the typical corner | 0.230 ns on 15 register clock pins of `u_param_bank` (0.233 ns on 14 after the ECO) | sign-off of r12; r12e |
 | Trunk rule | 2x width and spacing | 433 of 433 trunk nets | `check_clock` on the final database |
 | Routing | no overflow, no violation | global overflow 0; the sign-off's routing check passes; the detailed router's own count ended at 71 | runs g12 and r12 |
 | Antennas | none | 1 net at ratio 224 (limit 200) | sign-off of r12 |
-| Slew and capacitance | Liberty limits | 217 pins over slew and 118 over capacitance at the slow corner, sample bank nets | sign-off of r12 |
+| Slew and capacitance | Liberty limits | 217 pins over slew and 118 over capacitance at the slow corner, sample bank nets (150 and 106 after the ECO) | sign-off of r12; r12e |
 | Power at the workload | none given | 75.8 mW | sign-off of r12 |
 | Static IR drop | 1.6% at peak power | 1.78 mV on VDD (0.15%), 1.70 mV on VSS | sign-off of r12, `make maps` (`runs/ir_map.png`) |
 | Electromigration | 60% of LEF limit at 1.25x | worst 30.8% of the limit, on Metal1 | `make em` on the sign-off of r12 (`runs/em_map.png`) |
@@ -77,38 +93,40 @@ freeze RTL.
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO stage (`flow/eco.tcl`) repaired slew, capacitance, setup and hold
-  on extracted parasitics (setup to -0.37 ns with its 0.05 ns margin, 57
-  hold buffers) and then stopped in its detailed route on 55 nets with
-  non-orthogonal wires (DRT-1010). The final layout of r12 is therefore
-  the routed database without the ECO. The extraction had rewritten the
-  router's patch wires in the same session; it now runs in a session of
-  its own (`flow/extract.tcl`), and the ECO also reroutes nets whose pins
-  were swapped. A rerun of the ECO on r12 with these changes passed the
-  point where it had stopped and was routing (4,685 violations after its
-  second pass) when these figures were taken; its result is not in them,
-  and `make signoff` from a clean checkout has not yet been run to its
-  end.
-- The RTL comparison of the whole run on the first routed database
+- `make signoff` from a clean checkout has not been seen to run to its
+  end. Run r13 is that command on the flow as it now stands; its
+  detailed route took 2 h 29 min to 107 violations at 12 threads, against
+  85 minutes for r12, and it had not reached the ECO when these figures
+  were taken (`runs/route_r13.rst`).
+- Setup misses at the slow corner: by 2.446 ns on the sample bank's read
+  into `tr_rdata` in the sign-off of r12, and by 1.047 ns on the tap
+  rotation after the ECO (r12e). The ECO of r12e repaired the read path;
+  the tap rotation is split in the RTL since (commit 209d05e), which has
+  not been laid out yet. Hold misses by 0.032 ns to 0.068 ns on SRAM write
+  data at the fast corner.
+- The ECO's repair has no parasitics for the nets it makes (EST-0027), so
+  buffering was moved to the global-route stage and the ECO sizes and
+  swaps pins only for setup. Its repair_design and hold buffers still
+  make such nets.
+- Slew and capacitance limits fail on the sample bank's nets, and the
+  clock slew limit at the typical corner on 15 clock pins of
+  `u_param_bank` (the leaf-buffer move of `flow/cts.tcl` is meant for it
+  and has not reached a sign-off yet).
+- Antennas: one net at ratio 224 in r12; the ECO has no antenna round
+  (on r12 a round stopped at 376 shorts to the SRAMs' supply bars) and
+  left 23 nets over the ratio. The SRAMs' LEF has no antenna values, so
+  nets across a macro's edge are not checked for antennas by the flow or
+  the sign-off, and no diode stands beside the macro pins yet.
+- DRC of a final layout has not been run. The first routed database of
+  r12 gave 103 faults: 79 TopVia1 and 2 Metal5 in the grid beside the
+  macros, which `flow/pdn.tcl` now avoids (no TopVia1 cut pair of two
+  vias closer than 0.42 um in the grid of r13), and 22 Metal2 at pins.
+  The recording run (`runs/signoff.csv`) waits for a whole run on the
+  final layout.
+- The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
   on the final layout. The cause was not established.
-- The TopVia1 faults of DRC lie in the power grid where the core and SRAM
-  grids meet beside `param_ram` and the LLR column.
-- Setup misses by 2.446 ns at the slow corner on the sample bank's read
-  into `tr_rdata` (worst from `A_DOUT[44]` of `sample_ram[6]`), where the
-  SRAM's access time alone is 5.6 ns of the 8.33 ns period. Hold misses
-  by 0.068 ns at the fast corner on the write data of `apriori_ram[1]`.
-  Both wait for the ECO.
-- Slew and capacitance limits fail on the same nets, and the clock slew
-  limit at the typical corner on 15 clock pins of `u_param_bank`.
-- One antenna net is left at ratio 224. DRC of the final layout has not
-  been run; its first routed database gave the figures in
-  `runs/signoff_r12.rst`. The recording run (`runs/signoff.csv`) waits for
-  a whole run on the final layout.
-- The SRAMs' LEF has no antenna values, so nets across a macro's edge are
-  not checked for antennas by the flow or the sign-off, and no diode
-  stands beside the macro pins yet.
 - Port budgets for `test_*`, `clk_*` and `rst_*` and the shift-mode copies
   of the locked budgets are in `signoff/bhaktapur_eq.toml` as the project's
   own, because the locked limits give none for them.
@@ -124,7 +142,7 @@ Each open sign-off item stands in `signoff/pending` with its figure.
 | `make synth` | ORFS synthesis at both corners, cells per unit |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
 | `make cts` | the clock tree, then timing repair; `make timing-cts` and `make check-clock` report it |
-| `make global-route`, `make route`, `make eco`, `make final` | global route with antenna repair and fill, detailed route with antenna repair, electrical and timing repair on extracted parasitics, and the final database, DEF, netlist and extracted timing |
+| `make global-route`, `make route`, `make eco`, `make final` | global route with repair on its parasitics, antenna repair and fill; detailed route with antenna repair; extraction and the ECO (sizing, hold and slew repair on each corner's extraction, trunk nets rerouted); and the final database, DEF, netlist and extracted timing |
 | `make gds` | the GDS, streamed by KLayout from the final DEF |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC, in `build/pnr/views` |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run, and the project's own checks on the final layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
