@@ -10,7 +10,9 @@ Run r13: ``make signoff`` from a clean checkout
 =====
 
 Run r13 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a fresh
-clone of the repository, on the freeze RTL (ab0a302). It started at flow
+clone of the repository, on the freeze RTL (ab0a302). It was stopped in
+the antenna rounds of its detailed route (section 4), and the stages after
+the route were run by hand as run r13t (section 5). It started at flow
 commit 9247c13; the stages from extraction on ran from commit 134183f,
 which was pulled into the clone while the detailed router was running and
 changed no stage before it. Its stages are s13 to r13 in ``index.rst``.
@@ -57,3 +59,65 @@ hold -0.017 ns. Repair then ran:
 Antenna repair while global inserted 176 jumpers and 219 diodes. After
 fill, setup was -0.411 ns (TNS -19.15 ns) at the slow corner and hold
 +0.011 ns at the fast corner, on global-route parasitics.
+
+4 Detailed route
+================
+
+The detailed router ran 13 passes at 12 threads in 2 h 29 min and left
+107 violations; the last six passes, on stubborn tiles, took 3 to 20
+minutes each with under two cores busy. Run r12 had taken 85 minutes to
+65 violations.
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      56,569
+1      29,505
+2      26,364
+3      1,795
+4      440
+5      311
+6      232
+7      180
+8      153
+9      144
+10     118
+11     107
+12     107
+=====  ==========
+
+The route has 6.16 m of wire (Metal2 1.74 m, Metal3 2.29 m, Metal4
+1.11 m, Metal5 1.02 m) and 701,503 vias. check_antennas then found 54
+nets over the ratio, and the first repair round began.
+
+The first round inserted 72 diodes and routed again; its passes went
+1,774, 384, 329, 198, 198, 195, 190, 190, 190, at 3 to 20 minutes each.
+The run was stopped in that round, 3 h 3 min after the detailed route
+began, since the second round, the ECO, the final stage and a sign-off
+of about 90 minutes would not have finished in the time the machine had
+left for it. The
+routed database before the antenna rounds (``9_route_unrepaired.odb``)
+was kept for the ECO trial in section 5.
+
+5 ECO trial on the routed database of r13
+=========================================
+
+The stages after the detailed route were run by hand, at 8 threads and
+with the scripts of the flow as committed, on r13's routed database
+before its antenna rounds (run r13t): extraction of the nominal and both
+scaled corners, the ECO and the final stage. The ECO read on the scaled
+extraction:
+
+.. code-block:: text
+
+   timing route before eco slow setup WNS -1.390 ns TNS -392.40 ns, hold WNS 0.062 ns TNS 0.00 ns
+   timing route before eco fast setup WNS 3.120 ns TNS 0.00 ns, hold WNS -0.083 ns TNS -0.36 ns
+   eco: 187 slew and capacitance misses before repair
+
+The worst setup endpoint was the write data of ``sample_ram[6]``
+(``A_DIN[6]``). repair_design inserted 40 buffers in 215 nets and resized
+23 cells; setup repair by sizing and pin swaps took setup from -1.390 ns
+to -0.500 ns against its margin (281 cells sized up, 114 pin swaps; 24
+endpoints left, the worst ``u_sample_bank/tr_rdata[35]``), and hold
+repair inserted 72 buffers. 3,917 nets, the 433 trunk nets among them,
+were routed again.
