@@ -48,14 +48,17 @@ utl::report [format "timing global route: setup WNS %.3f ns TNS %.2f ns, hold WN
 # repaired first, then setup and hold, each with an incremental route of
 # the nets it changed. The margins match the ECO's (eco.tcl). On the r12
 # tree this took about ten minutes and left setup at -0.33 ns.
-global_route -start_incremental
+# Every global_route call sets whether congestion is allowed, and the
+# incremental updates during repair stop on any overflow that is left
+# without it (GRT-0232, run g14 with 4 overflow after 40 iterations).
+global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports test_scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
     -max_buffer_percent 1
 repair_timing -hold -hold_margin 0.05

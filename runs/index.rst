@@ -70,6 +70,11 @@ p13    ab0a302      placement   +0.013     0.00       n/r        n/a       n/a  
 c13    ab0a302      clock tree  -0.112     -0.15      +0.040     n/a       n/a      n/r       n/r
 g13    ab0a302      global      -0.411     -19.15     +0.011     0         n/a      n/r       n/r
                     route (7)
+r13    ab0a302      detailed    n/r        n/r        n/r        0         107      n/r       n/r
+                    route (8)
+s14    209d05e      synthesis   n/a        n/a        n/a        n/a       n/a      76,868    0.981
+p14    209d05e      placement   +0.024     0.00       n/r        n/a       n/a      96,172    1.256
+c14    209d05e      clock tree  -0.043     -0.09      +0.040     n/a       n/a      n/r       n/r
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -90,6 +95,11 @@ Notes to the table:
   section 5).
 - (7) after repair on global-route parasitics; before it, setup -1.209 ns
   (TNS -303.82 ns) and hold -0.017 ns.
+- (8) stopped in the first antenna round at 190 violations; run r13t
+  takes its routed database before the rounds through the ECO and the
+  final stage (``route_r13.rst``).
+- Runs s14 to c14 are of the RTL with the tap rotation in two steps
+  (commit 209d05e), on the flow of commit a9d6677.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
