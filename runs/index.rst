@@ -75,6 +75,8 @@ r13    ab0a302      detailed    n/r        n/r        n/r        0         107  
 s14    209d05e      synthesis   n/a        n/a        n/a        n/a       n/a      76,868    0.981
 p14    209d05e      placement   +0.024     0.00       n/r        n/a       n/a      96,172    1.256
 c14    209d05e      clock tree  -0.043     -0.09      +0.040     n/a       n/a      n/r       n/r
+g14    209d05e      global      -0.227     -1.19      -0.023     4         n/a      n/r       n/r
+                    route (9)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -98,8 +100,11 @@ Notes to the table:
 - (8) stopped in the first antenna round at 190 violations; run r13t
   takes its routed database before the rounds through the ECO and the
   final stage (``route_r13.rst``).
-- Runs s14 to c14 are of the RTL with the tap rotation in two steps
-  (commit 209d05e), on the flow of commit a9d6677.
+- (9) after repair on global-route parasitics, at the slow corner for
+  setup and hold; the stage then stopped before writing its database
+  (``route_r13.rst``, section 6).
+- Runs s14 to g14 are of the RTL with the tap rotation in two steps
+  (commit 209d05e), on the flow of commit a9d6677, and g14 of e921334.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

@@ -121,3 +121,40 @@ to -0.500 ns against its margin (281 cells sized up, 114 pin swaps; 24
 endpoints left, the worst ``u_sample_bank/tr_rdata[35]``), and hold
 repair inserted 72 buffers. 3,917 nets, the 433 trunk nets among them,
 were routed again.
+
+The ECO's detailed route, with the trunk nets routed whole, went 21,640,
+3,980, 3,378, 440, 213, 146, 118, 116, 112 and 104 violations in its
+first ten passes at 8 threads, the later passes again slow on stubborn
+tiles.
+
+6 The new RTL to global route
+=============================
+
+Runs s14 to g14 take the RTL with the tap rotation in two steps (commit
+209d05e) through the flow in the build folder of the repository, at 4
+threads and then 6. Synthesis gave 76,868 logic cells (trellis 52,170,
+with 17 more registers), placement 96,172 cells at 61.6% with setup
++0.024 ns, and the clock tree setup -0.043 ns and hold +0.040 ns. The
+global router left 4 overflow after its 40 extra iterations, and the
+first incremental update in the repair stopped on it (GRT-0232), since
+every ``global_route`` call resets whether congestion is allowed; the
+incremental starts now allow it (commit e921334). In the rerun, the
+repair on global-route parasitics took setup from -2.322 ns (TNS
+-299.41 ns) to -1.349 ns after slew and capacitance repair, and to
+-0.244 ns against its margin of 0.05 ns after setup repair (245 buffers,
+529 cells sized, 60 buffers removed, 189 pin swaps), with 7 endpoints
+left, the worst ``u_sample_bank/tr_rdata[9]``. The tap rotation is no
+longer among the worst paths. After hold repair (1 buffer) and the
+incremental route:
+
+.. code-block:: text
+
+   timing global route after repair: setup WNS -0.227 ns TNS -1.19 ns, hold WNS -0.023 ns
+
+Antenna repair and fill followed, and the stage then stopped on its
+closing report (``EST-0005 Run global_route before estimating parasitics
+for global routing``), which had passed in r13 with no overflow left; no
+global-route database of g14 was written. That fault is open.
+
+The ECO of r13t was in its eleventh pass at 94 violations when these
+records were closed, so r13t has no final-stage figures.

@@ -20,9 +20,15 @@ wires 12% up and down, and repair on global-route parasitics was missing,
 so the sample bank's read nets reached the ECO with up to 280 fF on
 size-1 gates. The power grid's TopVia1 clashes beside the macros and the
 far clock leaf of `u_param_bank` are changed too. Run r13, `make signoff`
-from a clean checkout with these changes, had not reached its sign-off
-when this was written (see `runs/route_r13.rst`), so `make signoff` from a
-clean checkout has still not been seen to run to its end.
+from a clean checkout with these changes, was stopped in the antenna
+rounds of its detailed route, which had taken 2 h 29 min; the ECO and the
+final stage were run by hand on its routed database (run r13t), and no
+sign-off was run on it (`runs/route_r13.rst`). So `make signoff` from a
+clean checkout has still not been seen to run to its end. The RTL has
+one change since freeze (below); its runs s14 to g14 reached global
+route, where repair left setup at -0.227 ns on global-route parasitics
+with the tap rotation no longer among the worst paths, and the stage
+then stopped on its closing report (open item below).
 
 ## RTL freeze
 
@@ -96,8 +102,13 @@ Each open sign-off item stands in `signoff/pending` with its figure.
 - `make signoff` from a clean checkout has not been seen to run to its
   end. Run r13 is that command on the flow as it now stands; its
   detailed route took 2 h 29 min to 107 violations at 12 threads, against
-  85 minutes for r12, and it had not reached the ECO when these figures
-  were taken (`runs/route_r13.rst`).
+  85 minutes for r12, with passes of up to 20 minutes on under two cores,
+  and its first antenna round stalled at 190; it was stopped there
+  (`runs/route_r13.rst`). The whole flow plus sign-off now needs more
+  than five hours, most of it in the detailed router's last passes.
+- The global-route stage stops on its closing timing report (EST-0005)
+  when overflow is left after its 40 iterations (run g14, 4 overflow);
+  repair, antenna repair and fill had run, but no database was written.
 - Setup misses at the slow corner: by 2.446 ns on the sample bank's read
   into `tr_rdata` in the sign-off of r12, and by 1.047 ns on the tap
   rotation after the ECO (r12e). The ECO of r12e repaired the read path;
