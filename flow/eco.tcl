@@ -79,7 +79,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 set before [instance_states]
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports test_scan_en]
 # Each corner reads its own scaled extraction (parasitics.tcl). A net
 # that repair makes or merges has no extracted parasitics and the timer
