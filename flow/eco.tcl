@@ -138,7 +138,7 @@ filler_placement $fill_cells
 global_connect
 set route_args [list \
     -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 12 \
+    -droute_end_iter 8 \
     -or_seed 1 \
     -verbose 1]
 detailed_route {*}$route_args

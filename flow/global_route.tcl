@@ -77,7 +77,10 @@ utl::report [format "timing global route after repair: setup WNS %.3f ns TNS %.2
 # --------------------------------------------------------------------------
 # Diodes go in while the routes are still global. The detailed route
 # repairs what is left after it.
-repair_antennas -ratio_margin 10 -iterations 3
+# Congestion must be allowed here too: the repair reroutes the nets it
+# changes, and with overflow left (run g14: 4) the stage's closing report
+# then found no global routes (EST-0005) and no database was written.
+repair_antennas -ratio_margin 10 -iterations 3 -allow_congestion
 check_antennas -report_file $build/reports/antenna_global_route.rpt
 
 # --------------------------------------------------------------------------
@@ -92,7 +95,14 @@ check_placement -verbose
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
-estimate_parasitics -global_routing
+# Should the routes still be gone, the whole design is routed again, with
+# a warning in the log, so that the guides match the placement written.
+if {[catch {estimate_parasitics -global_routing} msg]} {
+    utl::warn FLW 32 "no global routes after antenna repair and fill ($msg); routing again"
+    global_route -congestion_iterations 40 -allow_congestion \
+        -congestion_report_file $build/reports/congestion_final.rpt
+    estimate_parasitics -global_routing
+}
 foreach corner {slow fast} {
     utl::report [format "timing global route %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
