@@ -89,7 +89,42 @@ unset_case_analysis [get_ports test_scan_en]
 # buffers of repair_design and the hold buffers are the exceptions: the
 # first split nets that extraction shows over their limits, the second
 # sit beside their loads.
+#
+# Antenna diodes count as loads in repair_design's fanout check, not in the
+# sign-off's (IHP: at most 8, antenna diodes aside). All 28 fanout misses
+# that the ECO of run r14 found were nets of at most 8 loads with diodes
+# on top (up to 16 of them), and the fanout buffers it put in, size 1 and
+# without parasitics in this timer, drove up to 1.2 pF along the sample
+# column. Such nets are held from repair_design.
+set diode_held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+        continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr diodes
+        } else {
+            incr loads
+        }
+    }
+    if {$diodes > 0 && $loads <= 8 && $loads + $diodes > 8} {
+        lappend diode_held $net
+    }
+}
+utl::report "eco: [llength $diode_held] nets over the fanout limit only by their antenna diodes, held from repair_design"
+foreach net $diode_held {
+    $net setDoNotTouch 1
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $diode_held {
+    $net setDoNotTouch 0
+}
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports test_scan_en]

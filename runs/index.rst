@@ -77,6 +77,12 @@ p14    209d05e      placement   +0.024     0.00       n/r        n/a       n/a  
 c14    209d05e      clock tree  -0.043     -0.09      +0.040     n/a       n/a      n/r       n/r
 g14    209d05e      global      -0.227     -1.19      -0.023     4         n/a      n/r       n/r
                     route (9)
+g14b   209d05e      global      -1.392     -2.64      -0.023     4         n/a      n/r       n/r
+                    route (10)
+r14    209d05e      detailed    -3.342     -206.59    -0.130     4         327      n/r       n/r
+                    route (11)
+e14    209d05e      ECO and     -5.729     -233.29    -0.203     n/a       97       n/r       n/r
+                    final (12)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -105,6 +111,16 @@ Notes to the table:
   (``route_r13.rst``, section 6).
 - Runs s14 to g14 are of the RTL with the tap rotation in two steps
   (commit 209d05e), on the flow of commit a9d6677, and g14 of e921334.
+- (10) run r14, ``make signoff`` at flow commit ab442f3, from the
+  outputs of s14 to c14 (``route_r14.rst``): the global-route stage's
+  closing report after antenna repair and fill; after timing repair it
+  read -0.227 ns, as in g14. Hold is at the fast corner.
+- (11) on the scaled extraction of the routed database, as the ECO read
+  it; DRC after the main route's passes 0 to 8 was 141, after two antenna
+  rounds 327.
+- (12) the final stage's report on its own extraction; DRC is the ECO
+  route's last count. The sign-off figures of r14 are in
+  ``route_r14.rst``, section 6.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -125,6 +141,10 @@ The runs that decided something have records of their own:
 - ``signoff_r7.rst``: the first whole sign-off run, on run r7.
 - ``route_r12.rst`` and ``signoff_r12.rst``: run r12 from global route to
   GDS, and its sign-off runs.
+- ``route_r13.rst``: run r13, stopped in its antenna rounds, and the ECO
+  trial r13t.
+- ``route_r14.rst``: run r14, ``make signoff`` to its end with the whole
+  sign-off, and the ECO trial r14e.
 - Run c6 is described with its figures in the datasheet, section 10.6: an
   insertion delay of 2.467 ns and a skew of 0.466 ns on ``clk_core``, the
   largest clock fanout 8, and 452 trunk nets with the double-width rule.

@@ -1,0 +1,181 @@
+.. ===========================================================================
+.. route_r14.rst : run r14, make signoff on the RTL of commit 209d05e
+.. ===========================================================================
+
+=====================================================
+Run r14: ``make signoff`` on the RTL of commit 209d05e
+=====================================================
+
+1 Run
+=====
+
+Run r14 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a fresh
+clone of the repository at flow commit ab442f3, on the RTL of commit
+209d05e (the tap rotation in two steps). Its build folder started with
+the outputs of runs s14 to c14 (synthesis, floorplan, scan, power grid,
+placement and clock tree), which the same committed files had made: each
+stage's signature is a digest of its inputs' content, so make went on
+from the global-route stage, the first whose script had changed. Its
+stages are g14b to f14 in ``index.rst``.
+
+The changes against run g14, which had stopped in the global-route
+stage, are:
+
+- Global route: antenna repair allows congestion. With overflow left
+  after the global router's 40 iterations, the repair's own reroute
+  otherwise left no global routes, and the stage's closing report
+  stopped on EST-0005 (run g14). Should the routes still be missing, the
+  stage now routes the design again with a warning (FLW-0032).
+- Detailed route: the main route is held to passes 0 to 8 and each
+  antenna round's route to passes 0 to 4; the ECO's route to passes 0 to
+  8. In run r13, passes 9 to 12 of the main route took 74 minutes for 46
+  fewer violations, and the first antenna round stayed at 190 to 198
+  violations from its fourth pass on.
+
+2 Global route
+==============
+
+The first global route left 4 overflow after its 40 extra iterations,
+all at the left end of the sample column (x about 600 um, y 1,015 to
+1,138 um), one of them in a tile with no capacity. Repair on its
+parasitics:
+
+.. code-block:: text
+
+   timing global route: setup WNS -2.322 ns TNS -299.41 ns, hold WNS -0.035 ns
+   [INFO RSZ-0038] Inserted 125 buffers in 131 nets.
+   [INFO RSZ-0059] Removed 60 buffers.
+   [INFO RSZ-0040] Inserted 245 buffers.
+   [INFO RSZ-0051] Resized 529 instances: 529 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   timing global route after repair: setup WNS -0.227 ns TNS -1.19 ns, hold WNS -0.023 ns
+
+Antenna repair found 263 violations, inserted 163 jumpers and 271
+diodes in three iterations, and ended with none; the global routes were
+kept (no FLW-0032). After fill the stage's closing report read:
+
+.. code-block:: text
+
+   timing global route slow setup WNS -1.392 ns TNS -2.64 ns, hold WNS 0.035 ns TNS 0.00 ns
+   timing global route fast setup WNS 2.950 ns TNS 0.00 ns, hold WNS -0.023 ns TNS -0.04 ns
+
+The -1.392 ns is one endpoint, ``u_param_bank/param_ram/bist_mismatch[7]``:
+a size-1 NAND3 in the BIST compare of ``param_ram`` drives 248 fF
+(fanout 2) with a 3.36 ns slew. The net's three pins (the NAND3, the
+NOR2B it drives and the diode ``ANTENNA_23`` that antenna repair put on
+it) lie within 100 um of each other, but its global route runs about
+1.4 mm, up to y = 965 um, out to x = 1,224 um and down to y = 547 um,
+from pins at x = 729 to 735 um and y = 699 to 799 um. The path was not among the misses after timing repair, so the
+detour came with the diode's incremental reroute; the incremental router
+was not examined further. The next endpoints are the sample bank's reads
+into ``tr_rdata`` (-0.23 ns). The ECO's repair_design sees the slew.
+
+3 Detailed route
+================
+
+The detailed router ran passes 0 to 8 at 14 threads in 1 h 18 min to 141
+violations (r13: 2 h 29 min for 13 passes to 107, 153 after its pass 8).
+The route has 6.35 m of wire (Metal2 1.56 m, Metal3 2.26 m, Metal4
+1.34 m, Metal5 1.20 m) and 719,573 vias.
+
+=====  ==========  =======
+Pass   Violations  Minutes
+=====  ==========  =======
+0      53,319      15.7
+1      28,220      14.9
+2      26,121      15.0
+3      1,612       8.0
+4      599         6.0
+5      288         5.9
+6      225         4.5
+7      169         3.5
+8      141         4.9
+=====  ==========  =======
+
+Of the 141 violations, 139 are on Metal2 (87 spacing, 52 shorts), and
+112 involve a clock net, mostly trunk nets with the double-width rule:
+``clknet_0_param_clk`` and ``clknet_2_1_0_param_clk`` 15 each,
+``clknet_5_3_0_clk_core_regs`` 14. They cluster at x = 750 to 900 um,
+y = 550 to 850 um, and x = 1,500 to 1,600 um, y = 400 to 500 um. Of run
+r13's 107, 94 involved a clock net in the same way. The wide trunk nets
+reach the pins of their buffers on Metal2 among dense logic; these tiles
+are the slow last passes. (Read from the router's report after pass 8.)
+
+Two antenna rounds followed. check_antennas found 48 nets over the
+ratio; the first round inserted 96 diodes and its route went 1,972, 551,
+486, 257 and 242 violations in passes 0 to 4; the second found 2 nets,
+inserted 4 diodes and ended at 327 violations (512, 362, 351, 329, 327),
+with 1 net left over the ratio. Each round took about 15 minutes. Each
+round thus traded antenna violations for spacing and shorts; the
+detailed route stage took 1 h 55 min in all.
+
+4 ECO
+=====
+
+Extraction of the three corners took about a minute. The ECO read on the
+scaled extraction:
+
+.. code-block:: text
+
+   timing route before eco slow setup WNS -3.342 ns TNS -206.59 ns, hold WNS -0.067 ns TNS -0.10 ns
+   timing route before eco fast setup WNS 3.092 ns TNS 0.00 ns, hold WNS -0.130 ns TNS -0.77 ns
+   eco: 275 slew and capacitance misses before repair
+
+The worst endpoint is again ``u_param_bank/param_ram/bist_mismatch[7]``
+(section 2). repair_design resized 34 cells and inserted 65 buffers in
+268 nets (146 slew, 126 capacitance and 28 fanout misses). Setup repair
+by sizing and pin swaps (428 cells sized up, 108 pin swaps) took the
+other endpoints' total from -197.9 ns to -11.3 ns, and left 31 endpoints
+against its margin with the worst at -3.151 ns on that one path, whose
+new buffer the ECO's timer sees without parasitics. Hold repair inserted
+62 buffers (hold +0.051 ns against the margin in the timer). 4,456 nets,
+the 428 trunk nets among them, were routed again.
+
+The ECO's detailed route, with those nets and the trunk nets routed
+again, went 27,493, 4,960, 4,102, 668, 310, 210, 144, 123 and 97
+violations in passes 0 to 8 and took 41 minutes at 14 threads. The wire
+grew from 6.354 m to 6.483 m. check_antennas on the final database
+found 49 nets over the ratio (1 before the ECO): the ECO has no antenna
+round.
+
+5 Final stage
+=============
+
+The final stage (extraction of the three corners, the final database,
+DEF, netlist and GDS) read:
+
+.. code-block:: text
+
+   timing route slow setup WNS -5.729 ns TNS -233.29 ns, hold WNS -0.206 ns TNS -0.41 ns
+   timing route fast setup WNS 3.074 ns TNS 0.00 ns, hold WNS -0.203 ns TNS -0.50 ns
+
+So the ECO made setup worse, from -3.342 ns (one endpoint below -0.5 ns)
+to -5.729 ns. The worst paths, read with ``report_checks`` on the final
+database and its slow extraction:
+
+- ``u_sample_bank/fr_rdata[45]`` (-5.729 ns): the SRAM output of
+  ``sample_ram[4]`` into a size-1 inverter that drives 0.849 pF (5.27 ns
+  slew).
+- ``u_trellis/rotated[0][34]`` (-2.695 ns): 4.5 ns of logic from
+  ``rotate_sum`` as planned, then an XNOR2 driving 0.157 pF and a size-1
+  inverter driving 0.511 pF to five loads.
+- Recovery at ``u_sample_bank/bist_men_q[4..7]/RESET_B`` (-2.862 ns): the
+  core reset through a chain of size-1 buffers driving 0.54 and 0.57 pF.
+
+Comparing the slow extraction of the final database with that of the
+routed one before the ECO: 131 nets gained more than 50 fF, most of them
+in the sample bank, and the 127 nets that the ECO made include the four
+largest, 0.54 to 1.20 pF each, on the outputs of size-1 buffers named
+``fanout*``, whose loads spread over the sample column (y = 170 to
+1,387 um) or across the core. A count on the routed database found 30
+nets with more than 8 loads when antenna diodes are counted, 28 of them
+with at most 8 without (up to 16 diodes on one net), which is the ECO's
+RSZ-0035 count of 28 fanout misses: repair_design split nets that meet
+the sign-off's fanout rule (antenna diodes aside) with size-1 fanout
+buffers, whose new nets its timer had no parasitics for (EST-0027).
+The ECO now holds such nets from repair_design (run r14e, section 7).
+
+Hold at the fast corner went from +0.051 ns in the ECO's timer after hold
+repair to -0.203 ns, on scan data inputs (``SCD``) in ``u_param_bank``.
+The ECO routes the trunk nets again after its hold repair, so the clock
+arrivals that the repair saw may have moved; that was not measured.
