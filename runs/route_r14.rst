@@ -179,3 +179,63 @@ Hold at the fast corner went from +0.051 ns in the ECO's timer after hold
 repair to -0.203 ns, on scan data inputs (``SCD``) in ``u_param_bank``.
 The ECO routes the trunk nets again after its hold repair, so the clock
 arrivals that the repair saw may have moved; that was not measured.
+
+6 Sign-off
+==========
+
+``make signoff`` then streamed the GDS and ran the whole sign-off
+(``signoff run signoff/bhaktapur_eq.toml -j 14 --record``, about 65
+minutes, DRC the longest at 63) and the project's own checks. The
+verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bhaktapur_eq (not signed off): 21 passed; failed: routing, lvs, parasitics, record; open: antenna, drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+parasitics and record failed only because their pending rows no longer
+applied: every loaded net now has parasitics (the ECO's trunk reroute
+left no open net, against 287 in r12e), and the record was written by
+this run (``runs/signoff.csv``). Both rows are removed. The tool's own
+lines for the rest:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -5.6106 ns (at least 0), u_sample_bank/sample_ram[4].u_ram/u_macro/A_DOUT[45] to u_sample_bank/fr_rdata[45]$_DFF_P_/D; 358 of 17197 endpoints miss, by 211.9 ns in all
+   fail recovery/func/slow_1p08V_125C: -2.8443 ns (at least 0), u_core_reset/released$_DFF_PN0_/Q to u_sample_bank/bist_men_q[6]$_DFF_PN0_/RESET_B; 5 of 1143 endpoints miss, by 13.3 ns in all
+   fail recovery/shift/slow_1p08V_125C: -4.8526 ns (at least 0), rst_core_n to u_sample_bank/bist_men_q[5]$_DFF_PN0_/RESET_B; 5 of 1143 endpoints miss, by 23.2 ns in all
+   fail setup/shift/slow_1p08V_125C: -2.8708 ns (at least 0), rst_core_n to ANTENNA_244/A; 4 of 17198 endpoints miss, by 8.788 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.24465 ns (at least 0), u_param_bank/param_ram/bist_mismatch[3]$_DFF_PN0_/Q to u_param_bank/param_ram/bist_mismatch[2]$_DFF_PN0_/SCD; 4 of 17173 endpoints miss, by 0.627 ns in all
+   fail slew/func/slow_1p08V_125C: 206 pins over; worst u_sample_bank/_4589_/B 9.521 ns (at most 2.507), u_sample_bank/_2960_/A 9.476 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 82 pins over; worst u_sample_bank/fanout41150/X 1232 fF (at most 300), fanout41155/X 923.4 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 397.18 ps (at most 150), u_chest/u_whiten/u_rotate/out_q[12]$_SDFF_PN1_/CLK; 5 of 7696 pins over
+   fail nets: 49 nets break an antenna rule: net37360 on Metal4 at u_extrinsic/word_tag[4]$_DFF_P_/D (ratio 488.66, at most 200.00), net37480 on Metal3 at output37480/A (ratio 598.88, at most 200.00), net37500 on Metal3 at output37500/A (ratio 450.25, at most 200.00) and 46 more
+   fail rules/Metal_Spacing/Metal2: 35
+   fail rules/Metal_Spacing/Metal3: 2
+   fail rules/Short/Metal2: 28
+   fail shorts: 11 shorts: clknet_6_5__leaf_clk_core_regs to u_sample_bank/_1774_ on Metal2 at 686.778 622.232 um, clknet_4_15_0_front_clk to fr_addr[3] on Metal2 at 702.245 361.620 um, ...
+   fail rule/M2.b: 24 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+   fail rule/M3.b: 2 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 um.'
+   fail shorts: 9 shorts: VSS [_08_/VSS (1528.08, 296.73)] with clknet_7_114__leaf_trellis_clk [clkbuf_leaf_362_trellis_clk/A (1764.24, 1264.41)], ...
+
+The DRC has no TopVia1 or Metal5 fault, where the first routed database
+of r12 had 81: the power-grid change of ``flow/pdn.tcl`` holds. The
+clock slew of ``u_param_bank`` (r12e) passes after the leaf move; the
+five pins of ``u_chest/u_whiten/u_rotate`` are new and not yet read.
+Passed: lock, design, bench (17 of 17, 9,067 cycles a pass), coverage
+(99.7% lines, 99.0% branches), mutants (29 of 30, 17 of 20), gatesim (24
+of 24), size, equiv, rtl (7,745 of 7,746 registers proved, no difference
+in 64 random runs), structure, crossings, placement, macros, grid,
+power (76.4 mW), ir (2.02 mV, 0.17%), corners, sdc, constrained,
+exceptions, goals. The shift-mode setup endpoint is an antenna diode's
+input; it was not looked into further.
+
+The project's own checks on the final layout all passed: utilization
+64.0%, outline, macros, keep-outs, pins, eight scan chains of 961 to 962
+flops (``check_floorplan``); 7,724 clock pins on the tree, insertion
+2.325 ns, skew 0.362 ns, largest clock fanout 8, 428 trunk nets all with
+the double-width rule (``check_clock``); the scan shift simulation
+through every chain of the final netlist; the four-state reset
+simulation; supply electromigration, worst 36.2% of the limit on Metal1
+at 1.25 times the workload's current; and the IR and electromigration
+maps (``ir_map.png``, ``em_map.png``). Each check's bad-input case
+failed as it should.

@@ -7,28 +7,28 @@ the channel against a cochannel interferer, equalizes each burst with a
 16-lane sliding-window max-log-MAP trellis, and exchanges extrinsic LLRs with
 the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
-![Routed block, run r12](runs/route.png)
+![Routed block, run r14](runs/route.png)
 
-**State: not signed off.** Run r12 is the current layout, from synthesis
-to GDS, and the figures below are those of its sign-off runs (flow
-commit 89e914e, RTL ab0a302), with the ECO rerun on it (run r12e, flow
-commit 542eb91) where named. That rerun showed four faults of the flow,
-each now changed: the ECO's detailed route left opens in 286 clock trunk
-nets, its timer had no parasitics for the nets that repair made, the
-flow timed both corners on the nominal extraction where sign-off scales
-wires 12% up and down, and repair on global-route parasitics was missing,
-so the sample bank's read nets reached the ECO with up to 280 fF on
-size-1 gates. The power grid's TopVia1 clashes beside the macros and the
-far clock leaf of `u_param_bank` are changed too. Run r13, `make signoff`
-from a clean checkout with these changes, was stopped in the antenna
-rounds of its detailed route, which had taken 2 h 29 min; the ECO and the
-final stage were run by hand on its routed database (run r13t), and no
-sign-off was run on it (`runs/route_r13.rst`). So `make signoff` from a
-clean checkout has still not been seen to run to its end. The RTL has
-one change since freeze (below); its runs s14 to g14 reached global
-route, where repair left setup at -0.227 ns on global-route parasitics
-with the tap rotation no longer among the worst paths, and the stage
-then stopped on its closing report (open item below).
+**State: not signed off.** Run r14 is the current layout: `make
+signoff` at flow commit ab442f3 ran to its end on the RTL of commit
+209d05e, through global route, detailed route, the ECO, the final
+stage, the GDS, the whole sign-off run in every mode and the project's
+own checks (`runs/route_r14.rst`; its build folder held the outputs of
+synthesis to clock tree from the same committed files). The figures
+below are from that run unless named. The sign-off verdict was FAIL:
+21 checks pass (bench, gate-level, equivalence, RTL comparison,
+crossings, power, IR drop, grid, macros, placement, SDC and the rest);
+setup, recovery and hold, electrical limits, clock slew, antennas, DRC
+(26 Metal2 and Metal3 spacing faults), routing (65 violations, 11
+shorts) and LVS (9 shorts) fail and are listed in `signoff/pending`.
+Two checks failed only on pending rows that no longer applied
+(parasitics: no open net now; record: written by this run), and those
+rows are removed. The ECO made timing worse, from -3.342 ns to
+-5.611 ns: its repair_design split 28 nets that break the fanout limit
+only by counting antenna diodes, with size-1 buffers driving up to
+1.2 pF. The ECO now holds those nets (commit 281cc8c); that change was
+tried on r14's routed database as run r14e (`runs/route_r14.rst`,
+section 7) and has not been through `make signoff`.
 
 ## RTL freeze
 
@@ -50,94 +50,91 @@ that missed in the flow's report). The pass length is unchanged (the lane
 table first reads the rotated taps four cycles after the last is
 written). On the new RTL the bench passes 17 of 17, coverage is 99.7% of
 lines and 99.0% of branches, and mutants are caught 29 of 30 and 17 of 20
-(`signoff --only bench,coverage,mutants`); synthesis, gate-level
-simulation, equivalence and the layout of it have not been run. Runs r12
-and r13 are of the RTL of ab0a302.
+(`signoff --only bench,coverage,mutants`). Run r14 laid it out: 76,868
+logic cells at synthesis (trellis 52,170), and in its sign-off the bench
+passed on the synthesized and final netlists (24 of 24), the final
+netlist was proved equal to the synthesized one, and the comparison with
+the RTL passed. Runs r12 and r13 are of the RTL of ab0a302.
 
 ## Targets
 
-The figures below come from run r12 (`runs/index.rst`): synthesis s11,
-placement p12, clock tree c12, global route g12, and detailed route and
-final stage r12 without the ECO. "Sign-off of r12" is the sign-off run on
-its final layout, which ran every check but DRC; DRC comes from the whole
-run on its first routed database (`runs/signoff_r12.rst`). Setup is at
-the slow corner and hold at the fast corner unless named otherwise, on
-extracted parasitics. Bench, mutants and coverage are those of CI on the
-freeze RTL.
+The figures below come from run r14 (`runs/index.rst`,
+`runs/route_r14.rst`): synthesis s14, placement p14, clock tree c14,
+global route g14b, detailed route r14 and the ECO and final stage e14.
+"Sign-off of r14" is the whole sign-off run that `make signoff` made on
+its final layout; the project's own checks ran after it on the same
+layout. Setup is at the slow corner and hold at the fast corner unless
+named otherwise, on extracted parasitics. The previous layout's figures
+(run r12) are in `runs/route_r12.rst` and `runs/signoff_r12.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 32,000 planned, 64,000 ceiling; 96,000 at synthesis for sign-off | 83,113 synthesized (77,203 logic cells without ABC's buffers, trellis 52,469); 96,664 placed | run s11, `signoff --only size`; run p12 |
-| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | bench `workload`, `FIGURE pass_cycles` |
-| Bench, 12 runs | all pass | all pass on RTL | `signoff --only bench` |
-| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off of r12 |
-| Equivalence, final to synthesized | proved | proved | sign-off of r12 |
-| Final netlist against RTL | proved or matched | 7,724 of 7,729 registers and all 3,210 SRAM inputs proved, the rest matched in 64 random runs | sign-off of r12 |
-| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off of r12 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | `signoff --only coverage` |
-| Utilization | 56% at synthesis | 56.0% at synthesis, 61.7% placed, 63.8% routed (fill left out) | runs s11, p12, `check_floorplan` on the final database |
+| Cells | about 32,000 planned, 64,000 ceiling; 96,000 at synthesis for sign-off | 82,720 synthesized (76,868 logic cells without buffers and ties, trellis 52,170); 98,901 placed in the final layout | run s14, sign-off of r14 (size, placement) |
+| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off of r14, bench `workload` |
+| Bench, 17 runs | all pass | all pass on RTL | sign-off of r14 |
+| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off of r14 |
+| Equivalence, final to synthesized | proved | proved: 81 outputs, 7,696 registers, 3,210 SRAM inputs | sign-off of r14 |
+| Final netlist against RTL | proved or matched | 7,745 of 7,746 registers and all 3,210 SRAM inputs proved, no difference in 64 random runs | sign-off of r14 |
+| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off of r14 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off of r14 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | sign-off of r14 |
+| Utilization | 56% at synthesis | 56.0% at synthesis (run s11, datasheet section 12.1); 64.0% in the final layout, fill left out | `check_floorplan` on the final database |
 | Outline | 3:2 | 2,434.56 x 1,623.04 um | run s11, datasheet section 12.1 |
-| Setup, slow corner | 0 | func -2.446 ns, bist -2.446 ns (1,299 endpoints, sample bank read into `tr_rdata`); shift +4.025 ns. After the ECO: -1.047 ns in func and bist (587 endpoints, tap rotation into `rotated`), with 287 trunk nets open | sign-off of r12; r12e by `signoff --only timing,clocks` |
-| Hold, fast corner | 0 | -0.068 ns in func, bist and shift (19 endpoints, write data of `apriori_ram[1]`); -0.0005 ns at the slow corner. After the ECO: -0.032 ns (5 endpoints, write data of `apriori_ram[0]`) | sign-off of r12; r12e |
-| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3, port skew within its limit on every clock | sign-off of r12 |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.328 ns, 0.378 ns | run r12, `check_clock` on the final database |
-| Clock slew | 0.150 ns at the typical corner | 0.230 ns on 15 register clock pins of `u_param_bank` (0.233 ns on 14 after the ECO) | sign-off of r12; r12e |
-| Trunk rule | 2x width and spacing | 433 of 433 trunk nets | `check_clock` on the final database |
-| Routing | no overflow, no violation | global overflow 0; the sign-off's routing check passes; the detailed router's own count ended at 71 | runs g12 and r12 |
-| Antennas | none | 1 net at ratio 224 (limit 200) | sign-off of r12 |
-| Slew and capacitance | Liberty limits | 217 pins over slew and 118 over capacitance at the slow corner, sample bank nets (150 and 106 after the ECO) | sign-off of r12; r12e |
-| Power at the workload | none given | 75.8 mW | sign-off of r12 |
-| Static IR drop | 1.6% at peak power | 1.78 mV on VDD (0.15%), 1.70 mV on VSS | sign-off of r12, `make maps` (`runs/ir_map.png`) |
-| Electromigration | 60% of LEF limit at 1.25x | worst 30.8% of the limit, on Metal1 | `make em` on the sign-off of r12 (`runs/em_map.png`) |
-| DRC | clean | 103 faults on the first routed database: TopVia1 width and spacing in the grid beside the macros (79), Metal2 at pins (22), Metal5 (2); not run on the final layout | whole sign-off run of r12 |
-| LVS | clean | matches: no open, no short, no port fault (SRAMs as the kit's black boxes) | sign-off of r12 |
-| Scan | 8 chains within 10% | 8 chains of 959 to 960 flops, 0.1% apart; every chain shifts intact | `check_floorplan` and `tb/scan/run.sh` on the final database |
+| Setup, slow corner | 0 | func and bist -5.611 ns (358 endpoints; sample bank read into `fr_rdata` behind a 0.85 pF net), recovery -2.844 ns; shift -2.871 ns setup, -4.853 ns recovery; typical corner func +0.004 ns | sign-off of r14 |
+| Hold, fast corner | 0 | -0.245 ns in func, bist and shift (4 endpoints, scan data inputs in `u_param_bank`); -0.168 ns at the slow corner | sign-off of r14 |
+| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 (39 exceptions), port skew within its limit on every clock | sign-off of r14 |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.325 ns, 0.362 ns at the register and SRAM clock pins | `check_clock` on the final database |
+| Clock slew | 0.150 ns at the typical corner | 0.397 ns on 5 register clock pins of `u_chest/u_whiten/u_rotate` | sign-off of r14 |
+| Trunk rule | 2x width and spacing | 428 of 428 trunk nets | `check_clock` on the final database |
+| Routing | no overflow, no violation | global overflow 4 after 40 iterations; the sign-off's routing check finds 65 violations and 11 shorts, beside clock trunk nets | run g14b, sign-off of r14 |
+| Antennas | none | 49 nets over the ratio (1 before the ECO) | sign-off of r14 |
+| Slew and capacitance | Liberty limits | 206 pins over slew and 82 over capacitance at the slow corner, sample-bank nets | sign-off of r14 |
+| Power at the workload | none given | 76.4 mW (clock 33.0 mW) | sign-off of r14 |
+| Static IR drop | 1.6% at peak power | 1.90 mV on VDD (0.16%), 2.02 mV on VSS (0.17%) | sign-off of r14, `make maps` (`runs/ir_map.png`) |
+| Electromigration | 60% of LEF limit at 1.25x | worst 36.2% of the limit, on Metal1 | `make em` on the sign-off of r14 (`runs/em_map.png`) |
+| DRC | clean | 26 faults: M2.b (24), M3.b (2); no TopVia1 or Metal5 fault | sign-off of r14 |
+| LVS | clean | 9 shorts, those of routing; no open, no port fault (SRAMs as the kit's black boxes) | sign-off of r14 |
+| Scan | 8 chains within 10% | 8 chains of 961 to 962 flops, 0.1% apart; every chain shifts intact | `check_floorplan` and `tb/scan/run.sh` on the final database |
 | No control output unknown after reset | four-state RTL simulation | passes | `make fourstate` |
 
 ## Open items
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
-- `make signoff` from a clean checkout has not been seen to run to its
-  end. Run r13 is that command on the flow as it now stands; its
-  detailed route took 2 h 29 min to 107 violations at 12 threads, against
-  85 minutes for r12, with passes of up to 20 minutes on under two cores,
-  and its first antenna round stalled at 190; it was stopped there
-  (`runs/route_r13.rst`). The whole flow plus sign-off now needs more
-  than five hours, most of it in the detailed router's last passes.
-- The global-route stage stops on its closing timing report (EST-0005)
-  when overflow is left after its 40 iterations (run g14, 4 overflow);
-  repair, antenna repair and fill had run, but no database was written.
-- Setup misses at the slow corner: by 2.446 ns on the sample bank's read
-  into `tr_rdata` in the sign-off of r12, and by 1.047 ns on the tap
-  rotation after the ECO (r12e). The ECO of r12e repaired the read path;
-  the tap rotation is split in the RTL since (commit 209d05e), which has
-  not been laid out yet. Hold misses by 0.032 ns to 0.068 ns on SRAM write
-  data at the fast corner.
-- The ECO's repair has no parasitics for the nets it makes (EST-0027), so
-  buffering was moved to the global-route stage and the ECO sizes and
-  swaps pins only for setup. Its repair_design and hold buffers still
-  make such nets.
-- Slew and capacitance limits fail on the sample bank's nets, and the
-  clock slew limit at the typical corner on 15 clock pins of
-  `u_param_bank` (the leaf-buffer move of `flow/cts.tcl` is meant for it
-  and has not reached a sign-off yet).
-- Antennas: one net at ratio 224 in r12; the ECO has no antenna round
-  (on r12 a round stopped at 376 shorts to the SRAMs' supply bars) and
-  left 23 nets over the ratio. The SRAMs' LEF has no antenna values, so
-  nets across a macro's edge are not checked for antennas by the flow or
-  the sign-off, and no diode stands beside the macro pins yet.
-- DRC of a final layout has not been run. The first routed database of
-  r12 gave 103 faults: 79 TopVia1 and 2 Metal5 in the grid beside the
-  macros, which `flow/pdn.tcl` now avoids (no TopVia1 cut pair of two
-  vias closer than 0.42 um in the grid of r13), and 22 Metal2 at pins.
-  The recording run (`runs/signoff.csv`) waits for a whole run on the
-  final layout.
+- Timing after the ECO (run r14): setup -5.611 ns, recovery -2.844 ns
+  (-4.853 ns in shift) and hold -0.245 ns. Before the ECO the flow read
+  -3.342 ns setup, all but one endpoint within -0.5 ns; the worst was one
+  BIST compare net in `param_ram` that the global-route stage's antenna
+  repair had rerouted 1.4 mm round the macros after timing repair. The
+  ECO then added size-1 fanout buffers on 28 nets whose only fanout
+  excess is antenna diodes (now held, commit 281cc8c, tried in run
+  r14e), and its timer still has no parasitics for the nets that its
+  repair_design and hold buffers make. Hold misses appeared after the
+  ECO routed the clock trunk nets again behind its hold repair.
+- The sample bank's read into `tr_rdata`/`fr_rdata` (SRAM access 5.4 to
+  5.7 ns of the 8.33 ns period at the slow corner) and its long select
+  and reset nets along the 1.2 mm sample column bind setup, slew and
+  capacitance.
+- Routing, DRC and LVS: the detailed router leaves spacing faults and
+  shorts beside clock trunk nets with the double-width rule on Metal2 (of
+  r13's 107 leftover violations 94 involved a clock net, of r14's 141
+  after the main route 112). The antenna rounds raise the count (r14:
+  141 to 327), and the ECO's route ended at 97. The detailed router's
+  passes are capped (main route 8, antenna rounds 4, ECO 8) so that the
+  whole flow and sign-off fit in one working session (r14: global route
+  28 min, detailed route 1 h 55 min, ECO 48 min, sign-off about 65 min).
+- Antennas: 49 nets after the ECO, which has no antenna round; the
+  SRAMs' LEF has no antenna values, so nets across a macro's edge are
+  judged by neither the flow nor the sign-off.
+- Clock slew at the typical corner on 5 clock pins of
+  `u_chest/u_whiten/u_rotate` (397 ps); the `u_param_bank` leaves of r12
+  pass since the leaf move.
+- The global router leaves 4 overflow at the left end of the sample
+  column after 40 iterations (run g14b).
 - The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
-  on the final layout. The cause was not established.
+  in the sign-off of r14. The cause was not established.
 - Port budgets for `test_*`, `clk_*` and `rst_*` and the shift-mode copies
   of the locked budgets are in `signoff/bhaktapur_eq.toml` as the project's
   own, because the locked limits give none for them.
