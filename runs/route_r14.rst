@@ -239,3 +239,71 @@ simulation; supply electromigration, worst 36.2% of the limit on Metal1
 at 1.25 times the workload's current; and the IR and electromigration
 maps (``ir_map.png``, ``em_map.png``). Each check's bad-input case
 failed as it should.
+
+7 ECO trial r14e
+================
+
+Run r14e is the ECO and the final stage of commit 281cc8c run by hand,
+at 6 threads, on the routed database and scaled extractions of r14, in a
+build folder of its own, while r14's sign-off ran. The ECO now holds the
+nets that break the fanout limit only by their antenna diodes from
+repair_design (section 4). Its log:
+
+.. code-block:: text
+
+   eco: 28 nets over the fanout limit only by their antenna diodes, held from repair_design
+   [INFO RSZ-0034] Found 145 slew violations.
+   [INFO RSZ-0036] Found 124 capacitance violations.
+   [INFO RSZ-0039] Resized 34 instances.
+   [INFO RSZ-0038] Inserted 20 buffers in 240 nets.
+   eco: 428 trunk nets to route again whole
+   eco: 3696 nets to route again
+
+No fanout miss was left for repair_design, which now inserted 20 buffers
+(65 in r14), and 3,696 nets were routed again (4,456). The ECO's route
+went 25,050, 5,045, 4,008, 663, 299, 185, 136, 101 and 69 violations in
+passes 0 to 8 (59 minutes at 6 threads); the wire came to 6.444 m
+(r14: 6.483 m). check_antennas found 35 nets over the ratio (r14: 49).
+The final stage read:
+
+.. code-block:: text
+
+   timing route slow setup WNS -6.455 ns TNS -108.19 ns, hold WNS 0.057 ns TNS 0.00 ns
+   timing route fast setup WNS 2.702 ns TNS 0.00 ns, hold WNS -0.059 ns TNS -0.09 ns
+
+Against r14 (-5.729 ns, TNS -233.29 ns, hold -0.203 ns) the total and the
+hold misses fell by more than half, and the recovery misses at
+``bist_men_q`` are gone from the report, but the worst path is worse:
+``fr_rdata[45]`` at -6.455 ns, through the same size-1 inverter. Its net
+is not one that repair made: comparing the slow extractions before and
+after the ECO, existing sample-bank nets that the ECO routed again grew
+several times over, ``u_sample_bank/_0833_`` from 0.158 to 0.879 pF,
+``net38551`` from 0.193 to 0.887 pF and ``_0979_`` from 0.136 to
+0.775 pF; 101 nets gained more than 50 fF. Only the nets that the ECO
+routes again lose their wires, so these are nets of cells that repair
+resized or swapped pins on; the incremental global route, in a fabric
+that the detailed routes already fill, sent them round the crowded
+sample column. Whether the 428 wide trunk nets, routed again at the same
+time, take the room they need was not measured. That is the second fault
+of the ECO, still open: the reroute itself, not only the repair, costs
+the timing.
+
+The sign-off's timing group on r14e's final database
+(``signoff run`` on a copy of the configuration whose ``odb`` names it,
+``--only timing``, not a whole run):
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -6.2144 ns (at least 0), u_sample_bank/sample_ram[4].u_ram/u_macro/A_DOUT[45] to u_sample_bank/fr_rdata[45]$_DFF_P_/D; 130 of 17197 endpoints miss, by 103 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.085013 ns (at least 0), u_param_bank/param_ram/bist_mismatch[3]$_DFF_PN0_/Q to u_param_bank/param_ram/bist_mismatch[2]$_DFF_PN0_/SCD; 2 of 17173 endpoints miss, by 0.1265 ns in all
+   fail slew/func/slow_1p08V_125C: 141 pins over; worst u_sample_bank/_3947_/A2 6.57 ns (at most 2.507), u_sample_bank/_3174_/A1 6.57 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 75 pins over; worst u_sample_bank/_3171_/Y 885.9 fF (at most 300), u_sample_bank/wire41110/X 762.7 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 363.23 ps (at most 150), u_chest/u_whiten/u_rotate/out_i[3]$_SDFF_PN1_/CLK; 5 of 7696 pins over
+   SIGNOFF PARTIAL bhaktapur_eq (not signed off): 5 passed; open: slack, clocks, electrical
+
+Against r14's sign-off: 130 setup endpoints missing (358), no recovery
+miss (-2.844 ns in func, -4.853 ns in shift), shift setup met (-2.871 ns),
+hold -0.085 ns on 2 endpoints (-0.245 ns on 4), 141 slew and 75
+capacitance pins (206 and 82); parasitics, sdc, constrained, exceptions
+and corners pass. The worst setup endpoint is 0.6 ns worse, for the
+reason above.

@@ -28,7 +28,12 @@ rows are removed. The ECO made timing worse, from -3.342 ns to
 only by counting antenna diodes, with size-1 buffers driving up to
 1.2 pF. The ECO now holds those nets (commit 281cc8c); that change was
 tried on r14's routed database as run r14e (`runs/route_r14.rst`,
-section 7) and has not been through `make signoff`.
+section 7) and has not been through `make signoff`. In the sign-off's
+timing checks on r14e, 130 setup endpoints miss (358 in r14), recovery
+and shift setup are met and hold misses by 0.085 ns, but the worst
+setup path is at -6.214 ns: the ECO's reroute of the nets it resizes
+sends existing sample-bank nets round the crowded sample column (0.16
+to 0.88 pF), which is still open.
 
 ## RTL freeze
 
