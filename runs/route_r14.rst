@@ -2,9 +2,9 @@
 .. route_r14.rst : run r14, make signoff on the RTL of commit 209d05e
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run r14: ``make signoff`` on the RTL of commit 209d05e
-=====================================================
+======================================================
 
 1 Run
 =====
@@ -65,9 +65,10 @@ a size-1 NAND3 in the BIST compare of ``param_ram`` drives 248 fF
 NOR2B it drives and the diode ``ANTENNA_23`` that antenna repair put on
 it) lie within 100 um of each other, but its global route runs about
 1.4 mm, up to y = 965 um, out to x = 1,224 um and down to y = 547 um,
-from pins at x = 729 to 735 um and y = 699 to 799 um. The path was not among the misses after timing repair, so the
-detour came with the diode's incremental reroute; the incremental router
-was not examined further. The next endpoints are the sample bank's reads
+from pins at x = 729 to 735 um and y = 699 to 799 um. The path was not
+among the misses after timing repair, so the detour most likely came
+with the reroute after the diode went in; the incremental router was not
+examined further. The next endpoints are the sample bank's reads
 into ``tr_rdata`` (-0.23 ns). The ECO's repair_design sees the slew.
 
 3 Detailed route

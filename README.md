@@ -109,8 +109,9 @@ Each open sign-off item stands in `signoff/pending` with its figure.
 - Timing after the ECO (run r14): setup -5.611 ns, recovery -2.844 ns
   (-4.853 ns in shift) and hold -0.245 ns. Before the ECO the flow read
   -3.342 ns setup, all but one endpoint within -0.5 ns; the worst was one
-  BIST compare net in `param_ram` that the global-route stage's antenna
-  repair had rerouted 1.4 mm round the macros after timing repair. The
+  BIST compare net in `param_ram` routed 1.4 mm round the macros between
+  pins 100 um apart, most likely in the global-route stage's antenna
+  repair, which comes after its timing repair. The
   ECO then added size-1 fanout buffers on 28 nets whose only fanout
   excess is antenna diodes (now held, commit 281cc8c, tried in run
   r14e), and its timer still has no parasitics for the nets that its
