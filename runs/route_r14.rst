@@ -221,7 +221,12 @@ lines for the rest:
 The DRC has no TopVia1 or Metal5 fault, where the first routed database
 of r12 had 81: the power-grid change of ``flow/pdn.tcl`` holds. The
 clock slew of ``u_param_bank`` (r12e) passes after the leaf move; the
-five pins of ``u_chest/u_whiten/u_rotate`` are new and not yet read.
+five pins of ``u_chest/u_whiten/u_rotate`` are new: read afterwards with
+``report_net`` on the final database, ``out_q[12]`` and ``out_i[3]``
+hang directly on ``clknet_5_19__leaf_front_clk``, a branch net of the
+whitening clock whose ``sg13g2_buf_16`` also drives three leaf buffers
+from y = 433 to 962 um, with 343 fF of wire (slow extraction). Registers
+on a branch net share its long wire and slow edge.
 Passed: lock, design, bench (17 of 17, 9,067 cycles a pass), coverage
 (99.7% lines, 99.0% branches), mutants (29 of 30, 17 of 20), gatesim (24
 of 24), size, equiv, rtl (7,745 of 7,746 registers proved, no difference
