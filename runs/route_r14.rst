@@ -226,7 +226,8 @@ five pins of ``u_chest/u_whiten/u_rotate`` are new: read afterwards with
 hang directly on ``clknet_5_19__leaf_front_clk``, a branch net of the
 whitening clock whose ``sg13g2_buf_16`` also drives three leaf buffers
 from y = 433 to 962 um, with 343 fF of wire (slow extraction). Registers
-on a branch net share its long wire and slow edge.
+on a branch net share its long wire and slow edge. The other three
+pins were not read.
 Passed: lock, design, bench (17 of 17, 9,067 cycles a pass), coverage
 (99.7% lines, 99.0% branches), mutants (29 of 30, 17 of 20), gatesim (24
 of 24), size, equiv, rtl (7,745 of 7,746 registers proved, no difference

@@ -133,8 +133,9 @@ Each open sign-off item stands in `signoff/pending` with its figure.
   SRAMs' LEF has no antenna values, so nets across a macro's edge are
   judged by neither the flow nor the sign-off.
 - Clock slew at the typical corner on 5 clock pins of
-  `u_chest/u_whiten/u_rotate` (397 ps): registers that the tree builder
-  hung directly on a 530 um branch net of the whitening clock. The
+  `u_chest/u_whiten/u_rotate` (397 ps); the two read are registers that
+  the tree builder hung directly on a 530 um branch net of the whitening
+  clock. The
   `u_param_bank` leaves of r12 pass since the leaf move.
 - The global router leaves 4 overflow at the left end of the sample
   column after 40 iterations (run g14b).
