@@ -47,26 +47,41 @@ foreach net [clock_nets] {
         }
     }
     foreach iterm $pins {
-        dict lappend sram_pins [$iterm getInst] [list $iterm $registers]
+        dict lappend sram_pins [$iterm getInst] [list $iterm $registers [$net getName]]
         $iterm disconnect
     }
 }
 
 # --------------------------------------------------------------------------
-# Sample read registers
+# Macro read registers
 # --------------------------------------------------------------------------
-# The 48 read registers of each sample macro stand fixed in its pin channel
-# (global_place.tcl). Left to the tree builder, their leaves were driven
-# from buffers that legalization had put in the next channel up, across two
-# macros, and those trunk nets ran round the column's east end (run r15:
-# global route stopped converging and dropped their rule). They are taken
-# off before the tree and get a tree of their own in their channel, hung on
-# the same branch as their macro's clock pins.
+# The read registers of each sample, forward and parameter macro stand
+# fixed in two rows along its pin edge (global_place.tcl). Left to the
+# tree builder, the sample registers' leaves were driven from buffers that
+# legalization had put in the next channel up, across two macros, and
+# those trunk nets ran round the column's east end (run r15: global route
+# stopped converging and dropped their rule); the parameter registers,
+# still left to it in run r18, shared a leaf whose five loads spread over
+# 200 x 446 um, and four of their clock pins saw 255 ps of slew at the
+# typical corner (limit 150 ps). They are taken off before the tree and
+# get a tree of their own along their pin edge, hung on the same branch as
+# their macro's clock pins. A register on another clock than its macro
+# stays with the tree builder.
+set sram_clock [dict create]
+dict for {macro entries} $sram_pins {
+    dict set sram_clock $macro [lindex $entries 0 2]
+}
 set read_registers {}
 foreach macro [$block getInsts] {
-    if {![string match *_256x48_* [[$macro getMaster] getName]]} {
+    set master [[$macro getMaster] getName]
+    if {![string match *_256x48_* $master] && ![string match *_256x64_* $master]
+        && ![string match *_64x64_* $master]} {
         continue
     }
+    if {![dict exists $sram_clock $macro]} {
+        continue
+    }
+    set macro_clock [dict get $sram_clock $macro]
     foreach iterm [$macro getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
@@ -74,11 +89,18 @@ foreach macro [$block getInsts] {
         foreach load [[$iterm getNet] getITerms] {
             set clock_pin [[$load getInst] findITerm CLK]
             if {[$load isInputSignal] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+                if {[[$clock_pin getNet] getName] ne $macro_clock} {
+                    utl::warn FLW 24 "[[$load getInst] getName] is clocked by [[$clock_pin getNet] getName], not by its macro's [set macro_clock]; left to the tree builder"
+                    continue
+                }
                 dict lappend read_registers $macro $clock_pin
                 $clock_pin disconnect
             }
         }
     }
+}
+dict for {macro pins} $read_registers {
+    utl::info FLW 25 "[$macro getName]: [llength $pins] read registers taken off the tree builder"
 }
 
 # --------------------------------------------------------------------------

@@ -49,21 +49,22 @@ utl::report [format "timing global route: setup WNS %.3f ns TNS %.2f ns, hold WN
 # of the sample bank, 200 um between its cells, was global-routed over
 # 1 mm round param_ram, and a size-1 gate drove 280 fF of it (setup
 # -1.98 ns here, -0.03 ns after the tree). Slew and capacitance are
-# repaired first, then setup and hold, each with an incremental route of
-# the nets it changed. The margins match the ECO's (eco.tcl). On the r12
+# repaired first, then setup and hold, and the nets they changed are
+# routed again incrementally. The margins match the ECO's (eco.tcl). On the r12
 # tree this took about ten minutes and left setup at -0.33 ns.
 # Every global_route call sets whether congestion is allowed, and the
 # incremental updates during repair stop on any overflow that is left
 # without it (GRT-0232, run g14 with 4 overflow after 40 iterations).
+# All repairs share one incremental session. With a second session after
+# the first one's end, the router's edge usage underflowed at the first
+# move of setup repair on the d3efb88 netlist (GRT-0228, usage 65532 =
+# -4, run g19). The cause inside the router was not established; the
+# underflow has been reported against the tool's incremental mode before,
+# and the stock flow repairs in one session as well.
 global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports test_scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 pad_clock_buffers
-detailed_placement
-global_route -end_incremental -congestion_iterations 10 -allow_congestion
-
-estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
 # No buffer move here either, for the rebuffer chains it builds
 # (place.tcl).
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "unbuffer,sizeup,swap"
