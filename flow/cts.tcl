@@ -151,6 +151,7 @@ set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set read_root_master   [[ord::get_db] findMaster sg13g2_buf_16]
 set read_leaf_master   [[ord::get_db] findMaster sg13g2_buf_8]
 set sram_index 0
+set gated_roots {}
 dict for {macro entries} $sram_pins {
     set pin_box [[lindex $entries 0 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -209,7 +210,17 @@ dict for {macro entries} $sram_pins {
         $root_net setSigType CLOCK
         [$root findITerm A] connect $branch
         [$root findITerm X] connect $root_net
-        $root setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+        # Beside a clock gate, which comes in one size only, the root
+        # stands at the gate and drives the long wire itself.
+        set branch_driver [driver_of $branch]
+        if {$branch_driver ne "" && [string match sg13g2_*lgcp* [[$branch_driver getMaster] getName]]} {
+            lassign [$branch_driver getLocation] root_x root_y
+            lappend gated_roots $branch_driver
+        } else {
+            set root_x [expr {$x_sum / $count}]
+            set root_y [expr {$y_sum / $count}]
+        }
+        $root setLocation $root_x $root_y
         $root setPlacementStatus PLACED
         set group 0
         set placed [lsort -integer -index 0 $placed]
@@ -250,6 +261,33 @@ dict for {macro entries} $sram_pins {
     utl::info FLW 21 "[$macro getName] on clkbuf_sram_$sram_index from [$branch getName]"
     incr sram_index
 }
+
+# --------------------------------------------------------------------------
+# Delay buffers ahead of gated read trees
+# --------------------------------------------------------------------------
+# The tree builder delays a clock gate's input to match the shallow tree
+# it built behind the gate. A read-register tree behind the gate adds two
+# levels, so the delay buffers that feed only that gate are taken out
+# (run c20: the parameter registers were clocked at 2.82 ns, against 2.2
+# to 2.4 ns for most registers, and the skew was 0.75 ns).
+set removed_delays 0
+foreach gate [lsort -unique $gated_roots] {
+    set gate_clock [$gate findITerm CLK]
+    while {true} {
+        set net [$gate_clock getNet]
+        set buffer [driver_of $net]
+        if {$buffer eq "" || ![regexp {(^|/)delaybuf_[0-9]+} [$buffer getName]] || [load_count $net] != 1} {
+            break
+        }
+        set input [[$buffer findITerm A] getNet]
+        $gate_clock disconnect
+        $gate_clock connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed_delays
+    }
+}
+utl::report "clock gates: $removed_delays delay buffers removed ahead of gated read trees"
 
 # --------------------------------------------------------------------------
 # Registers on leaf nets only
@@ -363,6 +401,8 @@ while {[llength $queue] > 0} {
     set bands [expr {([llength $placed] + 7) / 8}]
     set band_size [expr {([llength $placed] + $bands - 1) / $bands}]
     set input [[$driver findITerm A] getNet]
+    set input_driver [driver_of $input]
+    set gate_fed [expr {$input_driver ne "" && [string match sg13g2_*lgcp* [[$input_driver getMaster] getName]]}]
     for {set band 1} {$band < $bands} {incr band} {
         set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$clone_index]
         set output [odb::dbNet_create $block clknet_split_$clone_index]
@@ -380,7 +420,16 @@ while {[llength $queue] > 0} {
             $iterm disconnect
             $iterm connect $output
         }
-        $clone setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+        # A copy fed by a clock gate stands beside the original, so that
+        # the gate's wire stays short (a copy 600 um away gave the gate
+        # 0.19 pF and 1.2 ns of slew).
+        if {$gate_fed} {
+            lassign [$driver getLocation] clone_x clone_y
+        } else {
+            set clone_x [expr {$x_sum / [llength $members]}]
+            set clone_y [expr {$y_sum / [llength $members]}]
+        }
+        $clone setLocation $clone_x $clone_y
         $clone setPlacementStatus PLACED
         incr clone_index
     }
