@@ -109,6 +109,13 @@ p19    d3efb88      placement   -0.004     -0.00      n/r        n/a       n/a  
 c19    d3efb88      clock tree  -0.174     -0.25      +0.040     n/a       n/a      n/r       n/r
 g19    d3efb88      global      -1.058     -49.52     -0.091     0         n/a      n/r       n/r
                     route (17)
+g19b   d3efb88      global      -0.414     -5.59      -0.009     0         n/a      n/r       n/r
+                    route (20)
+p20    d3efb88      placement   -0.004     -0.00      n/r        n/a       n/a      99,127    1.323
+c20    d3efb88      clock tree  -0.179     -0.71      +0.039     n/a       n/a      n/r       n/r
+                    (21)
+g20    d3efb88      global      -0.459     -2.09      +0.043     0         n/a      99,459    n/r
+                    route
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -174,6 +181,12 @@ Notes to the table:
   the start of its setup repair with GRT-0228 (``route_r18.rst``,
   section 8). Runs s19 to g19 are of the RTL with the whitening's
   carry-select sums, on the flow of commit 33facdb.
+- (20) c19's database through the global-route script of commit
+  0d06dde, which repairs in one incremental session; figures after
+  antenna repair (``route_r20.rst``, section 2).
+- (21) the third tree on p20's placement; the first two failed the clock
+  check (``route_r20.rst``, section 3). Runs p20 on are on the flow of
+  commit a13545a and later, and are in ``route_r20.rst``.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -206,6 +219,8 @@ The runs that decided something have records of their own:
   an ECO, the ECO trial e18, and runs s19 to g19.
 - ``correlation_r14.rst``: the global-route estimate of r14 against its
   extraction, and the wire RC of ``flow/wire_rc.tcl`` taken from it.
+- ``route_r20.rst``: runs p20 on, the closing layout of the carry-select
+  netlist, with the global-route trial g19b.
 - ``bist_final.rst``: the memory BIST simulation of ``make bist-final`` on
   the synthesized, placed and clock-tree netlists of the pin-register RTL,
   ahead of a final layout.
