@@ -113,8 +113,8 @@ to -0.459 ns and hold from -0.012 to +0.043 ns:
    timing global route after antennas: setup WNS -0.459 ns TNS -2.09 ns, hold WNS 0.043 ns
 
 The worst endpoints are the read paths of the extrinsic RAMs, whose
-512x32 macros keep their read registers inside the wrapper rather than
-fixed at the pins, and one data input of ``sample_ram[6]``.
+512x32 macros have read registers that the placer places, not fixed
+along the pin edge, and one data input of ``sample_ram[6]``.
 
 .. code-block:: text
 
