@@ -169,9 +169,30 @@ dict for {macro entries} $sram_pins {
         lassign [$leaf_buffer getLocation] x y
         lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf_buffer]
     }
+    # A macro without read registers takes the branch, among those with
+    # room that feed a leaf of its clock, whose driver is nearest its clock
+    # pins. Chosen by the nearest leaf instead, ext_ram[1] hung on a branch
+    # whose driver was 1 mm away, and its clock came 0.49 ns after its read
+    # registers' (run c20).
+    set branch ""
+    if {![dict exists $read_registers $macro]} {
+        set branches {}
+        foreach candidate $candidates {
+            set net [[[lindex $candidate 1] findITerm A] getNet]
+            set branch_driver [driver_of $net]
+            if {$branch_driver eq "" || [load_count $net] >= 8} {
+                continue
+            }
+            lassign [$branch_driver getLocation] x y
+            lappend branches [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+        }
+        if {[llength $branches] > 0} {
+            set branch [lindex [lsort -integer -index 0 $branches] 0 1]
+        }
+    }
+
     # A full branch passes the search one level up the tree. A macro with
     # read registers starts a level higher, since its channel root adds one.
-    set branch ""
     foreach candidate [lsort -integer -index 0 -unique $candidates] {
         set tree_buffer [lindex $candidate 1]
         if {[dict exists $read_registers $macro]} {
