@@ -122,3 +122,55 @@ along the pin edge, and one data input of ``sample_ram[6]``.
    u_extrinsic/ext_ram[1].u_ram/dout_q[18]$_DFF_P_/D     -0.34
    u_sample_bank/sample_ram[6].u_ram/u_macro/A_DIN[3]     -0.11
    u_control/u_regs/erasures[2]$_DFF_PN0_/D               -0.10
+
+Detailed route r20 was started on g20 and stopped in its second pass,
+since the tree below was better.
+
+5 Clock tree c21 and global route g21: SRAM clocks near their branch
+====================================================================
+
+On c20 the read path of ``ext_ram[1]`` was the worst at global route.
+Its macro was clocked at 2.586 ns and its read registers at 2.098 ns:
+
+.. code-block:: text
+
+   clkbuf_6_59__f_clk_core_regs/X (sg13g2_buf_16)   0.286 pF   2.057
+   clkbuf_sram_8/X (sg13g2_buf_8)                   0.010 pF   2.585
+   u_extrinsic/ext_ram[1].u_ram/u_macro/A_CLK                  2.586
+
+The stage had hung the macro's clock buffer on the input net of the leaf
+nearest its pins, but that net's driver stood 1 mm away, and its wire
+took 0.4 ns. A macro without read registers now takes the branch with
+room whose driver is nearest its clock pins (commit 4060eff). Tree c21
+is that stage on p20's placement:
+
+.. code-block:: text
+
+   timing func slow setup WNS -0.138 ns TNS -0.76 ns, hold WNS 0.053 ns TNS 0.00 ns
+   clk_core register  7738 pins, arrival 2.153 to 2.628 ns
+   clk_core sram        30 pins, arrival 2.182 to 2.583 ns
+   PASS insertion: 2.628 ns at u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS skew: 0.475 ns, u_capture/cap_data[3]$_DFF_P_/CLK at 2.153 ns to u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK at 2.628 ns (limit 0.6 ns)
+
+The extrinsic and a-priori macros are now clocked at 2.18 to 2.31 ns,
+the forward macros at 2.36 and 2.43 ns, and the sample and parameter
+macros at 2.48 to 2.58 ns. Global route g21 on that tree gave:
+
+.. code-block:: text
+
+   timing global route: setup WNS -0.451 ns TNS -38.98 ns, hold WNS -0.052 ns
+   timing global route after repair: setup WNS -0.302 ns TNS -1.32 ns, hold WNS 0.050 ns
+   timing global route after antennas: setup WNS -0.302 ns TNS -1.32 ns, hold WNS 0.052 ns
+
+The table compares the two global routes (slow corner for setup, fast
+for hold, after antenna repair).
+
+.. code-block:: text
+
+   run   first route    after repair   TNS      hold     worst endpoint
+   g20   -0.812         -0.459         -2.09    +0.043   ext_dout_q[1][18]
+   g21   -0.451         -0.302         -1.32    +0.052   u_rotate/u_cos_q[16]
+
+The extrinsic reads are off the list. The worst endpoints left are one
+register of the whitening's rotation (-0.30 ns) and the erasure counter
+of the register file (-0.10 ns).
