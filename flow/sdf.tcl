@@ -80,12 +80,15 @@ if {$delays eq "extracted"} {
     }
     # A SPEF of another layout leaves most drivers unannotated. A tenth
     # is far above the few unrouted nets of a real extraction.
+    # Each SPEF is read without -name. A named set is not bound to the
+    # corner, so the delay calculation would see pin loads only and the
+    # SDF would carry no wire delays.
     set nets     [llength [$block getNets]]
     set coverage {}
     foreach corner {slow fast} {
-        read_spef -name $corner -corner $corner ${stem}_$corner.spef
+        read_spef -corner $corner ${stem}_$corner.spef
         utl::teeStringBegin
-        report_parasitic_annotation -name $corner
+        report_parasitic_annotation
         set annotation [utl::teeStringEnd]
         if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
                 || $unannotated > $nets / 10} {
