@@ -44,6 +44,7 @@ import sys
 from collections import defaultdict
 
 MINIMUM_NS = 0.0005
+WIRE_SHARE = 0.5
 
 
 def fail(message):
@@ -176,8 +177,11 @@ def read_sdf(path, corner):
             match = interconnect.match(stripped)
             if match is None:
                 fail(f"{path}:{number}: unparsed INTERCONNECT")
-            wires[split_pin(match.group(2))] = triples(match.group(3), corner)
+            delays = triples(match.group(3), corner)
+            wires[split_pin(match.group(2))] = delays
             counts["interconnect"] += 1
+            if max(delays) > 0.0:
+                counts["wire delays"] += 1
         elif stripped.startswith(("(SETUP ", "(RECOVERY ")):
             match = check.match(stripped)
             if match is None:
@@ -423,6 +427,7 @@ def main():
     parser.add_argument("--liberty")
     parser.add_argument("--ideal-clocks", nargs="+", metavar="PORT", default=[])
     parser.add_argument("--unit", type=float, metavar="NS")
+    parser.add_argument("--wires", action="store_true")
     arguments = parser.parse_args()
     corner = arguments.corner
     if (arguments.unit is None) == (arguments.sdf is None):
@@ -435,6 +440,13 @@ def main():
     if arguments.sdf:
         senses = read_senses(arguments.liberty)
         arcs, wires, checks, counts = read_sdf(arguments.sdf, corner)
+
+    # An SDF written without the parasitics bound to its corner has wire
+    # delays on port nets only, and its cell delays see pin loads only.
+    # Most routed or estimated nets have a wire delay of 0.1 ps or more.
+    if arguments.wires and counts["wire delays"] < WIRE_SHARE * counts["interconnect"]:
+        fail(f"{arguments.sdf}: {counts['wire delays']} of {counts['interconnect']} INTERCONNECT entries have a "
+             f"delay, fewer than {WIRE_SHARE:.0%}; the SDF was written without wires")
     lines = read_text(arguments.netlist).split("\n")
 
     # Instance statements
@@ -573,7 +585,8 @@ def main():
     print(f"delay_netlist: {corner} corner, {len(statements)} instances ({figures['gates']} gates, "
           f"{figures['sequential']} sequential, {figures['shifted clocks']} SRAM and "
           f"{figures['shifted register clocks']} register clocks shifted, "
-          f"{figures['latches']} latches), {counts['iopath']} IOPATH, {counts['interconnect']} INTERCONNECT, "
+          f"{figures['latches']} latches), {counts['iopath']} IOPATH, {counts['interconnect']} INTERCONNECT "
+          f"({counts['wire delays']} with a delay), "
           f"{counts['setup']} SETUP and {counts['recovery']} RECOVERY entries read, "
           f"{figures['driver delays']} output and {figures['load delays']} input delays written, {clocks}")
 

@@ -137,6 +137,9 @@ prepare() {
     if [[ $corner != unit ]]; then
         timing=(--sdf "$out/$corner.sdf" --corner "$corner" --liberty "$liberty" "${clock_option[@]}")
     fi
+    if [[ $delays == extracted || $delays == placement ]]; then
+        timing+=(--wires)
+    fi
     python3 tb/bist/delay_netlist.py "$out/netlist.v" "$folder/netlist.v" \
         --models "$cells/sg13g2_stdcell.v" "${macros[@]}" "${timing[@]}" \
         > "$folder/delays.log" 2>&1 || { cat "$folder/delays.log"; return 1; }
