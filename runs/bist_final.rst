@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. bist_final.rst : memory BIST simulation ahead of the final netlist
+.. bist_final.rst : memory BIST simulation of the final netlist
 .. ===========================================================================
 
-===================================================
-Memory BIST simulation ahead of the final netlist
-===================================================
+=============================================
+Memory BIST simulation of the final netlist
+=============================================
 
 1 Runs
 ======
@@ -20,11 +20,142 @@ into ``sample_ram[6]``. The stuck run makes bit 17 of word 200 of
 ``sample_ram[5]`` read 1 and expects ``BIST_RESULT`` = 0x0020, then the
 same burst.
 
-No final routed netlist existed on this machine, so the runs below used
-the RTL of commit 3c00045 (pin registers on every SRAM) at three earlier
-stages. None of them is the hand-off run on extracted delays.
+The final netlist simulated so far is the routed database of run r18
+(RTL of commit 3c00045), read where the flow left it with the slow and
+fast extraction beside it. A later closing run will repeat the simulation
+on its own layout. The runs made before a routed database existed are in
+section 4.
 
-The designs and delays of the runs are listed below.
+2 Results on run r18
+====================
+
+The first run on r18 failed at both corners, and the cause was the SDF,
+not the layout (section 3). The runs before and after the fix are listed
+below. "Pass" means that the bench's verdict line and every check in it
+passed.
+
+============  ======  ==========================  ==========================  =========
+SDF           Corner  Clean                       Stuck bit                   vvp (s)
+============  ======  ==========================  ==========================  =========
+no wires      slow    fail, 0x5300                fail, 0x5320                417, 214
+no wires      fast    fail, 0x0100                fail, 0x0120                398, 239
+extracted     slow    pass                        pass (0x0020)               735, 370
+extracted     fast    pass                        pass (0x0020)               414, 218
+============  ======  ==========================  ==========================  =========
+
+In the failing runs the bits of ``param_ram`` (8), ``forward_ram[0]`` (9),
+``ext_ram[1]`` (12) and ``apriori_ram[1]`` (14) were set, the stuck bit of
+``sample_ram[5]`` was found, and the burst after the BIST was stored
+correctly. The clean run's ``STATUS`` read 0xd after the burst where 0x5
+was expected, which is bit 3 (BIST fail) left from the BIST before it.
+With the fix the runner gave the following lines:
+
+.. code-block:: text
+
+   bist-final: /var/cache/bhaktapur_eq/build/pnr/9_final.odb; sdf delays: extracted parasitics of each corner, unannotated drivers slow 10, fast 10; placed 1; clock buffers 1351
+   delay_netlist: slow corner, 102667 instances (94388 gates, 8279 sequential, 15 SRAM and 0 register clocks shifted, 2 latches), 275886 IOPATH, 216624 INTERCONNECT (216571 with a delay), 55868 SETUP and 8260 RECOVERY entries read, 8968 output and 214670 input delays written, propagated clocks
+   BIST_FINAL slow clean: pin BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
+   BIST_FINAL slow clean: register BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
+   BIST_FINAL PASS slow clean on /var/cache/bhaktapur_eq/build/pnr/9_final.odb
+   BIST_FINAL slow stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS slow stuck on /var/cache/bhaktapur_eq/build/pnr/9_final.odb
+   BIST_FINAL fast clean: pin BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
+   BIST_FINAL fast clean: register BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
+   BIST_FINAL PASS fast clean on /var/cache/bhaktapur_eq/build/pnr/9_final.odb
+   BIST_FINAL fast stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS fast stuck on /var/cache/bhaktapur_eq/build/pnr/9_final.odb
+   bist-final: PASS slow fast, clean and stuck-bit runs (1354 s)
+
+The self-test that ``make bist-final`` runs next passed in 419 s, with the
+stuck run failing on ``BIST_RESULT reads 0x00000020, expected 0x0000``
+at the slow corner. The whole target took 29.6 min with two threads.
+
+In every run ``test_bist_done`` rose 15,249 cycles after the pin request,
+and 15,239 (15,241 in the fast clean run) to 15,258 cycles after the first
+and last cycle of the register write. All 256 words of ``sample_ram[6]``
+held the burst or 0.
+
+3 Failure on r18: an SDF without wires
+======================================
+
+The first failing compare of ``param_ram`` was the read of word 0 in the
+third March element (up, read 1, write 0). The pin register held
+0x8003ffffffffffff where every bit should have been 1. The write of
+word 0 in the second element had already taken that value, and so had
+every other write of that element: bits 50 to 62 took the data of the
+cycle after the write. These 13 inputs hang on ``net42603`` and
+``net42602``, the first two buffers of the chain that carries
+``u_param_bank/bist_data_q`` along the macro's pins. The other three
+macros showed the same race on address bits (bits 6 and 7 of
+``forward_ram[0]``, bit 1 of ``ext_ram[1]`` and ``apriori_ram[1]``). The
+first element then wrote word 127 in place of word 63 of
+``forward_ram[0]`` and word 3 in place of word 1 of ``apriori_ram[1]``,
+and words that were never written read unknown.
+
+The waveform of that write is given below, in ns of simulation time. The
+macro clock pin is shown as the model sees it, delayed by the macro's
+most negative setup time (0.840 ns), and ``A_BIST_DIN[62]`` by that
+amount plus its own setup time (-0.729 ns). The model therefore takes a
+change that arrives up to 0.729 ns after the real clock edge in the same
+cycle, as the timer's setup check allows.
+
+==========================================  ==============  ==============
+Event, write of word 0 in element 2         SDF no wires    SDF extracted
+==========================================  ==============  ==============
+``bist_data_q`` clock pin                   31224.988       31225.693
+real clock at the macro (pin less 0.840)    31224.991       31225.562
+next data at ``net42603``                   31225.462       31227.692
+next data after the real macro clock        0.471           2.130
+next data at ``A_BIST_DIN[62]`` as seen     31225.573       31227.921
+macro clock pin as seen                     31225.831       31226.403
+write takes                                 the next data   the right data
+==========================================  ==============  ==============
+
+The clocks of the launching register and of the macro arrived within
+0.14 ns of each other in both runs, and the difference lies in the data
+path. The SDF of the failing run gave the register's clock-to-output arc
+0.306 ns and the first buffer 0.171 ns, with no wire delay, where the
+extracted net carries 0.28 pF over about 440 um:
+
+.. code-block:: text
+
+   SDF without wires (slow)
+     (IOPATH CLK Q (0.3059::0.3059) (0.3138::0.3138))           u_param_bank/bist_data_q$_DFF_P_
+     (IOPATH A X (0.1705::0.1705) (0.1599::0.1599))             u_param_bank/param_ram/place42603
+     (INTERCONNECT ...bist_data_q$_DFF_P_/Q ...place42603/A (0.0000::0.0000))
+   SDF with the extraction (slow)
+     (IOPATH CLK Q (1.5283::1.5283) (1.3516::1.3516))
+     (IOPATH A X (0.5550::0.5550) (0.4838::0.4838))
+     (INTERCONNECT ...bist_data_q$_DFF_P_/Q ...place42603/A (0.1643::0.1643) (0.1633::0.1633))
+
+The SDF session read each corner's SPEF with ``read_spef -name``. A named
+parasitic set is not bound to the corner of ``define_corners``, so the
+annotation report of that set found only 10 unannotated drivers while the
+delay calculation saw pin loads only. In one OpenSTA session on r18 the
+named read left 103,024 drivers unannotated for the corner and 0.00 pF of
+wire on ``u_param_bank/bist_data_q``, and a plain ``read_spef -corner
+slow`` gave 0.28 pF. Only 160 of the 216,624 INTERCONNECT entries of the
+failing SDF had a delay, all of them from input ports.
+
+The layout has no such fault. With the extraction read plainly, OpenSTA
+gives the path from ``bist_data_q`` to ``A_BIST_DIN[62]`` in mode
+``bist`` a hold slack of +1.216 ns at the slow corner (data at 4.143 ns,
+clock at 2.208 ns after pessimism removal, hold time 0.718 ns), and the
+sign-off so18 reports +1.209 ns. The address path into ``ext_ram[1]``
+(``bist_addr_q[1]`` to ``A_BIST_ADDR[1]``) has +1.171 ns.
+
+Two changes fixed the simulation. ``flow/sdf.tcl`` reads each SPEF with
+``-corner`` only, and ``delay_netlist.py`` now fails on an SDF in which
+fewer than half of the INTERCONNECT entries have a delay, whenever the
+runner asks for extracted or estimated wires. The SDF of the failing run
+fails that check (section 5), and the corrected one has a delay on
+216,571 entries at the slow corner and 216,499 at the fast one.
+
+4 Runs ahead of the final netlist
+=================================
+
+Before a routed database existed, the runs below used the RTL of commit
+3c00045 at three earlier stages.
 
 ======  ====================================  ==========================  ==========
 Run     Design                                Delays                      Clocks
@@ -44,11 +175,7 @@ spef    the cts database                      the estimate written as     propag
                                               extraction
 ======  ====================================  ==========================  ==========
 
-2 Results
-=========
-
-The outcome of every run is given below. "Pass" means that the bench's
-verdict line and every check in it passed.
+Their outcomes are given below.
 
 ======  ======  ====================  ====================  ===========
 Run     Corner  Clean                 Stuck bit             vvp (s)
@@ -63,38 +190,12 @@ cts     fast    pass                  pass (0x0020)         764, 452
 spef    slow    fail, 0x2a18          fail, 0x2a38          n/r
 ======  ======  ====================  ====================  ===========
 
-In every run that passed, ``test_bist_done`` rose 15,249 cycles after the
-pin request and 15,239 to 15,258 cycles after the first and last cycle of
-the register write, within the bench's bounds, and all 256 words of
-``sample_ram[6]`` held the burst or 0 after it. The spef run was stopped
-after its slow corner, and its run times were not recorded. The unit,
-loads and place runs were repeated with the runner as committed, and their
-figures are from that repetition. The unit run passed as follows:
-
-.. code-block:: text
-
-   BIST_FINAL unit clean: pin BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
-   BIST_FINAL unit clean: register BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
-   BIST_FINAL PASS unit clean on build/synth/1_2_yosys.v
-   BIST_FINAL unit stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
-   BIST_FINAL unit stuck: functional check: 256 of 256 words of sample_ram[6] as expected, 156 words taken
-   BIST_FINAL PASS unit stuck on build/synth/1_2_yosys.v
-
-3 Failures and their causes
-===========================
-
-The failures of the place and spef runs were traced to paths that OpenSTA
-also fails on the same design and parasitics, and those of the loads run at
-the slow corner to an SDF delay longer than the period. No failure was
-traced to the bench or to the delay copy.
-
 In the loads run at the slow corner every macro failed. The synthesized
 netlist has no repair buffers, and ``u_sample_bank/bist_data_q`` drives the
 384 ``A_BIST_DIN`` pins of the sample bank unbuffered. Its clock-to-output
 delay is 4.04 ns and the macros' setup at that slew 5.60 ns, together more
-than the period, so each write took the previous background. The placement
-stage's repair buffers this net. The failures of the other seven macros at
-the fast corner were not traced.
+than the period, so each write took the previous background. The failures
+of the other seven macros at the fast corner were not traced.
 
 In the place run at the slow corner ``forward_ram[1]`` failed. With ideal
 clocks the simulation moves each SRAM clock pin by the most negative setup
@@ -109,57 +210,23 @@ path as a hold violation on this database:
    0.629    0.679   library hold time
            -0.311   slack (VIOLATED)
 
-Hold is repaired in the clock-tree stage. At the fast corner the negative
-setup times are smaller and the run passed.
+Hold is repaired in the clock-tree stage, and the cts runs passed. The
+cts run took 29.5 min for both corners and 9 min for the self-test.
 
-In the spef run at the slow corner five macros failed. The SPEF that
-``estimate_parasitics -spef_file`` writes carries much less capacitance
-than the estimate itself (0.010 pF against 0.074 pF on ``bist_data_q`` of
-the trellis), and on it OpenSTA reports ``A_BIST_DIN[22]`` of
-``forward_ram[0]`` at -0.431 ns hold slack, where the estimate gives
-+0.688 ns. The simulation took the next background on exactly the bits
-that this buffer drives (22 to 27). The run was stopped after the slow
-corner. It served to try the reading of a SPEF per corner, which the
-final run uses.
-
-4 Clock-tree database
-=====================
-
-The cts run is the closest to the final netlist, with propagated clocks,
-repair buffers and hold repair, but with the flow's estimated wires. Its
-clock-tree stage reported setup -0.710 ns at the slow corner (``func``)
-and hold +0.069 ns and +0.033 ns at the slow and fast corners. It was run
-with ``make bist-final BIST_DESIGN=<cts database> BIST_DELAYS=placement``,
-which took 29.5 min for both corners and 9 min for the self-test. The
-first self-test failed although the bench had failed as intended, because
-the runner looked for the result printed with four digits where the bench
-prints eight. The pattern was corrected and the self-test passed. The
-excerpt of both corners is given below:
-
-.. code-block:: text
-
-   bist-final: build/pnr/7_cts.odb; sdf delays: parasitics estimated from placement; placed 1; clock buffers 1388
-   delay_netlist: slow corner, 102187 instances (93908 gates, 8279 sequential, 15 SRAM and 0 register clocks shifted, 2 latches), 275898 IOPATH, 216144 INTERCONNECT, 55868 SETUP and 8260 RECOVERY entries read, 8968 output and 215215 input delays written, propagated clocks
-   BIST_FINAL slow clean: pin BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
-   BIST_FINAL slow clean: register BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
-   BIST_FINAL PASS slow clean on build/pnr/7_cts.odb
-   BIST_FINAL slow stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
-   BIST_FINAL PASS slow stuck on build/pnr/7_cts.odb
-   BIST_FINAL fast clean: register BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
-   BIST_FINAL PASS fast clean on build/pnr/7_cts.odb
-   BIST_FINAL fast stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
-   BIST_FINAL PASS fast stuck on build/pnr/7_cts.odb
-   bist-final: PASS slow fast, clean and stuck-bit runs (1772 s)
-
-An earlier cts run wrote the SDF with ideal clocks, so the tree's cells saw
-no input slew. It passed as well, and ``flow/sdf.tcl`` now propagates the
-clocks of any database that has a tree.
+In the spef run at the slow corner five macros failed on bits driven
+near the start of their BIST data chains. It was put down at the time to
+the SPEF that ``estimate_parasitics -spef_file`` writes, because OpenSTA
+then showed 0.010 pF on ``bist_data_q`` of the trellis against 0.074 pF in
+the estimate. That figure is the pin load alone, which is the symptom of
+section 3, so the run most likely read its SPEF the same way. It was not
+repeated.
 
 5 Checks of the runner
 ======================
 
 The runner was run on bad inputs, and it stopped with a non-zero exit and
-the message listed in each case.
+the message listed in each case. The check on wire delays was run on the
+SDF of the failing r18 run. The other cases were run before it.
 
 ======================================================  ======================================================
 Input                                                   Message
@@ -175,17 +242,25 @@ placement delays on an unplaced database                ``FLW-0051``, then the s
 an extraction file that is not SPEF                     ``STA-1670 ... syntax error``, then the same
 a SPEF that annotates one net of the database           ``FLW-0053 ... leaves drivers of 103038 nets
                                                         unannotated``, then the same
+the slow SDF of the failing r18 run, with ``--wires``   ``FAIL ... 160 of 216624 INTERCONNECT entries have a
+                                                        delay, fewer than 50%; the SDF was written without
+                                                        wires``
 the stuck bit with the expectation of a clean result    the bench fails on ``BIST_RESULT reads 0x00000020,
                                                         expected 0x0000`` (self-test)
 the stuck run's log with its verdict lines removed      no verdict, fails (self-test)
 ======================================================  ======================================================
 
+The SPEF case of FLW-0053 was made while the session still read by name,
+and it was not repeated with the plain read.
+
 6 Not checked
 =============
 
-The final routed netlist and its extraction did not exist, so the runs on
-extracted delays at both corners, the hand-off result, are still to be
-made. Hold is simulated only at the SRAM inputs and only as far as their
-negative setup times reach, which is less than their hold times. The stuck
-bit is a read fault of the kit's model, made in a copy of it in the build
-folder, and no other fault was simulated.
+Hold is simulated only at the SRAM inputs and only as far as their
+negative setup times reach, which is less than their hold times. Every
+gate takes the larger of its rise and fall arcs at the slow corner and
+the smaller at the fast one, with no on-chip variation. The stuck bit is
+a read fault of the kit's model, made in a copy of it in the build
+folder, and no other fault was simulated. The wire check was not tried
+on placement delays, whose SDF session did not change. The results hold
+for r18's layout only.

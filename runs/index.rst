@@ -207,8 +207,9 @@ The runs that decided something have records of their own:
 - ``correlation_r14.rst``: the global-route estimate of r14 against its
   extraction, and the wire RC of ``flow/wire_rc.tcl`` taken from it.
 - ``bist_final.rst``: the memory BIST simulation of ``make bist-final`` on
-  the synthesized, placed and clock-tree netlists of the pin-register RTL,
-  ahead of a final layout.
+  r18's routed database, where a first run failed on an SDF written
+  without wires, and the earlier runs on the synthesized, placed and
+  clock-tree netlists of the pin-register RTL.
 - Run c6 is described with its figures in the datasheet, section 10.6: an
   insertion delay of 2.467 ns and a skew of 0.466 ns on ``clk_core``, the
   largest clock fanout 8, and 452 trunk nets with the double-width rule.

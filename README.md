@@ -165,6 +165,7 @@ otherwise, on extracted parasitics.
 | Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so18, bench `workload` |
 | Bench, 17 runs | all pass | 17 of 17 | sign-off so18; run v16 and the checks of d3efb88 |
 | Gate-level bench | all pass | 24 of 24 on the synthesized and routed netlists, the BIST run included | sign-off so18 |
+| Memory BIST, final netlist | clean run passes, stuck bit found | both at the slow and fast corners with extracted delays | `make bist-final` on r18 |
 | Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so18 |
 | Final netlist against RTL | proved or matched | 7 of 7 items; 1 of 28,203 compare points rests on 20,000 random cycles | sign-off so18 |
 | Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so18 |
@@ -231,9 +232,11 @@ Each open sign-off item stands in `signoff/pending` with its figure.
   Metal1 rail beside the sample_ram 0/1 channel (r14: 36.2%). The rise
   was not examined; the pin registers and ties now sit in the channels.
 - The memory BIST simulation on the final netlist (`make bist-final`)
-  waits for a final layout of the current RTL. Until then it has run on
-  the synthesized netlist, the placed database and a clock-tree database
-  of the RTL of 3c00045 with estimated wires (`runs/bist_final.rst`).
+  passes on r18's routed database with its extracted delays at the slow
+  and fast corners. Its first run there failed on four macros because
+  the SDF had been written without wires, which the runner now refuses
+  (`runs/bist_final.rst`). The simulation covers hold only at the SRAM
+  inputs, and it is to be repeated on the closing layout.
 - The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
