@@ -78,15 +78,20 @@ if {$delays eq "extracted"} {
     if {$clock_buffers == 0} {
         utl::error FLW 50 "$design has no clock tree for extracted delays"
     }
-    # A SPEF of another layout leaves most drivers unannotated. A tenth
-    # is far above the few unrouted nets of a real extraction.
     # Each SPEF is read without -name. A named set is not bound to the
     # corner, so the delay calculation would see pin loads only and the
     # SDF would carry no wire delays.
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+
+    # A SPEF of another layout leaves most drivers unannotated. A tenth
+    # is far above the few unrouted nets of a real extraction. The report
+    # covers the command scene only, so each corner is made it in turn.
     set nets     [llength [$block getNets]]
     set coverage {}
     foreach corner {slow fast} {
-        read_spef -corner $corner ${stem}_$corner.spef
+        sta::set_cmd_scene [sta::find_scene $corner]
         utl::teeStringBegin
         report_parasitic_annotation
         set annotation [utl::teeStringEnd]

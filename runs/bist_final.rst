@@ -145,7 +145,10 @@ sign-off so18 reports +1.209 ns. The address path into ``ext_ram[1]``
 (``bist_addr_q[1]`` to ``A_BIST_ADDR[1]``) has +1.171 ns.
 
 Two changes fixed the simulation. ``flow/sdf.tcl`` reads each SPEF with
-``-corner`` only, and ``delay_netlist.py`` now fails on an SDF in which
+``-corner`` only and makes each corner the command scene before its
+annotation report, which otherwise covers the slow corner alone (a SPEF
+of one net passed as the fast one). ``delay_netlist.py`` now fails on an
+SDF in which
 fewer than half of the INTERCONNECT entries have a delay, whenever the
 runner asks for extracted or estimated wires. The SDF of the failing run
 fails that check (section 5), and the corrected one has a delay on
@@ -225,8 +228,10 @@ repeated.
 ======================
 
 The runner was run on bad inputs, and it stopped with a non-zero exit and
-the message listed in each case. The check on wire delays was run on the
-SDF of the failing r18 run. The other cases were run before it.
+the message listed in each case. The two SPEF cases and the check on wire
+delays were run on r18 with the fixed session, and the SDF of the failing
+r18 run was the bad input of the latter. The other cases were run before
+the fix.
 
 ======================================================  ======================================================
 Input                                                   Message
@@ -240,18 +245,21 @@ placement delays on a netlist                           ``FAIL placement delays 
 extracted delays on a database without a clock tree     ``FLW-0050``, then ``FAIL netlist and SDF not written``
 placement delays on an unplaced database                ``FLW-0051``, then the same
 an extraction file that is not SPEF                     ``STA-1670 ... syntax error``, then the same
-a SPEF that annotates one net of the database           ``FLW-0053 ... leaves drivers of 103038 nets
-                                                        unannotated``, then the same
-the slow SDF of the failing r18 run, with ``--wires``   ``FAIL ... 160 of 216624 INTERCONNECT entries have a
+r18's slow SPEF cut to one net                          ``FLW-0053 ... one_slow.spef leaves drivers of
+                                                        103026 nets unannotated`` (SDF session alone)
+r18's slow SPEF whole and its fast one cut to one net   ``FLW-0053 ... two_fast.spef leaves drivers of
+                                                        103026 nets unannotated`` (SDF session alone)
+the slow SDF of the failing r18 run, given to           ``FAIL ... 160 of 216624 INTERCONNECT entries have a
                                                         delay, fewer than 50%; the SDF was written without
-                                                        wires``
+``delay_netlist.py --wires``                            wires``
 the stuck bit with the expectation of a clean result    the bench fails on ``BIST_RESULT reads 0x00000020,
                                                         expected 0x0000`` (self-test)
 the stuck run's log with its verdict lines removed      no verdict, fails (self-test)
 ======================================================  ======================================================
 
-The SPEF case of FLW-0053 was made while the session still read by name,
-and it was not repeated with the plain read.
+The SDF session of the committed ``flow/sdf.tcl`` was run once more on r18
+after the last change, and it wrote the same netlist and SDF files as the
+session of the passing runs.
 
 6 Not checked
 =============
