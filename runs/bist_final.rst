@@ -249,9 +249,9 @@ r18's slow SPEF cut to one net                          ``FLW-0053 ... one_slow.
                                                         103026 nets unannotated`` (SDF session alone)
 r18's slow SPEF whole and its fast one cut to one net   ``FLW-0053 ... two_fast.spef leaves drivers of
                                                         103026 nets unannotated`` (SDF session alone)
-the slow SDF of the failing r18 run, given to           ``FAIL ... 160 of 216624 INTERCONNECT entries have a
+the failing r18 slow SDF, delay netlist with --wires    ``FAIL ... 160 of 216624 INTERCONNECT entries have a
                                                         delay, fewer than 50%; the SDF was written without
-``delay_netlist.py --wires``                            wires``
+                                                        wires``
 the stuck bit with the expectation of a clean result    the bench fails on ``BIST_RESULT reads 0x00000020,
                                                         expected 0x0000`` (self-test)
 the stuck run's log with its verdict lines removed      no verdict, fails (self-test)
