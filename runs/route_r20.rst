@@ -174,3 +174,22 @@ for hold, after antenna repair).
 The extrinsic reads are off the list. The worst endpoints left are one
 register of the whitening's rotation (-0.30 ns) and the erasure counter
 of the register file (-0.10 ns).
+
+6 Detailed route r21
+====================
+
+Detailed route r21 (``make route``, 11 threads) started from g21 at
+21:08 and ended at 21:56 with no violation and no antenna net. The
+router's count after each pass is listed below.
+
+.. code-block:: text
+
+   main route        50,332  25,892  23,246  1,018  82  5  5  0
+   antenna round 1   76 nets marked, then 2,403  253  178  0
+   antenna round 2   2 nets marked, then 31  3  2  0
+   Found 0 net violations.
+   Total wire length = 6082752 um.
+   Total number of vias = 715323.
+
+Run r18 had followed the same course (49,869 to 0 in 8 passes, 54
+minutes at 10 threads).
