@@ -311,7 +311,7 @@ proc route_nets {nets label} {
     foreach word [regexp -all -inline {\S+} [join $lines]] {
         set pin [get_pins -quiet [string trim $word {.,:;()}]]
         if {$pin ne ""} {
-            lappend stuck [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+            lappend stuck [sta::sta_to_db_net [get_nets -of_objects $pin]]
         }
     }
     if {[llength $stuck] == 0} {
@@ -441,6 +441,44 @@ proc repair_timing_placed {args} {
     }
 }
 
+# The gate pins that a check_antennas report marks VIOLATED. The report
+# lists every gate pin of a net over the ratio, and every net must have one
+# such pin.
+proc antenna_pins {report} {
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set pins [dict create]
+    set nets {}
+    set pin_name ""
+    foreach line $lines {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            lappend nets $net_name
+            set pin_name ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> pin_name]} {
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$pin_name eq ""} {
+                utl::error FLW 54 "antenna report $report unread: a violation under no pin"
+            }
+            dict set pins $pin_name $net_name
+        }
+    }
+    foreach net_name $nets {
+        if {$net_name ni [dict values $pins]} {
+            utl::error FLW 54 "antenna report $report unread: no violating pin on net $net_name"
+        }
+    }
+    set iterms {}
+    foreach pin_name [dict keys $pins] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            utl::error FLW 54 "antenna report names no pin of the netlist: $pin_name"
+        }
+        lappend iterms [sta::sta_to_db_pin $pin]
+    }
+    return $iterms
+}
+
 proc electrical_and_setup_met {} {
     if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
         return 0
@@ -465,8 +503,6 @@ remove_fillers
 
 set strong_master(sg13g2_buf_1) [[ord::get_db] findMaster sg13g2_buf_4]
 set strong_master(sg13g2_inv_1) [[ord::get_db] findMaster sg13g2_inv_4]
-set touched [dict create]
-
 # A second round repairs on the extraction of the first one's routes.
 for {set round 1} {$round <= 2} {incr round} {
     begin_round
@@ -481,9 +517,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
     utl::report "eco: [llength $weak] size-1 drivers of long nets sized up"
-    foreach net [end_round setup_$round] {
-        dict set touched [$net getName] 1
-    }
+    end_round setup_$round
     extract_stage 9_eco_setup_$round
     mend_open_nets 9_eco_setup_$round
     if {[electrical_and_setup_met]} {
@@ -528,39 +562,44 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 utl::report "eco: [llength [dict keys [dict filter $mended value 1]]] hold endpoints mended with $delay_cell"
 
-foreach net [end_round hold] {
-    dict set touched [$net getName] 1
-}
+end_round hold
 extract_stage 9_eco_hold
 mend_open_nets 9_eco_hold
 
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
-# Only the nets that the ECO routed again are judged. repair_antennas
-# gives diodes to every net over the ratio, and the nets it changes are
-# routed again.
+# A diode goes in beside each pin that check_antennas names, and its net is
+# routed again. The global router's antenna repair is not used: on the
+# routed block it took the wire off a clock leaf net that it did not
+# repair. Clock nets are left as they are.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
 for {set round 1} {$round <= 2} {incr round} {
-    set violators {}
-    utl::redirectStringBegin
-    try {
-        foreach name [dict keys $touched] {
-            if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
-                lappend violators $name
-            }
+    set report $build/reports/antenna_eco_round_$round.rpt
+    check_antennas -report_file $report
+    set pins {}
+    foreach iterm [antenna_pins $report] {
+        set net [$iterm getNet]
+        if {[dict exists $clock_wires [$net getName]]} {
+            utl::warn FLW 55 "clock net [$net getName] over the antenna ratio left as it is"
+        } else {
+            lappend pins $iterm
         }
-    } finally {
-        utl::redirectStringEnd
     }
-    utl::report "eco antenna round $round: [llength $violators] nets that the ECO routed over the ratio"
-    if {[llength $violators] == 0} {
+    utl::report "eco antenna round $round: [llength $pins] pins over the ratio"
+    if {[llength $pins] == 0} {
         break
     }
     begin_round
-    repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
-    foreach net [end_round antenna_$round] {
-        dict set touched [$net getName] 1
+    foreach iterm $pins {
+        set net [$iterm getNet]
+        set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diode_count]]
+        $diode setLocation {*}[[$iterm getInst] getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
     }
+    end_round antenna_$round
     extract_stage 9_eco_antenna_$round
     mend_open_nets 9_eco_antenna_$round
 }
