@@ -34,7 +34,7 @@ define sign
 endef
 
 .PHONY: global-route eco gds views check-views check-views-bad route-picture check-floorplan-final check-clock-final scan-sim-final em maps
-.PHONY: all ci ci-flow unit cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
+.PHONY: all ci ci-flow unit unit-bad formal bench-checks cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean FORCE
 
 all: place
@@ -132,7 +132,7 @@ check-floorplan-bad: flow/check_floorplan.tcl tests/cases/bad_floorplan.tcl
 	if CHECK_ODB=build/cases/bad_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl > build/cases/check_bad.log 2>&1; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
-	for rule in utilization outline macro_orientation macro_legal keepout macro_read pin_sides routing_layers scan_chains scan_balance; do \
+	for rule in utilization outline macro_orientation macro_legal keepout macro_read macro_tie pin_sides routing_layers scan_chains scan_balance; do \
 	    grep -q "^FAIL $$rule:" build/cases/check_bad.log || { echo "check_floorplan missed $$rule"; exit 1; }; \
 	done
 	@echo "check_floorplan rejected the bad floorplan on every rule"
@@ -183,6 +183,7 @@ ci-flow: global-place
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
+	$(MAKE) bench-checks unit unit-bad formal
 	$(MAKE) ci-flow
 
 # --------------------------------------------------------------------------
@@ -195,9 +196,31 @@ ber:
 	python3 model/ber.py
 
 unit:
-	sh tb/unit/infra/run.sh
-	sh tb/unit/front/run_front_tb.sh
-	sh tb/unit/trellis/run.sh
+	tb/unit/run.sh -j $(THREADS)
+
+# The unit runner must fail, and name each run, on runs that are built to
+# fail: a sample model a cycle early and a cycle late, an unknown test and a
+# missing vector folder.
+unit-bad: tb/unit/run.sh tests/cases/unit_bad/runs.txt
+	@mkdir -p build/cases
+	if tb/unit/run.sh --runs tests/cases/unit_bad/runs.txt --out build/cases/unit -j $(THREADS) \
+	        > build/cases/unit.log 2>&1; then \
+	    cat build/cases/unit.log; echo "unit runner passed runs that must fail"; exit 1; \
+	fi
+	cat build/cases/unit.log
+	for expected in "trellis_sample_latency_2: BENCH FAIL" "trellis_sample_latency_4: BENCH FAIL" \
+	                "capture_test_streams: BENCH FAIL" "front: BENCH FAIL no cases" "unit: FAIL 0 of 4"; do \
+	    grep -qF "$$expected" build/cases/unit.log || { echo "unit runner missed: $$expected"; exit 1; }; \
+	done
+	@echo "unit runner rejected every bad run"
+
+# The BIST controller with its clock gate held open against the gated one
+formal:
+	tb/formal/run.sh
+
+# The top-level bench with the checkers bound into its units
+bench-checks:
+	tb/checks/run.sh -j $(THREADS)
 
 # --------------------------------------------------------------------------
 # Own simulation checks and the layout picture
@@ -226,6 +249,24 @@ picture: $(BUILD_DIR)/6_place.odb flow/picture.py
 	echo "read_db $<; write_def $(BUILD_DIR)/6_place.def" > $(BUILD_DIR)/picture.tcl
 	$(OPENROAD) $(BUILD_DIR)/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 	python3 flow/picture.py $(BUILD_DIR)/6_place.def runs/place.png 900
+
+# --------------------------------------------------------------------------
+# Memory BIST on the final netlist
+# --------------------------------------------------------------------------
+# Clean and stuck-bit runs at both corners on the extracted delays, then
+# the bench's self-test. BIST_DESIGN may name another database or a
+# netlist, with BIST_DELAYS set to placement, loads or unit.
+.PHONY: bist-final
+
+BIST_DESIGN ?= $(BUILD_DIR)/9_final.odb
+BIST_DELAYS ?= extracted
+
+# A design named on the command line is taken as it is, so that naming an
+# earlier stage's database does not rebuild the flow up to it.
+bist-final: $(if $(filter command line,$(origin BIST_DESIGN)),,$(BIST_DESIGN)) \
+            tb/bist/run.sh tb/bist/bist_final_tb.sv tb/bist/delay_netlist.py flow/sdf.tcl
+	tb/bist/run.sh --delays $(BIST_DELAYS) $(BIST_DESIGN)
+	tb/bist/run.sh --selftest --delays $(BIST_DELAYS) $(BIST_DESIGN)
 
 # --------------------------------------------------------------------------
 # Supply electromigration and the IR and EM maps
