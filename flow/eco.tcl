@@ -7,7 +7,7 @@ source flow/setup.tcl
 source flow/eco_check.tcl
 
 # A database left by an earlier run must not outlive a stop of this one.
-file delete -force $build/9_eco.odb
+file delete -force $build/9_eco.odb $build/9_eco_unchecked.odb
 file mkdir $build/reports $build/logs
 
 read_db $build/9_route.odb
@@ -184,15 +184,45 @@ set_dont_use $registers
 set held_flags [dict create]
 foreach object [concat $clock_net_list [dict values $clock_cells]] {
     dict set held_flags $object [$object isDoNotTouch]
-    $object setDoNotTouch 1
 }
 set clock_wires [dict create]
 foreach net $clock_net_list {
     if {[$net getWire] ne "NULL"} {
         dict set clock_wires [$net getName] [wire_codes [$net getWire]]
-        set_wire_type $net FIXED
     }
 }
+
+proc hold_clock_nets {} {
+    foreach object [dict keys $::held_flags] {
+        $object setDoNotTouch 1
+    }
+    foreach net $::clock_net_list {
+        if {[dict exists $::clock_wires [$net getName]]} {
+            set_wire_type $net FIXED
+        }
+    }
+}
+
+proc release_clock_nets {} {
+    foreach net $::clock_net_list {
+        set name [$net getName]
+        if {![dict exists $::clock_wires $name]} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            utl::error FLW 45 "clock net $name lost its route in the ECO"
+        }
+        set_wire_type $net ROUTED
+        if {![same_route [dict get $::clock_wires $name] [wire_codes [$net getWire]]]} {
+            utl::error FLW 45 "the ECO changed the route of clock net $name"
+        }
+    }
+    dict for {object flag} $::held_flags {
+        $object setDoNotTouch $flag
+    }
+}
+
+hold_clock_nets
 utl::report "eco: [llength $clock_net_list] clock nets and the [dict size $clock_cells] cells that drive them held"
 
 # --------------------------------------------------------------------------
@@ -210,11 +240,16 @@ proc instance_states {} {
     return $states
 }
 
+# A net is told by its pins and their shapes on the die, so that a cell
+# resized in place to a master with the same pins leaves its nets' wires
+# alone. A size-1 and a size-4 buffer have their pins in different places,
+# so such a resize routes both nets again.
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [instance_state $inst]"
+        set box [$iterm getBBox]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
     return [lsort $pins]
 }
@@ -227,7 +262,7 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Nets that gained, lost or moved a pin, or whose cells changed master.
+# Nets that gained, lost or moved a pin.
 proc changed_nets {signatures} {
     set changed {}
     foreach net [signal_nets] {
@@ -479,12 +514,93 @@ proc antenna_pins {report} {
     return $iterms
 }
 
-proc electrical_and_setup_met {} {
-    if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-        return 0
+# A diode goes in beside each pin that check_antennas names, and its net is
+# routed again. The global router's antenna repair is not used: on the
+# routed block it took the wire off a clock leaf net that it did not
+# repair. Clock nets are left as they are.
+proc repair_antennas_by_diodes {label} {
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set report $::build/reports/antenna_eco_${label}_$pass.rpt
+        check_antennas -report_file $report
+        set pins {}
+        foreach iterm [antenna_pins $report] {
+            set net [$iterm getNet]
+            if {[dict exists $::clock_wires [$net getName]]} {
+                utl::warn FLW 55 "clock net [$net getName] over the antenna ratio left as it is"
+            } else {
+                lappend pins $iterm
+            }
+        }
+        utl::report "eco $label antenna pass $pass: [llength $pins] pins over the ratio"
+        if {[llength $pins] == 0} {
+            return
+        }
+        begin_round
+        foreach iterm $pins {
+            set diode [odb::dbInst_create [ord::get_db_block] $master eco_diode_[incr ::diode_count]]
+            $diode setLocation {*}[[$iterm getInst] getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect [$iterm getNet]
+        }
+        end_round ${label}_antenna_$pass
+        extract_stage 9_eco_${label}_antenna_$pass
+        mend_open_nets 9_eco_${label}_antenna_$pass
     }
-    foreach {mode corner scene} $::eco_scenes {
-        if {[sta::worst_slack -max -corner $scene] < 0.0} {
+}
+
+# repair_timing can string a chain of buffers ahead of a side load, each
+# new one put in front of the last at the same point. In r18's first round
+# 42 of them stood on one spot ahead of u_chest/u_whiten/det[14], which the
+# repair timed at -0.095 ns, and legalization spread them up to 130 um, so
+# extraction read -1.622 ns where the routed block had 2.062 ns of slack.
+# A new buffer that drives only another new buffer on its own spot adds
+# delay and nothing else, so every such follower is taken out. Repeaters
+# spread along a long wire are not stacked and stay.
+proc remove_stacked_buffers {old_names} {
+    set new_buffers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $old_names [$inst getName]] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            dict set new_buffers [$inst getName] $inst
+        }
+    }
+    set removed {}
+    dict for {name inst} $new_buffers {
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads [$load getInst]
+                    }
+                }
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [lindex $loads 0]
+        if {[dict exists $new_buffers [$load getName]] && [$load getLocation] eq [$inst getLocation]} {
+            lappend removed [$load getName]
+        }
+    }
+    utl::report "eco: [llength $removed] new buffers stacked behind another taken out"
+    if {[llength $removed] > 0} {
+        # remove_buffers takes out every buffer of the block when given no name.
+        remove_buffers {*}$removed
+        set block [ord::get_db_block]
+        set left [lmap name $removed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+        if {[llength $left] > 0} {
+            utl::warn FLW 57 "[llength $left] stacked buffers kept by remove_buffers, [lindex $left 0] first"
+        }
+    }
+}
+
+proc all_met {figures} {
+    foreach entry $figures {
+        lassign $entry name value
+        if {([string match "* WNS *" $name] && $value < 0.0)
+            || ($name in {"slew pins" "capacitance pins" "fanout nets"} && $value > 0)} {
             return 0
         }
     }
@@ -492,152 +608,152 @@ proc electrical_and_setup_met {} {
 }
 
 # --------------------------------------------------------------------------
-# Electrical and setup repair
+# Repair rounds
 # --------------------------------------------------------------------------
 # Nets that keep their wires keep their extracted parasitics. With the
 # parasitics source set to placement, the resizer estimates every net that
 # it makes or changes from its Steiner tree and the figures of wire_rc.tcl,
 # so that no new net is timed without a wire.
+#
+# A round repairs setup, hold and the electrical classes together, since
+# each detailed route of the whole block takes about 20 minutes. Its
+# extraction is then compared with the best state so far. A round that
+# leaves any class worse is turned down and the stage ends on the best
+# state, which is the routed input if no round was kept. A kept round is
+# finished (clock wires released, fill) and written as
+# 9_eco_unchecked.odb before the next round starts.
 set_flow_routing_layers
 remove_fillers
 
 set strong_master(sg13g2_buf_1) [[ord::get_db] findMaster sg13g2_buf_4]
 set strong_master(sg13g2_inv_1) [[ord::get_db] findMaster sg13g2_inv_4]
-# A second round repairs on the extraction of the first one's routes.
-for {set round 1} {$round <= 2} {incr round} {
-    begin_round
-    repair_design_without_diodes -slew_margin 10 -cap_margin 10
-    repair_timing_placed -setup -setup_margin 0.05 -skip_last_gasp
+set delay_cell sg13g2_dlygate4sd3_1
+set diode_count 0
 
+set best_label   before
+set best_figures $before
+set best_clock   $clock_before
+set states_seen  [list before $before]
+
+# One round fits the hour that the flow gives this stage on the full block:
+# the figures before take about 13 minutes and a round about 30. A second
+# round repairs on the extraction of the first.
+set eco_rounds 1
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set label round_$round
+    begin_round
+
+    # Weak drivers
+    # Only drivers within 1 ns of a setup miss are sized up. A size-up moves
+    # the cell's pins and so routes both its nets again, and the 320 size-ups
+    # of r18 made 640 of the 704 nets of its first round. They go in ahead of
+    # repair, so that repair sees the larger input pins on their fan-in nets.
     set weak {}
     foreach inst [weak_driver_instances] {
-        if {![$inst isDoNotTouch]} {
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        set output [lsearch -inline -all -not [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] ? "[$inst getName]/[[$iterm getMTerm] getName]" : ""}
+        }] ""]
+        set pin [get_pins -quiet $output]
+        if {$pin eq ""} {
+            utl::error FLW 58 "driver pin $output is not in the timing netlist"
+        }
+        if {[get_property $pin slack_max] < 1.0} {
             $inst swapMaster $strong_master([[$inst getMaster] getName])
             lappend weak $inst
         }
     }
-    utl::report "eco: [llength $weak] size-1 drivers of long nets sized up"
-    end_round setup_$round
-    extract_stage 9_eco_setup_$round
-    mend_open_nets 9_eco_setup_$round
-    if {[electrical_and_setup_met]} {
-        break
+    utl::report "eco $label: [llength $weak] size-1 drivers of long nets within 1 ns of a setup miss sized up"
+
+    # Electrical and setup
+    repair_design_without_diodes -slew_margin 10 -cap_margin 10
+    set old_names [dict create]
+    foreach inst [$block getInsts] {
+        dict set old_names [$inst getName] 1
     }
-}
+    repair_timing_placed -setup -setup_margin 0.05 -skip_last_gasp
+    remove_stacked_buffers $old_names
 
-# --------------------------------------------------------------------------
-# Hold repair
-# --------------------------------------------------------------------------
-# Hold is repaired on the extracted routes of the setup repair, in the
-# scenes of every mode, the scan shift paths among them.
-begin_round
-repair_timing_placed -hold -hold_margin 0.05
+    # Hold, the scan shift paths among them
+    repair_timing_placed -hold -hold_margin 0.05
 
-# Repair can leave a few endpoints (RSZ-0064). Each gets a delay cell in
-# front of it, where setup has room for one.
-set delay_cell sg13g2_dlygate4sd3_1
-set mended [dict create]
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-        set pin [$path pin]
-        set name [get_full_name $pin]
-        if {[get_pins -quiet $name] eq "" || [dict exists $mended $name]} {
-            continue
+    # Repair can leave a few endpoints (RSZ-0064). Each gets a delay cell in
+    # front of it, where setup has room for one.
+    set mended [dict create]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+            set pin [$path pin]
+            set name [get_full_name $pin]
+            if {[get_pins -quiet $name] eq "" || [dict exists $mended $name]} {
+                continue
+            }
+            if {[get_property $pin slack_max] < 1.0} {
+                utl::warn FLW 44 "hold miss at $name left, setup has no room for a delay cell"
+                dict set mended $name 0
+                continue
+            }
+            lappend pins $pin
         }
-        if {[get_property $pin slack_max] < 1.0} {
-            utl::warn FLW 44 "hold miss at $name left, setup has no room for a delay cell"
-            dict set mended $name 0
-            continue
+        if {[llength $pins] == 0} {
+            break
         }
-        lappend pins $pin
-    }
-    if {[llength $pins] == 0} {
-        break
-    }
-    foreach pin $pins {
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
-        dict set mended [get_full_name $pin] 1
-    }
-}
-utl::report "eco: [llength [dict keys [dict filter $mended value 1]]] hold endpoints mended with $delay_cell"
-
-end_round hold
-extract_stage 9_eco_hold
-mend_open_nets 9_eco_hold
-
-# --------------------------------------------------------------------------
-# Antennas
-# --------------------------------------------------------------------------
-# A diode goes in beside each pin that check_antennas names, and its net is
-# routed again. The global router's antenna repair is not used: on the
-# routed block it took the wire off a clock leaf net that it did not
-# repair. Clock nets are left as they are.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-for {set round 1} {$round <= 2} {incr round} {
-    set report $build/reports/antenna_eco_round_$round.rpt
-    check_antennas -report_file $report
-    set pins {}
-    foreach iterm [antenna_pins $report] {
-        set net [$iterm getNet]
-        if {[dict exists $clock_wires [$net getName]]} {
-            utl::warn FLW 55 "clock net [$net getName] over the antenna ratio left as it is"
-        } else {
-            lappend pins $iterm
+        foreach pin $pins {
+            insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+            dict set mended [get_full_name $pin] 1
         }
     }
-    utl::report "eco antenna round $round: [llength $pins] pins over the ratio"
-    if {[llength $pins] == 0} {
+    utl::report "eco $label: [llength [dict keys [dict filter $mended value 1]]] hold endpoints mended with $delay_cell"
+
+    # Route and extract
+    end_round $label
+    extract_stage 9_eco_$label
+    mend_open_nets 9_eco_$label
+    repair_antennas_by_diodes $label
+
+    # Compare with the best state
+    set figures [eco_figures $build/reports/antenna_eco_$label.rpt]
+    write_figures $figures $build/reports/eco_figures_$label.txt
+    lappend states_seen $label $figures
+    set worse [worse_figures $best_figures $figures [list $best_label $label]]
+    if {[llength $worse] > 0} {
+        utl::warn FLW 56 "$label turned down, worse than $best_label: [join $worse {; }]"
         break
     }
-    begin_round
-    foreach iterm $pins {
-        set net [$iterm getNet]
-        set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diode_count]]
-        $diode setLocation {*}[[$iterm getInst] getLocation]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-    }
-    end_round antenna_$round
-    extract_stage 9_eco_antenna_$round
-    mend_open_nets 9_eco_antenna_$round
-}
+    set best_label   $label
+    set best_figures $figures
+    set best_clock   [clock_transitions]
+    utl::report "eco: $label kept"
 
-# --------------------------------------------------------------------------
-# Clock nets released
-# --------------------------------------------------------------------------
-foreach net $clock_net_list {
-    set name [$net getName]
-    if {![dict exists $clock_wires $name]} {
-        continue
+    release_clock_nets
+    filler_placement $fill_cells
+    global_connect
+    write_db $build/9_eco_unchecked.odb
+    if {[all_met $figures] || $round == $eco_rounds} {
+        break
     }
-    if {[$net getWire] eq "NULL"} {
-        utl::error FLW 45 "clock net $name lost its route in the ECO"
-    }
-    set_wire_type $net ROUTED
-    if {![same_route [dict get $clock_wires $name] [wire_codes [$net getWire]]]} {
-        utl::error FLW 45 "the ECO changed the route of clock net $name"
-    }
+    remove_fillers
+    hold_clock_nets
 }
-dict for {object flag} $held_flags {
-    $object setDoNotTouch $flag
-}
-
-filler_placement $fill_cells
-global_connect
 
 # --------------------------------------------------------------------------
 # Figures after
 # --------------------------------------------------------------------------
-extract_stage 9_eco_unchecked
-set after [eco_figures $build/reports/antenna_eco.rpt]
-write_figures $after $build/reports/eco_figures_after.txt
-report_figures after $after
-set clock_after [clock_transitions]
-write_clock_transitions $clock_before $clock_after $build/reports/eco_clock_transitions.rpt
-set worst_transition [tcl::mathfunc::max 0.0 {*}[lmap entry [dict values $clock_after] {lindex $entry 0}]]
+# The figures after are those of the kept state's own extraction, taken
+# before fill, which touches no signal wire.
+if {$best_label eq "before"} {
+    utl::report "eco: no round kept, the routed input goes on unchanged"
+    file copy -force $build/9_route.odb $build/9_eco_unchecked.odb
+}
+write_figures $best_figures $build/reports/eco_figures_after.txt
+report_figures after $best_figures
+write_round_table $states_seen $best_label $build/reports/eco_rounds.rpt
+write_clock_transitions $clock_before $best_clock $build/reports/eco_clock_transitions.rpt
+set worst_transition [tcl::mathfunc::max 0.0 {*}[lmap entry [dict values $best_clock] {lindex $entry 0}]]
 utl::report [format "eco: %d clock nets, largest transition %.1f ps at typical (eco_clock_transitions.rpt)" \
-    [dict size $clock_after] [expr {$worst_transition * 1000.0}]]
+    [dict size $best_clock] [expr {$worst_transition * 1000.0}]]
 accept_eco $build/reports/eco_figures_before.txt $build/reports/eco_figures_after.txt \
     $build/9_eco_unchecked.odb $build/9_eco.odb

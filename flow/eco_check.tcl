@@ -330,13 +330,14 @@ proc read_figures {path} {
 # Comparison
 # --------------------------------------------------------------------------
 # Timing is compared to the picosecond, and a slack counts only its miss,
-# so a met path that loses margin is not a loss.
-proc compare_figures {before after} {
+# so a met path that loses margin is not a loss. The table goes to the
+# log, and the classes that got worse are returned.
+proc worse_figures {before after {labels {before after}}} {
     if {[llength $before] != [llength $after]} {
         utl::error FLW 42 "figures out of step: [llength $before] classes before, [llength $after] after"
     }
     set worse {}
-    utl::report [format "eco %-32s %10s %10s" class before after]
+    utl::report [format "eco %-32s %10s %10s" class {*}$labels]
     foreach old $before new $after {
         lassign $old name was better
         lassign $new other now
@@ -356,6 +357,11 @@ proc compare_figures {before after} {
             lappend worse "$name [format_figure $was] to [format_figure $now]"
         }
     }
+    return $worse
+}
+
+proc compare_figures {before after} {
+    set worse [worse_figures $before $after]
     if {[llength $worse] > 0} {
         utl::error FLW 43 "worse after the ECO: [join $worse {; }]"
     }
@@ -366,4 +372,23 @@ proc accept_eco {before_file after_file unchecked final} {
     compare_figures [read_figures $before_file] [read_figures $after_file]
     file rename -force $unchecked $final
     utl::report "eco: no class worse, [file tail $final] written"
+}
+
+# One column for each state the ECO reached, so that the kept state can be
+# read against the rounds that were turned down.
+proc write_round_table {states kept path} {
+    set report [open $path w]
+    set labels [lmap {label figures} $states {set label}]
+    puts $report [format "%-32s%s" class [join [lmap label $labels {format %12s $label}] ""]]
+    set rows [llength [lindex $states 1]]
+    for {set row 0} {$row < $rows} {incr row} {
+        set name [lindex $states 1 $row 0]
+        set line [format %-32s $name]
+        foreach {label figures} $states {
+            append line [format %12s [format_figure [lindex $figures $row 1]]]
+        }
+        puts $report $line
+    }
+    puts $report "\nkept: $kept"
+    close $report
 }
