@@ -586,8 +586,15 @@ proc remove_stacked_buffers {old_names} {
     }
     utl::report "eco: [llength $removed] new buffers stacked behind another taken out"
     if {[llength $removed] > 0} {
-        # remove_buffers takes out every buffer of the block when given no name.
-        remove_buffers {*}$removed
+        # remove_buffers takes out every buffer of the block when given no
+        # cell, so the cells are found first and counted. The timing netlist
+        # names them without the database's escapes.
+        set cells [get_cells -quiet [lmap name $removed {string map {\\ ""} $name}]]
+        if {[llength $cells] != [llength $removed]} {
+            utl::warn FLW 57 "[llength $removed] stacked buffers, [llength $cells] found in the timing netlist, none taken out"
+            return
+        }
+        rsz::remove_buffers_cmd $cells
         set block [ord::get_db_block]
         set left [lmap name $removed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
         if {[llength $left] > 0} {
@@ -654,9 +661,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         if {[$inst isDoNotTouch]} {
             continue
         }
-        set output [lsearch -inline -all -not [lmap iterm [$inst getITerms] {
-            expr {[$iterm isOutputSignal] ? "[$inst getName]/[[$iterm getMTerm] getName]" : ""}
-        }] ""]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
         set pin [get_pins -quiet $output]
         if {$pin eq ""} {
             utl::error FLW 58 "driver pin $output is not in the timing netlist"
