@@ -623,7 +623,8 @@ proc all_met {figures} {
 # so that no new net is timed without a wire.
 #
 # A round repairs setup, hold and the electrical classes together, since
-# each detailed route of the whole block takes about 20 minutes. Its
+# each detailed route of the whole block takes 10 to 25 minutes, however
+# few nets it routes. Its
 # extraction is then compared with the best state so far. A round that
 # leaves any class worse is turned down and the stage ends on the best
 # state, which is the routed input if no round was kept. A kept round is
@@ -643,8 +644,8 @@ set best_clock   $clock_before
 set states_seen  [list before $before]
 
 # One round fits the hour that the flow gives this stage on the full block:
-# the figures before take about 13 minutes and a round about 30. A second
-# round repairs on the extraction of the first.
+# on r18 the figures before took 13 minutes and the round with its antenna
+# pass 38. A second round repairs on the extraction of the first.
 set eco_rounds 1
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {

@@ -104,6 +104,7 @@ r18    3c00045      detailed    -0.481     -3.33      -0.004     0         0    
 e18    3c00045      ECO (18)    -0.481     -3.33      -0.004     n/a       0        n/r       n/r
 so18   3c00045      sign-off    -0.449     -3.04      -0.002     n/a       n/r      n/r       n/r
                     (19)
+e18b   3c00045      ECO (20)    -0.145     -0.71      -0.004     n/a       0        n/r       n/r
 s19    d3efb88      synthesis   n/a        n/a        n/a        n/a       n/a      77,443    1.012
 p19    d3efb88      placement   -0.004     -0.00      n/r        n/a       n/a      99,127    1.323
 c19    d3efb88      clock tree  -0.174     -0.25      +0.040     n/a       n/a      n/r       n/r
@@ -174,6 +175,8 @@ Notes to the table:
   the start of its setup repair with GRT-0228 (``route_r18.rst``,
   section 8). Runs s19 to g19 are of the RTL with the whitening's
   carry-select sums, on the flow of commit 33facdb.
+- (20) the ECO stage of commit be197fa on r18's routed database, its
+  one round kept, on the round's own extraction (``eco_r18.rst``).
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -204,6 +207,9 @@ The runs that decided something have records of their own:
   tie cells and rebuffer chains of p17, the clock tree, global route g18
   and its EST-0104 stops, detailed route r18, its sign-off so18 without
   an ECO, the ECO trial e18, and runs s19 to g19.
+- ``eco_r18.rst``: the ECO trials e18 and e18b on r18's routed database,
+  the stacked rebuffer chain that made e18's first round worse, and the
+  stage that keeps its best state.
 - ``correlation_r14.rst``: the global-route estimate of r14 against its
   extraction, and the wire RC of ``flow/wire_rc.tcl`` taken from it.
 - ``bist_final.rst``: the memory BIST simulation of ``make bist-final`` on

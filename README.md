@@ -34,8 +34,11 @@ committed in `views/` are still those of r14, so the sign-off's rebuilt
 check fails on this layout until `make views` is run and its output
 committed.
 
-Two runs follow r18 and are not finished. The rewritten ECO stage
-(commit 85ba84b) has not yet run to its end on r18's routed database. Runs
+Two runs follow r18. The ECO stage ran to its end on r18's routed
+database as trial e18b (`runs/eco_r18.rst`): setup at the slow corner
+went from -0.481 ns to -0.145 ns (TNS -3.33 to -0.71 ns) and slew pins
+from 36 to 30, with hold, capacitance and fanout unchanged; the sign-off
+was not run on its result. Runs
 s19 to g19 lay out the RTL with the whitening's carry-select sums
 (commit d3efb88), which takes the determinant off the list of misses
 (placement -0.004 ns, clock tree -0.174 ns), but global route g19
@@ -193,15 +196,17 @@ otherwise, on extracted parasitics.
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO stage is rewritten in this commit: it times every mode at the
-  slow and fast corners on extracted parasitics, repairs only what they
-  show, routes only the nets it changed, holds the clock nets and their
-  wires, gives new nets estimated parasitics, adds an antenna round, and
-  stops without writing its database when any class ends worse than it
-  began (`make eco-check-bad` shows that stop on bad figure files). Its
-  first trial on r18's routed database routed its 704 changed nets
-  clean and then stopped on a script fault; it has not yet run to its
-  end, so r18 was signed off without an ECO.
+- The ECO stage times every mode at the slow and fast corners on
+  extracted parasitics, repairs setup, hold and the electrical classes in
+  one round, routes only the nets whose pins moved, holds the clock nets
+  and their wires, adds antenna diodes where the route needs them, and
+  keeps the round only if no class ends worse. Otherwise it ends on the
+  routed input, and it never writes its database when a class is worse
+  than it began (`make eco-check-bad` shows that stop on bad figure
+  files). On r18 (trial e18b) it took 51 minutes at 4 threads and left
+  setup at -0.145 ns, hold at -0.004 ns, 30 slew pins, 3 capacitance
+  pins and 2 fanout nets. Its hold repair changed nothing, for a reason
+  not yet found.
 - Setup at the slow corner (sign-off so18): -0.449 ns on 15 endpoints,
   11 of them the sample macros' `A_DIN` behind `u_capture/cap_buffer`
   and the rest the whitening determinant, which the RTL of d3efb88
