@@ -1,0 +1,176 @@
+.. ===========================================================================
+.. route_r20.rst : closing layout of the carry-select netlist, runs p20 on
+.. ===========================================================================
+
+=====================================================
+Runs p20 on: closing layout of the carry-select RTL
+=====================================================
+
+1 Netlist and runs
+==================
+
+Runs p20 on lay out the RTL of commit d3efb88 (the whitening's
+carry-select sums, synthesis s19: 77,443 cells, 1.012 mm2) from an empty
+build folder, with the flow of the commits named in each section. The
+placement is that of p19 (99,127 cells, 63.3%, worst slack -0.004 ns),
+since no placement input changed.
+
+2 Global route: one incremental session (trial g19b)
+====================================================
+
+Global route g19 had stopped at the start of its setup repair, before
+any move, with an edge usage of -4 (GRT-0228). Its script repaired
+slew and capacitance in one incremental session and setup and hold in a
+second, after the first had ended and the parasitics had been estimated
+again. The fault was only seen in that second session. The cause inside
+the router was not found; the underflow has been reported against the
+tool's incremental mode before, and the stock flow repairs in a single
+session.
+
+Commit 0d06dde puts every repair of the stage in one session (slew and
+capacitance, setup, hold, then one legalization and one incremental
+route). Trial g19b ran that script on c19's database and went through:
+
+.. code-block:: text
+
+   timing global route: setup WNS -1.058 ns TNS -49.52 ns, hold WNS -0.091 ns
+   timing global route after repair: setup WNS -0.415 ns TNS -1.72 ns, hold WNS -0.008 ns
+   timing global route after antennas: setup WNS -0.414 ns TNS -5.59 ns, hold WNS -0.009 ns
+
+Its worst endpoints were an extrinsic read register
+(``u_extrinsic/ext_dout_q[1][18]``, -0.41 ns) and the whitening's energy
+registers (``e0_q``, ``e1_q``, -0.30 to -0.32 ns), and the only hold miss
+was ``apriori_ram[0]`` ``A_DIN[12]`` at -0.01 ns. g18 had read -0.815 ns
+after repair on the netlist before the carry-select sums.
+
+3 Clock tree c20: read registers of the parameter and forward RAMs
+==================================================================
+
+In the sign-off of r18, four clock pins of the parameter RAM's read
+registers saw 255 ps of slew at the typical corner (limit 150 ps). The
+tree builder had put them on a leaf whose loads spread over 200 x 446 um.
+The clock-tree stage gave only the sample RAMs' read registers a tree of
+their own along their pin edge. Commit 0d06dde does the same for the
+forward RAMs (64 registers each) and the parameter RAM (64), with a
+warning for any read register on another clock than its macro (none).
+
+The first tree c20 then failed the clock check:
+
+.. code-block:: text
+
+   FAIL insertion: 3.382 ns at u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK (limit 3.0 ns)
+   FAIL skew: 1.314 ns, u_extrinsic/ext_ram[0].u_ram/u_macro/A_CLK at 2.069 ns to u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK at 3.382 ns (limit 0.6 ns)
+
+The parameter RAM is clocked behind a clock gate (``u_param_gate``,
+``sg13g2_slgcp_1``, the only size), and its tree's root was hung on the
+gate's output. With 8 leaves and the macro's own clock buffer the root
+had 9 loads, so the stage split it, and the copy was placed at the
+centre of its leaves, 600 um from the gate. The gate then drove 0.19 pF
+with 1.18 ns of slew. A root behind a clock gate now stands at the gate,
+and so do its copies.
+
+The second tree met the insertion limit (2.819 ns) and missed the skew
+limit by 0.151 ns. The tree builder had delayed the gate's input by two
+buffers (0.23 ns) to match the shallow tree it had built behind the
+gate, and the read-register tree adds two levels there. The delay
+buffers that feed only such a gate are now removed (commit a13545a),
+which gives:
+
+.. code-block:: text
+
+   clock gates: 2 delay buffers removed ahead of gated read trees
+   timing func slow setup WNS -0.179 ns TNS -0.71 ns, hold WNS 0.093 ns TNS 0.00 ns
+   timing func fast setup WNS 2.947 ns TNS 0.00 ns, hold WNS 0.039 ns TNS 0.00 ns
+   PASS insertion: 2.628 ns at u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS skew: 0.559 ns, u_extrinsic/ext_ram[0].u_ram/u_macro/A_CLK at 2.069 ns to u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK at 2.628 ns (limit 0.6 ns)
+   PASS trunk_rule: 421 trunk nets, 0 without twice width and spacing
+
+The register arrivals of the three trees are listed below (slow corner,
+placement parasitics, ``clk_core`` pins).
+
+.. code-block:: text
+
+   tree                      earliest   latest    skew
+   c18                       n/r        2.737     0.555
+   c20, first                2.069      3.382     1.314
+   c20, second               2.069      2.819     0.751
+   c20                       2.069      2.628     0.559
+
+The skew is measured from the two extrinsic SRAMs whose clock buffers
+hang one level up the register tree, so it has 41 ps of margin.
+
+4 Global route g20
+==================
+
+Global route g20 ran the one-session script on c20's tree with no
+overflow left after its extra iterations. Repair took setup from -0.812
+to -0.459 ns and hold from -0.012 to +0.043 ns:
+
+.. code-block:: text
+
+   timing global route: setup WNS -0.812 ns TNS -34.83 ns, hold WNS -0.012 ns
+   timing global route after repair: setup WNS -0.459 ns TNS -2.06 ns, hold WNS 0.042 ns
+   timing global route after antennas: setup WNS -0.459 ns TNS -2.09 ns, hold WNS 0.043 ns
+
+The worst endpoints are the read paths of the extrinsic RAMs, whose
+512x32 macros have read registers that the placer places, not fixed
+along the pin edge, and one data input of ``sample_ram[6]``.
+
+.. code-block:: text
+
+   u_extrinsic/ext_dout_q[1][18]$_DFF_P_/D                -0.46
+   u_extrinsic/ext_ram[1].u_ram/dout_q[18]$_DFF_P_/D     -0.34
+   u_sample_bank/sample_ram[6].u_ram/u_macro/A_DIN[3]     -0.11
+   u_control/u_regs/erasures[2]$_DFF_PN0_/D               -0.10
+
+Detailed route r20 was started on g20 and stopped in its second pass,
+since the tree below was better.
+
+5 Clock tree c21 and global route g21: SRAM clocks near their branch
+====================================================================
+
+On c20 the read path of ``ext_ram[1]`` was the worst at global route.
+Its macro was clocked at 2.586 ns and its read registers at 2.098 ns:
+
+.. code-block:: text
+
+   clkbuf_6_59__f_clk_core_regs/X (sg13g2_buf_16)   0.286 pF   2.057
+   clkbuf_sram_8/X (sg13g2_buf_8)                   0.010 pF   2.585
+   u_extrinsic/ext_ram[1].u_ram/u_macro/A_CLK                  2.586
+
+The stage had hung the macro's clock buffer on the input net of the leaf
+nearest its pins, but that net's driver stood 1 mm away, and its wire
+took 0.4 ns. A macro without read registers now takes the branch with
+room whose driver is nearest its clock pins (commit 4060eff). Tree c21
+is that stage on p20's placement:
+
+.. code-block:: text
+
+   timing func slow setup WNS -0.138 ns TNS -0.76 ns, hold WNS 0.053 ns TNS 0.00 ns
+   clk_core register  7738 pins, arrival 2.153 to 2.628 ns
+   clk_core sram        30 pins, arrival 2.182 to 2.583 ns
+   PASS insertion: 2.628 ns at u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS skew: 0.475 ns, u_capture/cap_data[3]$_DFF_P_/CLK at 2.153 ns to u_param_bank/param_ram/dout_q[7]$_DFF_P_/CLK at 2.628 ns (limit 0.6 ns)
+
+The extrinsic and a-priori macros are now clocked at 2.18 to 2.31 ns,
+the forward macros at 2.36 and 2.43 ns, and the sample and parameter
+macros at 2.48 to 2.58 ns. Global route g21 on that tree gave:
+
+.. code-block:: text
+
+   timing global route: setup WNS -0.451 ns TNS -38.98 ns, hold WNS -0.052 ns
+   timing global route after repair: setup WNS -0.302 ns TNS -1.32 ns, hold WNS 0.050 ns
+   timing global route after antennas: setup WNS -0.302 ns TNS -1.32 ns, hold WNS 0.052 ns
+
+The table compares the two global routes (slow corner for setup, fast
+for hold, after antenna repair).
+
+.. code-block:: text
+
+   run   first route    after repair   TNS      hold     worst endpoint
+   g20   -0.812         -0.459         -2.09    +0.043   ext_dout_q[1][18]
+   g21   -0.451         -0.302         -1.32    +0.052   u_rotate/u_cos_q[16]
+
+The extrinsic reads are off the list. The worst endpoints left are one
+register of the whitening's rotation (-0.30 ns) and the erasure counter
+of the register file (-0.10 ns).
