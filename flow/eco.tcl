@@ -624,11 +624,10 @@ proc all_met {figures} {
 #
 # A round repairs setup, hold and the electrical classes together, since
 # each detailed route of the whole block takes 10 to 25 minutes, however
-# few nets it routes. Its
-# extraction is then compared with the best state so far. A round that
-# leaves any class worse is turned down and the stage ends on the best
-# state, which is the routed input if no round was kept. A kept round is
-# finished (clock wires released, fill) and written as
+# few nets it routes. Its extraction is then compared with the best state
+# so far. A round that leaves any class worse is turned down and the stage
+# ends on the best state, which is the routed input if no round was kept.
+# A kept round is finished (clock wires released, fill) and written as
 # 9_eco_unchecked.odb before the next round starts.
 set_flow_routing_layers
 remove_fillers
