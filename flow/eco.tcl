@@ -687,10 +687,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     remove_stacked_buffers $old_names
 
     # Hold, the scan shift paths among them
-    repair_timing_placed -hold -hold_margin 0.05
-
-    # Repair can leave a few endpoints (RSZ-0064). Each gets a delay cell in
-    # front of it, where setup has room for one.
+    # Each endpoint that misses hold gets a delay cell in front of it, where
+    # setup has room for one. repair_timing -hold is not used: with the
+    # placement source it estimated every net again, and on r18 it read
+    # 0.118 pF on a net extracted at 0.075 pF, timed the two hold misses at
+    # apriori_ram[1] (-0.004 ns) as met and changed nothing.
     set mended [dict create]
     for {set pass 1} {$pass <= 3} {incr pass} {
         set pins {}
