@@ -130,9 +130,13 @@ were not fixed or not checked:
 
 - Hold at the fast corner still misses by 0.004 ns at the two
   ``apriori_ram[1]`` data inputs. The hold repair reported 19 endpoints
-  and then changed nothing, with a final figure of +0.051 ns that the
-  extraction does not bear out, and the delay-cell pass found no miss
-  on the repair's own timing. The cause is open.
+  and then changed nothing, with a final figure of +0.051 ns, and the
+  delay-cell pass after it found no miss. A session on the round's
+  database with its extraction showed why: with the placement source,
+  repair_timing -hold estimated every net again, so the net of
+  ``u_extrinsic/word_data[15]`` went from its extracted 0.075 pF to
+  0.118 pF, and the miss at ``A_DIN[15]`` read +0.092 ns without any
+  change.
 - The 3 capacitance pins and the 2 fanout nets were not repaired.
 - The path by which a round is turned down and the stage ends on an
   earlier state did not run, since the round was kept. Only its class

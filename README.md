@@ -206,8 +206,8 @@ Each open sign-off item stands in `signoff/pending` with its figure.
   than it began (`make eco-check-bad` shows that stop on bad figure
   files). On r18 (trial e18b) it took 51 minutes at 4 threads and left
   setup at -0.145 ns, hold at -0.004 ns, 30 slew pins, 3 capacitance
-  pins and 2 fanout nets. Its hold repair changed nothing, for a reason
-  not yet found.
+  pins and 2 fanout nets. Its hold repair changed nothing, because it
+  timed every net on estimates that hid the two misses.
 - Setup at the slow corner (sign-off so18): -0.449 ns on 15 endpoints,
   11 of them the sample macros' `A_DIN` behind `u_capture/cap_buffer`
   and the rest the whitening determinant, which the RTL of d3efb88
