@@ -193,3 +193,35 @@ router's count after each pass is listed below.
 
 Run r18 had followed the same course (49,869 to 0 in 8 passes, 54
 minutes at 10 threads).
+
+7 Extraction of r21 and the ECO
+===============================
+
+The ECO stage's report before repair, on the extraction of r21's routed
+database in every mode, gave:
+
+.. code-block:: text
+
+   eco before  setup WNS func slow (ns)         0.091
+   eco before  setup WNS shift slow (ns)        2.645
+   eco before  setup WNS bist slow (ns)         0.091
+   eco before  hold WNS func fast (ns)          -0.015
+   eco before  hold TNS func fast (ns)          -0.028
+   eco before  slew pins                        37
+   eco before  capacitance pins                 9
+   eco before  fanout nets                      2
+   eco before  size-1 drivers on long nets      302
+   eco before  clock pins over 150 ps typical   10
+   eco before  antenna nets                     0
+   eco before  router DRC                       0
+   eco before  trunk nets intact                421
+
+Setup is met in every mode on extracted parasitics before any repair.
+The ten clock pins over 150 ps are buffer inputs, not register or SRAM
+clock pins. A session on the same extraction at the typical corner read
+them as the parameter clock gate's output net (228 ps on the three
+buffers it drives, since ``sg13g2_slgcp_1`` is the only size), the four
+leaves driven by the split copy beside the gate (186 to 192 ps), and the
+clock port's net (189 ps at ``clkbuf_0_clk_core``, 172 ps at
+``delaybuf_11_clk_core``). No register or SRAM clock pin was above
+150 ps.
