@@ -651,6 +651,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set label round_$round
     begin_round
 
+    # Hold, the scan shift paths among them
+    # Each endpoint that misses hold gets a delay cell in front of it, where
+    # setup has room for one. repair_timing -hold is not used: with the
+    # placement source it estimated every net again, and on r18 it read
+    # 0.118 pF on a net extracted at 0.075 pF, timed the two hold misses at
+    # apriori_ram[1] (-0.004 ns) as met and changed nothing. The misses are
+    # read once, on the extracted timing before any other edit: on r21 the
+    # path search after repair_design stopped the tool on an assertion in
+    # the timing graph's edge table.
+    set mended [dict create]
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+        set pin [$path pin]
+        set name [get_full_name $pin]
+        if {[get_pins -quiet $name] eq "" || [dict exists $mended $name]} {
+            continue
+        }
+        if {[get_property $pin slack_max] < 1.0} {
+            utl::warn FLW 44 "hold miss at $name left, setup has no room for a delay cell"
+            dict set mended $name 0
+            continue
+        }
+        dict set mended $name 1
+        lappend pins $pin
+    }
+
     # Weak drivers
     # Only drivers within 1 ns of a setup miss are sized up. A size-up moves
     # the cell's pins and so routes both its nets again, and the 320 size-ups
@@ -671,11 +697,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             utl::error FLW 58 "driver pin $output is not in the timing netlist"
         }
         if {[get_property $pin slack_max] < 1.0} {
-            $inst swapMaster $strong_master([[$inst getMaster] getName])
             lappend weak $inst
         }
     }
+
+    # Edits after every timing read of the round's start
+    foreach inst $weak {
+        $inst swapMaster $strong_master([[$inst getMaster] getName])
+    }
     utl::report "eco $label: [llength $weak] size-1 drivers of long nets within 1 ns of a setup miss sized up"
+    foreach pin $pins {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    }
+    utl::report "eco $label: [llength $pins] hold endpoints mended with $delay_cell"
 
     # Electrical and setup
     repair_design_without_diodes -slew_margin 10 -cap_margin 10
@@ -686,37 +720,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing_placed -setup -setup_margin 0.05 -skip_last_gasp
     remove_stacked_buffers $old_names
 
-    # Hold, the scan shift paths among them
-    # Each endpoint that misses hold gets a delay cell in front of it, where
-    # setup has room for one. repair_timing -hold is not used: with the
-    # placement source it estimated every net again, and on r18 it read
-    # 0.118 pF on a net extracted at 0.075 pF, timed the two hold misses at
-    # apriori_ram[1] (-0.004 ns) as met and changed nothing.
-    set mended [dict create]
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set pins {}
-        foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-            set pin [$path pin]
-            set name [get_full_name $pin]
-            if {[get_pins -quiet $name] eq "" || [dict exists $mended $name]} {
-                continue
-            }
-            if {[get_property $pin slack_max] < 1.0} {
-                utl::warn FLW 44 "hold miss at $name left, setup has no room for a delay cell"
-                dict set mended $name 0
-                continue
-            }
-            lappend pins $pin
-        }
-        if {[llength $pins] == 0} {
-            break
-        }
-        foreach pin $pins {
-            insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
-            dict set mended [get_full_name $pin] 1
-        }
-    }
-    utl::report "eco $label: [llength [dict keys [dict filter $mended value 1]]] hold endpoints mended with $delay_cell"
 
     # Route and extract
     end_round $label
