@@ -120,8 +120,8 @@ g20    d3efb88      global      -0.459     -2.09      +0.043     0         n/a  
 c21    d3efb88      clock tree  -0.138     -0.76      +0.053     n/a       n/a      n/r       n/r
 g21    d3efb88      global      -0.302     -1.32      +0.052     0         n/a      n/r       n/r
                     route
-r21    d3efb88      detailed    n/r        n/r        n/r        0         0        n/r       n/r
-                    route
+r21    d3efb88      detailed    +0.091     0.00       -0.015     0         0        n/r       n/r
+                    route (16)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:

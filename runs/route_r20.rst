@@ -225,3 +225,33 @@ leaves driven by the split copy beside the gate (186 to 192 ps), and the
 clock port's net (189 ps at ``clkbuf_0_clk_core``, 172 ps at
 ``delaybuf_11_clk_core``). No register or SRAM clock pin was above
 150 ps.
+
+8 ECO on r21: tool assertion
+============================
+
+The ECO stage stopped twice on r21's routed database, each time on an
+assertion inside OpenSTA's timing graph, at 9 and 10 threads:
+
+.. code-block:: text
+
+   eco round_1: 7 size-1 drivers of long nets within 1 ns of a setup miss sized up
+   [INFO RSZ-0098] No setup violations found
+   eco: 0 new buffers stacked behind another taken out
+   ... Assertion '__n < this->size()' failed.   (sta::TableBlock<sta::Edge>)
+
+The first stop came in the path search for hold misses after
+``repair_design`` had put in 3 buffers and resized 2 cells (42 slew and
+40 capacitance violations, 80 nets). Commit 9585aec reads the hold
+misses and the weak drivers before any edit of the round. The second
+run then stopped in that first search, on the unedited graph, with the
+same assertion on the vertex table (``sta::TableBlock<sta::Vertex>``),
+right after the clock nets and their drivers were held. The same script
+had run to its end on r18's database at 4 threads (``eco_r18.rst``).
+The cause was not found in this session. A third trial at 4 threads
+(e21) was started on a copy of the routed database, and its outcome is
+in section 9.
+
+Since setup is met on r21's extraction before any repair, the sign-off
+run of r21 (so21) was made on the routed database taken through the
+final stage without the ECO, as for so18. The ECO's classes, hold at
+the fast corner and the slew and capacitance pins, stay open there.
