@@ -13,10 +13,11 @@ Bhaktapur-EQ is the dual-antenna iterative space-time equalizer of a GSM/EDGE
 telematics modem. It is one flat hardened block, ``bhaktapur_eq``, in IHP
 SG13G2 at 120 MHz, with 15 single-port SRAM macros. At 16 lanes it holds
 about 77,000 logic cells at synthesis (52,000 of them in the trellis) and
-about 96,000 placed cells with scan, repair buffers and the clock tree
-(run s14: 76,868 logic cells, trellis 52,170; run r14: 98,901 placed
-cells). The ceiling is 160,000 cells, twice the synthesized netlist of
-about 80,000 cells with its buffers.
+about 102,000 placed cells with scan, repair buffers, the clock tree and
+antenna diodes (run s19: 77,443 logic cells, trellis 51,935; run r21:
+102,092 placed cells, 604 of them antenna diodes). The ceiling is
+160,000 cells, twice the synthesized netlist of about 80,000 cells with
+its buffers.
 
 A normal burst from each of the two receive antennas enters from the receive
 front end in the west, one 48-bit word a symbol. The block stores the burst,
