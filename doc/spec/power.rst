@@ -77,38 +77,42 @@ north-east quadrant           1,825.9   1,193.1     1,230.9
 
 Peak power is that of the sustained 8PSK workload: one burst through four
 passes with every lane busy, which is the bench's ``workload`` run (9,067
-cycles a burst pass in run r14). The sign-off simulates that run on the
-final netlist and annotates every pin of the netlist with the toggle rate
-and duty it had over the run, 1.342 ms of simulated time. The power is then
-computed by OpenSTA at the typical corner (1.2 V, 25 C) on the typical
-extraction of the final layout. In run r14 all 310,763 pins were annotated,
-and the block drew the power below.
+cycles a burst pass in the sign-off of r21). The sign-off simulates that
+run on the final netlist and annotates every pin of the netlist with the
+toggle rate and duty it had over the run, 1.343 ms of simulated time. The
+power is then computed by OpenSTA at the typical corner (1.2 V, 25 C) on
+the typical extraction of the final layout. In the sign-off of r21 all
+318,621 pins of the netlist were annotated from the run (100%, with none
+left at a default activity), and the block drew the power below.
 
 ==========================  ===========  ==========================  ===========
 Part                        Power (mW)   Part                        Power (mW)
 ==========================  ===========  ==========================  ===========
-clock network               33.0         internal                    55.1
-sequential cells            29.9         switching                   21.3
-combinational cells         12.7         leakage                     0.02
-SRAMs                       0.75
-**total**                   **76.4**     **total**                   **76.4**
+clock network               34.4         internal                    59.2
+sequential cells            32.6         switching                   21.7
+combinational cells         13.2         leakage                     0.02
+SRAMs                       0.74
+**total**                   **80.9**     **total**                   **80.9**
 ==========================  ===========  ==========================  ===========
 
 Two parts are undercounted. The simulation has no cell delays, so glitch
 power is left out. The SRAM figure comes from the macros' access energies,
 which depend on their enables, and OpenSTA takes the enables as
-independent signals. From the enables' duty in the same run (each
-forward-metric RAM enabled in 14% of the cycles, half of them writes) and
-the kit's access energies of 36 to 63 pJ, the SRAMs draw about 2.7 mW, so
-about 2 mW more than counted. Before the layout the peak had been
-estimated at 92 mW from cell counts and the kit's energies, and the grid
-was first sized on that estimate.
+independent signals. From the enables' duty in the workload run of r14
+(each forward-metric RAM enabled in 14% of the cycles, half of them
+writes) and the kit's access energies of 36 to 63 pJ, the SRAMs draw about
+2.7 mW, so about 2 mW more than counted. That estimate was not made again
+on r21. Before the layout the peak had been estimated at 92 mW from cell
+counts and the kit's energies, and the grid was first sized on that
+estimate.
 
 The specification sets the grid's limits at 1.25 times peak power, which
 covers these omissions and a workload heavier than the bench's. At peak
-power each rail carries 76.4 mW / 1.2 V = 63.6 mA, and at 1.25 times 79.5 mA.
-The static analysis of the sign-off gives exactly this current through the
-ten taps (*Bhaktapur-EQ integration notes*, section 2.2).
+power each rail carries 80.9 mW / 1.2 V = 67.4 mA, and at 1.25 times
+84.3 mA. The static analysis in the sign-off of r21 gives this current
+through the ten taps (*Bhaktapur-EQ integration notes*, section 2.2), and
+``make em`` scales each element's current by 1.25 before it compares it
+with the limits below.
 
 13.4 Current limits
 -------------------
@@ -131,53 +135,67 @@ TopVia2         10 mA a cut         6 mA a cut
 13.5 Strap and via sizing
 -------------------------
 
-The currents below are the largest that the sign-off's static analysis of
-run r14 gave each element, scaled by 1.25 (``make em``). The least width or
-cut count follows from each current and its limit of section 13.4, and the
-margin is the limit over the current.
+The currents below are the largest that the static analysis in the
+sign-off of r21 gave each element, scaled by 1.25 (``make em``). The least
+width or cut count follows from each current and its limit of section
+13.4, and the margin is the limit over the current.
 
 ==================================  =============  ===========  ==========  ==========  =======
 Element                             Current at     Least width  Chosen      Use of      Margin
                                     1.25 x peak    or cuts                  limit
 ==================================  =============  ===========  ==========  ==========  =======
-Metal1 rail                         0.096 mA       0.16 um      0.44 um     36.2%       2.8
-Via1 to Via4 stack at a rail        0.054 mA       1 cut        4 cuts      5.6%        18
-Metal4 landings on SRAM pins                                                2.7%        37
-Via4 at an SRAM pin                 within the     1 cut        24 cuts     under 5.6%  over 18
-                                    stack figure
-Metal5 over an SRAM                 0.149 mA       0.12 um      2.0 um      6.2%        16
-TopVia1 over an SRAM                0.175 mA       1 cut        9 cuts      2.3%        43
-TopMetal1 strap                     2.0 mA         0.22 um      8.0 um      2.8%        36
-TopVia2 at a crossing               4.2 mA         1 cut        16 cuts     4.4%        23
-TopMetal2 strap at a tap            10.4 mA        1.08 um      8.0 um      13.5%       7.4
+Metal1 rail                         0.154 mA       0.26 um      0.44 um     58.2%       1.7
+Via1 to Via4 stack at a rail        0.173 mA       1 cut        4 cuts      18.1%       5.5
+Metal4 landings on SRAM pins                                                3.1%        33
+Via4 at an SRAM pin                 within the     1 cut        24 cuts     under       over 5.5
+                                    stack figure                            18.1%
+Metal5 over an SRAM                 0.174 mA       0.15 um      2.0 um      7.3%        14
+TopVia1 in a rail stack             0.173 mA       1 cut        4 cuts      5.2%        19
+TopVia1 over an SRAM                0.203 mA       1 cut        9 cuts      2.7%        37
+TopMetal1 strap                     2.1 mA         0.24 um      8.0 um      3.0%        34
+TopVia2 at a crossing               4.4 mA         1 cut        16 cuts     4.6%        22
+TopMetal2 strap at a tap            11.0 mA        1.15 um      8.0 um      14.3%       7.0
 ==================================  =============  ===========  ==========  ==========  =======
 
 The Metal1 rails are the only elements near their limit. Their width is the
 kit's follow-pin width, and their current is set by the length of rail
 that each via stack feeds, which the TopMetal1 pitch of 37.8 um halves
-against the first grid (section 13.7). The worst rail segment is on
-``VSS`` at (1,948.9, 185.2) um, beside a ``clk_core`` clock buffer west of
-``ext_ram[0]``, where the worst drop of section 13.6 is too.
+against the first grid (section 13.7). Over most of the core a stack feeds
+at most 19 um of rail to each side. Three ``VSS`` rails are the exception.
+They run 2.1 to 2.2 um from the edge of a sample macro (y = 132.30,
+238.14 and 487.62 um, beside ``sample_ram[0]``, ``sample_ram[1]`` and
+``sample_ram[2]``) and carry no via stack over the sample column, so the
+cells on them in the sample channels, the pin registers among them, are
+fed along up to 615 um of rail from the first stack at x = 624.9 um. The
+worst rail segment of run r21 is on one of them, on ``VSS`` at
+(623.2, 238.1) um beside that stack, and so are the worst via stack, at
+(624.9, 132.3) um, and the worst drop of section 13.6. In run r14, before
+the sample macros had pin registers in their channels, the worst rail
+segment carried 36.2% of its limit, and in the sign-off of r18, the first
+sign-off run with them, 58.4% at the same place as in r21.
 
 A tap's current leaves it three ways, along its strap to either side and
-down the TopVia2 arrays beneath it, so the busiest tap (18.9 mA at 1.25
-times peak) puts 10.4 mA into one TopMetal2 segment. The 8 um top straps,
-sized for the early estimate, are therefore seven times wider than the
-current needs. They are kept, because their width costs no signal track
-(signals stay below TopMetal1) and leaves room for a heavier workload.
-Every via array has its cut count from the via rules and the width of the
-straps it joins, and none needs more than one cut for its current.
+down the TopVia2 arrays beneath it, so the busiest ``VDD`` tap (19.7 mA at
+1.25 times peak) puts 11.0 mA into one TopMetal2 segment. The 8 um top
+straps, sized for the early estimate, are therefore seven times wider than
+the current needs. They are kept, because their width costs no signal
+track (signals stay below TopMetal1) and leaves room for a heavier
+workload. Every via array has its cut count from the via rules and the
+width of the straps it joins, and none needs more than one cut for its
+current.
 
 13.6 Static IR drop
 -------------------
 
 The requirement of 2% at 1.25 times peak power is 1.6% at peak power, or
 19.2 mV at 1.2 V, on each rail. The sign-off holds all ten taps at 1.2 V
-and solves the grid with the workload's power of each instance. In run r14
-the worst drops are 1.90 mV (0.16%) on ``VDD`` and 2.02 mV (0.17%) on
-``VSS``, both at clock buffers of ``clk_core``, a margin of 9.5 on the
-limit. The drop in the chip's grid up to the taps adds to these figures
-(*Bhaktapur-EQ integration notes*, section 7.2).
+and solves the grid with the workload's power of each instance. In the
+sign-off of r21 the worst drops are 1.81 mV (0.15%) on ``VDD``, at a
+``trellis_clk`` clock buffer, and 7.98 mV (0.67%) on ``VSS``, at the pin
+register ``sample_ram[0]`` ``dout_q[0]`` at the west end of the ``VSS``
+rail at y = 132.30 um (section 13.5). The margin on the limit is 2.4. The
+drop in the chip's grid up to the taps adds to these figures (*Bhaktapur-EQ
+integration notes*, section 7.2).
 
 13.7 Analysis at placement
 --------------------------
