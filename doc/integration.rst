@@ -11,27 +11,29 @@ Bhaktapur-EQ integration notes
 
 ``bhaktapur_eq`` is a flat hard block in IHP SG13G2 that equalizes the
 GSM/EDGE bursts of two receive antennas and exchanges LLRs with the
-convolutional decoder. It holds 15 SRAM macros and about 99,000 placed
+convolutional decoder. It holds 15 SRAM macros and about 102,000 placed
 cells, has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal) and runs
 from three mutually asynchronous clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-Every figure below is from run r14, the last full layout, and its sign-off
-run. That layout is not signed off, so the figures and the views of
-section 8 are those of r14 and will be renewed from the closing layout
-(section 9).
+The figures below are from run r21, the closing layout of the RTL of
+commit d3efb88, and from the sign-off of r21, the whole sign-off run on
+its final database. Each table names the run that made its figures. The
+sign-off of r21 gives ``SIGNOFF FAIL`` on a hold miss of 0.010 ns and on
+slew and capacitance limits at a few pins, which are open (section 9).
 
 1.1 Outline and orientation
 ---------------------------
 
 The outline is a rectangle of 2,434.56 um by 1,623.04 um (3.951 mm2) with
-its origin at the lower left corner. Coordinates in this document are in
-the block's own frame, orientation R0. The signal pins are on the west,
-south and east edges, and the north edge has none. The block's top straps
-run horizontally on TopMetal2 (section 2.3), so only orientations that keep
-them horizontal (R0, MX, MY and R180) fit a chip grid whose TopMetal2 runs
-horizontally.
+its origin at the lower left corner, unchanged since the freeze outline and
+read again from the final database of run r21. Coordinates in this document
+are in the block's own frame, orientation R0. The signal pins are on the
+west, south and east edges, and the north edge has none. The block's top
+straps run horizontally on TopMetal2 (section 2.3), so only orientations
+that keep them horizontal (R0, MX, MY and R180) fit a chip grid whose
+TopMetal2 runs horizontally.
 
 2 Pins and supply
 =================
@@ -39,10 +41,11 @@ horizontally.
 2.1 Signal pins
 ---------------
 
-The 249 signal pins stand on the die edge in groups by interface. A pin is
+The 249 signal pins stand on the die edge in groups by interface, at the
+places that the floorplan has given them since run r14. A pin is
 0.20 um wide and 0.72 um deep into the block, on Metal2 on the south edge
 and on Metal3 on the west and east edges. The groups are listed below, with
-their span along the edge in um.
+their span along the edge in um, as read from the abstract of run r21.
 
 ==========================================  ======  ======  =====  =====================
 Ports                                       Edge    Layer   Pins   Span
@@ -67,27 +70,27 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the sign-off's static analysis of run r14, with all ten
+at peak power in the static analysis of the sign-off of r21, with all ten
 taps held at 1.2 V. The currents are read by ``make em`` from the
-analysis's current files and add up to the workload's 76.4 mW at 1.2 V on
-each rail.
+analysis's current files and add up to 67.45 mA on each rail, the
+workload's 80.9 mW at 1.2 V.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
                                                          (mA)
 ========  ========  ==========  ==========  ===========  ===============
-``VDD``   SW        608.64      437.14      9.49         11.86
-``VDD``   SE        1,825.92    437.14      14.27        17.83
-``VDD``   centre    1,217.28    815.14      14.36        17.95
-``VDD``   NW        608.64      1,193.14    10.55        13.19
-``VDD``   NE        1,825.92    1,193.14    14.98        18.72
-``VDD``   all                               63.64        79.55
-``VSS``   SW        608.64      474.94      9.51         11.89
-``VSS``   SE        1,825.92    474.94      15.07        18.84
-``VSS``   centre    1,217.28    852.94      13.81        17.26
-``VSS``   NW        608.64      1,230.94    10.14        12.67
-``VSS``   NE        1,825.92    1,230.94    15.11        18.89
-``VSS``   all                               63.64        79.55
+``VDD``   SW        608.64      437.14      10.41        13.02
+``VDD``   SE        1,825.92    437.14      14.94        18.68
+``VDD``   centre    1,217.28    815.14      14.87        18.58
+``VDD``   NW        608.64      1,193.14    11.43        14.29
+``VDD``   NE        1,825.92    1,193.14    15.80        19.75
+``VDD``   all                               67.45        84.31
+``VSS``   SW        608.64      474.94      10.37        12.97
+``VSS``   SE        1,825.92    474.94      15.80        19.75
+``VSS``   centre    1,217.28    852.94      14.30        17.88
+``VSS``   NW        608.64      1,230.94    10.97        13.72
+``VSS``   NE        1,825.92    1,230.94    16.00        20.00
+``VSS``   all                               67.45        84.31
 ========  ========  ==========  ==========  ===========  ===============
 
 The western taps carry less, since the sample bank under them draws little
@@ -121,17 +124,17 @@ density over the block.
 
 The three clocks are mutually asynchronous, and the block carries every
 signal between them through its own synchronizers. They are listed below
-with the clock insertion of the timing models, from the clock pin to the
-block's registers, at the slow and the fast corner.
+with the clock insertion of the timing models of run r21, from the clock
+pin to the block's registers, at the slow and the fast corner.
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
 =============  =========  ===============  =======================  =======================
-``clk_core``   120 MHz    all but the two  1.66 to 2.55             0.74 to 1.20
+``clk_core``   120 MHz    all but the two  1.63 to 1.99             0.72 to 0.89
                           below, 15 SRAMs
-``clk_fe``     26 MHz     capture FIFO     0.54 to 0.71             0.25 to 0.32
+``clk_fe``     26 MHz     capture FIFO     0.60 to 0.64             0.26 to 0.29
                           write side
-``clk_apb``    50 MHz     APB slave        0.27 to 0.29             0.12 to 0.14
+``clk_apb``    50 MHz     APB slave        0.27 to 0.30             0.12 to 0.15
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
@@ -203,8 +206,22 @@ modes are the specification's. Those of the test ports and of the shift
 mode are the block's own, since the specification gives none. Hold is
 checked with a budget of 0 ns on every input and output.
 
+The budgets count from the mean clock arrival at the port registers, so
+those registers must be clocked close to their mean. Their spread in the
+sign-off of r21 (slow corner, mode ``func``) is listed below. The arrivals
+include the delay of the driver on each clock pin, which the timing models
+leave to the chip.
+
+============  ==============  ============  ==============  ==========
+Clock         Port registers  Mean (ns)     Spread (ns)     Limit (ns)
+============  ==============  ============  ==============  ==========
+``clk_core``  209             2.019         0.068           0.5
+``clk_fe``    432             0.838         0.017           1.15
+``clk_apb``   69              0.416         0.014           0.6
+============  ==============  ============  ==============  ==========
+
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. Their figures for run r14 are summarized below, setup and
+at each corner. Their figures for run r21 are summarized below, setup and
 clock to output at the slow corner, hold and the fastest clock to output at
 the fast corner, all at the pin and with a 10 fF load.
 
@@ -212,19 +229,17 @@ the fast corner, all at the pin and with a 10 fF load.
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
-``fe_*``                   4.79            -0.15           1.19 to 3.12
-``dec_*``                  1.52            0.66            1.05 to 3.40
-``apb_*``                  2.40            -0.09           0.35 to 0.93
-``test_scan_in``           0.91            0.60            (input)
-``test_scan_out``,         (output)        (output)        1.13 to 3.45
+``fe_*``                   4.46            -0.06           1.07 to 2.88
+``dec_*``                  2.08            0.59            0.99 to 3.26
+``apb_*``                  2.49            -0.07           0.34 to 0.96
+``test_scan_in``           0.53            0.54            (input)
+``test_scan_out``,         (output)        (output)        1.05 to 3.23
 ``test_bist_*``
 =========================  ==============  ==============  ======================
 
-The ``dec_*`` inputs thus leave the chip 8.33 - 1.52 - 0.25 = 6.56 ns for
+The ``dec_*`` inputs thus leave the chip 8.33 - 2.08 - 0.25 = 6.00 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
-outputs are valid at most 3.40 ns after the edge at the pin. The figures
-are those of a layout with open setup misses (section 9) and will change
-with the closing layout.
+outputs are valid at most 3.26 ns after the edge at the pin.
 
 5 Decoder streams
 =================
@@ -267,11 +282,12 @@ not begun, never into the middle of one. The rules are given in full in
 --------
 
 Every flip-flop of the block is in one of eight scan chains, chain k from
-``test_scan_in[k]`` to ``test_scan_out[k]``. Run r14 has 7,694 scan
-flip-flops in chains of 961 or 962. Chain 0 begins with the ``clk_fe`` and
-``clk_apb`` flip-flops, with a lockup latch at each change of clock, and
-the other chains are on ``clk_core`` alone. The shift mode is set as below,
-and a full shift takes 962 cycles, 38.5 us at 25 MHz.
+``test_scan_in[k]`` to ``test_scan_out[k]``. Run r21 has 8,258 scan
+flip-flops, in chains 3 and 7 of 1,033 and in the other six of 1,032.
+Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops, with a
+lockup latch at each of its two changes of clock, and the other chains are
+on ``clk_core`` alone. The shift mode is set as below, and a full shift
+takes 1,033 cycles, 41.3 us at 25 MHz.
 
 ================  =======  =====================================================
 Port              Value    Effect
@@ -284,8 +300,8 @@ Port              Value    Effect
 ================  =======  =====================================================
 
 In functional use ``test_mode`` and ``test_scan_en`` must be tied low and
-``test_scan_in`` may be left low. The shift simulation of run r14 passed
-every chain of the final netlist.
+``test_scan_in`` may be left low. The shift simulation in the sign-off of
+r21 passed every chain of the final netlist.
 
 6.2 Memory BIST
 ---------------
@@ -298,8 +314,8 @@ finishes the work in hand and stops taking bursts and returns, then runs
 15,243 ``clk_core`` cycles (127 us at 120 MHz). At the end
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
 failed, and ``BIST_RESULT`` holds one bit per macro. Both pins hold until
-the next start or core reset. The BIST simulation on the final netlist of
-run r14 passed in sign-off.
+the next start or core reset. The bench's BIST tests passed on the final
+netlist of run r21 in its sign-off, which simulates without cell delays.
 
 A tester can run the BIST with the three clocks running, ``clk_core`` at
 120 MHz, ``test_bist_en`` held high from reset and the other inputs idle,
@@ -312,18 +328,18 @@ times.
 7.1 Power at the workload
 -------------------------
 
-The block draws 76.4 mW at the typical corner (1.2 V, 25 C) on the
+The block draws 80.9 mW at the typical corner (1.2 V, 25 C) on the
 sustained 8PSK workload, one burst through four passes with every lane
-busy, in the sign-off of run r14. The parts are listed below.
+busy, in the sign-off of r21. The parts are listed below.
 
 ===========================  ===========
 Part                         Power (mW)
 ===========================  ===========
-clock network                33.0
-sequential cells             29.9
-combinational cells          12.7
-SRAMs                        0.75
-**total**                    **76.4**
+clock network                34.4
+sequential cells             32.6
+combinational cells          13.2
+SRAMs                        0.74
+**total**                    **80.9**
 ===========================  ===========
 
 Leakage is 0.02 mW of the total. The power is derived and its margins given
@@ -333,22 +349,28 @@ in the *Bhaktapur-EQ block datasheet*, section 13.
 -----------
 
 The specification allows each rail a static drop of 2% at 1.25 times peak
-power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and in
-the block's add up, so this limit is to be shared between them. The block's
-own grid, fed from ideal taps, drops 1.90 mV (0.16%) on ``VDD`` and
-2.02 mV (0.17%) on ``VSS`` at peak power in run r14, 0.21% at 1.25 times
-peak. With this layout a share of 0.25% of the 2% covers the block, and the
-chip's grid may use the rest up to the taps.
+power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
+in the block's add up, so this limit is to be shared between them. In the
+sign-off of r21 the block's own grid, fed from ideal taps, drops 1.81 mV
+(0.15%) on ``VDD`` and 7.98 mV (0.67%) on ``VSS`` at peak power, which is
+0.19% and 0.83% at 1.25 times peak. The worst ``VSS`` drop is at the west
+end of a rail along the edge of ``sample_ram[0]`` that is fed from one end
+only (*Bhaktapur-EQ block datasheet*, section 13.5). The block therefore
+takes a share of 0.2% of the 2% on ``VDD`` and 0.85% on ``VSS``, and the
+chip's grid may use the rest up to the taps, 1.8% on ``VDD`` and 1.15% on
+``VSS``.
 
 7.3 Electromigration
 --------------------
 
 Every segment and via of the block's grid carries at most 60% of the
 technology LEF's DC current limit at 1.25 times peak power, which derates
-the kit's limit for 15 years at 125 C junction. The worst element of run
-r14 is a Metal1 rail at 36.2% of that limit. The chip's straps that land on
-the taps must carry the tap currents of section 2.2 at 1.25 times under
-the same rule, at least 18.9 mA each.
+the kit's limit for 15 years at 125 C junction. In the sign-off of r21 the
+worst element is a ``VSS`` Metal1 rail at (623.2, 238.1) um, at 58.2% of
+that limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
+north-east tap at 14.3%. The chip's straps that land on the taps must
+carry the tap currents of section 2.2 at 1.25 times under the same rule,
+at least 20.0 mA each.
 
 8 Views
 =======
@@ -383,31 +405,50 @@ by 1.12 and 0.88. The SDC of each mode refers its port budgets to a
 register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
-and supply pin. The views kept in ``views/`` are those of run r14.
+and supply pin. The views kept in ``views/`` are those of run r21, and the
+sign-off of r21 found the committed abstract, timing models and pin table
+equal to those that ``make views`` wrote from its final layout.
 
 9 Open items
 ============
 
-Run r14 is not signed off, and its views carry its faults. The items below
-are open.
+The final layout of run r21 is its routed database taken through the final
+stage without the ECO, because the ECO stage stopped twice on an assertion
+inside the timer. Its sign-off, the whole ``make signoff`` of that layout,
+ends with ``SIGNOFF FAIL``. Of the 34 checks of the sign-off command 27
+pass, 3 fail and 4 do not apply. Those that pass include setup in every
+mode and corner (worst +0.102 ns, slow corner), routing, antennas, DRC,
+LVS, the grid, IR drop and power. The project's own checks in the same run
+(floorplan, clock tree, shift simulation of every chain, electromigration
+and views) pass on the final layout, except the four-state reset
+simulation. The items that fail are listed below, and each is open.
 
-===============================  =================================================
-Item                             Run r14
-===============================  =================================================
-setup, slow corner               -5.611 ns in func and bist, 358 endpoints, on the
-                                 sample bank's reads
-recovery, slow corner            -2.844 ns in func, -4.853 ns in shift
-hold, fast corner                -0.245 ns, 4 scan inputs in the parameter bank
-slew and capacitance             206 and 82 pins over the Liberty limits
-clock slew, typical corner       0.397 ns against 0.150 ns on 5 clock pins
-routing                          65 violations, 11 shorts
-DRC                              26 Metal2 and Metal3 spacing faults
-LVS                              9 shorts
-antennas                         49 nets over the ratio
-===============================  =================================================
+=============================  ==================================================
+Check                          Sign-off of r21
+=============================  ==================================================
+hold, fast corner              -0.010 ns in every mode on 2 endpoints, worst
+                               ``u_trellis/ext_addr[4]`` into ``A_ADDR[4]`` of
+                               ``ext_ram[1]``, -0.012 ns in all
+slew, slow corner              30 pins over, worst 2.662 ns against 2.507 ns on
+                               one net of ``u_trellis/u_forward``
+capacitance, slow corner       9 pins over, worst 328.4 fF against 300 fF
+                               (``u_sample_bank/place41629``)
+slew, typical and fast         3 and 6 pins over, worst ``param_ram``
+corners                        ``A_ADDR[1]``, 0.520 ns against 0.476 ns and
+                               0.419 ns against 0.380 ns
+capacitance, typical corner    1 pin over, ``ext_ram[1]`` ``A_DOUT[29]``,
+                               64.96 fF against 64 fF
+clocks                         no clock fault, since the check fails only on a
+                               pending row for clock slew that matches no
+                               failing item (worst clock slew 76.3 ps against
+                               150 ps)
+four-state reset simulation    did not run, because Icarus stops on an
+                               unpacked array parameter in ``eq_whiten``
+=============================  ==================================================
 
-The GDS, abstract and models will be written again from the closing layout
-by ``make views``, and the committed views replaced. The pin positions and
-the tap places are set by the floorplan and are not expected to move, but
-the timing figures will. The TopMetal2 density over the block (section
-2.3) is not checked by the block's DRC deck.
+The hold, slew and capacitance items are those that the ECO stage repairs
+on the extracted parasitics. The BIST simulation with the extracted delays
+of the final netlist (``make bist-final``) was not run on r21, but the
+bench's BIST tests passed on its final netlist without delays in the
+sign-off. The TopMetal2 density over the block (section 2.3) is not
+checked by the block's DRC deck.
