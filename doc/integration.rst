@@ -19,9 +19,9 @@ specified in *Bhaktapur-EQ ports and registers* and its design in the
 
 The figures below are from run r21, the closing layout of the RTL of
 commit d3efb88, and from the sign-off of r21, the whole sign-off run on
-its final database. Each table names the run that made its figures. The
-sign-off of r21 gives ``SIGNOFF FAIL`` on a hold miss of 0.010 ns and on
-slew and capacitance limits at a few pins, which are open (section 9).
+its final database, and each measured figure names the run that made it.
+The sign-off of r21 gives ``SIGNOFF FAIL``, with a hold miss of 0.010 ns
+and slew and capacitance misses at a few pins still open (section 9).
 
 1.1 Outline and orientation
 ---------------------------
@@ -207,13 +207,14 @@ mode are the block's own, since the specification gives none. Hold is
 checked with a budget of 0 ns on every input and output.
 
 The budgets count from the mean clock arrival at the port registers, so
-those registers must be clocked close to their mean. Their spread in the
-sign-off of r21 (slow corner, mode ``func``) is listed below. The arrivals
+those registers must be clocked close to their mean. Their largest offset
+from the mean in the sign-off of r21 (slow corner, mode ``func``) is
+listed below. The arrivals
 include the delay of the driver on each clock pin, which the timing models
 leave to the chip.
 
 ============  ==============  ============  ==============  ==========
-Clock         Port registers  Mean (ns)     Spread (ns)     Limit (ns)
+Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
 ``clk_core``  209             2.019         0.068           0.5
 ``clk_fe``    432             0.838         0.017           1.15
