@@ -91,7 +91,9 @@ module eq_whiten (
     localparam logic [27:0] R11_FLOOR = 28'd32768;
 
     localparam int DET_SEGMENTS = 6;
-    localparam int DET_BOUNDARY [DET_SEGMENTS + 1] = '{0, 8, 16, 25, 35, 46, 58};
+    // Segment boundaries, one byte each from bit 0 up. A flat vector
+    // rather than an array parameter, which Icarus does not take.
+    localparam logic [8 * DET_SEGMENTS + 7:0] DET_BOUNDARY = {8'd58, 8'd46, 8'd35, 8'd25, 8'd16, 8'd8, 8'd0};
 
     // ======================================================================
     // Declarations
@@ -926,8 +928,8 @@ module eq_whiten (
     assign det_carry[1] = det_low_sum[8];
 
     for (genvar k = 1; k < DET_SEGMENTS - 1; k++) begin : g_det_segment
-        localparam int LOW = DET_BOUNDARY[k];
-        localparam int WIDTH = DET_BOUNDARY[k + 1] - DET_BOUNDARY[k];
+        localparam int LOW = int'(DET_BOUNDARY[8 * k +: 8]);
+        localparam int WIDTH = int'(DET_BOUNDARY[8 * (k + 1) +: 8]) - LOW;
         (* keep *) logic [WIDTH:0] sum_zero;
         (* keep *) logic [WIDTH:0] sum_one;
         logic [WIDTH:0] sum;
