@@ -122,6 +122,9 @@ g21    d3efb88      global      -0.302     -1.32      +0.052     0         n/a  
                     route
 r21    d3efb88      detailed    +0.091     0.00       -0.015     0         0        n/r       n/r
                     route (16)
+e21    d3efb88      ECO (23)    +0.091     0.00       -0.015     n/a       n/a      n/r       n/r
+so21   d3efb88      sign-off    +0.102     0.00       -0.010     n/a       0        102,092   1.416
+                    (24)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -195,6 +198,13 @@ Notes to the table:
   commit a13545a and later, and are in ``route_r20.rst``.
 - (22) the ECO stage of commit be197fa on r18's routed database, its
   one round kept, on the round's own extraction (``eco_r18.rst``).
+- (23) the ECO stage on r21's routed database, three runs (two in the
+  flow at 10 and 9 threads, trial e21 at 4); figures are its report
+  before repair. Each stopped on an assertion inside the timer
+  (``route_r20.rst``, sections 8 and 9), so there is no after figure.
+- (24) ``make signoff SIGNOFF_ARGS=--record`` on r21's routed database
+  copied to the ECO's output by hand; DRC is the sign-off's count, area
+  the standard-cell area of the final layout.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

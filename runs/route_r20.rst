@@ -255,3 +255,25 @@ Since setup is met on r21's extraction before any repair, the sign-off
 run of r21 (so21) was made on the routed database taken through the
 final stage without the ECO, as for so18. The ECO's classes, hold at
 the fast corner and the slew and capacitance pins, stay open there.
+
+9 ECO trial e21 and the search that stops
+=========================================
+
+Trial e21 ran the stage of commit 9585aec on a copy of r21's routed
+database at 4 threads, and stopped at the same point as the second run,
+so the thread count is not the cause. Two read-only sessions on the
+same database then repeated the stage's first steps with a path search
+for hold misses after each:
+
+.. code-block:: text
+
+   session                                     hold misses found
+   read, every mode and corner                 6 (2 endpoints in 3 modes)
+   after the clock nets are held               6
+   after the parasitics source is switched     6
+
+The misses are ``ext_ram[1]`` ``A_ADDR[4]`` (-0.015 ns) and
+``apriori_ram[1]`` ``A_DIN[16]`` (-0.014 ns) in every mode. Between the
+last of these steps and the search that stops, the stage only sets the
+routing layers and removes the filler cells, and reads the cells' and
+nets' states.

@@ -7,44 +7,40 @@ the channel against a cochannel interferer, equalizes each burst with a
 16-lane sliding-window max-log-MAP trellis, and exchanges extrinsic LLRs with
 the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
-![Routed block, run r18](runs/route.png)
+![Routed block, run r21](runs/route.png)
 
-**State: not signed off.** Run r18 is the current layout, on the RTL of
-commit 3c00045 (pin registers on the sample, parameter and forward
-SRAMs) and the flow of commit 33facdb (`runs/route_r18.rst`). Its
-stages ran from synthesis through global route and detailed route by
-`make route`. The ECO was left out: the routed database went through
-the final stage and the GDS as it was, and the whole sign-off run
-(`signoff run`, called by hand, run so18) was made on it. The
-figures below are from that run unless named. Against the previous
-layout (run r14, `make signoff` with its ECO), the detailed router now
-ends clean (0 violations after 8 passes, then 0 after both antenna
-rounds), and the sign-off's routing, antenna and LVS checks pass
-where r14 had 65 routing violations, 49 antenna nets and 9 shorts.
-Setup misses by 0.449 ns on 15 endpoints (r14: 5.611 ns on 358), the
-sample macros' data inputs behind the capture buffer and the whitening
-determinant. Hold misses by 0.002 ns on 2 data inputs of
-`apriori_ram[1]`, recovery and shift timing are met, 33 pins of one
-trellis net are over the slew limit, 3 over the capacitance limit,
-and 4 clock pins of the parameter bank's pin registers are over the
-clock slew limit at the typical corner. The kit's DRC deck finds no
-fault (it does not check density), so the routed layout is clean in
-routing, antennas, DRC and LVS. The views
-committed in `views/` are still those of r14, so the sign-off's rebuilt
-check fails on this layout until `make views` is run and its output
-committed.
+**State: not signed off.** Run r21 is the current layout: the RTL of
+commit d3efb88 (the whitening's carry-select sums) laid out from an
+empty build folder on the flow of commit 9e22c4b, with the placement of
+p20, clock tree c21, global route g21 and detailed route r21
+(`runs/route_r20.rst`). The sign-off run so21 is `make signoff
+SIGNOFF_ARGS=--record` at commit b06ecc3 on that layout, with one step
+done by hand: the ECO stage stops on an assertion inside the timer on
+r21's routed database (three runs), so the routed database was copied
+to the ECO's output and taken through the final stage, the GDS and the
+hand-off views without it. The figures below are from so21 unless
+named.
 
-Two runs follow r18. The ECO stage ran to its end on r18's routed
-database as trial e18b (`runs/eco_r18.rst`): setup at the slow corner
-went from -0.481 ns to -0.145 ns (TNS -3.33 to -0.71 ns) and slew pins
-from 36 to 30, with hold, capacitance and fanout unchanged; the sign-off
-was not run on its result. Runs
-s19 to g19 lay out the RTL with the whitening's carry-select sums
-(commit d3efb88), which takes the determinant off the list of misses
-(placement -0.004 ns, clock tree -0.174 ns), but global route g19
-stopped in its setup repair with a router fault (GRT-0228) that r18 did
-not meet. The next step is a `make signoff` from a clean checkout of
-this commit.
+The verdict is `SIGNOFF FAIL bhaktapur_eq (not signed off): 27
+passed; failed: clocks; open: slack, electrical`. The clocks check
+failed only because its pending row no longer matched a fault (clock
+slew 76 ps against 150 ps), and that row is removed in this commit.
+Setup is met in every mode and corner (worst +0.102 ns at the slow
+corner), as are recovery and the port budgets. Left open are the two
+classes that the ECO repairs on extracted parasitics: hold misses by
+0.010 ns at the fast corner on 2 endpoints (an `ext_ram[1]` address
+input), and 30 pins of one trellis net are over the slew limit, 9 pins
+over the capacitance limit at the slow corner, and a few `param_ram`
+inputs over their slew limit at the typical and fast corners. Routing,
+antennas, DRC, LVS, IR drop, power, the rebuilt views, the bench on
+every netlist and every equivalence pass. The project's own checks pass
+on the same layout: floorplan, clock tree (insertion 2.628 ns, skew
+0.476 ns, 421 trunk nets with the rule), scan shift through all eight
+chains of the final netlist, supply EM (58.2% of its limit) and the
+views check. The four-state reset check did not compile in that run,
+because Icarus does not take the array parameter that d3efb88 had
+added. Commit 2442f2b writes it as a flat vector, which Yosys
+elaborates to the same RTLIL, and `make fourstate` passes on it.
 
 ## RTL freeze
 
@@ -149,105 +145,101 @@ On this RTL the bench passes 17 of 17 at 9,067 cycles a pass, coverage is
 99.7% of lines and 99.0% of branches, mutants are caught 29 of 30 and 20 of
 20, and the unit benches pass 12 of 12. The `skid_data` and `weight_flat`
 endpoints near zero in g18 have no long carry chain and are unchanged.
-Placement, routing and sign-off timing have not been run on this RTL.
+Run r21 lays out this RTL, and setup is met in its sign-off.
+
+Commit 2442f2b writes the determinant's segment boundaries as a flat
+vector parameter instead of an array parameter, which Icarus does not
+take (the four-state reset check stopped compiling). Yosys elaborates
+the whitening unit to the same RTLIL before and after, apart from
+source attributes.
 
 ## Targets
 
-The figures below come from run r18 (`runs/index.rst`,
-`runs/route_r18.rst`) at commit 3c00045 of the RTL: synthesis s17,
-placement p18, clock tree c18, global route g18 and detailed route r18,
-and "sign-off so18", the whole sign-off run on r18's routed database
-with no ECO. The figures of the previous layout, run r14, which went
-through `make signoff` with its ECO, are in `runs/route_r14.rst`. Setup
+The figures below come from run r21 (`runs/index.rst`,
+`runs/route_r20.rst`) on the RTL of commit d3efb88: synthesis s19,
+placement p20, clock tree c21, global route g21, detailed route r21,
+and "sign-off so21", `make signoff SIGNOFF_ARGS=--record` at commit
+b06ecc3 on r21's routed database taken through the final stage without
+the ECO. The figures of so21 are recorded in `runs/signoff.csv`. Setup
 is at the slow corner and hold at the fast corner unless named
 otherwise, on extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 76,922 logic cells at synthesis (trellis 51,843), 99,843 placed; 77,443 on the RTL of d3efb88 | runs s17, p18, s19; sign-off so18 (size) |
-| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so18, bench `workload` |
-| Bench, 17 runs | all pass | 17 of 17 | sign-off so18; run v16 and the checks of d3efb88 |
-| Gate-level bench | all pass | 24 of 24 on the synthesized and routed netlists, the BIST run included | sign-off so18 |
-| Memory BIST, final netlist | clean run passes, stuck bit found | both at the slow and fast corners with extracted delays | `make bist-final` on r18 |
-| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so18 |
-| Final netlist against RTL | proved or matched | 7 of 7 items; 1 of 28,203 compare points rests on 20,000 random cycles | sign-off so18 |
-| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so18 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved to change no output | run v16, `make formal`, sign-off so18 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | run v16, sign-off so18 |
-| Utilization | 56% at synthesis | 56.0% at synthesis (run s11, datasheet section 12.1); 65.9% in the routed layout, fill left out | `check_floorplan` on r18's final database |
-| Outline | 3:2 | 2,434.56 x 1,623.04 um | datasheet section 12.1 |
-| Setup, slow corner | 0 | func and bist -0.449 ns (15 endpoints, TNS -3.04 ns: sample macro data inputs behind the capture buffer, the whitening determinant); shift, recovery and the typical corner met | sign-off so18 |
-| Hold, fast corner | 0 | -0.002 ns in func, bist and shift (2 data inputs of `apriori_ram[1]`) | sign-off so18 |
-| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off so18 |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.737 ns, 0.555 ns at the register and SRAM clock pins | `check_clock` on r18's final database |
-| Clock slew | 0.150 ns at the typical corner | 0.255 ns on 4 pin-register clock pins of `u_param_bank/param_ram` | sign-off so18 |
-| Trunk rule | 2x width and spacing | 436 of 436 trunk nets | `check_clock` on r18's final database |
-| Routing | no overflow, no violation | global overflow 0 after 8 iterations; detailed route 0 after 8 passes and after both antenna rounds; the sign-off's routing check passes | runs g18, r18; sign-off so18 |
-| Antennas | none | none | sign-off so18 |
-| Slew and capacitance | Liberty limits | 33 pins over slew (one net in `u_trellis/u_forward`) and 3 over capacitance at the slow corner, 6 `param_ram` data inputs over slew at the typical and fast corners | sign-off so18 |
-| Power at the workload | none given | 81.5 mW from the supply taps' currents (67.9 mA a rail at 1.2 V); 76.4 mW (clock 33.0 mW) on r14 | `make em` on sign-off so18; sign-off of r14 |
-| Static IR drop | 1.6% at peak power | 2.08 mV on VDD (0.17%), 7.44 mV on VSS (0.62%) | sign-off so18, `make maps` (`runs/ir_map.png`) |
-| Electromigration | 60% of LEF limit at 1.25x | worst 58.4% of the limit, a Metal1 VSS rail at x 619 um, y 238 um, beside the sample_ram 0/1 channel; vias at most 18.5% (r14: 36.2%) | `make em`, `make maps` on sign-off so18 (`runs/em_map.png`) |
-| DRC | clean | clean (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so18 |
-| LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off so18 |
-| Scan | 8 chains within 10% | 8 chains of 1,032 to 1,033 flops, 0.1% apart; shift simulation not run on r18 | `check_floorplan` on r18's final database |
-| No control output unknown after reset | four-state RTL simulation | passes | `make fourstate` |
+| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,443 logic cells at synthesis, 8,258 registers; 102,092 placed cells in the final layout (604 antenna diodes) | run s19; sign-off so21 (size) |
+| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so21, bench `workload` |
+| Bench, 17 runs | all pass | 17 of 17 | sign-off so21 |
+| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so21 |
+| Memory BIST, final netlist | clean run passes, stuck bit found | see the open items for r21; both pass at the slow and fast corners with extracted delays on r18's final netlist | `make bist-final` (`runs/bist_final.rst`) |
+| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so21 |
+| Final netlist against RTL | proved or matched | 7 of 7 items; 8,325 of 8,326 register next states proved, 1 matched in 64 random runs of 20,000 cycles | sign-off so21 |
+| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so21 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved to change no output | sign-off so21, `make formal` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | sign-off so21 |
+| Utilization | 56% at synthesis | 56.0% at synthesis (run s11, datasheet section 12.1); 65.7% in the final layout, fill left out | sign-off so21, `check_floorplan` |
+| Outline | 3:2 | 2,434.56 x 1,623.04 um, 3,951,388 um2 | sign-off so21 (goals) |
+| Setup | 0 | met in every mode and corner: +0.102 ns at the slow corner in func and bist (`cap_buffer[2]` into `sample_ram[5]` `A_DIN[8]`), +4.00 ns in shift; recovery met | sign-off so21 |
+| Hold, fast corner | 0 | -0.010 ns in func, shift and bist on 2 endpoints, 0.012 ns in all (`ext_addr[4]` into `ext_ram[1]` `A_ADDR[4]`); met at the slow and typical corners | sign-off so21 |
+| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3; port registers within 0.068 ns of their clock's mean arrival | sign-off so21 |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.628 ns, 0.476 ns at the register and SRAM clock pins | `check_clock` on the final database |
+| Clock slew | 0.150 ns at the typical corner | 0.076 ns, 0 of 8,260 clock pins over | sign-off so21 |
+| Trunk rule | 2x width and spacing | 421 of 421 trunk nets | `check_clock` on the final database |
+| Routing | no overflow, no violation | global overflow 0 after 7 iterations; detailed route 0 after 8 passes and after both antenna rounds; the sign-off's routing check passes | runs g21, r21; sign-off so21 |
+| Antennas | none | none | sign-off so21 |
+| Slew and capacitance | Liberty limits | 30 pins over slew (one net of `u_trellis/u_forward`, 2.662 ns against 2.507 ns) and 9 over capacitance at the slow corner; 3 and 6 `param_ram` inputs over slew at the typical and fast corners; `ext_ram[1]` `A_DOUT[29]` 0.96 fF over at the typical corner | sign-off so21 |
+| Power at the workload | none given | 80.9 mW (clock 34.4 mW, internal 59.2 mW, switching 21.7 mW) | sign-off so21 |
+| Static IR drop | 1.6% at peak power | 1.81 mV on VDD (0.15%), 7.98 mV on VSS (0.67%) | sign-off so21, `make maps` (`runs/ir_map.png`) |
+| Electromigration | 60% of LEF limit at 1.25x | worst 58.2% of the limit, a Metal1 VSS rail at x 623 um, y 238 um, beside the sample_ram 0/1 channel; vias at most 18.1%; taps 10.4 to 16.0 mA | `make em`, `make maps` on sign-off so21 (`runs/em_map.png`) |
+| DRC | clean | clean, 862 rules of the kit's deck (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so21 |
+| LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off so21 |
+| Scan | 8 chains within 10% | 8 chains of 1,032 and 1,033 flops, 0.1% apart; shift simulation through all 8 chains of the final netlist passes | `check_floorplan`, `make scan-sim-final` in so21 |
+| No control output unknown after reset | four-state RTL simulation | passes on commit 2442f2b; did not compile in so21 | `make fourstate` |
 
 ## Open items
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO stage times every mode at the slow and fast corners on
-  extracted parasitics, repairs setup, hold and the electrical classes in
-  one round, routes only the nets whose pins moved, holds the clock nets
-  and their wires, adds antenna diodes where the route needs them, and
-  keeps the round only if no class ends worse. Otherwise it ends on the
-  routed input, and it never writes its database when a class is worse
-  than it began (`make eco-check-bad` shows that stop on bad figure
-  files). On r18 (trial e18b) it took 51 minutes at 4 threads and left
-  setup at -0.145 ns, hold at -0.004 ns, 30 slew pins, 3 capacitance
-  pins and 2 fanout nets. Its hold repair changed nothing, because it
-  timed every net on estimates that hid the two misses.
-- Setup at the slow corner (sign-off so18): -0.449 ns on 15 endpoints,
-  11 of them the sample macros' `A_DIN` behind `u_capture/cap_buffer`
-  and the rest the whitening determinant, which the RTL of d3efb88
-  shortens (not yet routed). Hold misses by 0.002 ns at two
-  `apriori_ram[1]` data inputs. Both wait for the ECO.
-- Slew and capacitance: 33 slew pins on one net of `u_trellis/u_forward`,
-  3 capacitance pins (a read register of `sample_ram[5]` and an input
-  buffer) and 6 `param_ram` data inputs at the typical and fast corners.
-  Repair on true parasitics is the ECO's.
-- Clock slew at the typical corner: 4 clock pins of the parameter bank's
-  pin registers at up to 255 ps against 150 ps. The worst hangs on a leaf
-  net of `param_clk` whose 5 loads spread over 200 x 446 um: the tree
-  stage builds channel trees only for the sample macros' pin registers,
-  not yet for the parameter and forward ones.
-- Clock skew is 0.555 ns against 0.6 ns on the tree of c18; the sample
-  read registers' trees in the channels are the late end.
-- Global route g19 (the RTL of d3efb88) stopped in its setup repair with
-  GRT-0228, an edge usage of -4 in the incremental router; g18 ran the
-  same script through. Not diagnosed.
-- The hand-off views in `views/` and the pin table of the integration
-  notes (`doc/integration_pins.rst`) were written by `make views` from the
-  layout of run r14. On any other layout the sign-off's rebuilt check
-  fails until the views that `make views` writes into `build/pnr/views`
-  are copied over them and committed. The scan shift simulation and the
-  four-state check were not run on r18.
-- The supply EM check passes on r18 at 58.4% of its 60% limit, on a
-  Metal1 rail beside the sample_ram 0/1 channel (r14: 36.2%). The rise
-  was not examined; the pin registers and ties now sit in the channels.
+- The ECO stage stops on an assertion inside the timer
+  (`sta::TableBlock` index out of range) on r21's routed database. The
+  first run stopped in the path search for hold misses after
+  `repair_design`, the second and third (at 9 and 4 threads) in that
+  search at the start of the round. The same searches pass on the
+  unedited database, also after the clock nets are held and the
+  parasitics source is switched (`runs/route_r20.rst`, section 9). The
+  stage ran to its end on r18's database (trial e18b,
+  `runs/eco_r18.rst`). Until it runs on r21, hold and the electrical
+  class stay open, and `make signoff` from a clean checkout stops at the
+  ECO stage; so21 was made with the routed database copied to the ECO's
+  output by hand.
+- Hold at the fast corner: -0.010 ns on 2 endpoints in every mode (the
+  worst `ext_addr[4]` into `ext_ram[1]` `A_ADDR[4]`), for the ECO's
+  delay cells.
+- Slew and capacitance: 30 slew pins on one net of `u_trellis/u_forward`
+  (a size-1 NOR driving 16 loads over 480 um, 2.662 ns against
+  2.507 ns), 9 capacitance pins at the slow corner, `param_ram` address
+  and data inputs over their slew limit at the typical and fast
+  corners, and `ext_ram[1]` `A_DOUT[29]` 0.96 fF over its limit at the
+  typical corner. Repair on extracted parasitics is the ECO's.
+- The supply EM check passes at 58.2% of its 60% limit, on Metal1 VSS
+  rails that run 2 um from a sample macro's edge and are fed from one
+  end only (`doc/spec/power.rst`). The power grid script was not
+  changed.
 - The memory BIST simulation on the final netlist (`make bist-final`)
   passes on r18's routed database with its extracted delays at the slow
-  and fast corners. Its first run there failed on four macros because
-  the SDF had been written without wires, which the runner now refuses
-  (`runs/bist_final.rst`). The simulation covers hold only at the SRAM
-  inputs, and it is to be repeated on the closing layout.
+  and fast corners (`runs/bist_final.rst`). Its run on r21's final
+  netlist is recorded there. The simulation covers hold only at the
+  SRAM inputs.
+- The four-state reset check did not compile in so21 (an array parameter
+  that Icarus does not take). Commit 2442f2b rewrites the parameter,
+  Yosys elaborates the whitening unit to the same RTLIL, and `make
+  fourstate` passes; the layout was not rerun on that text.
 - The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
-  in the sign-offs of r14 and so18. The sign-off command refuses a second
-  run on an output folder in use, and r12's two runs had folders of their
-  own, so a shared folder was not the cause; the cause is unexplained.
+  in the sign-offs of r14, so18 and so21. The sign-off command refuses a
+  second run on an output folder in use, and r12's two runs had folders
+  of their own, so a shared folder was not the cause; the cause is
+  unexplained.
 - Port budgets for `test_*`, `clk_*` and `rst_*` and the shift-mode copies
   of the locked budgets are in `signoff/bhaktapur_eq.toml` as the project's
   own, because the locked limits give none for them.
@@ -260,7 +252,7 @@ Each open sign-off item stands in `signoff/pending` with its figure.
 | `make synth` | ORFS synthesis at both corners, cells per unit |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
 | `make cts` | the clock tree, then timing repair; `make timing-cts` and `make check-clock` report it |
-| `make global-route`, `make route`, `make eco`, `make final` | global route with repair on its parasitics, then antenna repair and fill; detailed route with antenna rounds; extraction and the ECO (sizing, hold and slew repair on each corner's extraction, trunk nets rerouted); and the final database, DEF, netlist and extracted timing |
+| `make global-route`, `make route`, `make eco`, `make final` | global route with repair on its parasitics, then antenna repair and fill; detailed route with antenna rounds; extraction and the ECO (one round of setup, hold, slew and capacitance repair on each corner's extraction in every mode, with the clock nets held, kept only if no class ends worse); and the final database, DEF, netlist and extracted timing |
 | `make gds` | the GDS, streamed by KLayout from the final DEF |
 | `make views` | hand-off views in `build/pnr/views`: GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, and the pin table of the integration notes; `FINAL_DIR` may name another build's layout folder |
 | `make eco-check-bad` | the ECO's comparison of every class before and after, on figure files that must pass or stop it |
