@@ -20,11 +20,32 @@ into ``sample_ram[6]``. The stuck run makes bit 17 of word 200 of
 ``sample_ram[5]`` read 1 and expects ``BIST_RESULT`` = 0x0020, then the
 same burst.
 
-The final netlist simulated so far is the routed database of run r18
-(RTL of commit 3c00045), read where the flow left it with the slow and
-fast extraction beside it. A later closing run will repeat the simulation
-on its own layout. The runs made before a routed database existed are in
-section 4.
+The final netlists simulated are those of run r18 (RTL of commit
+3c00045) and of run r21 (RTL of commit d3efb88), each read where the flow
+left it with the slow and fast extraction beside it. The runs made before
+a routed database existed are in section 4.
+
+On r21's final database (the routed database taken through the final
+stage without the ECO, as signed off in run so21), ``make bist-final
+BIST_DESIGN=build/pnr/9_final.odb`` passed at both corners and its
+self-test passed:
+
+.. code-block:: text
+
+   bist-final: build/pnr/9_final.odb; sdf delays: extracted parasitics of each corner, unannotated drivers slow 56, fast 56; placed 1; clock buffers 1371
+   delay_netlist: slow corner, 102107 instances (93828 gates, 8279 sequential, 15 SRAM and 0 register clocks shifted, 2 latches), 276500 IOPATH, 216518 INTERCONNECT (216465 with a delay), 55867 SETUP and 8260 RECOVERY entries read, 8968 output and 214584 input delays written, propagated clocks
+   BIST_FINAL PASS slow clean on build/pnr/9_final.odb
+   BIST_FINAL slow stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS slow stuck on build/pnr/9_final.odb
+   BIST_FINAL PASS fast clean on build/pnr/9_final.odb
+   BIST_FINAL fast stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS fast stuck on build/pnr/9_final.odb
+   bist-final: PASS slow fast, clean and stuck-bit runs (1347 s)
+   bist-final: PASS selftest, the stuck bit with a clean expectation failed (398 s)
+
+The SDF session left 56 drivers without parasitics at each corner (10
+on r18), and they were not listed. ``test_bist_done`` rose 15,249 cycles
+after the pin request at both corners, as on r18.
 
 2 Results on run r18
 ====================

@@ -170,7 +170,7 @@ otherwise, on extracted parasitics.
 | Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so21, bench `workload` |
 | Bench, 17 runs | all pass | 17 of 17 | sign-off so21 |
 | Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so21 |
-| Memory BIST, final netlist | clean run passes, stuck bit found | see the open items for r21; both pass at the slow and fast corners with extracted delays on r18's final netlist | `make bist-final` (`runs/bist_final.rst`) |
+| Memory BIST, final netlist | clean run passes, stuck bit found | both pass at the slow and fast corners with extracted delays on r21's final netlist (`BIST_RESULT` 0x0000 and 0x0020), and the self-test passes | `make bist-final` on so21's final database (`runs/bist_final.rst`) |
 | Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so21 |
 | Final netlist against RTL | proved or matched | 7 of 7 items; 8,325 of 8,326 register next states proved, 1 matched in 64 random runs of 20,000 cycles | sign-off so21 |
 | Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so21 |
@@ -225,10 +225,9 @@ Each open sign-off item stands in `signoff/pending` with its figure.
   end only (`doc/spec/power.rst`). The power grid script was not
   changed.
 - The memory BIST simulation on the final netlist (`make bist-final`)
-  passes on r18's routed database with its extracted delays at the slow
-  and fast corners (`runs/bist_final.rst`). Its run on r21's final
-  netlist is recorded there. The simulation covers hold only at the
-  SRAM inputs.
+  passes on r21's final database with its extracted delays at the slow
+  and fast corners (`runs/bist_final.rst`). It covers hold only at the
+  SRAM inputs, and it has not run on a database with the ECO.
 - The four-state reset check did not compile in so21 (an array parameter
   that Icarus does not take). Commit 2442f2b rewrites the parameter,
   Yosys elaborates the whitening unit to the same RTLIL, and `make
