@@ -443,13 +443,14 @@ clocks                         no clock fault, since the check fails only on a
                                pending row for clock slew that matches no
                                failing item (worst clock slew 76.3 ps against
                                150 ps)
-four-state reset simulation    did not run, because Icarus stops on an
-                               unpacked array parameter in ``eq_whiten``
+four-state reset simulation    did not compile, because Icarus stops on an
+                               unpacked array parameter in ``eq_whiten``;
+                               passes once the parameter is a flat vector,
+                               which elaborates to the same logic
 =============================  ==================================================
 
 The hold, slew and capacitance items are those that the ECO stage repairs
-on the extracted parasitics. The BIST simulation with the extracted delays
-of the final netlist (``make bist-final``) was not run on r21, but the
-bench's BIST tests passed on its final netlist without delays in the
-sign-off. The TopMetal2 density over the block (section 2.3) is not
+on the extracted parasitics. The BIST simulation of r21's final netlist
+with its extracted delays (``make bist-final``) passes at the slow and
+fast corners, clean and with one stuck bit. The TopMetal2 density over the block (section 2.3) is not
 checked by the block's DRC deck.
