@@ -24,7 +24,7 @@ named.
 The verdict is `SIGNOFF FAIL bhaktapur_eq (not signed off): 27
 passed; failed: clocks; open: slack, electrical`. The clocks check
 failed only because its pending row no longer matched a fault (clock
-slew 76 ps against 150 ps), and that row is removed in this commit.
+slew 76 ps against 150 ps), and that row has since been removed.
 Setup is met in every mode and corner (worst +0.102 ns at the slow
 corner), as are recovery and the port budgets. Left open are the two
 classes that the ECO repairs on extracted parasitics: hold misses by
