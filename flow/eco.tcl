@@ -657,15 +657,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # placement source it estimated every net again, and on r18 it read
     # 0.118 pF on a net extracted at 0.075 pF, timed the two hold misses at
     # apriori_ram[1] (-0.004 ns) as met and changed nothing. The misses are
-    # read once, on the extracted timing before any other edit: on r21 the
-    # path search after repair_design stopped the tool on an assertion in
-    # the timing graph's edge table.
+    # read once, on the extracted timing before any other edit. Their names
+    # are taken from every path before any other timing query. With a setup
+    # query made while the hold paths were still being walked, the timer
+    # stopped on an assertion in its vertex and edge tables (three runs on
+    # r21), and the same queries made one after the other passed.
     set mended [dict create]
     set pins {}
+    set names {}
     foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-        set pin [$path pin]
-        set name [get_full_name $pin]
-        if {[get_pins -quiet $name] eq "" || [dict exists $mended $name]} {
+        lappend names [get_full_name [$path pin]]
+    }
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [dict exists $mended $name]} {
             continue
         }
         if {[get_property $pin slack_max] < 1.0} {
