@@ -125,6 +125,7 @@ r21    d3efb88      detailed    +0.091     0.00       -0.015     0         0    
 e21    d3efb88      ECO (23)    +0.091     0.00       -0.015     n/a       n/a      n/r       n/r
 so21   d3efb88      sign-off    +0.102     0.00       -0.010     n/a       0        102,092   1.416
                     (24)
+e21b   d3efb88      ECO (25)    +0.144     0.00       +0.005     n/a       0        n/r       n/r
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -205,6 +206,10 @@ Notes to the table:
 - (24) ``make signoff SIGNOFF_ARGS=--record`` on r21's routed database
   copied to the ECO's output by hand; DRC is the sign-off's count, area
   the standard-cell area of the final layout.
+- (25) the ECO stage of commit c6ddd47 on a copy of r21's routed
+  database, 8 threads; figures are its report after the round, on the
+  round's extraction; 36 slew and 7 capacitance pins are left
+  (``route_r20.rst``, section 10). No sign-off run on it.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

@@ -277,3 +277,51 @@ The misses are ``ext_ram[1]`` ``A_ADDR[4]`` (-0.015 ns) and
 last of these steps and the search that stops, the stage only sets the
 routing layers and removes the filler cells, and reads the cells' and
 nets' states.
+
+10 ECO trial e21b: the stage runs to its end on r21
+===================================================
+
+The three stops share one pattern. In each, the stage walked the hold
+paths that a search had returned and, for each of them, asked the timer
+for the endpoint's setup slack. In the sessions of section 9 the same
+queries were made one after the other and passed. Commit c6ddd47 takes
+the endpoints' names from every path before any other timing query.
+Trial e21b ran that stage on a copy of r21's routed database at 8
+threads (00:11 to 00:47 UTC) and ended with the round kept:
+
+.. code-block:: text
+
+   eco round_1: 7 size-1 drivers of long nets within 1 ns of a setup miss sized up
+   eco round_1: 2 hold endpoints mended with sg13g2_dlygate4sd3_1
+   eco round_1: 30 nets to route again
+   eco round_1 antenna pass 1: 2 pins over the ratio
+   eco: round_1 kept
+   eco: no class worse, 9_eco.odb written
+
+Its report before and after, on the extraction of each state, is
+summarized below (bist gives the func figures).
+
+.. code-block:: text
+
+   class                                before     after
+   setup WNS func slow (ns)              0.091      0.144
+   setup WNS shift slow (ns)             2.645      2.644
+   hold WNS func fast (ns)              -0.015      0.005
+   hold WNS shift fast (ns)             -0.015      0.005
+   slew pins                                37         36
+   capacitance pins                          9          7
+   fanout nets                               2          2
+   clock pins over 150 ps typical           10         10
+   antenna nets, router DRC                  0          0
+   trunk nets intact                       421        421
+
+Hold is mended. The electrical class is not: ``repair_design`` found 42
+slew and 40 capacitance violations on the resizer's own estimates and
+repaired 80 nets, but the extraction still shows 36 slew and 7
+capacitance pins, among them the trellis net of the sign-off's slew
+list. The resizer times changed nets on Steiner estimates, and the nets
+that extraction shows over the limit are not over it there. Repairing
+them needs the extracted figures at the resizer (for example a margin
+taken from the extraction, or buffers put in by the stage itself on the
+listed nets), which is left open. The sign-off was not run on e21b's
+database, since a whole run did not fit the session after it.
