@@ -199,27 +199,28 @@ otherwise, on extracted parasitics.
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO stage stops on an assertion inside the timer
-  (`sta::TableBlock` index out of range) on r21's routed database. The
-  first run stopped in the path search for hold misses after
-  `repair_design`, the second and third (at 9 and 4 threads) in that
-  search at the start of the round. The same searches pass on the
-  unedited database, also after the clock nets are held and the
-  parasitics source is switched (`runs/route_r20.rst`, section 9). The
-  stage ran to its end on r18's database (trial e18b,
-  `runs/eco_r18.rst`). Until it runs on r21, hold and the electrical
-  class stay open, and `make signoff` from a clean checkout stops at the
-  ECO stage; so21 was made with the routed database copied to the ECO's
-  output by hand.
-- Hold at the fast corner: -0.010 ns on 2 endpoints in every mode (the
-  worst `ext_addr[4]` into `ext_ram[1]` `A_ADDR[4]`), for the ECO's
-  delay cells.
+- The ECO stage stopped on an assertion inside the timer
+  (`sta::TableBlock` index out of range) in three runs on r21's routed
+  database, each while it walked the hold paths of a search and asked
+  for each endpoint's setup slack. Commit c6ddd47 takes the endpoints'
+  names first, and trial e21b then ran to its end on a copy of r21's
+  routed database in 36 minutes at 8 threads: hold at the fast corner
+  went from -0.015 to +0.005 ns and setup from +0.091 to +0.144 ns, but
+  slew pins only from 37 to 36 and capacitance pins from 9 to 7
+  (`runs/route_r20.rst`, section 10). So21 was made before that fix,
+  with the routed database copied to the ECO's output by hand, and no
+  sign-off has run on e21b's database yet.
+- Hold at the fast corner in so21: -0.010 ns on 2 endpoints in every
+  mode (the worst `ext_addr[4]` into `ext_ram[1]` `A_ADDR[4]`). The
+  ECO's delay cells mend both in e21b.
 - Slew and capacitance: 30 slew pins on one net of `u_trellis/u_forward`
-  (a size-1 NOR driving 16 loads over 480 um, 2.662 ns against
-  2.507 ns), 9 capacitance pins at the slow corner, `param_ram` address
-  and data inputs over their slew limit at the typical and fast
-  corners, and `ext_ram[1]` `A_DOUT[29]` 0.96 fF over its limit at the
-  typical corner. Repair on extracted parasitics is the ECO's.
+  (2.662 ns against 2.507 ns), 9 capacitance pins at the slow corner,
+  `param_ram` address and data inputs over their slew limit at the
+  typical and fast corners, and `ext_ram[1]` `A_DOUT[29]` 0.96 fF over
+  its limit at the typical corner. The ECO's `repair_design` times the
+  nets on the resizer's estimates, where these nets are within their
+  limits, so it leaves most of them (e21b). A repair driven by the
+  extracted figures is still to be written.
 - The supply EM check passes at 58.2% of its 60% limit, on Metal1 VSS
   rails that run 2 um from a sample macro's edge and are fed from one
   end only (`doc/spec/power.rst`). The power grid script was not
