@@ -19,7 +19,8 @@ done by hand: the ECO stage stops on an assertion inside the timer on
 r21's routed database (three runs), so the routed database was copied
 to the ECO's output and taken through the final stage, the GDS and the
 hand-off views without it. The figures below are from so21 unless
-named.
+named. Commit c6ddd47 mends the stage's fault, and its trial e21b on
+r21 mends hold but not the slew and capacitance pins (Open items).
 
 The verdict is `SIGNOFF FAIL bhaktapur_eq (not signed off): 27
 passed; failed: clocks; open: slack, electrical`. The clocks check
