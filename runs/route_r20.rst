@@ -323,5 +323,25 @@ list. The resizer times changed nets on Steiner estimates, and the nets
 that extraction shows over the limit are not over it there. Repairing
 them needs the extracted figures at the resizer (for example a margin
 taken from the extraction, or buffers put in by the stage itself on the
-listed nets), which is left open. The sign-off was not run on e21b's
-database, since a whole run did not fit the session after it.
+listed nets), which is left open.
+
+The final stage and the sign-off's slack and electrical checks
+(``signoff run --only slack,electrical``, its own output folder) were
+then run on e21b's database. No whole sign-off run fitted the session
+after it.
+
+.. code-block:: text
+
+   timing route slow setup WNS 0.144 ns TNS 0.00 ns, hold WNS 0.122 ns TNS 0.00 ns
+   timing route fast setup WNS 3.333 ns TNS 0.00 ns, hold WNS 0.005 ns TNS 0.00 ns
+   setup/func/slow_1p08V_125C 0.15436 ns (at least 0)
+   hold/func/fast_1p32V_m40C 0.004353 ns (at least 0)
+   slew/func/slow_1p08V_125C 29 pins over; worst u_trellis/u_forward/_13348_/B 2.662 ns (at most 2.507)
+   capacitance/func/slow_1p08V_125C 7 pins over; worst u_sample_bank/place41629/X 328.4 fF (at most 300)
+   SIGNOFF FAIL bhaktapur_eq (not signed off): 0 passed; failed: slack; open: electrical
+
+Every setup and hold item of the slack check passes in every mode and
+corner. The check fails only on its pending row, which matched no
+failing item. The electrical class stays open with 29 slew and 7
+capacitance pins at the slow corner and the ``param_ram`` input slews
+at the typical and fast corners.

@@ -208,9 +208,12 @@ Each open sign-off item stands in `signoff/pending` with its figure.
   routed database in 36 minutes at 8 threads: hold at the fast corner
   went from -0.015 to +0.005 ns and setup from +0.091 to +0.144 ns, but
   slew pins only from 37 to 36 and capacitance pins from 9 to 7
-  (`runs/route_r20.rst`, section 10). So21 was made before that fix,
-  with the routed database copied to the ECO's output by hand, and no
-  sign-off has run on e21b's database yet.
+  (`runs/route_r20.rst`, section 10). The sign-off's slack check on
+  e21b's final database passes every setup and hold item (hold +0.004 ns,
+  setup +0.154 ns), and its electrical check still finds 29 slew and 7
+  capacitance pins. So21 was made before that fix, with the routed
+  database copied to the ECO's output by hand, and no whole sign-off has
+  run on e21b's database.
 - Hold at the fast corner in so21: -0.010 ns on 2 endpoints in every
   mode (the worst `ext_addr[4]` into `ext_ram[1]` `A_ADDR[4]`). The
   ECO's delay cells mend both in e21b.
