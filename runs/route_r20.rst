@@ -247,7 +247,7 @@ run then stopped in that first search, on the unedited graph, with the
 same assertion on the vertex table (``sta::TableBlock<sta::Vertex>``),
 right after the clock nets and their drivers were held. The same script
 had run to its end on r18's database at 4 threads (``eco_r18.rst``).
-The cause was not found in this session. A third trial at 4 threads
+The cause was not found at first. A third trial at 4 threads
 (e21) was started on a copy of the routed database, and its outcome is
 in section 9.
 
@@ -327,8 +327,7 @@ listed nets), which is left open.
 
 The final stage and the sign-off's slack and electrical checks
 (``signoff run --only slack,electrical``, its own output folder) were
-then run on e21b's database. No whole sign-off run fitted the session
-after it.
+then run on e21b's database. No whole sign-off has run on it.
 
 .. code-block:: text
 
