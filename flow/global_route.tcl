@@ -50,8 +50,13 @@ utl::report [format "timing global route: setup WNS %.3f ns TNS %.2f ns, hold WN
 # 1 mm round param_ram, and a size-1 gate drove 280 fF of it (setup
 # -1.98 ns here, -0.03 ns after the tree). Slew and capacitance are
 # repaired first, then setup and hold, and the nets they changed are
-# routed again incrementally. The margins match the ECO's (eco.tcl). On the r12
-# tree this took about ten minutes and left setup at -0.33 ns.
+# routed again incrementally. On the r12 tree this took about ten minutes
+# and left setup at -0.33 ns.
+# The slew and capacitance margins are 20%. At 10% (run r21), nets that
+# this repair had passed were extracted over the limit by the sign-off
+# (so21): a u_trellis/u_forward net at 2.662 ns against 2.507 ns, and
+# sample_ram A_DIN pins at up to 0.735 ns against 0.595 ns, that is 18% to
+# 37% above the 90% that the estimate had been held to.
 # Every global_route call sets whether congestion is allowed, and the
 # incremental updates during repair stop on any overflow that is left
 # without it (GRT-0232, run g14 with 4 overflow after 40 iterations).
@@ -63,7 +68,7 @@ utl::report [format "timing global route: setup WNS %.3f ns TNS %.2f ns, hold WN
 # and the stock flow repairs in one session as well.
 global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports test_scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 pad_clock_buffers
 # No buffer move here either, for the rebuffer chains it builds
 # (place.tcl).
