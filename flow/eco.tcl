@@ -20,7 +20,8 @@ foreach mode $timing_modes {
 source flow/wire_rc.tcl
 set block [ord::get_db_block]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $eco_dont_use
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # --------------------------------------------------------------------------
@@ -603,6 +604,231 @@ proc remove_stacked_buffers {old_names} {
     }
 }
 
+# --------------------------------------------------------------------------
+# Electrical repair on the extraction
+# --------------------------------------------------------------------------
+# repair_design judges each net on its Steiner estimate, with the
+# parasitics source set to placement. On r21 it found the extracted misses
+# (trial e21b: 42 slew and 40 capacitance violations) but mended them on
+# estimates that were within the limits: 3 buffers for 80 nets, and 36 slew
+# and 7 capacitance pins were left. The pins over a limit are therefore read
+# from the extracted timing of every scene before any edit, and each net is
+# mended by rule:
+#  - an SRAM input over its slew limit gets a size-4 buffer next to it, so
+#    that the long wire ends at a standard cell, whose limit is 2.5 ns;
+#  - a driver over the capacitance limit, or an SRAM output, keeps the
+#    nearer half of its loads and drives the farther half through a size-4
+#    buffer at their centre;
+#  - any other slew miss gets the next size of its driver that at least
+#    doubles the drive, or, where there is none, the split above.
+# Clock nets and cells that may not be touched are left and named.
+# New cells and nets are named apart (eco_split and eco_split_net): the
+# buffer and net counters are shared, and where a net took the name of a
+# new buffer, the SPEF reader read the net's nodes as pins of that buffer
+# and left the net unannotated (trial e22t on r21, STA-1652).
+set electrical_buffer sg13g2_buf_4
+
+proc electrical_violations {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set found [dict create]
+    set kind ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} {
+            continue
+        }
+        if {$line eq "max slew"} {
+            set kind slew
+            continue
+        }
+        if {$line eq "max capacitance"} {
+            set kind capacitance
+            continue
+        }
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+            if {$kind eq ""} {
+                utl::error FLW 60 "electrical report: pin $pin before any check name"
+            }
+            dict set found [list $kind $pin] 1
+            continue
+        }
+        utl::error FLW 60 "electrical report: line not understood: $line"
+    }
+    return [dict keys $found]
+}
+
+proc stronger_master {master} {
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> stem size]} {
+        return NULL
+    }
+    set sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {[regexp {^(sg13g2_.+)_([0-9]+)$} [$other getName] -> other_stem other_size]
+                && $other_stem eq $stem && $other_size > $size && [$other getName] ni $::eco_dont_use} {
+                dict set sizes $other_size $other
+            }
+        }
+    }
+    if {[dict size $sizes] == 0} {
+        return NULL
+    }
+    set ordered [lsort -integer [dict keys $sizes]]
+    foreach other_size $ordered {
+        if {$other_size >= 2 * $size} {
+            return [dict get $sizes $other_size]
+        }
+    }
+    return [dict get $sizes [lindex $ordered end]]
+}
+
+proc pin_microns {iterm} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] placed x y
+    if {!$placed} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The timing netlist names pins without the database's escapes.
+proc sta_pin {iterm} {
+    set name [string map {\\ ""} [iterm_name $iterm]]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 64 "pin $name is not in the timing netlist once"
+    }
+    return $pin
+}
+
+# Loads of a net without its antenna diodes, which stay where they are.
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc split_loads {net driver} {
+    lassign [pin_microns $driver] driver_x driver_y
+    set distances {}
+    foreach load [signal_loads $net] {
+        lassign [pin_microns $load] x y
+        lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y]
+    }
+    set count [llength $distances]
+    if {$count == 0} {
+        return 0
+    }
+    set distances [lsort -real -index 0 $distances]
+    set far [lrange $distances [expr {$count / 2}] end]
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach entry $far {
+        lassign $entry distance load x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta_pin $load]
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    if {$count == 1} {
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+    }
+    insert_buffer -buffer_cell $::electrical_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_split -net_name eco_split_net
+    return 1
+}
+
+proc repair_extracted_electrical {violations label} {
+    set per_net [dict create]
+    foreach violation $violations {
+        lassign $violation kind name
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 61 "electrical miss at port $name left to the port's buffer"
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL"} {
+            utl::error FLW 62 "electrical miss at $name on no net"
+        }
+        dict lappend per_net [$net getName] [list $kind [sta::sta_to_db_pin $pin]]
+    }
+    set block [ord::get_db_block]
+    set counts [dict create swapped 0 macro 0 split 0 left 0]
+    dict for {net_name misses} $per_net {
+        set net [$block findNet $net_name]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [dict exists $::clock_wires $net_name] || [$net isDoNotTouch]
+            || [[$driver getInst] isDoNotTouch]} {
+            utl::warn FLW 63 "electrical miss on net $net_name left: no cell driver, a clock net or not to be touched"
+            dict incr counts left
+            continue
+        }
+        set macro_pins {}
+        set capacitance 0
+        foreach miss $misses {
+            lassign $miss kind iterm
+            if {$kind eq "slew" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                dict lappend macro_pins [[$iterm getInst] getName] $iterm
+            }
+            if {$kind eq "capacitance"} {
+                set capacitance 1
+            }
+        }
+        set driver_master [[$driver getInst] getMaster]
+        if {[llength $macro_pins] > 0} {
+            dict for {inst_name iterms} $macro_pins {
+                set pins [lmap iterm $iterms {sta_pin $iterm}]
+                set xs [lmap iterm $iterms {lindex [pin_microns $iterm] 0}]
+                set ys [lmap iterm $iterms {lindex [pin_microns $iterm] 1}]
+                set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+                set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+                insert_buffer -buffer_cell $::electrical_buffer -load_pins $pins -location [list $x $y] \
+                    -buffer_name eco_pin -net_name eco_pin_net
+                dict incr counts macro
+            }
+            continue
+        }
+        if {!$capacitance && ![$driver_master isBlock]} {
+            set stronger [stronger_master $driver_master]
+            if {$stronger ne "NULL"} {
+                [$driver getInst] swapMaster $stronger
+                dict incr counts swapped
+                continue
+            }
+        }
+        if {[split_loads $net $driver]} {
+            dict incr counts split
+        } else {
+            utl::warn FLW 63 "electrical miss on net $net_name left: no load to split"
+            dict incr counts left
+        }
+    }
+    utl::report "eco $label: [dict size $per_net] nets over an electrical limit on the extraction:\
+        [dict get $counts swapped] drivers sized up, [dict get $counts macro] buffers at SRAM inputs,\
+        [dict get $counts split] nets split, [dict get $counts left] left"
+}
+
 proc all_met {figures} {
     foreach entry $figures {
         lassign $entry name value
@@ -706,15 +932,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
 
+    # Pins over a slew or capacitance limit on the extraction
+    set electrical [electrical_violations]
+    utl::report "eco $label: [llength $electrical] pins over an electrical limit on the extraction"
+
     # Edits after every timing read of the round's start
     foreach inst $weak {
         $inst swapMaster $strong_master([[$inst getMaster] getName])
     }
     utl::report "eco $label: [llength $weak] size-1 drivers of long nets within 1 ns of a setup miss sized up"
     foreach pin $pins {
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
     }
     utl::report "eco $label: [llength $pins] hold endpoints mended with $delay_cell"
+    repair_extracted_electrical $electrical $label
 
     # Electrical and setup
     repair_design_without_diodes -slew_margin 10 -cap_margin 10

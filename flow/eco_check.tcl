@@ -144,8 +144,10 @@ proc parasitic_gaps {} {
         } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
             set section partial
             dict set counts $section $count
-        } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
             lappend gaps($section) $pin
+        } elseif {$section eq "partial" && [llength $gaps(partial)] > 0 && [regexp {^  +\S+$} $line]} {
+            # an unannotated load of the driver above
         }
     }
     foreach section {unannotated partial} {
