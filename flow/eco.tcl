@@ -616,17 +616,26 @@ proc remove_stacked_buffers {old_names} {
 # mended by rule:
 #  - an SRAM input over its slew limit gets a size-4 buffer next to it, so
 #    that the long wire ends at a standard cell, whose limit is 2.5 ns;
-#  - a driver over the capacitance limit, or an SRAM output, keeps the
-#    nearer half of its loads and drives the farther half through a size-4
-#    buffer at their centre;
-#  - any other slew miss gets the next size of its driver that at least
-#    doubles the drive, or, where there is none, the split above.
+#  - a net driven by an SRAM output gets a size-4 buffer at that pin, which
+#    then drives only the buffer;
+#  - a net whose standard-cell driver misses a slew or capacitance limit
+#    gets the smallest size of that cell with at least four times the drive,
+#    or the largest there is. The capacitance limit of 300 fF at the slow
+#    corner is that of the size-1 cells' Liberty, so size-up raises it;
+#  - a driver that has no larger size gets a size-8 buffer at its pin.
+# Splitting the loads was tried first (trial e22t2 on r21): the farther
+# half of the loads behind a buffer at their centre. The drivers were
+# size-1 buffers at one end of nets 600 to 700 um long, whose buffer then
+# stood at the far end, so the driver's wire kept its length and three of
+# the four split nets were extracted with more capacitance than before
+# (u_sample_bank/place41629 328 fF to 370 fF).
 # Clock nets and cells that may not be touched are left and named.
-# New cells and nets are named apart (eco_split and eco_split_net): the
+# New cells and nets are named apart (eco_pin and eco_pin_net): the
 # buffer and net counters are shared, and where a net took the name of a
 # new buffer, the SPEF reader read the net's nodes as pins of that buffer
 # and left the net unannotated (trial e22t on r21, STA-1652).
 set electrical_buffer sg13g2_buf_4
+set electrical_driver_buffer sg13g2_buf_8
 
 proc electrical_violations {} {
     utl::teeStringBegin
@@ -677,7 +686,7 @@ proc stronger_master {master} {
     }
     set ordered [lsort -integer [dict keys $sizes]]
     foreach other_size $ordered {
-        if {$other_size >= 2 * $size} {
+        if {$other_size >= 4 * $size} {
             return [dict get $sizes $other_size]
         }
     }
@@ -720,36 +729,14 @@ proc signal_loads {net} {
     return $loads
 }
 
-proc split_loads {net driver} {
-    lassign [pin_microns $driver] driver_x driver_y
-    set distances {}
-    foreach load [signal_loads $net] {
-        lassign [pin_microns $load] x y
-        lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y]
-    }
-    set count [llength $distances]
-    if {$count == 0} {
+# A buffer at the driver's pin takes over every load of the net.
+proc buffer_at_driver {net driver cell} {
+    set pins [lmap load [signal_loads $net] {sta_pin $load}]
+    if {[llength $pins] == 0} {
         return 0
     }
-    set distances [lsort -real -index 0 $distances]
-    set far [lrange $distances [expr {$count / 2}] end]
-    set sum_x 0.0
-    set sum_y 0.0
-    set pins {}
-    foreach entry $far {
-        lassign $entry distance load x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins [sta_pin $load]
-    }
-    set x [expr {$sum_x / [llength $far]}]
-    set y [expr {$sum_y / [llength $far]}]
-    if {$count == 1} {
-        set x [expr {($x + $driver_x) / 2.0}]
-        set y [expr {($y + $driver_y) / 2.0}]
-    }
-    insert_buffer -buffer_cell $::electrical_buffer -load_pins $pins -location [list $x $y] \
-        -buffer_name eco_split -net_name eco_split_net
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [pin_microns $driver] \
+        -buffer_name eco_drive -net_name eco_drive_net
     return 1
 }
 
@@ -769,7 +756,7 @@ proc repair_extracted_electrical {violations label} {
         dict lappend per_net [$net getName] [list $kind [sta::sta_to_db_pin $pin]]
     }
     set block [ord::get_db_block]
-    set counts [dict create swapped 0 macro 0 split 0 left 0]
+    set counts [dict create swapped 0 macro 0 driven 0 left 0]
     dict for {net_name misses} $per_net {
         set net [$block findNet $net_name]
         set driver NULL
@@ -785,14 +772,10 @@ proc repair_extracted_electrical {violations label} {
             continue
         }
         set macro_pins {}
-        set capacitance 0
         foreach miss $misses {
             lassign $miss kind iterm
             if {$kind eq "slew" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
                 dict lappend macro_pins [[$iterm getInst] getName] $iterm
-            }
-            if {$kind eq "capacitance"} {
-                set capacitance 1
             }
         }
         set driver_master [[$driver getInst] getMaster]
@@ -809,24 +792,27 @@ proc repair_extracted_electrical {violations label} {
             }
             continue
         }
-        if {!$capacitance && ![$driver_master isBlock]} {
+        if {[$driver_master isBlock]} {
+            set cell $::electrical_buffer
+        } else {
             set stronger [stronger_master $driver_master]
             if {$stronger ne "NULL"} {
                 [$driver getInst] swapMaster $stronger
                 dict incr counts swapped
                 continue
             }
+            set cell $::electrical_driver_buffer
         }
-        if {[split_loads $net $driver]} {
-            dict incr counts split
+        if {[buffer_at_driver $net $driver $cell]} {
+            dict incr counts driven
         } else {
-            utl::warn FLW 63 "electrical miss on net $net_name left: no load to split"
+            utl::warn FLW 63 "electrical miss on net $net_name left: no load to drive"
             dict incr counts left
         }
     }
     utl::report "eco $label: [dict size $per_net] nets over an electrical limit on the extraction:\
         [dict get $counts swapped] drivers sized up, [dict get $counts macro] buffers at SRAM inputs,\
-        [dict get $counts split] nets split, [dict get $counts left] left"
+        [dict get $counts driven] buffers at drivers, [dict get $counts left] left"
 }
 
 proc all_met {figures} {
