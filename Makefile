@@ -33,7 +33,7 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: global-route eco gds views check-views check-views-bad route-picture check-floorplan-final check-clock-final scan-sim-final em maps
+.PHONY: global-route eco eco2 gds views check-views check-views-bad route-picture check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit unit-bad formal bench-checks cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean FORCE
 
@@ -82,7 +82,8 @@ $(eval $(call stage,global_route,flow/global_route.tcl,8_global_route.odb,$(BUIL
 $(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/8_global_route.odb))
 $(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.odb flow/parasitics.tcl))
 $(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
-$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco.odb flow/parasitics.tcl))
+$(eval $(call stage,eco2,flow/eco2.tcl,9_eco2.odb,$(BUILD_DIR)/9_eco.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
+$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco2.odb flow/parasitics.tcl))
 
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
 scan:         $(BUILD_DIR)/3_scan.odb
@@ -324,6 +325,7 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 global-route: $(BUILD_DIR)/8_global_route.odb
 route:        $(BUILD_DIR)/9_route.odb
 eco:          $(BUILD_DIR)/9_eco.odb
+eco2:         $(BUILD_DIR)/9_eco2.odb
 final:        $(BUILD_DIR)/9_final.odb
 
 # --------------------------------------------------------------------------

@@ -6,13 +6,28 @@ set timing_modes {func shift bist}
 source flow/setup.tcl
 source flow/eco_check.tcl
 
+# The stage runs twice (eco2.tcl): on the routed block, and again on its
+# own result, whose extraction shows the pins that the first run's edits
+# and reroutes moved over a limit. In r22 one SRAM input that had been
+# 5 ps inside its slew limit was 5 ps over it after the first run.
+if {![info exists eco_input]} {
+    set eco_input  9_route
+    set eco_output 9_eco
+    set eco_name   eco
+}
+
 # A database left by an earlier run must not outlive a stop of this one.
-file delete -force $build/9_eco.odb $build/9_eco_unchecked.odb
+file delete -force $build/$eco_output.odb $build/${eco_output}_unchecked.odb
 file mkdir $build/reports $build/logs
 
-read_db $build/9_route.odb
+if {$eco_input ne "9_route"} {
+    set ::env(EXTRACT_STAGE) $eco_input
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/extract.tcl \
+        >& $build/logs/extract_$eco_input.log
+}
+read_db $build/$eco_input.odb
 set ::clock_tree_built 1
-read_modes $timing_modes $build/9_route
+read_modes $timing_modes $build/$eco_input
 foreach mode $timing_modes {
     sta::set_cmd_scene [sta::find_scene ${mode}_slow]
     set_propagated_clock [all_clocks]
@@ -27,8 +42,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # --------------------------------------------------------------------------
 # Figures before
 # --------------------------------------------------------------------------
-set before [eco_figures $build/reports/antenna_eco_before.rpt]
-write_figures $before $build/reports/eco_figures_before.txt
+set before [eco_figures $build/reports/antenna_${eco_name}_before.rpt]
+write_figures $before $build/reports/${eco_name}_figures_before.txt
 report_figures before $before
 set clock_before [clock_transitions]
 
@@ -323,7 +338,7 @@ proc route_nets {nets label} {
         return
     }
     global_route -congestion_iterations 10 -allow_congestion \
-        -congestion_report_file $::build/reports/eco_${label}_congestion.rpt
+        -congestion_report_file $::build/reports/${::eco_name}_${label}_congestion.rpt
 
     # Ten passes, half the route stage's guard: passes that no longer
     # lower the count run for long, and any violation left over the count
@@ -522,7 +537,7 @@ proc antenna_pins {report} {
 proc repair_antennas_by_diodes {label} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     for {set pass 1} {$pass <= 2} {incr pass} {
-        set report $::build/reports/antenna_eco_${label}_$pass.rpt
+        set report $::build/reports/antenna_${::eco_name}_${label}_$pass.rpt
         check_antennas -report_file $report
         set pins {}
         foreach iterm [antenna_pins $report] {
@@ -539,14 +554,14 @@ proc repair_antennas_by_diodes {label} {
         }
         begin_round
         foreach iterm $pins {
-            set diode [odb::dbInst_create [ord::get_db_block] $master eco_diode_[incr ::diode_count]]
+            set diode [odb::dbInst_create [ord::get_db_block] $master ${::eco_name}_diode_[incr ::diode_count]]
             $diode setLocation {*}[[$iterm getInst] getLocation]
             $diode setPlacementStatus PLACED
             [$diode findITerm A] connect [$iterm getNet]
         }
         end_round ${label}_antenna_$pass
-        extract_stage 9_eco_${label}_antenna_$pass
-        mend_open_nets 9_eco_${label}_antenna_$pass
+        extract_stage ${::eco_output}_${label}_antenna_$pass
+        mend_open_nets ${::eco_output}_${label}_antenna_$pass
     }
 }
 
@@ -945,13 +960,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # Route and extract
     end_round $label
-    extract_stage 9_eco_$label
-    mend_open_nets 9_eco_$label
+    extract_stage ${eco_output}_$label
+    mend_open_nets ${eco_output}_$label
     repair_antennas_by_diodes $label
 
     # Compare with the best state
-    set figures [eco_figures $build/reports/antenna_eco_$label.rpt]
-    write_figures $figures $build/reports/eco_figures_$label.txt
+    set figures [eco_figures $build/reports/antenna_${eco_name}_$label.rpt]
+    write_figures $figures $build/reports/${eco_name}_figures_$label.txt
     lappend states_seen $label $figures
     set worse [worse_figures $best_figures $figures [list $best_label $label]]
     if {[llength $worse] > 0} {
@@ -966,7 +981,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     release_clock_nets
     filler_placement $fill_cells
     global_connect
-    write_db $build/9_eco_unchecked.odb
+    write_db $build/${eco_output}_unchecked.odb
     if {[all_met $figures] || $round == $eco_rounds} {
         break
     }
@@ -981,14 +996,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # before fill, which touches no signal wire.
 if {$best_label eq "before"} {
     utl::report "eco: no round kept, the routed input goes on unchanged"
-    file copy -force $build/9_route.odb $build/9_eco_unchecked.odb
+    file copy -force $build/$eco_input.odb $build/${eco_output}_unchecked.odb
 }
-write_figures $best_figures $build/reports/eco_figures_after.txt
+write_figures $best_figures $build/reports/${eco_name}_figures_after.txt
 report_figures after $best_figures
-write_round_table $states_seen $best_label $build/reports/eco_rounds.rpt
-write_clock_transitions $clock_before $best_clock $build/reports/eco_clock_transitions.rpt
+write_round_table $states_seen $best_label $build/reports/${eco_name}_rounds.rpt
+write_clock_transitions $clock_before $best_clock $build/reports/${eco_name}_clock_transitions.rpt
 set worst_transition [tcl::mathfunc::max 0.0 {*}[lmap entry [dict values $best_clock] {lindex $entry 0}]]
 utl::report [format "eco: %d clock nets, largest transition %.1f ps at typical (eco_clock_transitions.rpt)" \
     [dict size $best_clock] [expr {$worst_transition * 1000.0}]]
-accept_eco $build/reports/eco_figures_before.txt $build/reports/eco_figures_after.txt \
-    $build/9_eco_unchecked.odb $build/9_eco.odb
+accept_eco $build/reports/${eco_name}_figures_before.txt $build/reports/${eco_name}_figures_after.txt \
+    $build/${eco_output}_unchecked.odb $build/$eco_output.odb
