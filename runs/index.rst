@@ -126,6 +126,16 @@ e21    d3efb88      ECO (23)    +0.091     0.00       -0.015     n/a       n/a  
 so21   d3efb88      sign-off    +0.102     0.00       -0.010     n/a       0        102,092   1.416
                     (24)
 e21b   d3efb88      ECO (25)    +0.144     0.00       +0.005     n/a       0        n/r       n/r
+s22    2442f2b      synthesis   n/a        n/a        n/a        n/a       n/a      77,443    1.012
+                    (26)
+p22    2442f2b      placement   n/r        n/r       n/r        n/a       n/a      99,127    1.323
+c22    2442f2b      clock tree  -0.138     -0.76      +0.053     n/a       n/a      n/r       n/r
+g22    2442f2b      global      -0.100     -1.01      -0.028     0         n/a      n/r       n/r
+                    route (27)
+r22    2442f2b      detailed    +0.059     0.00       -0.041     0         0        n/r       n/r
+                    route
+e22t3  d3efb88      ECO (28)    +0.144     0.00       +0.005     n/a       0        n/r       n/r
+e22    2442f2b      ECO (29)    +0.059     0.00       +0.002     n/a       0        n/r       n/r
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -210,6 +220,15 @@ Notes to the table:
   database, 8 threads; figures are its report after the round, on the
   round's extraction; 36 slew and 7 capacitance pins are left
   (``route_r20.rst``, section 10). No sign-off run on it.
+- (26) runs s22 on lay out the RTL of commit 2442f2b, whose RTLIL is
+  that of d3efb88, from an empty build folder (``route_r22.rst``).
+- (27) slew and capacitance repaired with margins of 20% (commit
+  0cab5b4).
+- (28) the ECO stage of commit fc2c680 (electrical repair on the
+  extraction) on a copy of r21's routed database, 4 threads; trials e22t
+  and e22t2 before it are described in ``route_r22.rst``, section 4.
+- (29) the ECO stage of commit fc2c680 in ``make signoff`` on r22, 11
+  threads; 1 slew pin left on its extraction.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -247,6 +266,9 @@ The runs that decided something have records of their own:
   extraction, and the wire RC of ``flow/wire_rc.tcl`` taken from it.
 - ``route_r20.rst``: runs p20 on, the closing layout of the carry-select
   netlist, with the global-route trial g19b.
+- ``route_r22.rst``: runs s22 on, the rebuilt layout with global-route
+  margins of 20%, the ECO's electrical repair on the extraction and its
+  trials, and the sign-off runs of r22.
 - ``bist_final.rst``: the memory BIST simulation of ``make bist-final`` on
   r18's routed database, where a first run failed on an SDF written
   without wires, and the earlier runs on the synthesized, placed and
