@@ -28,7 +28,7 @@ and slew and capacitance misses at a few pins still open (section 9).
 
 The outline is a rectangle of 2,434.56 um by 1,623.04 um (3.951 mm2) with
 its origin at the lower left corner, unchanged since the freeze outline and
-read again from the final database of run r21. Coordinates in this document
+read again from the final database of run r22. Coordinates in this document
 are in the block's own frame, orientation R0. The signal pins are on the
 west, south and east edges, and the north edge has none. The block's top
 straps run horizontally on TopMetal2 (section 2.3), so only orientations
@@ -45,7 +45,7 @@ The 249 signal pins stand on the die edge in groups by interface, at the
 places that the floorplan has given them since run r14. A pin is
 0.20 um wide and 0.72 um deep into the block, on Metal2 on the south edge
 and on Metal3 on the west and east edges. The groups are listed below, with
-their span along the edge in um, as read from the abstract of run r21.
+their span along the edge in um, as read from the abstract of run r22.
 
 ==========================================  ======  ======  =====  =====================
 Ports                                       Edge    Layer   Pins   Span
@@ -124,15 +124,15 @@ density over the block.
 
 The three clocks are mutually asynchronous, and the block carries every
 signal between them through its own synchronizers. They are listed below
-with the clock insertion of the timing models of run r21, from the clock
+with the clock insertion of the timing models of run r22, from the clock
 pin to the block's registers, at the slow and the fast corner.
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
 =============  =========  ===============  =======================  =======================
-``clk_core``   120 MHz    all but the two  1.63 to 1.99             0.72 to 0.89
+``clk_core``   120 MHz    all but the two  1.63 to 2.00             0.72 to 0.91
                           below, 15 SRAMs
-``clk_fe``     26 MHz     capture FIFO     0.60 to 0.64             0.26 to 0.29
+``clk_fe``     26 MHz     capture FIFO     0.63 to 0.67             0.28 to 0.30
                           write side
 ``clk_apb``    50 MHz     APB slave        0.27 to 0.30             0.12 to 0.15
 =============  =========  ===============  =======================  =======================
@@ -222,7 +222,7 @@ Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. Their figures for run r21 are summarized below, setup and
+at each corner. Their figures for run r22 are summarized below, setup and
 clock to output at the slow corner, hold and the fastest clock to output at
 the fast corner, all at the pin and with a 10 fF load.
 
@@ -230,17 +230,17 @@ the fast corner, all at the pin and with a 10 fF load.
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
-``fe_*``                   4.46            -0.06           1.07 to 2.88
-``dec_*``                  2.08            0.59            0.99 to 3.26
-``apb_*``                  2.49            -0.07           0.34 to 0.96
-``test_scan_in``           0.53            0.54            (input)
-``test_scan_out``,         (output)        (output)        1.05 to 3.23
+``fe_*``                   4.59            -0.05           1.09 to 3.03
+``dec_*``                  1.43            0.59            0.99 to 3.15
+``apb_*``                  2.47            -0.07           0.34 to 0.97
+``test_scan_in``           0.49            0.53            (input)
+``test_scan_out``,         (output)        (output)        1.04 to 3.21
 ``test_bist_*``
 =========================  ==============  ==============  ======================
 
-The ``dec_*`` inputs thus leave the chip 8.33 - 2.08 - 0.25 = 6.00 ns for
+The ``dec_*`` inputs thus leave the chip 8.33 - 1.43 - 0.25 = 6.65 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
-outputs are valid at most 3.26 ns after the edge at the pin.
+outputs are valid at most 3.15 ns after the edge at the pin.
 
 5 Decoder streams
 =================
