@@ -14,8 +14,8 @@ telematics modem. It is one flat hardened block, ``bhaktapur_eq``, in IHP
 SG13G2 at 120 MHz, with 15 single-port SRAM macros. At 16 lanes it holds
 about 77,000 logic cells at synthesis (52,000 of them in the trellis) and
 about 102,000 placed cells with scan, repair buffers, the clock tree and
-antenna diodes (run s19: 77,443 logic cells, trellis 51,935; run r21:
-102,092 placed cells, 604 of them antenna diodes). The ceiling is
+antenna diodes (run s19: 77,443 logic cells, trellis 51,935; run r22:
+102,183 placed cells, 617 of them antenna diodes). The ceiling is
 160,000 cells, twice the synthesized netlist of about 80,000 cells with
 its buffers.
 
