@@ -77,18 +77,18 @@ north-east quadrant           1,825.9   1,193.1     1,230.9
 
 Peak power is that of the sustained 8PSK workload: one burst through four
 passes with every lane busy, which is the bench's ``workload`` run (9,067
-cycles a burst pass in the sign-off of r21). The sign-off simulates that
+cycles a burst pass in the sign-off of r22). The sign-off simulates that
 run on the final netlist and annotates every pin of the netlist with the
 toggle rate and duty it had over the run, 1.343 ms of simulated time. The
 power is then computed by OpenSTA at the typical corner (1.2 V, 25 C) on
-the typical extraction of the final layout. In the sign-off of r21 all
-318,621 pins of the netlist were annotated from the run (100%, with none
+the typical extraction of the final layout. In the sign-off of r22 all
+318,790 pins of the netlist were annotated from the run (100%, with none
 left at a default activity), and the block drew the power below.
 
 ==========================  ===========  ==========================  ===========
 Part                        Power (mW)   Part                        Power (mW)
 ==========================  ===========  ==========================  ===========
-clock network               34.4         internal                    59.2
+clock network               34.5         internal                    59.2
 sequential cells            32.6         switching                   21.7
 combinational cells         13.2         leakage                     0.02
 SRAMs                       0.74
@@ -102,14 +102,14 @@ independent signals. From the enables' duty in the workload run of r14
 (each forward-metric RAM enabled in 14% of the cycles, half of them
 writes) and the kit's access energies of 36 to 63 pJ, the SRAMs draw about
 2.7 mW, so about 2 mW more than counted. That estimate was not made again
-on r21. Before the layout the peak had been estimated at 92 mW from cell
+on r22. Before the layout the peak had been estimated at 92 mW from cell
 counts and the kit's energies, and the grid was first sized on that
 estimate.
 
 The specification sets the grid's limits at 1.25 times peak power, which
 covers these omissions and a workload heavier than the bench's. At peak
-power each rail carries 80.9 mW / 1.2 V = 67.4 mA, and at 1.25 times
-84.3 mA. The static analysis in the sign-off of r21 gives this current
+power each rail carries 80.95 mW / 1.2 V = 67.5 mA, and at 1.25 times
+84.3 mA. The static analysis in the sign-off of r22 gives this current
 through the ten taps (*Bhaktapur-EQ integration notes*, section 2.2), and
 ``make em`` scales each element's current by 1.25 before it compares it
 with the limits below.
@@ -136,7 +136,7 @@ TopVia2         10 mA a cut         6 mA a cut
 -------------------------
 
 The currents below are the largest that the static analysis in the
-sign-off of r21 gave each element, scaled by 1.25 (``make em``). The least
+sign-off of r22 gave each element, scaled by 1.25 (``make em``). The least
 width or cut count follows from each current and its limit of section
 13.4, and the margin is the limit over the current.
 
@@ -144,11 +144,11 @@ width or cut count follows from each current and its limit of section
 Element                             Current at     Least width  Chosen      Use of      Margin
                                     1.25 x peak    or cuts                  limit
 ==================================  =============  ===========  ==========  ==========  =======
-Metal1 rail                         0.154 mA       0.26 um      0.44 um     58.2%       1.7
-Via1 to Via4 stack at a rail        0.173 mA       1 cut        4 cuts      18.1%       5.5
+Metal1 rail                         0.154 mA       0.26 um      0.44 um     58.5%       1.7
+Via1 to Via4 stack at a rail        0.173 mA       1 cut        4 cuts      18.0%       5.5
 Metal4 landings on SRAM pins                                                3.1%        33
 Via4 at an SRAM pin                 within the     1 cut        24 cuts     under       over 5.5
-                                    stack figure                            18.1%
+                                    stack figure                            18.0%
 Metal5 over an SRAM                 0.174 mA       0.15 um      2.0 um      7.3%        14
 TopVia1 in a rail stack             0.173 mA       1 cut        4 cuts      5.2%        19
 TopVia1 over an SRAM                0.203 mA       1 cut        9 cuts      2.7%        37
@@ -167,15 +167,15 @@ They run 2.1 to 2.2 um from the edge of a sample macro (y = 132.30,
 ``sample_ram[2]``) and carry no via stack over the sample column, so the
 cells on them in the sample channels, the pin registers among them, are
 fed along up to 615 um of rail from the first stack at x = 624.9 um. The
-worst rail segment of run r21 is on one of them, on ``VSS`` at
+worst rail segment of run r22 is on one of them, on ``VSS`` at
 (623.2, 238.1) um beside that stack, and so are the worst via stack, at
 (624.9, 132.3) um, and the worst drop of section 13.6. In run r14, before
 the sample macros had pin registers in their channels, the worst rail
 segment carried 36.2% of its limit, and in the sign-off of r18, the first
-sign-off run with them, 58.4% at the same place as in r21.
+sign-off run with them, 58.4% at the same place as in r22.
 
 A tap's current leaves it three ways, along its strap to either side and
-down the TopVia2 arrays beneath it, so the busiest ``VDD`` tap (19.7 mA at
+down the TopVia2 arrays beneath it, so the busiest ``VDD`` tap (19.8 mA at
 1.25 times peak) puts 11.0 mA into one TopMetal2 segment. The 8 um top
 straps, sized for the early estimate, are therefore seven times wider than
 the current needs. They are kept, because their width costs no signal
@@ -190,7 +190,7 @@ current.
 The requirement of 2% at 1.25 times peak power is 1.6% at peak power, or
 19.2 mV at 1.2 V, on each rail. The sign-off holds all ten taps at 1.2 V
 and solves the grid with the workload's power of each instance. In the
-sign-off of r21 the worst drops are 1.81 mV (0.15%) on ``VDD``, at a
+sign-off of r22 the worst drops are 1.81 mV (0.15%) on ``VDD``, at a
 ``trellis_clk`` clock buffer, and 7.98 mV (0.67%) on ``VSS``, at the pin
 register ``sample_ram[0]`` ``dout_q[0]`` at the west end of the ``VSS``
 rail at y = 132.30 um (section 13.5). The margin on the limit is 2.4. The
