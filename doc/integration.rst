@@ -70,27 +70,27 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the static analysis of the sign-off of r21, with all ten
+at peak power in the static analysis of the sign-off of r22, with all ten
 taps held at 1.2 V. The currents are read by ``make em`` from the
-analysis's current files and add up to 67.45 mA on each rail, the
-workload's 80.9 mW at 1.2 V.
+analysis's current files and add up to 67.46 mA on each rail, the
+workload's 80.95 mW at 1.2 V.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
                                                          (mA)
 ========  ========  ==========  ==========  ===========  ===============
-``VDD``   SW        608.64      437.14      10.41        13.02
+``VDD``   SW        608.64      437.14      10.42        13.02
 ``VDD``   SE        1,825.92    437.14      14.94        18.68
-``VDD``   centre    1,217.28    815.14      14.87        18.58
+``VDD``   centre    1,217.28    815.14      14.86        18.58
 ``VDD``   NW        608.64      1,193.14    11.43        14.29
 ``VDD``   NE        1,825.92    1,193.14    15.80        19.75
-``VDD``   all                               67.45        84.31
-``VSS``   SW        608.64      474.94      10.37        12.97
+``VDD``   all                               67.46        84.32
+``VSS``   SW        608.64      474.94      10.38        12.97
 ``VSS``   SE        1,825.92    474.94      15.80        19.75
 ``VSS``   centre    1,217.28    852.94      14.30        17.88
-``VSS``   NW        608.64      1,230.94    10.97        13.72
+``VSS``   NW        608.64      1,230.94    10.98        13.72
 ``VSS``   NE        1,825.92    1,230.94    16.00        20.00
-``VSS``   all                               67.45        84.31
+``VSS``   all                               67.46        84.32
 ========  ========  ==========  ==========  ===========  ===============
 
 The western taps carry less, since the sample bank under them draws little
@@ -138,9 +138,14 @@ Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, f
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
-``clk_core`` at its pin. The duty cycle is not constrained beyond the
-kit's minimum pulse widths, which sign-off checks. In scan shift the
-tester drives all three clock pins from one clock of 25 MHz (section 6.1).
+``clk_core`` at its pin. On the final database of run r22 the project's
+clock check (slow corner, wire loads estimated from placement) finds an
+insertion of at most 2.628 ns and a skew of 0.476 ns over the 7,768 core
+sinks, against the specification's 3.0 ns and 0.6 ns. The worst clock slew
+in the sign-off of r22 is 79.9 ps against 150 ps. The duty cycle is not
+constrained beyond the kit's minimum pulse widths, which sign-off checks.
+In scan shift the tester drives all three clock pins from one clock of
+25 MHz (section 6.1).
 
 3.2 Resets
 ----------
@@ -208,7 +213,7 @@ checked with a budget of 0 ns on every input and output.
 
 The budgets count from the mean clock arrival at the port registers, so
 those registers must be clocked close to their mean. Their largest offset
-from the mean in the sign-off of r21 (slow corner, mode ``func``) is
+from the mean in the sign-off of r22 (slow corner, mode ``func``) is
 listed below. The arrivals
 include the delay of the driver on each clock pin, which the timing models
 leave to the chip.
@@ -216,9 +221,9 @@ leave to the chip.
 ============  ==============  ============  ==============  ==========
 Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
-``clk_core``  209             2.019         0.068           0.5
-``clk_fe``    432             0.838         0.017           1.15
-``clk_apb``   69              0.416         0.014           0.6
+``clk_core``  209             2.016         0.067           0.5
+``clk_fe``    432             0.894         0.017           1.15
+``clk_apb``   69              0.421         0.014           0.6
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
@@ -283,7 +288,7 @@ not begun, never into the middle of one. The rules are given in full in
 --------
 
 Every flip-flop of the block is in one of eight scan chains, chain k from
-``test_scan_in[k]`` to ``test_scan_out[k]``. Run r21 has 8,258 scan
+``test_scan_in[k]`` to ``test_scan_out[k]``. Run r22 has 8,258 scan
 flip-flops, in chains 3 and 7 of 1,033 and in the other six of 1,032.
 Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops, with a
 lockup latch at each of its two changes of clock, and the other chains are
@@ -302,7 +307,7 @@ Port              Value    Effect
 
 In functional use ``test_mode`` and ``test_scan_en`` must be tied low and
 ``test_scan_in`` may be left low. The shift simulation in the sign-off of
-r21 passed every chain of the final netlist.
+r22 passed every chain of the final netlist.
 
 6.2 Memory BIST
 ---------------
@@ -316,7 +321,7 @@ finishes the work in hand and stops taking bursts and returns, then runs
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
 failed, and ``BIST_RESULT`` holds one bit per macro. Both pins hold until
 the next start or core reset. The bench's BIST tests passed on the final
-netlist of run r21 in its sign-off, which simulates without cell delays.
+netlist of run r22 in its sign-off, which simulates without cell delays.
 
 A tester can run the BIST with the three clocks running, ``clk_core`` at
 120 MHz, ``test_bist_en`` held high from reset and the other inputs idle,
@@ -331,12 +336,12 @@ times.
 
 The block draws 80.9 mW at the typical corner (1.2 V, 25 C) on the
 sustained 8PSK workload, one burst through four passes with every lane
-busy, in the sign-off of r21. The parts are listed below.
+busy, in the sign-off of r22. The parts are listed below.
 
 ===========================  ===========
 Part                         Power (mW)
 ===========================  ===========
-clock network                34.4
+clock network                34.5
 sequential cells             32.6
 combinational cells          13.2
 SRAMs                        0.74
@@ -352,7 +357,7 @@ in the *Bhaktapur-EQ block datasheet*, section 13.
 The specification allows each rail a static drop of 2% at 1.25 times peak
 power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
 in the block's add up, so this limit is to be shared between them. In the
-sign-off of r21 the block's own grid, fed from ideal taps, drops 1.81 mV
+sign-off of r22 the block's own grid, fed from ideal taps, drops 1.81 mV
 (0.15%) on ``VDD`` and 7.98 mV (0.67%) on ``VSS`` at peak power, which is
 0.19% and 0.83% at 1.25 times peak. The worst ``VSS`` drop is at the west
 end of a rail along the edge of ``sample_ram[0]`` that is fed from one end
@@ -366,8 +371,8 @@ chip's grid may use the rest up to the taps, 1.8% on ``VDD`` and 1.15% on
 
 Every segment and via of the block's grid carries at most 60% of the
 technology LEF's DC current limit at 1.25 times peak power, which derates
-the kit's limit for 15 years at 125 C junction. In the sign-off of r21 the
-worst element is a ``VSS`` Metal1 rail at (623.2, 238.1) um, at 58.2% of
+the kit's limit for 15 years at 125 C junction. In the sign-off of r22 the
+worst element is a ``VSS`` Metal1 rail at (623.2, 238.1) um, at 58.5% of
 that limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
 north-east tap at 14.3%. The chip's straps that land on the taps must
 carry the tap currents of section 2.2 at 1.25 times under the same rule,
