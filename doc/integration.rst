@@ -17,11 +17,13 @@ from three mutually asynchronous clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-The figures below are from run r21, the closing layout of the RTL of
-commit d3efb88, and from the sign-off of r21, the whole sign-off run on
-its final database, and each measured figure names the run that made it.
-The sign-off of r21 gives ``SIGNOFF FAIL``, with a hold miss of 0.010 ns
-and slew and capacitance misses at a few pins still open (section 9).
+The figures below are from run r22, the closing layout of the RTL of
+commit 2442f2b taken through the ECO stage, and from the sign-off of r22,
+the whole sign-off run on its final database. Each measured figure names
+the run that made it. The sign-off of r22 gives ``SIGNOFF FAIL``, so the
+block is not signed off. Six spacing faults on Metal4 and Metal5 at one
+place, one SRAM input over the slew limit and timing models that differ
+from the committed ones are still open (section 9).
 
 1.1 Outline and orientation
 ---------------------------
@@ -411,51 +413,54 @@ by 1.12 and 0.88. The SDC of each mode refers its port budgets to a
 register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
-and supply pin. The views kept in ``views/`` are those of run r21, and the
-sign-off of r21 found the committed abstract, timing models and pin table
-equal to those that ``make views`` wrote from its final layout.
+and supply pin. The views kept in ``views/`` are still those of run r21.
+The sign-off of r22 found the committed abstract and pin table equal to
+those that ``make views`` wrote from the final layout of r22, but the three
+timing models differ from those of r22 in 689 to 783 entries (pin
+capacitances and timing values). The figures of sections 3.1 and 4 are
+taken from the models of r22.
 
 9 Open items
 ============
 
-The final layout of run r21 is its routed database taken through the final
-stage without the ECO, because the ECO stage stopped twice on an assertion
-inside the timer. Its sign-off, the whole ``make signoff`` of that layout,
-ends with ``SIGNOFF FAIL``. Of the 34 checks of the sign-off command 27
-pass, 3 fail and 4 do not apply. Those that pass include setup in every
-mode and corner (worst +0.102 ns, slow corner), routing, antennas, DRC,
-LVS, the grid, IR drop and power. The project's own checks in the same run
-(floorplan, clock tree, shift simulation of every chain, electromigration
-and views) pass on the final layout, except the four-state reset
-simulation. The items that fail are listed below, and each is open.
+The final layout of run r22 is its routed database taken through one round
+of the ECO stage, which repaired hold, slew and capacitance on the
+extracted parasitics, and then through the final stage. Its sign-off, the
+whole ``make signoff`` of that layout, ends with ``SIGNOFF FAIL``, and the
+block is not signed off. Of the 34 checks of the sign-off command 25 pass,
+4 fail, 1 is open and 4 do not apply. Those that pass include setup and
+hold in every mode and corner (worst setup +0.075 ns at the slow corner,
+worst hold +0.0005 ns at the fast corner), clocks, antennas, LVS, the grid,
+IR drop and power. The project's own checks in the same run (floorplan,
+clock tree, four-state reset simulation, shift simulation of every chain,
+electromigration and views) all pass on the final layout. The checks that
+fail or are open are listed below, and each of them is open.
 
 =============================  ==================================================
-Check                          Sign-off of r21
+Check                          Sign-off of r22
 =============================  ==================================================
-hold, fast corner              -0.010 ns in every mode on 2 endpoints, worst
-                               ``u_trellis/ext_addr[4]`` into ``A_ADDR[4]`` of
-                               ``ext_ram[1]``, -0.012 ns in all
-slew, slow corner              30 pins over, worst 2.662 ns against 2.507 ns on
-                               one net of ``u_trellis/u_forward``
-capacitance, slow corner       9 pins over, worst 328.4 fF against 300 fF
-                               (``u_sample_bank/place41629``)
-slew, typical and fast         3 and 6 pins over, worst ``param_ram``
-corners                        ``A_ADDR[1]``, 0.520 ns against 0.476 ns and
-                               0.419 ns against 0.380 ns
-capacitance, typical corner    1 pin over, ``ext_ram[1]`` ``A_DOUT[29]``,
-                               64.96 fF against 64 fF
-clocks                         no clock fault, since the check fails only on a
-                               pending row for clock slew that matches no
-                               failing item (worst clock slew 76.3 ps against
-                               150 ps)
-four-state reset simulation    did not compile, because Icarus stops on an
-                               unpacked array parameter in ``eq_whiten``;
-                               passes once the parameter is a flat vector,
-                               which elaborates to the same logic
+routing (fails)                6 spacing faults at one place, 5 on Metal4
+                               between ``clknet_6_18__leaf_clk_core_regs``
+                               and ``u_sample_bank/tr_rdata_next[2]`` near
+                               (796.1, 785.4) um and 1 on Metal5 between
+                               ``clknet_6_19__leaf_clk_core_regs`` and a
+                               ``param_ram`` net at (797.5, 791.4) um
+DRC (fails)                    the same place, 4 markers of M4.b and 2 of M5.b
+                               (Metal4 and Metal5 space of 0.21 um)
+slew, slow corner (open)       1 pin over in every mode, ``sample_ram[2]``
+                               ``A_DIN[45]``, 0.600 ns against 0.595 ns
+rebuilt views (fails)          the committed timing models differ from those of
+                               r22 in 689 (fast), 757 (typical) and 783 (slow)
+                               entries
+slack (fails)                  no timing fault, since the check fails only on
+                               a pending row for hold that matches no failing
+                               item
 =============================  ==================================================
 
-The hold, slew and capacitance items are those that the ECO stage repairs
-on the extracted parasitics. The BIST simulation of r21's final netlist
-with its extracted delays (``make bist-final``) passes at the slow and
-fast corners, clean and with one stuck bit. The TopMetal2 density over the block (section 2.3) is not
-checked by the block's DRC deck.
+The ECO stage's own router check reported no fault after its round, and the
+sign-off of r21, on a layout without the ECO, had no routing or DRC fault.
+The ECO round brought its own count of slew pins from 37 to 1. The BIST
+simulation with extracted delays (``make bist-final``) passed at the slow
+and fast corners, clean and with one stuck bit, on the final netlist of
+r21. It was not run on the final netlist of r22. The TopMetal2 density over
+the block (section 2.3) is not checked by the block's DRC deck.
