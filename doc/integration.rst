@@ -17,18 +17,20 @@ from three mutually asynchronous clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-The figures below are from run r21, the closing layout of the RTL of
-commit d3efb88, and from the sign-off of r21, the whole sign-off run on
-its final database, and each measured figure names the run that made it.
-The sign-off of r21 gives ``SIGNOFF FAIL``, with a hold miss of 0.010 ns
-and slew and capacitance misses at a few pins still open (section 9).
+The figures below are from run r22, the closing layout of the RTL of
+commit 2442f2b taken through the ECO stage, and from the sign-off of r22,
+the whole sign-off run on its final database. Each measured figure names
+the run that made it. The sign-off of r22 gives ``SIGNOFF FAIL``, so the
+block is not signed off. Six spacing faults on Metal4 and Metal5 at one
+place, one SRAM input over the slew limit and timing models that differ
+from the committed ones are still open (section 9).
 
 1.1 Outline and orientation
 ---------------------------
 
 The outline is a rectangle of 2,434.56 um by 1,623.04 um (3.951 mm2) with
 its origin at the lower left corner, unchanged since the freeze outline and
-read again from the final database of run r21. Coordinates in this document
+read again from the final database of run r22. Coordinates in this document
 are in the block's own frame, orientation R0. The signal pins are on the
 west, south and east edges, and the north edge has none. The block's top
 straps run horizontally on TopMetal2 (section 2.3), so only orientations
@@ -45,7 +47,7 @@ The 249 signal pins stand on the die edge in groups by interface, at the
 places that the floorplan has given them since run r14. A pin is
 0.20 um wide and 0.72 um deep into the block, on Metal2 on the south edge
 and on Metal3 on the west and east edges. The groups are listed below, with
-their span along the edge in um, as read from the abstract of run r21.
+their span along the edge in um, as read from the abstract of run r22.
 
 ==========================================  ======  ======  =====  =====================
 Ports                                       Edge    Layer   Pins   Span
@@ -70,27 +72,27 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the static analysis of the sign-off of r21, with all ten
+at peak power in the static analysis of the sign-off of r22, with all ten
 taps held at 1.2 V. The currents are read by ``make em`` from the
-analysis's current files and add up to 67.45 mA on each rail, the
-workload's 80.9 mW at 1.2 V.
+analysis's current files and add up to 67.46 mA on each rail, the
+workload's 80.95 mW at 1.2 V.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
                                                          (mA)
 ========  ========  ==========  ==========  ===========  ===============
-``VDD``   SW        608.64      437.14      10.41        13.02
+``VDD``   SW        608.64      437.14      10.42        13.02
 ``VDD``   SE        1,825.92    437.14      14.94        18.68
-``VDD``   centre    1,217.28    815.14      14.87        18.58
+``VDD``   centre    1,217.28    815.14      14.86        18.58
 ``VDD``   NW        608.64      1,193.14    11.43        14.29
 ``VDD``   NE        1,825.92    1,193.14    15.80        19.75
-``VDD``   all                               67.45        84.31
-``VSS``   SW        608.64      474.94      10.37        12.97
+``VDD``   all                               67.46        84.32
+``VSS``   SW        608.64      474.94      10.38        12.97
 ``VSS``   SE        1,825.92    474.94      15.80        19.75
 ``VSS``   centre    1,217.28    852.94      14.30        17.88
-``VSS``   NW        608.64      1,230.94    10.97        13.72
+``VSS``   NW        608.64      1,230.94    10.98        13.72
 ``VSS``   NE        1,825.92    1,230.94    16.00        20.00
-``VSS``   all                               67.45        84.31
+``VSS``   all                               67.46        84.32
 ========  ========  ==========  ==========  ===========  ===============
 
 The western taps carry less, since the sample bank under them draws little
@@ -124,23 +126,28 @@ density over the block.
 
 The three clocks are mutually asynchronous, and the block carries every
 signal between them through its own synchronizers. They are listed below
-with the clock insertion of the timing models of run r21, from the clock
+with the clock insertion of the timing models of run r22, from the clock
 pin to the block's registers, at the slow and the fast corner.
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
 =============  =========  ===============  =======================  =======================
-``clk_core``   120 MHz    all but the two  1.63 to 1.99             0.72 to 0.89
+``clk_core``   120 MHz    all but the two  1.63 to 2.00             0.72 to 0.91
                           below, 15 SRAMs
-``clk_fe``     26 MHz     capture FIFO     0.60 to 0.64             0.26 to 0.29
+``clk_fe``     26 MHz     capture FIFO     0.63 to 0.67             0.28 to 0.30
                           write side
 ``clk_apb``    50 MHz     APB slave        0.27 to 0.30             0.12 to 0.15
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
-``clk_core`` at its pin. The duty cycle is not constrained beyond the
-kit's minimum pulse widths, which sign-off checks. In scan shift the
-tester drives all three clock pins from one clock of 25 MHz (section 6.1).
+``clk_core`` at its pin. On the final database of run r22 the project's
+clock check (slow corner, wire loads estimated from placement) finds an
+insertion of at most 2.628 ns and a skew of 0.476 ns over the 7,768 core
+sinks, against the specification's 3.0 ns and 0.6 ns. The worst clock slew
+in the sign-off of r22 is 79.9 ps against 150 ps. The duty cycle is not
+constrained beyond the kit's minimum pulse widths, which sign-off checks.
+In scan shift the tester drives all three clock pins from one clock of
+25 MHz (section 6.1).
 
 3.2 Resets
 ----------
@@ -208,7 +215,7 @@ checked with a budget of 0 ns on every input and output.
 
 The budgets count from the mean clock arrival at the port registers, so
 those registers must be clocked close to their mean. Their largest offset
-from the mean in the sign-off of r21 (slow corner, mode ``func``) is
+from the mean in the sign-off of r22 (slow corner, mode ``func``) is
 listed below. The arrivals
 include the delay of the driver on each clock pin, which the timing models
 leave to the chip.
@@ -216,13 +223,13 @@ leave to the chip.
 ============  ==============  ============  ==============  ==========
 Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
-``clk_core``  209             2.019         0.068           0.5
-``clk_fe``    432             0.838         0.017           1.15
-``clk_apb``   69              0.416         0.014           0.6
+``clk_core``  209             2.016         0.067           0.5
+``clk_fe``    432             0.894         0.017           1.15
+``clk_apb``   69              0.421         0.014           0.6
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. Their figures for run r21 are summarized below, setup and
+at each corner. Their figures for run r22 are summarized below, setup and
 clock to output at the slow corner, hold and the fastest clock to output at
 the fast corner, all at the pin and with a 10 fF load.
 
@@ -230,17 +237,17 @@ the fast corner, all at the pin and with a 10 fF load.
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
-``fe_*``                   4.46            -0.06           1.07 to 2.88
-``dec_*``                  2.08            0.59            0.99 to 3.26
-``apb_*``                  2.49            -0.07           0.34 to 0.96
-``test_scan_in``           0.53            0.54            (input)
-``test_scan_out``,         (output)        (output)        1.05 to 3.23
+``fe_*``                   4.59            -0.05           1.09 to 3.03
+``dec_*``                  1.43            0.59            0.99 to 3.15
+``apb_*``                  2.47            -0.07           0.34 to 0.97
+``test_scan_in``           0.49            0.53            (input)
+``test_scan_out``,         (output)        (output)        1.04 to 3.21
 ``test_bist_*``
 =========================  ==============  ==============  ======================
 
-The ``dec_*`` inputs thus leave the chip 8.33 - 2.08 - 0.25 = 6.00 ns for
+The ``dec_*`` inputs thus leave the chip 8.33 - 1.43 - 0.25 = 6.65 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
-outputs are valid at most 3.26 ns after the edge at the pin.
+outputs are valid at most 3.15 ns after the edge at the pin.
 
 5 Decoder streams
 =================
@@ -283,7 +290,7 @@ not begun, never into the middle of one. The rules are given in full in
 --------
 
 Every flip-flop of the block is in one of eight scan chains, chain k from
-``test_scan_in[k]`` to ``test_scan_out[k]``. Run r21 has 8,258 scan
+``test_scan_in[k]`` to ``test_scan_out[k]``. Run r22 has 8,258 scan
 flip-flops, in chains 3 and 7 of 1,033 and in the other six of 1,032.
 Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops, with a
 lockup latch at each of its two changes of clock, and the other chains are
@@ -302,7 +309,7 @@ Port              Value    Effect
 
 In functional use ``test_mode`` and ``test_scan_en`` must be tied low and
 ``test_scan_in`` may be left low. The shift simulation in the sign-off of
-r21 passed every chain of the final netlist.
+r22 passed every chain of the final netlist.
 
 6.2 Memory BIST
 ---------------
@@ -316,7 +323,7 @@ finishes the work in hand and stops taking bursts and returns, then runs
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
 failed, and ``BIST_RESULT`` holds one bit per macro. Both pins hold until
 the next start or core reset. The bench's BIST tests passed on the final
-netlist of run r21 in its sign-off, which simulates without cell delays.
+netlist of run r22 in its sign-off, which simulates without cell delays.
 
 A tester can run the BIST with the three clocks running, ``clk_core`` at
 120 MHz, ``test_bist_en`` held high from reset and the other inputs idle,
@@ -331,12 +338,12 @@ times.
 
 The block draws 80.9 mW at the typical corner (1.2 V, 25 C) on the
 sustained 8PSK workload, one burst through four passes with every lane
-busy, in the sign-off of r21. The parts are listed below.
+busy, in the sign-off of r22. The parts are listed below.
 
 ===========================  ===========
 Part                         Power (mW)
 ===========================  ===========
-clock network                34.4
+clock network                34.5
 sequential cells             32.6
 combinational cells          13.2
 SRAMs                        0.74
@@ -352,7 +359,7 @@ in the *Bhaktapur-EQ block datasheet*, section 13.
 The specification allows each rail a static drop of 2% at 1.25 times peak
 power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
 in the block's add up, so this limit is to be shared between them. In the
-sign-off of r21 the block's own grid, fed from ideal taps, drops 1.81 mV
+sign-off of r22 the block's own grid, fed from ideal taps, drops 1.81 mV
 (0.15%) on ``VDD`` and 7.98 mV (0.67%) on ``VSS`` at peak power, which is
 0.19% and 0.83% at 1.25 times peak. The worst ``VSS`` drop is at the west
 end of a rail along the edge of ``sample_ram[0]`` that is fed from one end
@@ -366,8 +373,8 @@ chip's grid may use the rest up to the taps, 1.8% on ``VDD`` and 1.15% on
 
 Every segment and via of the block's grid carries at most 60% of the
 technology LEF's DC current limit at 1.25 times peak power, which derates
-the kit's limit for 15 years at 125 C junction. In the sign-off of r21 the
-worst element is a ``VSS`` Metal1 rail at (623.2, 238.1) um, at 58.2% of
+the kit's limit for 15 years at 125 C junction. In the sign-off of r22 the
+worst element is a ``VSS`` Metal1 rail at (623.2, 238.1) um, at 58.5% of
 that limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
 north-east tap at 14.3%. The chip's straps that land on the taps must
 carry the tap currents of section 2.2 at 1.25 times under the same rule,
@@ -406,51 +413,54 @@ by 1.12 and 0.88. The SDC of each mode refers its port budgets to a
 register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
-and supply pin. The views kept in ``views/`` are those of run r21, and the
-sign-off of r21 found the committed abstract, timing models and pin table
-equal to those that ``make views`` wrote from its final layout.
+and supply pin. The views kept in ``views/`` are still those of run r21.
+The sign-off of r22 found the committed abstract and pin table equal to
+those that ``make views`` wrote from the final layout of r22, but the three
+timing models differ from those of r22 in 689 to 783 entries (pin
+capacitances and timing values). The figures of sections 3.1 and 4 are
+taken from the models of r22.
 
 9 Open items
 ============
 
-The final layout of run r21 is its routed database taken through the final
-stage without the ECO, because the ECO stage stopped twice on an assertion
-inside the timer. Its sign-off, the whole ``make signoff`` of that layout,
-ends with ``SIGNOFF FAIL``. Of the 34 checks of the sign-off command 27
-pass, 3 fail and 4 do not apply. Those that pass include setup in every
-mode and corner (worst +0.102 ns, slow corner), routing, antennas, DRC,
-LVS, the grid, IR drop and power. The project's own checks in the same run
-(floorplan, clock tree, shift simulation of every chain, electromigration
-and views) pass on the final layout, except the four-state reset
-simulation. The items that fail are listed below, and each is open.
+The final layout of run r22 is its routed database taken through one round
+of the ECO stage, which repaired hold, slew and capacitance on the
+extracted parasitics, and then through the final stage. Its sign-off, the
+whole ``make signoff`` of that layout, ends with ``SIGNOFF FAIL``, and the
+block is not signed off. Of the 34 checks of the sign-off command 25 pass,
+4 fail, 1 is open and 4 do not apply. Those that pass include setup and
+hold in every mode and corner (worst setup +0.075 ns at the slow corner,
+worst hold +0.0005 ns at the fast corner), clocks, antennas, LVS, the grid,
+IR drop and power. The project's own checks in the same run (floorplan,
+clock tree, four-state reset simulation, shift simulation of every chain,
+electromigration and views) all pass on the final layout. The checks that
+fail or are open are listed below, and each of them is open.
 
 =============================  ==================================================
-Check                          Sign-off of r21
+Check                          Sign-off of r22
 =============================  ==================================================
-hold, fast corner              -0.010 ns in every mode on 2 endpoints, worst
-                               ``u_trellis/ext_addr[4]`` into ``A_ADDR[4]`` of
-                               ``ext_ram[1]``, -0.012 ns in all
-slew, slow corner              30 pins over, worst 2.662 ns against 2.507 ns on
-                               one net of ``u_trellis/u_forward``
-capacitance, slow corner       9 pins over, worst 328.4 fF against 300 fF
-                               (``u_sample_bank/place41629``)
-slew, typical and fast         3 and 6 pins over, worst ``param_ram``
-corners                        ``A_ADDR[1]``, 0.520 ns against 0.476 ns and
-                               0.419 ns against 0.380 ns
-capacitance, typical corner    1 pin over, ``ext_ram[1]`` ``A_DOUT[29]``,
-                               64.96 fF against 64 fF
-clocks                         no clock fault, since the check fails only on a
-                               pending row for clock slew that matches no
-                               failing item (worst clock slew 76.3 ps against
-                               150 ps)
-four-state reset simulation    did not compile, because Icarus stops on an
-                               unpacked array parameter in ``eq_whiten``;
-                               passes once the parameter is a flat vector,
-                               which elaborates to the same logic
+routing (fails)                6 spacing faults at one place, 5 on Metal4
+                               between ``clknet_6_18__leaf_clk_core_regs``
+                               and ``u_sample_bank/tr_rdata_next[2]`` near
+                               (796.1, 785.4) um and 1 on Metal5 between
+                               ``clknet_6_19__leaf_clk_core_regs`` and a
+                               ``param_ram`` net at (797.5, 791.4) um
+DRC (fails)                    the same place, 4 markers of M4.b and 2 of M5.b
+                               (Metal4 and Metal5 space of 0.21 um)
+slew, slow corner (open)       1 pin over in every mode, ``sample_ram[2]``
+                               ``A_DIN[45]``, 0.600 ns against 0.595 ns
+rebuilt views (fails)          the committed timing models differ from those of
+                               r22 in 689 (fast), 757 (typical) and 783 (slow)
+                               entries
+slack (fails)                  no timing fault, since the check fails only on
+                               a pending row for hold that matches no failing
+                               item
 =============================  ==================================================
 
-The hold, slew and capacitance items are those that the ECO stage repairs
-on the extracted parasitics. The BIST simulation of r21's final netlist
-with its extracted delays (``make bist-final``) passes at the slow and
-fast corners, clean and with one stuck bit. The TopMetal2 density over the block (section 2.3) is not
-checked by the block's DRC deck.
+The ECO stage's own router check reported no fault after its round, and the
+sign-off of r21, on a layout without the ECO, had no routing or DRC fault.
+The ECO round brought its own count of slew pins from 37 to 1. The BIST
+simulation with extracted delays (``make bist-final``) passed at the slow
+and fast corners, clean and with one stuck bit, on the final netlist of
+r21. It was not run on the final netlist of r22. The TopMetal2 density over
+the block (section 2.3) is not checked by the block's DRC deck.
