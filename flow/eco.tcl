@@ -331,12 +331,45 @@ proc destroy_wires {nets} {
 # The detailed router, started on a routed block, can stop on a pin
 # without an access point (DRT-1231) on a net that was not touched. That
 # net's wires are taken off too and the route is run once more.
+# The router takes a FIXED wire of the trunk's double-width rule at the
+# default width. In r22 it put two new wires 0.18 um from such a wire
+# against the 0.21 um of Metal4 and Metal5, which the sign-off's routing
+# and DRC checks found and the router's own count did not. While the ECO
+# routes, each trunk wire on Metal3 to Metal5 is also drawn as an
+# obstruction of its own size, which the router keeps its spacing from.
+proc trunk_obstructions {} {
+    set block [ord::get_db_block]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set obstructions {}
+    foreach net $::clock_net_list {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal3 Metal4 Metal5}} {
+                    continue
+                }
+                lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $obstructions
+}
+
 proc route_nets {nets label} {
     destroy_wires $nets
     utl::report "eco $label: [llength $nets] nets to route again"
     if {[llength $nets] == 0} {
         return
     }
+    set obstructions [trunk_obstructions]
+    utl::report "eco $label: [llength $obstructions] trunk wire obstructions"
     global_route -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $::build/reports/${::eco_name}_${label}_congestion.rpt
 
@@ -352,6 +385,9 @@ proc route_nets {nets label} {
     set failed [catch {detailed_route {*}$arguments} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
+        foreach obstruction $obstructions {
+            odb::dbObstruction_destroy $obstruction
+        }
         return
     }
     set lines [lsearch -all -inline $log *DRT-1231*]
@@ -372,6 +408,9 @@ proc route_nets {nets label} {
     utl::report "eco $label: [llength $stuck] nets without access point routed again"
     global_route -congestion_iterations 10 -allow_congestion
     detailed_route {*}$arguments
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
 }
 
 # Each round notes the cells and nets before repair, sets the parasitics

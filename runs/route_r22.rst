@@ -186,3 +186,54 @@ check of the rerouted nets against them. That changes both ECO runs, and
 a run of both with a sign-off after them did not fit this working
 session.
 
+
+8 Second ECO run e22b
+=====================
+
+Commit 8a1e0db runs the ECO stage a second time, on its own result
+(``flow/eco2.tcl``, ``9_eco2.odb``), so that pins that the first run's
+edits and routes moved over a limit are read from that run's extraction.
+The first run's file names follow the run and are otherwise unchanged,
+so its result in r22 was carried over: its signature was renewed by
+hand, without running it again, in a copy of r22's build folder (run
+r22b). The second run took 04:30 to 04:52 UTC at 8 threads. It buffered
+``sample_ram[2]`` ``A_DIN[45]`` and routed 2 nets again.
+
+.. code-block:: text
+
+   class                          before   after e22b
+   setup WNS func slow (ns)        0.059     0.059
+   hold WNS func fast (ns)         0.003     0.003
+   slew pins                           1         0
+   capacitance pins                    0         0
+   router DRC, antenna nets            0         0
+   trunk nets intact                 421       421
+
+The sign-off's electrical, routing and rebuilt checks then ran alone on
+r22b's final layout (``signoff run --only electrical,routing,rebuilt``,
+its own output folder). Electrical passes at every corner in every mode,
+the rebuilt views pass with the views of r22b committed, and routing
+still finds the six markers of section 7 and no others.
+
+10 Trial t22: trunk wires as obstructions
+=========================================
+
+A script outside the flow tested the repair of section 7 on a copy of
+r22b's second ECO result (``9_eco2.odb``), with the ECO's own commands
+at 4 threads. It held the 1,814 clock nets as the ECO does (dont_touch,
+wires FIXED), drew each wire shape of the 421 trunk nets on Metal3 to
+Metal5 as an obstruction of the same size (3,671 shapes), took off the
+wires of the two signal nets of the markers, and ran the global and
+detailed router as the ECO does. The router went from 44 violations in
+its first pass to 0 in its sixth. The obstructions were then taken off
+and the clock wires given their type back.
+
+The sign-off's routing check alone on that database, as the final
+layout (``signoff run --only routing``, its own output folder), passed
+all its rule items: the six markers are gone and no other came. It
+failed only on the pending row for routing, which then matched nothing.
+DRC, timing and extraction were not run on it.
+
+Commit TRUNK_COMMIT puts the obstructions into the ECO's routes. The
+stage has not been run with it, and the closing layout r22b and its
+sign-off so22b were made without it.
