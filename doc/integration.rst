@@ -17,13 +17,15 @@ from three mutually asynchronous clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-The figures below are from run r22, the closing layout of the RTL of
-commit 2442f2b taken through the ECO stage, and from the sign-off of r22,
-the whole sign-off run on its final database. Each measured figure names
-the run that made it. The sign-off of r22 gives ``SIGNOFF FAIL``, so the
-block is not signed off. Six spacing faults on Metal4 and Metal5 at one
-place, one SRAM input over the slew limit and timing models that differ
-from the committed ones are still open (section 9).
+The figures below are from run r22, the layout of the RTL of commit
+2442f2b taken through the ECO stage, and from the sign-off of r22, the
+whole sign-off run on its final database. The closing layout is run
+r22b, which is r22 with the ECO stage run a second time on its own
+result (one SRAM input buffered and two nets routed again), and the
+sign-off of r22b gives the state of section 9. Each measured figure
+names the run that made it. The sign-off of r22b gives ``SIGNOFF
+OPEN``, so the block is not signed off. Six spacing faults on Metal4
+and Metal5 at one place beside ``param_ram`` are still open (section 9).
 
 1.1 Outline and orientation
 ---------------------------
@@ -413,54 +415,48 @@ by 1.12 and 0.88. The SDC of each mode refers its port budgets to a
 register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
-and supply pin. The views kept in ``views/`` are still those of run r21.
-The sign-off of r22 found the committed abstract and pin table equal to
-those that ``make views`` wrote from the final layout of r22, but the three
-timing models differ from those of r22 in 689 to 783 entries (pin
-capacitances and timing values). The figures of sections 3.1 and 4 are
-taken from the models of r22.
+and supply pin. The views kept in ``views/`` are those of run r22b, and the sign-off of
+r22b found the committed abstract, timing models and pin table equal to
+those that ``make views`` wrote from its final layout. The figures of
+sections 3.1 and 4 are taken from the models of r22, which are the same
+as those of r22b line for line.
 
 9 Open items
 ============
 
-The final layout of run r22 is its routed database taken through one round
-of the ECO stage, which repaired hold, slew and capacitance on the
-extracted parasitics, and then through the final stage. Its sign-off, the
-whole ``make signoff`` of that layout, ends with ``SIGNOFF FAIL``, and the
-block is not signed off. Of the 34 checks of the sign-off command 25 pass,
-4 fail, 1 is open and 4 do not apply. Those that pass include setup and
-hold in every mode and corner (worst setup +0.075 ns at the slow corner,
-worst hold +0.0005 ns at the fast corner), clocks, antennas, LVS, the grid,
-IR drop and power. The project's own checks in the same run (floorplan,
-clock tree, four-state reset simulation, shift simulation of every chain,
-electromigration and views) all pass on the final layout. The checks that
-fail or are open are listed below, and each of them is open.
+The final layout of run r22b is its routed database taken through the
+ECO stage twice, which repaired hold, slew and capacitance on the
+extracted parasitics, and then through the final stage. Its sign-off,
+the whole ``make signoff`` of that layout, ends with ``SIGNOFF OPEN bhaktapur_eq (not signed off): 28 passed; open: routing, drc``,
+and the block is not signed off. Those checks that pass include setup
+and hold in every mode and corner (worst setup +0.075 ns at the slow
+corner, worst hold +0.00045 ns at the fast corner), slew, capacitance
+and fanout at every corner, clocks, antennas, LVS, the grid, IR drop,
+power and the rebuilt views. The project's own checks in the same run
+(floorplan, clock tree, four-state reset simulation, shift simulation of
+every chain, electromigration and views) all pass on the final layout.
+The checks that fail or are open are listed below.
 
 =============================  ==================================================
-Check                          Sign-off of r22
+Check                          Sign-off of r22b
 =============================  ==================================================
-routing (fails)                6 spacing faults at one place, 5 on Metal4
+routing (open)                 6 spacing faults at one place, 5 on Metal4
                                between ``clknet_6_18__leaf_clk_core_regs``
                                and ``u_sample_bank/tr_rdata_next[2]`` near
                                (796.1, 785.4) um and 1 on Metal5 between
                                ``clknet_6_19__leaf_clk_core_regs`` and a
                                ``param_ram`` net at (797.5, 791.4) um
-DRC (fails)                    the same place, 4 markers of M4.b and 2 of M5.b
+DRC (open)                     the same place, 4 markers of M4.b and 2 of M5.b
                                (Metal4 and Metal5 space of 0.21 um)
-slew, slow corner (open)       1 pin over in every mode, ``sample_ram[2]``
-                               ``A_DIN[45]``, 0.600 ns against 0.595 ns
-rebuilt views (fails)          the committed timing models differ from those of
-                               r22 in 689 (fast), 757 (typical) and 783 (slow)
-                               entries
-slack (fails)                  no timing fault, since the check fails only on
-                               a pending row for hold that matches no failing
-                               item
 =============================  ==================================================
 
-The ECO stage's own router check reported no fault after its round, and the
-sign-off of r21, on a layout without the ECO, had no routing or DRC fault.
-The ECO round brought its own count of slew pins from 37 to 1. The BIST
-simulation with extracted delays (``make bist-final``) passed at the slow
-and fast corners, clean and with one stuck bit, on the final netlist of
-r21. It was not run on the final netlist of r22. The TopMetal2 density over
+Both signal nets were routed again by the ECO, which holds the clock
+wires fixed while it routes, and the router kept its spacing from the
+double-width trunk wire as from a wire of the default width. The ECO now
+draws the trunk wires as obstructions while it routes. A trial of that
+step on r22b's database cleared the six faults in the sign-off's routing
+check, but the layout has not been built again with it. The BIST
+simulation with extracted delays (``make bist-final``) passed at the
+slow and fast corners, clean and with one stuck bit, on the final
+netlist of r22b. The TopMetal2 density over
 the block (section 2.3) is not checked by the block's DRC deck.

@@ -136,6 +136,13 @@ r22    2442f2b      detailed    +0.059     0.00       -0.041     0         0    
                     route
 e22t3  d3efb88      ECO (28)    +0.144     0.00       +0.005     n/a       0        n/r       n/r
 e22    2442f2b      ECO (29)    +0.059     0.00       +0.002     n/a       0        n/r       n/r
+so22   2442f2b      sign-off    +0.075     0.00       +0.000     n/a       6        102,183   1.417
+                    (30)
+e22b   2442f2b      ECO (31)    +0.059     0.00       +0.003     n/a       0        n/r       n/r
+so22b  2442f2b      sign-off    +0.075     0.00       +0.000     n/a       6        102,184   1.417
+                    (32)
+t22    2442f2b      routing     n/a        n/a        n/a        n/a       0        n/r       n/r
+                    trial (33)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -229,6 +236,17 @@ Notes to the table:
   and e22t2 before it are described in ``route_r22.rst``, section 4.
 - (29) the ECO stage of commit fc2c680 in ``make signoff`` on r22, 11
   threads; 1 slew pin left on its extraction.
+- (30) ``make signoff SIGNOFF_ARGS=--record THREADS=11`` on e22's
+  database; hold +0.00045 ns; DRC is the sign-off's count (M4.b and
+  M5.b beside held trunk wires, ``route_r22.rst``, section 7).
+- (31) the ECO stage run a second time on e22's result (commit 8a1e0db,
+  8 threads), in a copy of r22's build folder with the first run's
+  signature renewed by hand (``route_r22.rst``, section 8).
+- (32) ``make signoff SIGNOFF_ARGS=--record THREADS=11`` on e22b's
+  database, the closing sign-off of this layout.
+- (33) the trunk wires drawn as obstructions and two nets routed again on
+  a copy of e22b's database, by a script outside the flow; DRC is the
+  sign-off's routing check alone (``route_r22.rst``, section 10).
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

@@ -215,6 +215,41 @@ its own output folder). Electrical passes at every corner in every mode,
 the rebuilt views pass with the views of r22b committed, and routing
 still finds the six markers of section 7 and no others.
 
+9 Sign-off so22b
+================
+
+``make signoff SIGNOFF_ARGS=--record THREADS=11`` at commit bde9714 ran
+on r22b (05:19 to 06:24 UTC; DRC alone took 53 minutes), with the views
+of r22b committed and the pending rows for slack and electrical taken
+out, since both checks pass on r22b.
+
+.. code-block:: text
+
+   SIGNOFF OPEN bhaktapur_eq (not signed off): 28 passed; open: routing, drc; not applicable: frozen, levels, faults, record
+   OPEN  routing      5 of 7 items passed    the six markers of section 7
+   OPEN  drc          3 of 5 items passed    4 M4.b and 2 M5.b at the same two places
+
+Every other check passes. The table gives the main figures beside those
+of so21, the sign-off of the layout without the ECO.
+
+.. code-block:: text
+
+   figure                          so21              so22b
+   setup, slow corner              +0.102 ns         +0.075 ns
+   hold, fast corner               -0.010 ns         +0.00045 ns
+   slew, capacitance pins          39, 10            0, 0
+   routing, DRC markers            0, 0              6, 6
+   placed cells                    102,092           102,184
+   power at the workload           80.9 mW           80.9 mW
+   IR drop VSS                     0.67%             0.67%
+   supply EM, worst                58.2%             58.5%
+
+The project's own checks passed in the same run: floorplan, clock tree
+(insertion 2.628 ns, skew 0.476 ns, 421 trunk nets with the rule), the
+four-state reset check, shift through all eight chains of the final
+netlist, supply EM and the views check. ``make bist-final`` on r22b's
+final database passed at both corners (``bist_final.rst``).
+
 10 Trial t22: trunk wires as obstructions
 =========================================
 
@@ -234,6 +269,6 @@ all its rule items: the six markers are gone and no other came. It
 failed only on the pending row for routing, which then matched nothing.
 DRC, timing and extraction were not run on it.
 
-Commit TRUNK_COMMIT puts the obstructions into the ECO's routes. The
+Commit c2dac48 puts the obstructions into the ECO's routes. The
 stage has not been run with it, and the closing layout r22b and its
 sign-off so22b were made without it.

@@ -7,41 +7,37 @@ the channel against a cochannel interferer, equalizes each burst with a
 16-lane sliding-window max-log-MAP trellis, and exchanges extrinsic LLRs with
 the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
-![Routed block, run r21](runs/route.png)
+![Routed block, run r22b](runs/route.png)
 
-**State: not signed off.** Run r21 is the current layout: the RTL of
-commit d3efb88 (the whitening's carry-select sums) laid out from an
-empty build folder on the flow of commit 9e22c4b, with the placement of
-p20, clock tree c21, global route g21 and detailed route r21
-(`runs/route_r20.rst`). The sign-off run so21 is `make signoff
-SIGNOFF_ARGS=--record` at commit b06ecc3 on that layout, with one step
-done by hand: the ECO stage stops on an assertion inside the timer on
-r21's routed database (three runs), so the routed database was copied
-to the ECO's output and taken through the final stage, the GDS and the
-hand-off views without it. The figures below are from so21 unless
-named. Commit c6ddd47 mends the stage's fault, and its trial e21b on
-r21 mends hold but not the slew and capacitance pins (Open items).
+**State: not signed off.** Run r22b is the current layout: the RTL of
+commit 2442f2b laid out from an empty build folder (placement p22, clock
+tree c22, global route g22 with repair margins of 20%, detailed route
+r22), then the ECO stage run twice, first on the routed database (e22)
+and then on its own result (e22b), which reads the pins over an electrical
+limit from the extraction and mends them at their drivers and SRAM pins
+(`runs/route_r22.rst`). The sign-off run so22b is `make signoff
+SIGNOFF_ARGS=--record THREADS=11` at commit bde9714 on that layout,
+with one step carried over by hand: the first ECO run is that of commit
+fc2c680, since commit 8a1e0db changed only its file names for the second
+run, and its signature was renewed without running it again. The
+figures below are from so22b unless named.
 
-The verdict is `SIGNOFF FAIL bhaktapur_eq (not signed off): 27
-passed; failed: clocks; open: slack, electrical`. The clocks check
-failed only because its pending row no longer matched a fault (clock
-slew 76 ps against 150 ps), and that row has since been removed.
-Setup is met in every mode and corner (worst +0.102 ns at the slow
-corner), as are recovery and the port budgets. Left open are the two
-classes that the ECO repairs on extracted parasitics: hold misses by
-0.010 ns at the fast corner on 2 endpoints (an `ext_ram[1]` address
-input), and 30 pins of one trellis net are over the slew limit, 9 pins
-over the capacitance limit at the slow corner, and a few `param_ram`
-inputs over their slew limit at the typical and fast corners. Routing,
-antennas, DRC, LVS, IR drop, power, the rebuilt views, the bench on
-every netlist and every equivalence pass. The project's own checks pass
-on the same layout: floorplan, clock tree (insertion 2.628 ns, skew
-0.476 ns, 421 trunk nets with the rule), scan shift through all eight
-chains of the final netlist, supply EM (58.2% of its limit) and the
-views check. The four-state reset check did not compile in that run,
-because Icarus does not take the array parameter that d3efb88 had
-added. Commit 2442f2b writes it as a flat vector, which Yosys
-elaborates to the same RTLIL, and `make fourstate` passes on it.
+The verdict is `SIGNOFF OPEN bhaktapur_eq (not signed off): 28 passed; open: routing, drc`. Setup and hold are met in every mode
+and corner (setup +0.075 ns at the slow corner, hold +0.00045 ns at the fast
+corner), and slew, capacitance and fanout are within their limits at
+every corner. Routing and DRC are open on one cause: at two places
+beside `param_ram`, a signal wire that the ECO routed again lies 0.18 um
+from a clock trunk wire of double width, against 0.21 um (4 M4.b and 2
+M5.b markers). The ECO holds the clock wires FIXED while it routes, and
+the router spaced the new wires as from a wire of the default width.
+Commit c2dac48 draws the trunk wires as obstructions while the ECO
+routes; on a copy of r22b's database that step cleared all six markers
+in the sign-off's routing check (trial t22), but the layout has not been
+built again with it. Everything else passes, and the project's own checks pass on the same
+layout: floorplan, clock tree (insertion 2.628 ns, skew 0.476 ns, 421
+trunk nets with the rule), scan shift through all eight chains of the
+final netlist, the four-state reset check, supply EM (58.5% of its
+limit) and the views check.
 
 ## RTL freeze
 
@@ -152,98 +148,85 @@ Commit 2442f2b writes the determinant's segment boundaries as a flat
 vector parameter instead of an array parameter, which Icarus does not
 take (the four-state reset check stopped compiling). Yosys elaborates
 the whitening unit to the same RTLIL before and after, apart from
-source attributes.
+source attributes. Runs r22 and r22b lay out this text.
 
 ## Targets
 
-The figures below come from run r21 (`runs/index.rst`,
-`runs/route_r20.rst`) on the RTL of commit d3efb88: synthesis s19,
-placement p20, clock tree c21, global route g21, detailed route r21,
-and "sign-off so21", `make signoff SIGNOFF_ARGS=--record` at commit
-b06ecc3 on r21's routed database taken through the final stage without
-the ECO. The figures of so21 are recorded in `runs/signoff.csv`. Setup
-is at the slow corner and hold at the fast corner unless named
-otherwise, on extracted parasitics.
+The figures below come from run r22b (`runs/index.rst`,
+`runs/route_r22.rst`) on the RTL of commit 2442f2b: synthesis s22,
+placement p22, clock tree c22, global route g22, detailed route r22,
+the ECO runs e22 and e22b, and "sign-off so22b", `make signoff
+SIGNOFF_ARGS=--record THREADS=11` at commit bde9714. The figures
+of so22b are recorded in `runs/signoff.csv`. Setup is at the slow corner
+and hold at the fast corner unless named otherwise, on extracted
+parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,443 logic cells at synthesis, 8,258 registers; 102,092 placed cells in the final layout (604 antenna diodes) | run s19; sign-off so21 (size) |
-| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so21, bench `workload` |
-| Bench, 17 runs | all pass | 17 of 17 | sign-off so21 |
-| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so21 |
-| Memory BIST, final netlist | clean run passes, stuck bit found | both pass at the slow and fast corners with extracted delays on r21's final netlist (`BIST_RESULT` 0x0000 and 0x0020), and the self-test passes | `make bist-final` on so21's final database (`runs/bist_final.rst`) |
-| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so21 |
-| Final netlist against RTL | proved or matched | 7 of 7 items; 8,325 of 8,326 register next states proved, 1 matched in 64 random runs of 20,000 cycles | sign-off so21 |
-| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so21 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved to change no output | sign-off so21, `make formal` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | sign-off so21 |
-| Utilization | 56% at synthesis | 56.0% at synthesis (run s11, datasheet section 12.1); 65.7% in the final layout, fill left out | sign-off so21, `check_floorplan` |
-| Outline | 3:2 | 2,434.56 x 1,623.04 um, 3,951,388 um2 | sign-off so21 (goals) |
-| Setup | 0 | met in every mode and corner: +0.102 ns at the slow corner in func and bist (`cap_buffer[2]` into `sample_ram[5]` `A_DIN[8]`), +4.00 ns in shift; recovery met | sign-off so21 |
-| Hold, fast corner | 0 | -0.010 ns in func, shift and bist on 2 endpoints, 0.012 ns in all (`ext_addr[4]` into `ext_ram[1]` `A_ADDR[4]`); met at the slow and typical corners | sign-off so21 |
-| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3; port registers within 0.068 ns of their clock's mean arrival | sign-off so21 |
+| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,443 logic cells at synthesis, 8,258 registers; 102,184 placed cells in the final layout | run s22; sign-off so22b (size) |
+| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so22b, bench `workload` |
+| Bench, 17 runs | all pass | 17 of 17 | sign-off so22b |
+| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so22b |
+| Memory BIST, final netlist | clean run passes, stuck bit found | both pass at the slow and fast corners with extracted delays on r22b's final netlist (`BIST_RESULT` 0x0000 and 0x0020), and the self-test passes | `make bist-final` on r22b's final database (`runs/bist_final.rst`) |
+| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so22b |
+| Final netlist against RTL | proved or matched | 7 of 7 items; 1 of 28,203 compare points matched in 20,000 random cycles, the rest proved | sign-off so22b |
+| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so22b |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved to change no output | sign-off so22b, `make formal` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | sign-off so22b |
+| Utilization | 56% at synthesis | 56.0% at synthesis (run s11, datasheet section 12.1); 65.8% in the final layout, fill left out | sign-off so22b, `check_floorplan` |
+| Outline | 3:2 | 2,434.56 x 1,623.04 um, 3,951,388 um2 | sign-off so22b (goals) |
+| Setup | 0 | met in every mode and corner: +0.075 ns at the slow corner in func and bist, +2.67 ns in shift; recovery met | sign-off so22b |
+| Hold, fast corner | 0 | met in every mode: +0.00045 ns at the fast corner | sign-off so22b |
+| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3; port registers within 0.067 ns of their clock's mean arrival | sign-off so22b |
 | Clock insertion, skew | 3.0 ns, 0.6 ns | 2.628 ns, 0.476 ns at the register and SRAM clock pins | `check_clock` on the final database |
-| Clock slew | 0.150 ns at the typical corner | 0.076 ns, 0 of 8,260 clock pins over | sign-off so21 |
+| Clock slew | 0.150 ns at the typical corner | 0.080 ns | sign-off so22b |
 | Trunk rule | 2x width and spacing | 421 of 421 trunk nets | `check_clock` on the final database |
-| Routing | no overflow, no violation | global overflow 0 after 7 iterations; detailed route 0 after 8 passes and after both antenna rounds; the sign-off's routing check passes | runs g21, r21; sign-off so21 |
-| Antennas | none | none | sign-off so21 |
-| Slew and capacitance | Liberty limits | 30 pins over slew (one net of `u_trellis/u_forward`, 2.662 ns against 2.507 ns) and 9 over capacitance at the slow corner; 3 and 6 `param_ram` inputs over slew at the typical and fast corners; `ext_ram[1]` `A_DOUT[29]` 0.96 fF over at the typical corner | sign-off so21 |
-| Power at the workload | none given | 80.9 mW (clock 34.4 mW, internal 59.2 mW, switching 21.7 mW) | sign-off so21 |
-| Static IR drop | 1.6% at peak power | 1.81 mV on VDD (0.15%), 7.98 mV on VSS (0.67%) | sign-off so21, `make maps` (`runs/ir_map.png`) |
-| Electromigration | 60% of LEF limit at 1.25x | worst 58.2% of the limit, a Metal1 VSS rail at x 623 um, y 238 um, beside the sample_ram 0/1 channel; vias at most 18.1%; taps 10.4 to 16.0 mA | `make em`, `make maps` on sign-off so21 (`runs/em_map.png`) |
-| DRC | clean | clean, 862 rules of the kit's deck (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so21 |
-| LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off so21 |
-| Scan | 8 chains within 10% | 8 chains of 1,032 and 1,033 flops, 0.1% apart; shift simulation through all 8 chains of the final netlist passes | `check_floorplan`, `make scan-sim-final` in so21 |
-| No control output unknown after reset | four-state RTL simulation | passes on commit 2442f2b; did not compile in so21 | `make fourstate` |
+| Routing | no overflow, no violation | global overflow 0 after 7 iterations; detailed route 0 after 8 passes and after both antenna rounds; the sign-off's routing check finds 6 spacing markers beside clock trunk wires after the ECO | runs g22, r22; sign-off so22b |
+| Antennas | none | none | sign-off so22b |
+| Slew, capacitance, fanout | Liberty limits | within every limit at every corner | sign-off so22b |
+| Power at the workload | none given | 80.9 mW (clock 34.5 mW, internal 59.2 mW, switching 21.7 mW) | sign-off so22b |
+| Static IR drop | 1.6% at peak power | 1.81 mV on VDD (0.15%), 7.98 mV on VSS (0.67%) | sign-off so22b, `make maps` (`runs/ir_map.png`) |
+| Electromigration | 60% of LEF limit at 1.25x | worst 58.5% of the limit, a Metal1 VSS rail at x 623 um, y 238 um, beside the sample_ram 0/1 channel; vias at most 18.0% | `make em`, `make maps` on sign-off so22b (`runs/em_map.png`) |
+| DRC | clean | 6 markers, 4 of M4.b and 2 of M5.b (Metal4 and Metal5 space), at the two places of the routing row; the rest of the kit's deck clean (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so22b |
+| LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off so22b |
+| Scan | 8 chains within 10% | 8 chains of 1,032 and 1,033 flops, 0.1% apart; shift simulation through all 8 chains of the final netlist passes | `check_floorplan`, `make scan-sim-final` in so22b |
+| No control output unknown after reset | four-state RTL simulation | passes | `make fourstate` in so22b |
 
 ## Open items
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO stage stopped on an assertion inside the timer
-  (`sta::TableBlock` index out of range) in three runs on r21's routed
-  database, each while it walked the hold paths of a search and asked
-  for each endpoint's setup slack. Commit c6ddd47 takes the endpoints'
-  names first, and trial e21b then ran to its end on a copy of r21's
-  routed database in 36 minutes at 8 threads: hold at the fast corner
-  went from -0.015 to +0.005 ns and setup from +0.091 to +0.144 ns, but
-  slew pins only from 37 to 36 and capacitance pins from 9 to 7
-  (`runs/route_r20.rst`, section 10). The sign-off's slack check on
-  e21b's final database passes every setup and hold item (hold +0.004 ns,
-  setup +0.154 ns), and its electrical check still finds 29 slew and 7
-  capacitance pins. So21 was made before that fix, with the routed
-  database copied to the ECO's output by hand, and no whole sign-off has
-  run on e21b's database.
-- Hold at the fast corner in so21: -0.010 ns on 2 endpoints in every
-  mode (the worst `ext_addr[4]` into `ext_ram[1]` `A_ADDR[4]`). The
-  ECO's delay cells mend both in e21b.
-- Slew and capacitance: 30 slew pins on one net of `u_trellis/u_forward`
-  (2.662 ns against 2.507 ns), 9 capacitance pins at the slow corner,
-  `param_ram` address and data inputs over their slew limit at the
-  typical and fast corners, and `ext_ram[1]` `A_DOUT[29]` 0.96 fF over
-  its limit at the typical corner. The ECO's `repair_design` times the
-  nets on the resizer's estimates, where these nets are within their
-  limits, so it leaves most of them (e21b). A repair driven by the
-  extracted figures is still to be written.
-- The supply EM check passes at 58.2% of its 60% limit, on Metal1 VSS
+- Routing and DRC: 6 spacing markers (4 on Metal4, 2 on Metal5) at two
+  places beside `param_ram`, between the clock trunk nets
+  `clknet_6_18__leaf_clk_core_regs` and `clknet_6_19__leaf_clk_core_regs`
+  and two signal nets that the first ECO run routed again. The signal
+  wire stands 0.18 um from the trunk's 0.4 um wire, against 0.21 um. The
+  ECO holds every clock wire FIXED during its routes, so that the router
+  leaves it alone, and the router spaced the new wires as from a wire of
+  the default width. The ECO's own count of the router's markers stayed
+  at 0. Commit c2dac48 draws the trunk wires on Metal3 to Metal5 as
+  obstructions of their own size while the ECO routes. Trial t22, that
+  step with the ECO's commands on a copy of r22b's database, cleared the
+  six markers in the sign-off's routing check with no new one; DRC and
+  timing were not run on it, and the stage has not run with it
+  (`runs/route_r22.rst`, sections 7 and 10).
+- Hold at the fast corner is met by 0.00045 ns only. The ECO mends the
+  endpoints that miss hold on its extraction with delay cells and keeps
+  no margin beyond them.
+- The supply EM check passes at 58.5% of its 60% limit, on Metal1 VSS
   rails that run 2 um from a sample macro's edge and are fed from one
   end only (`doc/spec/power.rst`). The power grid script was not
   changed.
-- The memory BIST simulation on the final netlist (`make bist-final`)
-  passes on r21's final database with its extracted delays at the slow
-  and fast corners (`runs/bist_final.rst`). It covers hold only at the
-  SRAM inputs, and it has not run on a database with the ECO.
-- The four-state reset check did not compile in so21 (an array parameter
-  that Icarus does not take). Commit 2442f2b rewrites the parameter,
-  Yosys elaborates the whitening unit to the same RTLIL, and `make
-  fourstate` passes; the layout was not rerun on that text.
+- The first ECO run of so22b was carried over from commit fc2c680 (see
+  the state above). A `make signoff` from an empty build folder at the
+  current commit has not been run.
 - The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
-  in the sign-offs of r14, so18 and so21. The sign-off command refuses a
-  second run on an output folder in use, and r12's two runs had folders
-  of their own, so a shared folder was not the cause; the cause is
-  unexplained.
+  in every sign-off since (r14, so18, so21, so22, so22b). The sign-off
+  command refuses a second run on an output folder in use, and r12's two
+  runs had folders of their own, so a shared folder was not the cause;
+  the cause is unexplained.
 - Port budgets for `test_*`, `clk_*` and `rst_*` and the shift-mode copies
   of the locked budgets are in `signoff/bhaktapur_eq.toml` as the project's
   own, because the locked limits give none for them.
@@ -256,7 +239,7 @@ Each open sign-off item stands in `signoff/pending` with its figure.
 | `make synth` | ORFS synthesis at both corners, cells per unit |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
 | `make cts` | the clock tree, then timing repair; `make timing-cts` and `make check-clock` report it |
-| `make global-route`, `make route`, `make eco`, `make final` | global route with repair on its parasitics, then antenna repair and fill; detailed route with antenna rounds; extraction and the ECO (one round of setup, hold, slew and capacitance repair on each corner's extraction in every mode, with the clock nets held, kept only if no class ends worse); and the final database, DEF, netlist and extracted timing |
+| `make global-route`, `make route`, `make eco`, `make eco2`, `make final` | global route with repair on its parasitics, then antenna repair and fill; detailed route with antenna rounds; extraction and the ECO (one round of setup, hold, slew and capacitance repair on each corner's extraction in every mode, with the pins over a limit read from the extraction and mended at their drivers and SRAM pins, the clock nets held, kept only if no class ends worse), run on the routed database and again on its own result; and the final database, DEF, netlist and extracted timing |
 | `make gds` | the GDS, streamed by KLayout from the final DEF |
 | `make views` | hand-off views in `build/pnr/views`: GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, and the pin table of the integration notes; `FINAL_DIR` may name another build's layout folder |
 | `make eco-check-bad` | the ECO's comparison of every class before and after, on figure files that must pass or stop it |
