@@ -39,6 +39,13 @@ trunk nets with the rule), scan shift through all eight chains of the
 final netlist, the four-state reset check, supply EM (58.5% of its
 limit) and the views check.
 
+Release 1.0 has not been made, because routing and DRC are open. The
+hand-off of r22b is in place: the abstract and timing models in
+`views/` (`make views` builds the GDS, netlists, SPEF and SDC beside
+them), the IR and current maps (`runs/ir_map.png`, `runs/em_map.png`),
+the BIST simulation of the final netlist (`runs/bist_final.rst`) and the
+integration notes (`doc/integration.rst`).
+
 ## RTL freeze
 
 RTL freeze is declared at commit ab0a302. Its last two changes were
