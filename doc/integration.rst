@@ -19,13 +19,12 @@ specified in *Bhaktapur-EQ ports and registers* and its design in the
 
 The figures below are from run r22, the layout of the RTL of commit
 2442f2b taken through the ECO stage, and from the sign-off of r22, the
-whole sign-off run on its final database. The closing layout is run
-r22b, which is r22 with the ECO stage run a second time on its own
-result (one SRAM input buffered and two nets routed again), and the
-sign-off of r22b gives the state of section 9. Each measured figure
-names the run that made it. The sign-off of r22b gives ``SIGNOFF
-OPEN``, so the block is not signed off. Six spacing faults on Metal4
-and Metal5 at one place beside ``param_ram`` are still open (section 9).
+whole sign-off run on its final database, unless they name run r23.
+The closing layout is run r23: the same RTL laid out by ``make signoff``
+from an empty build folder on the flow whose ECO draws the clock trunk
+wires as obstructions while it routes. Up to the ECO, r23 repeats r22
+figure for figure. Its sign-off, so23b, gives ``SIGNOFF PASS`` (section
+9). Each measured figure names the run that made it.
 
 1.1 Outline and orientation
 ---------------------------
@@ -415,48 +414,39 @@ by 1.12 and 0.88. The SDC of each mode refers its port budgets to a
 register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
-and supply pin. The views kept in ``views/`` are those of run r22b, and the sign-off of
-r22b found the committed abstract, timing models and pin table equal to
-those that ``make views`` wrote from its final layout. The figures of
-sections 3.1 and 4 are taken from the models of r22, which are the same
-as those of r22b line for line.
+and supply pin. The views kept in ``views/`` are those of run r23, and the
+sign-off so23b found the committed abstract, timing models and pin table
+equal to those that ``make views`` wrote from its final layout. The
+figures of sections 3.1 and 4 were taken from the models of r22. They
+were not read again from r23's models, which differ from r22b's in 8 to
+13 entries per corner (pin capacitances and constraint values, by a few
+per cent, for example ``clk_fe`` 0.1343 pF against 0.1312 pF at the
+fast corner).
 
 9 Open items
 ============
 
-The final layout of run r22b is its routed database taken through the
+The final layout of run r23 is its routed database taken through the
 ECO stage twice, which repaired hold, slew and capacitance on the
-extracted parasitics, and then through the final stage. Its sign-off,
-the whole ``make signoff`` of that layout, ends with ``SIGNOFF OPEN bhaktapur_eq (not signed off): 28 passed; open: routing, drc``,
-and the block is not signed off. Those checks that pass include setup
-and hold in every mode and corner (worst setup +0.075 ns at the slow
-corner, worst hold +0.00045 ns at the fast corner), slew, capacitance
-and fanout at every corner, clocks, antennas, LVS, the grid, IR drop,
-power and the rebuilt views. The project's own checks in the same run
-(floorplan, clock tree, four-state reset simulation, shift simulation of
-every chain, electromigration and views) all pass on the final layout.
-The checks that fail or are open are listed below.
+extracted parasitics, and then through the final stage. Its sign-off
+so23b, ``make signoff SIGNOFF_ARGS=--record THREADS=11`` at commit
+30a006f on that layout, ends with ``SIGNOFF PASS bhaktapur_eq: 30
+passed``: setup and hold in every mode and corner (worst setup
++0.074 ns at the slow corner, worst hold +0.0003 ns at the fast corner),
+slew, capacitance and fanout at every corner, clocks, antennas, routing,
+DRC, LVS, the grid, IR drop, power and the rebuilt views. The project's
+own checks in the same run (floorplan, clock tree, four-state reset
+simulation, shift simulation of every chain, electromigration and
+views) all pass on the final layout. The BIST simulation with extracted
+delays (``make bist-final``) passed at the slow and fast corners, clean
+and with one stuck bit, on the final netlist of r23.
 
-=============================  ==================================================
-Check                          Sign-off of r22b
-=============================  ==================================================
-routing (open)                 6 spacing faults at one place, 5 on Metal4
-                               between ``clknet_6_18__leaf_clk_core_regs``
-                               and ``u_sample_bank/tr_rdata_next[2]`` near
-                               (796.1, 785.4) um and 1 on Metal5 between
-                               ``clknet_6_19__leaf_clk_core_regs`` and a
-                               ``param_ram`` net at (797.5, 791.4) um
-DRC (open)                     the same place, 4 markers of M4.b and 2 of M5.b
-                               (Metal4 and Metal5 space of 0.21 um)
-=============================  ==================================================
+What the chip team should still know:
 
-Both signal nets were routed again by the ECO, which holds the clock
-wires fixed while it routes, and the router kept its spacing from the
-double-width trunk wire as from a wire of the default width. The ECO now
-draws the trunk wires as obstructions while it routes. A trial of that
-step on r22b's database cleared the six faults in the sign-off's routing
-check, but the layout has not been built again with it. The BIST
-simulation with extracted delays (``make bist-final``) passed at the
-slow and fast corners, clean and with one stuck bit, on the final
-netlist of r22b. The TopMetal2 density over
-the block (section 2.3) is not checked by the block's DRC deck.
+- Hold at the fast corner is met by 0.3 ps inside the block. The
+  block's ECO mends hold to zero and keeps no margin beyond it.
+- The supply EM check passes at 58.5% of its 60% limit on Metal1 VSS
+  rails beside the sample macros (section 7).
+- The TopMetal2 density over the block (section 2.3) is not checked by
+  the block's DRC deck; the SRAMs are the kit's black boxes in DRC and
+  LVS.

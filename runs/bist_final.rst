@@ -21,8 +21,8 @@ into ``sample_ram[6]``. The stuck run makes bit 17 of word 200 of
 same burst.
 
 The final netlists simulated are those of run r18 (RTL of commit
-3c00045), of run r21 (RTL of commit d3efb88) and of run r22b (RTL of
-commit 2442f2b), each read where the flow
+3c00045), of run r21 (RTL of commit d3efb88) and of runs r22b and r23
+(RTL of commit 2442f2b), each read where the flow
 left it with the slow and fast extraction beside it. The runs made before
 a routed database existed are in section 4.
 
@@ -60,8 +60,30 @@ corners and its self-test passed:
    bist-final: PASS slow fast, clean and stuck-bit runs (1762 s)
    bist-final: PASS selftest, the stuck bit with a clean expectation failed (612 s)
 
+On r23's final database (the closing layout, made by ``make signoff``
+from an empty build folder; the final netlist of sign-off so23b),
+``make bist-final BIST_DESIGN=<r23 build>/pnr/9_final.odb``, run from a
+second checkout on that database, passed at both corners and its
+self-test passed:
+
+.. code-block:: text
+
+   delay_netlist: slow corner, 102201 instances (93922 gates, 8279 sequential, 15 SRAM and 0 register clocks shifted, 2 latches), 276579 IOPATH, 216612 INTERCONNECT (216553 with a delay), 55868 SETUP and 8260 RECOVERY entries read, 8968 output and 214671 input delays written, propagated clocks
+   BIST_FINAL slow clean: pin BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
+   BIST_FINAL slow clean: register BIST: test_bist_done 15239 to 15258 clk_core cycles after the request
+   BIST_FINAL slow clean: functional check: 256 of 256 words of sample_ram[6] as expected, 156 words taken
+   BIST_FINAL PASS slow clean
+   BIST_FINAL slow stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS slow stuck
+   BIST_FINAL fast clean: register BIST: test_bist_done 15241 to 15258 clk_core cycles after the request
+   BIST_FINAL PASS fast clean
+   BIST_FINAL fast stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS fast stuck
+   bist-final: PASS slow fast, clean and stuck-bit runs (1296 s)
+   bist-final: PASS selftest, the stuck bit with a clean expectation failed (400 s)
+
 The SDF session left 56 drivers without parasitics at each corner in
-r21 and in r22b (10 on r18), and they were not listed. ``test_bist_done`` rose 15,249 cycles
+r21, r22b and r23 (10 on r18), and they were not listed. ``test_bist_done`` rose 15,249 cycles
 after the pin request at both corners, as on r18.
 
 2 Results on run r18

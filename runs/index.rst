@@ -143,6 +143,20 @@ so22b  2442f2b      sign-off    +0.075     0.00       +0.000     n/a       6    
                     (32)
 t22    2442f2b      routing     n/a        n/a        n/a        n/a       0        n/r       n/r
                     trial (33)
+s23    2442f2b      synthesis   n/a        n/a        n/a        n/a       n/a      77,443    n/r
+                    (34)
+g23    2442f2b      global      -0.100     -1.01      -0.028     0         n/a      n/r       n/r
+                    route (27)
+r23    2442f2b      detailed    +0.059     0.00       -0.041     0         0        n/r       n/r
+                    route
+e23    2442f2b      ECO (35)    +0.059     0.00       +0.003     n/a       0        n/r       n/r
+e23b   2442f2b      ECO (35)    +0.059     0.00       +0.003     n/a       0        n/r       n/r
+so23   2442f2b      sign-off    n/r        n/r        n/r        n/a       0        n/r       n/r
+                    (36)
+so23b  2442f2b      sign-off    +0.074     0.00       +0.000     n/a       0        102,186   1.417
+                    (37)
+rel23  2442f2b      release     +0.074     0.00       +0.000     n/a       0        102,186   1.417
+                    (38)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -247,6 +261,23 @@ Notes to the table:
 - (33) the trunk wires drawn as obstructions and two nets routed again on
   a copy of e22b's database, by a script outside the flow; DRC is the
   sign-off's routing check alone (``route_r22.rst``, section 10).
+- (34) ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean
+  clone of commit 224d4ba with an empty build folder: synthesis to GDS on
+  the flow of commit c2dac48 (``route_r23.rst``). Placement and clock
+  tree are those of p22 and c22 in every reported figure and are not
+  listed again.
+- (35) the ECO stage with the trunk wires drawn as obstructions during
+  its routes, run twice as in e22 and e22b, in the same ``make``.
+- (36) the first sign-off of r23, stopped before its DRC ended; it
+  failed on the committed views of r22b and on a pending row that
+  matched nothing, and its routing check passed every rule item; DRC is
+  that check's count.
+- (37) ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` at commit
+  30a006f on r23's build folder, no stage redone: SIGNOFF PASS, 30
+  passed; hold +0.0003 ns; DRC is the sign-off's count.
+- (38) ``signoff run --release`` at commit 30a006f on r23's build
+  folder, its own output folder: SIGNOFF PASS, 31 passed, the recorded
+  figures included.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -287,6 +318,9 @@ The runs that decided something have records of their own:
 - ``route_r22.rst``: runs s22 on, the rebuilt layout with global-route
   margins of 20%, the ECO's electrical repair on the extraction and its
   trials, and the sign-off runs of r22.
+- ``route_r23.rst``: run r23, the closing layout made by ``make
+  signoff`` from an empty build folder, and its sign-off so23b
+  (SIGNOFF PASS).
 - ``bist_final.rst``: the memory BIST simulation of ``make bist-final`` on
   r18's routed database, where a first run failed on an SDF written
   without wires, and the earlier runs on the synthesized, placed and

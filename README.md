@@ -7,43 +7,42 @@ the channel against a cochannel interferer, equalizes each burst with a
 16-lane sliding-window max-log-MAP trellis, and exchanges extrinsic LLRs with
 the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
-![Routed block, run r22b](runs/route.png)
+![Routed block, run r23](runs/route.png)
 
-**State: not signed off.** Run r22b is the current layout: the RTL of
-commit 2442f2b laid out from an empty build folder (placement p22, clock
-tree c22, global route g22 with repair margins of 20%, detailed route
-r22), then the ECO stage run twice, first on the routed database (e22)
-and then on its own result (e22b), which reads the pins over an electrical
-limit from the extraction and mends them at their drivers and SRAM pins
-(`runs/route_r22.rst`). The sign-off run so22b is `make signoff
-SIGNOFF_ARGS=--record THREADS=11` at commit bde9714 on that layout,
-with one step carried over by hand: the first ECO run is that of commit
-fc2c680, since commit 8a1e0db changed only its file names for the second
-run, and its signature was renewed without running it again. The
-figures below are from so22b unless named.
+**Release 1.0: signed off.** Run r23 is the closing layout: the RTL of
+commit 2442f2b laid out by `make signoff THREADS=11
+SIGNOFF_ARGS=--record` in a clean clone of commit 224d4ba with an empty
+build folder (synthesis, placement, clock tree, global route, detailed
+route, the ECO stage twice, final stage, GDS and views in 2 h 32 min),
+on the flow whose ECO draws the clock trunk wires as obstructions while
+it routes (`runs/route_r23.rst`). That run's first sign-off failed only
+on the project's files: the committed views were those of the earlier
+layout, and a pending row for routing matched nothing. Commit 30a006f
+takes in r23's views and empties the pending list, and the sign-off run
+so23b, `make signoff THREADS=11 SIGNOFF_ARGS=--record` at commit 30a006f
+on the same build folder (no stage redone, since every stage's input
+signature was unchanged), gives
 
-The verdict is `SIGNOFF OPEN bhaktapur_eq (not signed off): 28 passed; open: routing, drc`. Setup and hold are met in every mode
-and corner (setup +0.075 ns at the slow corner, hold +0.00045 ns at the fast
-corner), and slew, capacitance and fanout are within their limits at
-every corner. Routing and DRC are open on one cause: at two places
-beside `param_ram`, a signal wire that the ECO routed again lies 0.18 um
-from a clock trunk wire of double width, against 0.21 um (4 M4.b and 2
-M5.b markers). The ECO holds the clock wires FIXED while it routes, and
-the router spaced the new wires as from a wire of the default width.
-Commit c2dac48 draws the trunk wires as obstructions while the ECO
-routes; on a copy of r22b's database that step cleared all six markers
-in the sign-off's routing check (trial t22), but the layout has not been
-built again with it. Everything else passes, and the project's own checks pass on the same
-layout: floorplan, clock tree (insertion 2.628 ns, skew 0.476 ns, 421
-trunk nets with the rule), scan shift through all eight chains of the
-final netlist, the four-state reset check, supply EM (58.5% of its
-limit) and the views check.
+`SIGNOFF PASS bhaktapur_eq: 30 passed; not applicable: frozen, levels, faults, record`
 
-Release 1.0 has not been made, because routing and DRC are open. The
-hand-off of r22b is in place: the abstract and timing models in
-`views/` (`make views` builds the GDS, netlists, SPEF and SDC beside
-them), the IR and current maps (`runs/ir_map.png`, `runs/em_map.png`),
-the BIST simulation of the final netlist (`runs/bist_final.rst`) and the
+in modes func, shift and bist at the slow, typical and fast corners. The
+project's own checks pass in the same run: floorplan, clock tree
+(insertion 2.628 ns, skew 0.476 ns, 421 of 421 trunk nets at twice width
+and spacing), scan shift through all eight chains of the final netlist,
+the four-state reset check, supply EM (58.5% of its limit) and the views
+check. `signoff run signoff/bhaktapur_eq.toml --release` on the same
+build folder at commit 30a006f (its own output folder, 11 threads)
+gives `SIGNOFF PASS bhaktapur_eq: 31 passed; not applicable: frozen,
+levels, faults`, the recorded figures included. The release's DRC ran
+590 KLayout rules and left the kit's extra rules out for a block of over
+10,000 cells; so23b ran 862 rules, the extra rules included, with no
+marker. The figures below are from so23b unless named; later commits
+change only documents and run records.
+
+The hand-off is in place: the abstract and timing models in `views/`
+(`make views` builds the GDS, netlists, SPEF and SDC beside them), the
+IR and current maps (`runs/ir_map.png`, `runs/em_map.png`), the BIST
+simulation of the final netlist (`runs/bist_final.rst`) and the
 integration notes (`doc/integration.rst`).
 
 ## RTL freeze
@@ -155,82 +154,67 @@ Commit 2442f2b writes the determinant's segment boundaries as a flat
 vector parameter instead of an array parameter, which Icarus does not
 take (the four-state reset check stopped compiling). Yosys elaborates
 the whitening unit to the same RTLIL before and after, apart from
-source attributes. Runs r22 and r22b lay out this text.
+source attributes. Runs r22, r22b and r23 lay out this text.
 
 ## Targets
 
-The figures below come from run r22b (`runs/index.rst`,
-`runs/route_r22.rst`) on the RTL of commit 2442f2b: synthesis s22,
-placement p22, clock tree c22, global route g22, detailed route r22,
-the ECO runs e22 and e22b, and "sign-off so22b", `make signoff
-SIGNOFF_ARGS=--record THREADS=11` at commit bde9714. The figures
-of so22b are recorded in `runs/signoff.csv`. Setup is at the slow corner
-and hold at the fast corner unless named otherwise, on extracted
-parasitics.
+The figures below come from run r23 (`runs/index.rst`,
+`runs/route_r23.rst`) on the RTL of commit 2442f2b: `make signoff` from
+an empty build folder at commit 224d4ba (synthesis s23 to the ECO runs
+e23 and e23b) and "sign-off so23b", `make signoff SIGNOFF_ARGS=--record
+THREADS=11` at commit 30a006f on that build folder. The figures of so23b
+are recorded in `runs/signoff.csv`. Setup is at the slow corner and hold
+at the fast corner unless named otherwise, on extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,443 logic cells at synthesis, 8,258 registers; 102,184 placed cells in the final layout | run s22; sign-off so22b (size) |
-| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so22b, bench `workload` |
-| Bench, 17 runs | all pass | 17 of 17 | sign-off so22b |
-| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so22b |
-| Memory BIST, final netlist | clean run passes, stuck bit found | both pass at the slow and fast corners with extracted delays on r22b's final netlist (`BIST_RESULT` 0x0000 and 0x0020), and the self-test passes | `make bist-final` on r22b's final database (`runs/bist_final.rst`) |
-| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so22b |
-| Final netlist against RTL | proved or matched | 7 of 7 items; 1 of 28,203 compare points matched in 20,000 random cycles, the rest proved | sign-off so22b |
-| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so22b |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved to change no output | sign-off so22b, `make formal` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | sign-off so22b |
-| Utilization | 56% at synthesis | 56.0% at synthesis (run s11, datasheet section 12.1); 65.8% in the final layout, fill left out | sign-off so22b, `check_floorplan` |
-| Outline | 3:2 | 2,434.56 x 1,623.04 um, 3,951,388 um2 | sign-off so22b (goals) |
-| Setup | 0 | met in every mode and corner: +0.075 ns at the slow corner in func and bist, +2.67 ns in shift; recovery met | sign-off so22b |
-| Hold, fast corner | 0 | met in every mode: +0.00045 ns at the fast corner | sign-off so22b |
-| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3; port registers within 0.067 ns of their clock's mean arrival | sign-off so22b |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.628 ns, 0.476 ns at the register and SRAM clock pins | `check_clock` on the final database |
-| Clock slew | 0.150 ns at the typical corner | 0.080 ns | sign-off so22b |
-| Trunk rule | 2x width and spacing | 421 of 421 trunk nets | `check_clock` on the final database |
-| Routing | no overflow, no violation | global overflow 0 after 7 iterations; detailed route 0 after 8 passes and after both antenna rounds; the sign-off's routing check finds 6 spacing markers beside clock trunk wires after the ECO | runs g22, r22; sign-off so22b |
-| Antennas | none | none | sign-off so22b |
-| Slew, capacitance, fanout | Liberty limits | within every limit at every corner | sign-off so22b |
-| Power at the workload | none given | 80.9 mW (clock 34.5 mW, internal 59.2 mW, switching 21.7 mW) | sign-off so22b |
-| Static IR drop | 1.6% at peak power | 1.81 mV on VDD (0.15%), 7.98 mV on VSS (0.67%) | sign-off so22b, `make maps` (`runs/ir_map.png`) |
-| Electromigration | 60% of LEF limit at 1.25x | worst 58.5% of the limit, a Metal1 VSS rail at x 623 um, y 238 um, beside the sample_ram 0/1 channel; vias at most 18.0% | `make em`, `make maps` on sign-off so22b (`runs/em_map.png`) |
-| DRC | clean | 6 markers, 4 of M4.b and 2 of M5.b (Metal4 and Metal5 space), at the two places of the routing row; the rest of the kit's deck clean (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so22b |
-| LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off so22b |
-| Scan | 8 chains within 10% | 8 chains of 1,032 and 1,033 flops, 0.1% apart; shift simulation through all 8 chains of the final netlist passes | `check_floorplan`, `make scan-sim-final` in so22b |
-| No control output unknown after reset | four-state RTL simulation | passes | `make fourstate` in so22b |
+| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,443 logic cells at synthesis, 8,258 registers; 102,186 placed cells in the final layout | sign-off so23b (size) |
+| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so23b, bench `workload` |
+| Bench, 17 runs | all pass | 17 of 17 | sign-off so23b |
+| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so23b |
+| Memory BIST, final netlist | clean run passes, stuck bit found | both pass at the slow and fast corners with extracted delays on r23's final netlist (`BIST_RESULT` 0x0000 and 0x0020), and the self-test passes | `make bist-final` on r23's final database (`runs/bist_final.rst`) |
+| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so23b |
+| Final netlist against RTL | proved or matched | 7 of 7 items; 1 of 28,203 compare points (`u_chest.u_whiten.training_q[15]`) matched in 64 random runs of 20,000 cycles, the rest proved | sign-off so23b |
+| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so23b |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved to change no output | sign-off so23b, `make formal` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | sign-off so23b |
+| Utilization | 56% at synthesis | 56.0% at synthesis (run s11, datasheet section 12.1); 65.8% in the final layout, fill left out | sign-off so23b, `check_floorplan` |
+| Outline | 3:2 | 2,434.56 x 1,623.04 um, 3,951,388 um2 | sign-off so23b (goals) |
+| Setup | 0 | met in every mode and corner: +0.074 ns at the slow corner in func and bist, +2.67 ns in shift; recovery met | sign-off so23b |
+| Hold, fast corner | 0 | met in every mode: +0.0003 ns at the fast corner | sign-off so23b |
+| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3; port registers within 0.067 ns of their clock's mean arrival | sign-off so23b |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.628 ns, 0.476 ns at the register and SRAM clock pins | `check_clock` on the final database in so23b |
+| Clock slew | 0.150 ns at the typical corner | 0.080 ns | sign-off so23b |
+| Trunk rule | 2x width and spacing | 421 of 421 trunk nets | `check_clock` on the final database in so23b |
+| Routing | no overflow, no violation | global overflow 0; detailed route 0 after 8 passes and after both antenna rounds; ECO routes 0; the sign-off's routing check finds none | runs g23, r23, e23, e23b; sign-off so23b |
+| Antennas | none | none | sign-off so23b |
+| Slew, capacitance, fanout | Liberty limits | within every limit at every corner | sign-off so23b |
+| Power at the workload | none given | 80.9 mW (clock 34.5 mW, internal 59.2 mW, switching 21.7 mW) | sign-off so23b |
+| Static IR drop | 1.6% at peak power | 1.81 mV on VDD (0.15%), 7.98 mV on VSS (0.67%) | sign-off so23b, `make maps` (`runs/ir_map.png`) |
+| Electromigration | 60% of LEF limit at 1.25x | worst 58.5% of the limit, a Metal1 VSS rail at x 623 um, y 238 um, beside the sample_ram 0/1 channel; vias at most 18.0% | `make em`, `make maps` in so23b (`runs/em_map.png`) |
+| DRC | clean | clean (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so23b |
+| LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off so23b |
+| Scan | 8 chains within 10% | 8 chains of 1,032 and 1,033 flops, 0.1% apart; shift simulation through all 8 chains of the final netlist passes | `check_floorplan`, `make scan-sim-final` in so23b |
+| No control output unknown after reset | four-state RTL simulation | passes | `make fourstate` in so23b |
 
 ## Open items
 
-Each open sign-off item stands in `signoff/pending` with its figure.
+No sign-off item is open, and `signoff/pending` has been removed. What
+remains to know:
 
-- Routing and DRC: 6 spacing markers (4 on Metal4, 2 on Metal5) at two
-  places beside `param_ram`, between the clock trunk nets
-  `clknet_6_18__leaf_clk_core_regs` and `clknet_6_19__leaf_clk_core_regs`
-  and two signal nets that the first ECO run routed again. The signal
-  wire stands 0.18 um from the trunk's 0.4 um wire, against 0.21 um. The
-  ECO holds every clock wire FIXED during its routes, so that the router
-  leaves it alone, and the router spaced the new wires as from a wire of
-  the default width. The ECO's own count of the router's markers stayed
-  at 0. Commit c2dac48 draws the trunk wires on Metal3 to Metal5 as
-  obstructions of their own size while the ECO routes. Trial t22, that
-  step with the ECO's commands on a copy of r22b's database, cleared the
-  six markers in the sign-off's routing check with no new one; DRC and
-  timing were not run on it, and the stage has not run with it
-  (`runs/route_r22.rst`, sections 7 and 10).
-- Hold at the fast corner is met by 0.00045 ns only. The ECO mends the
+- Hold at the fast corner is met by 0.0003 ns only. The ECO mends the
   endpoints that miss hold on its extraction with delay cells and keeps
   no margin beyond them.
 - The supply EM check passes at 58.5% of its 60% limit, on Metal1 VSS
   rails that run 2 um from a sample macro's edge and are fed from one
   end only (`doc/spec/power.rst`). The power grid script was not
   changed.
-- The first ECO run of so22b was carried over from commit fc2c680 (see
-  the state above). A `make signoff` from an empty build folder at the
-  current commit has not been run.
+- The timing figures of the integration notes' sections 3.1 and 4 were
+  read from the models of r22, not again from those of r23.
 - The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
-  in every sign-off since (r14, so18, so21, so22, so22b). The sign-off
+  in every sign-off since (r14, so18, so21, so22, so22b, so23b). The sign-off
   command refuses a second run on an output folder in use, and r12's two
   runs had folders of their own, so a shared folder was not the cause;
   the cause is unexplained.
@@ -279,7 +263,7 @@ which is the project's sign-off.
 | `tests/cases/` | the bench's case files, written by `model/make_cases.py`, and the checks' bad inputs |
 | `constraints/` | SDC per mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS synthesis settings, the Tcl stages after synthesis and the own checks |
-| `signoff/` | sign-off configuration, the locked limits, open items (`pending`) |
+| `signoff/` | sign-off configuration and the locked limits; open items would stand in `pending`, which is empty and removed |
 | `doc/` | datasheet, interface, integration notes, design review |
 | `views/` | abstract LEF and Liberty of the last full layout, written by `make views` and compared with the rebuilt ones by sign-off |
 | `runs/` | run table and records |
