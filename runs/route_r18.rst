@@ -111,9 +111,9 @@ The misses are the whitening determinant (``u_chest/u_whiten/det[52]``
 to ``det[57]``, -0.76 to -0.81 ns): from ``product[1]`` through the
 28-bit low half of the carry-select adder, about 40 gates of ripple
 carry as ABC maps it, 7.7 ns of logic. Sizing can't recover that, so the
-adder is split further in the RTL (``README``, RTL freeze). Detailed
-route r18 was started on g18 to judge the router with the trunk rule off
-Metal2.
+adder is split further in the RTL (*Bhaktapur-EQ change history*,
+section 2.4). Detailed route r18 was started on g18 to judge the router
+with the trunk rule off Metal2.
 
 5 Detailed route r18
 ====================

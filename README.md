@@ -45,116 +45,7 @@ IR and current maps (`runs/ir_map.png`, `runs/em_map.png`), the BIST
 simulation of the final netlist (`runs/bist_final.rst`) and the
 integration notes (`doc/integration.rst`).
 
-## RTL freeze
-
-RTL freeze is declared at commit ab0a302. Its last two changes were
-called for by failing runs: the BIST compare registers of the two SRAM
-wrappers on gated clocks get a reset (the register-started BIST failed
-at gate level), and two trellis assertions wait for reset (they fired
-before reset in a simulation with random start values). The
-synthesis script keeps register arrays word by word, so that the
-comparison with the RTL pairs the right registers. `make ci` runs the
-coverage check. Later RTL changes need a reason from a report, a review or
-a failing test.
-
-One change has been made since, at commit 209d05e: the trellis's tap
-rotation registers the sum before the multiply by 181. The sign-off of
-run r12e missed setup by 1.047 ns at the slow corner on that path (36
-cells and 7.63 ns of logic in the 8.33 ns period; 86 of the 109 endpoints
-that missed in the flow's report). The pass length is unchanged (the lane
-table first reads the rotated taps four cycles after the last is
-written). On the new RTL the bench passes 17 of 17, coverage is 99.7% of
-lines and 99.0% of branches, and mutants are caught 29 of 30 and 17 of 20
-(`signoff --only bench,coverage,mutants`). Run r14 laid it out: 76,868
-logic cells at synthesis (trellis 52,170), and in its sign-off the bench
-passed on the synthesized and final netlists (24 of 24), the final
-netlist was proved equal to the synthesized one, and the comparison with
-the RTL passed. Runs r12 and r13 are of the RTL of ab0a302.
-
-A second change follows run r14, at commits e5e6f0c and 290f5bb: each
-sample SRAM's output is held in a pin register (`dout_q`) in its wrapper,
-and the sample bank selects among the eight registered words in the next
-cycle. The sign-off of r14 missed setup by 5.611 ns at the slow corner from
-`sample_ram[4]` into `fr_rdata[45]`, where the access, the eight-way select
-and up to 1.2 mm of wire along the sample column shared one cycle. Sample
-read data is now valid three cycles after the read (datasheet, section
-2.3), and the trellis, whitening and estimator are retimed to it. The BIST
-compare reads the pin register. The pass length is unchanged. On this RTL
-the bench passes 17 of 17 at 9,067 cycles a pass (`signoff --only bench`),
-and `make synth` gives 76,861 cells, with 613 flip-flops in the sample bank
-(416 of them new). Coverage, mutants and the layout were not run on that
-RTL.
-
-A third change, at commit 4c93481, gives the parameter and forward SRAMs
-pin registers too. The timing of r14 before its ECO, at the slow corner,
-missed setup by 3.342 ns from `u_param_bank/param_ram/u_macro/A_DOUT` into
-the BIST byte compare (`param_ram/bist_mismatch`), which read the raw macro
-output, and by 0.457 ns on 26 endpoints (0.90 ns on 192 after the ECO)
-from `forward_ram[1]` on the south edge into `u_trellis/alpha_buffer`
-beside `forward_ram[0]`, 1.3 to 1.4 mm away, through the select between
-the two macros in the access cycle. The 64x64 wrapper's pin register is now
-the parameter bank's read register, so parameter reads still take two
-cycles. The row buffer selects between the forward pin registers a cycle
-later, and the second word of each 8PSK pair is read one slot earlier, so
-the pass length is unchanged (datasheet, sections 2.3 and 7.6). Every BIST
-compare reads a pin register, and its fault bit arrives five cycles after
-the check. The floorplan places and fixes all 576 pin registers, and the
-floorplan check's rule `macro_read` holds every `A_DOUT` net of the
-sample, parameter and forward macros to one register load within 50 um.
-On this RTL the bench passes 17 of 17 at 9,067 cycles a pass, also when
-built with assertions, and `make synth` gives 76,922 cells and 8,258
-flip-flops (trellis 4,708, parameter bank 88). `make place` passes every
-floorplan rule, with the worst of the 576 nets at 17.9 um. On the placed
-design (`make timing`: slow corner, estimated parasitics, ideal clocks)
-setup is met in every mode (WNS +0.015 ns), the new `A_DOUT` paths into
-their pin registers have +2.33 ns and the paths into `alpha_buffer`
-+3.54 ns. The LLR macros' `A_DOUT` nets still drive two registers each
-(+0.31 ns) and stay outside the rule (design review, finding 28). Clock
-tree, routing and sign-off have not been run on this RTL.
-
-The sign-off's checks of bench, coverage and mutants ran on this RTL as run
-v16, at commit bf3335d (datasheet, section 14.10). The bench passes 17 of 17
-at 9,067 cycles a pass, coverage is 99.7% of lines and 99.0% of branches,
-and mutants are caught 29 of 30 and 20 of 20. The survivor, the BIST
-controller's clock gate held open, changes no output of the block by the
-proof of `make formal`. Two of the three that survived before now fail the
-bench through new checks: the macro models check the enable rule around
-`A_BIST_EN`, and the workload run checks the cycles of estimation and
-whitening against the model (design review, findings 29 and 30). The unit
-benches are retimed to the pin registers and pass 12 of 12 (`make unit`).
-
-A fourth change, at commit d3efb88, shortens the carry chains of the
-whitening's sums. Global-route run g18 (calibrated wire RC, slow corner)
-missed setup by up to 0.815 ns at `det[52]` to `det[57]` (TNS -9.58 ns),
-from `product[1]` through the 28-bit low half of the determinant sum and
-the select of its upper half, with 7.7 ns of logic. `r22[27]` missed by
-0.15 ns on placement parasitics through a chain of the same kind. The
-determinant sum is now six carry-select segments of 8 to 12 bits, and the
-r11, r22, x and y sums have two halves each. The segment sums are declared
-keep, because ABC's area script otherwise folds the selects back into one
-ripple chain. Function, cycles and register names are unchanged, and
-Yosys proves the new whitening unit equal to the old one. The table below
-gives the arrival at the worst endpoint of the synthesized netlist at the
-slow corner, with ideal clocks and no wires.
-
-| endpoints          | before   | after    |
-|--------------------|----------|----------|
-| `det`              | 5.93 ns  | 4.49 ns  |
-| `r22`              | 5.29 ns  | 3.81 ns  |
-| `acc_x`, `acc_y`   | 5.44 ns  | 4.18 ns  |
-
-`make synth` gives 77,443 cells, 429 more in the estimator and whitening.
-On this RTL the bench passes 17 of 17 at 9,067 cycles a pass, coverage is
-99.7% of lines and 99.0% of branches, mutants are caught 29 of 30 and 20 of
-20, and the unit benches pass 12 of 12. The `skid_data` and `weight_flat`
-endpoints near zero in g18 have no long carry chain and are unchanged.
-Run r21 lays out this RTL, and setup is met in its sign-off.
-
-Commit 2442f2b writes the determinant's segment boundaries as a flat
-vector parameter instead of an array parameter, which Icarus does not
-take (the four-state reset check stopped compiling). Yosys elaborates
-the whitening unit to the same RTLIL before and after, apart from
-source attributes. Runs r22, r22b and r23 lay out this text.
+The RTL freeze at commit ab0a302 and every RTL change since are described in the *Bhaktapur-EQ change history*.
 
 ## Targets
 
@@ -264,6 +155,6 @@ which is the project's sign-off.
 | `constraints/` | SDC per mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS synthesis settings, the Tcl stages after synthesis and the own checks |
 | `signoff/` | sign-off configuration and the locked limits; open items would stand in `pending`, which is empty and removed |
-| `doc/` | datasheet, interface, integration notes, design review |
+| `doc/` | datasheet, interface, integration notes, design review, change history |
 | `views/` | abstract LEF and Liberty of the last full layout, written by `make views` and compared with the rebuilt ones by sign-off |
 | `runs/` | run table and records |
