@@ -25,8 +25,8 @@ on that RTL, where the change reached no port that the bench checked.
 Finding 31 comes from the setup report of global-route run g18.
 Each finding below gives its failing case, its severity, the fix taken into
 the datasheet, and the bench run, assertion or flow run that covers it. The
-status column says whether that test or run exists and passes at the commit
-named in the README.
+status column says whether that test or run exists and passes at release
+1.0, whose sign-off is so23b on layout r23.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -185,8 +185,10 @@ named in the README.
      - floorplan check on the placed design (rule ``macro_read``, broken
        once by the bad floorplan case); sample-bank setup paths in the
        closing sign-off
-     - placement and check in place; the check finds 337 of 384 nets too
-       long on run r14's layout
+     - passes in so23b. The rule holds all 576 ``A_DOUT`` nets of layout
+       r23 to one register load within 50 um, and setup is met (worst
+       +0.074 ns at the slow corner). Before the fix the check found 337 of
+       384 nets too long on run r14's layout.
    * - 18
      - the BIST byte compare still loads every ``A_DOUT`` bit, its slices do
        not fit the channel, and an access-cycle compare path remains in
@@ -197,7 +199,10 @@ named in the README.
        within the controller's drain
      - bench runs ``bist`` and ``bist_return`` with a stuck bit in each
        256x48 model (``+bist_fault``), on RTL and the final netlist
-     - passes on RTL; final netlist not yet run
+     - passes on RTL. In so23b both runs pass on the synthesized and final
+       netlists of r23 (gate-level bench 24 of 24), and
+       ``make bist-final`` finds the stuck bit of ``sample_ram[5]`` on r23's
+       final netlist at the slow and fast corners.
    * - 19
      - the unit sections count sample read data as valid two cycles after
        the read, where the pin register makes it three; a trellis retimed to
@@ -222,8 +227,9 @@ named in the README.
        edge for the inputs if the buffered wire does not fit
      - sign-off setup of the ``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN`` and
        ``A_REN`` pins of the sample macros on the next layout
-     - open: the worst of these paths on r14 ran through buffers that the
-       ECO added; the next layout shows what is left
+     - passes in so23b. Setup is met at every endpoint in every mode and
+       corner of layout r23, these pins included, with a worst slack of
+       +0.074 ns at the slow corner (func and bist).
    * - 21
      - the core reset reaches the sample column through size-1 and size-2
        buffers at 3.4 to 3.6 ns of slew (recovery -2.84 ns in func, -4.85 ns
@@ -234,7 +240,10 @@ named in the README.
        longer splits reset nets over the fanout limit only by their antenna
        diodes
      - sign-off recovery in func, bist and shift; bench run ``reset_core``
-     - open until the next sign-off
+     - passes in so23b. Recovery is met in func, bist and shift at every
+       corner of layout r23 (slack check 60 of 60 items), and ``reset_core``
+       passes on RTL and on both netlists. The recovery slack itself was not
+       recorded.
    * - 22
      - the ``param_ram`` BIST compare reads the raw ``A_DOUT`` in the access
        cycle (-2.95 ns on r14, a size-1 gate driving 0.4 pF), while the
@@ -248,8 +257,11 @@ named in the README.
      - bench run ``bist_return`` with a stuck bit in the 64x64 model
        (``+bist_fault``); floorplan check rule ``macro_read``; sign-off
        setup of the ``param_ram`` compare
-     - bench passes on RTL, also built with assertions; the floorplan check
-       passes on the placed design; sign-off not yet run
+     - passes in so23b. The bench passes on RTL (17 of 17) and on the
+       synthesized and final netlists of r23 (24 of 24), the rule holds all
+       576 ``A_DOUT`` nets of the final layout within 50 um, and setup is
+       met at every endpoint, the compare included (worst +0.074 ns at the
+       slow corner). The bench also passes on RTL built with assertions.
    * - 23
      - the backward recursion's read of ``forward_ram[1]`` selects between
        the two macros in the access cycle and registers the word beside
@@ -263,9 +275,11 @@ named in the README.
      - bench runs ``workload``, ``gmsk`` and ``two_slots`` with the
        row-buffer assertion; floorplan check rule ``macro_read``; sign-off
        setup of ``alpha_buffer``
-     - bench passes on RTL at 9,067 cycles a pass, also built with
-       assertions; the floorplan check passes on the placed design;
-       sign-off not yet run
+     - passes in so23b. The bench passes on RTL at 9,067 cycles a pass and
+       on both netlists of r23 (24 of 24), the rule holds all 576
+       ``A_DOUT`` nets of the final layout within 50 um, and setup is met at
+       every endpoint, ``alpha_buffer`` included (worst +0.074 ns at the
+       slow corner). The bench also passes on RTL built with assertions.
    * - 24
      - the committed unit benches of capture, front and trellis model the
        two-cycle sample read and fail at the pin-register RTL, while their
@@ -295,7 +309,10 @@ named in the README.
      - minor
      - measure again on the next layout and correct the datasheet
      - floorplan check (scan chains) and ``make synth`` cell counts
-     - open
+     - open. The sign-off so23b counts 8,258 flip-flops at synthesis and
+       eight scan chains of 1,032 and 1,033 on layout r23, but the
+       datasheet's sections 4.6, 10.6.2 and 11.2.3 still give the counts
+       from before the pin registers.
    * - 27
      - the row buffer takes word 3j + 1 of an 8PSK pair, and words 1 and 2
        of a GMSK step, at the end of the cycle before their first use; one
@@ -320,7 +337,9 @@ named in the README.
        other wrappers, and then hold these nets to the ``macro_read`` rule
      - floorplan check rule ``macro_read`` with the 512x32 macros included;
        sign-off setup from the LLR macros
-     - open
+     - open. The fix changes the RTL and waits for a base-layer release,
+       and release 1.0 keeps both loads on every ``A_DOUT`` bit of the LLR
+       macros.
    * - 29
      - ``param_req`` held high after its grant keeps ``A_MEN`` of
        ``param_ram`` high when ``A_BIST_EN`` rises, against the macro's
@@ -356,4 +375,7 @@ named in the README.
      - bench, coverage and mutants; slow-corner timing of the synthesized
        netlist (worst ``det`` path 5.93 ns before, 4.49 ns after, ideal
        clocks, no wires); sign-off setup on the next layout
-     - bench passes at 9,067 cycles a pass; layout not yet run
+     - passes in so23b. The bench passes at 9,067 cycles a pass, coverage
+       is 99.7% of lines and 99.0% of branches, mutants are caught 29 of 30
+       and 20 of 20, and setup is met at every endpoint of layout r23,
+       ``det`` included (worst +0.074 ns at the slow corner).
