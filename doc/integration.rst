@@ -127,8 +127,9 @@ density over the block.
 
 The three clocks are mutually asynchronous, and the block carries every
 signal between them through its own synchronizers. They are listed below
-with the clock insertion of the timing models of run r22, from the clock
-pin to the block's registers, at the slow and the fast corner.
+with the clock insertion from the clock pin to the block's registers at
+the slow and the fast corner, as given by the timing models of release
+1.0, which run r23 wrote (section 8).
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
@@ -141,11 +142,13 @@ Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, f
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
-``clk_core`` at its pin. On the final database of run r22 the project's
-clock check (slow corner, wire loads estimated from placement) finds an
-insertion of at most 2.628 ns and a skew of 0.476 ns over the 7,768 core
-sinks, against the specification's 3.0 ns and 0.6 ns. The worst clock slew
-in the sign-off of r22 is 79.9 ps against 150 ps. The duty cycle is not
+``clk_core`` at its pin. In the sign-off so23b the project's clock check
+on the final database of run r23 (slow corner, wire loads estimated from
+placement) finds an insertion of at most 2.628 ns and a skew of 0.476 ns
+over the core sinks, against the specification's 3.0 ns and 0.6 ns. The
+sinks were counted in run r22 (7,768), whose synthesis, placement and
+clock tree r23 repeats figure for figure. The worst clock slew in so23b
+is 79.9 ps against 150 ps. The duty cycle is not
 constrained beyond the kit's minimum pulse widths, which sign-off checks.
 In scan shift the tester drives all three clock pins from one clock of
 25 MHz (section 6.1).
@@ -217,9 +220,11 @@ checked with a budget of 0 ns on every input and output.
 The budgets count from the mean clock arrival at the port registers, so
 those registers must be clocked close to their mean. Their largest offset
 from the mean in the sign-off of r22 (slow corner, mode ``func``) is
-listed below. The arrivals
-include the delay of the driver on each clock pin, which the timing models
-leave to the chip.
+listed below. The arrivals include the delay of the driver on each clock
+pin, which the timing models leave to the chip. The sign-off so23b of
+release 1.0 finds every port register within 0.067 ns of its clock's
+mean arrival, as r22 did, but its means and offsets by clock were not
+recorded.
 
 ============  ==============  ============  ==============  ==========
 Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
@@ -230,16 +235,17 @@ Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. Their figures for run r22 are summarized below, setup and
-clock to output at the slow corner, hold and the fastest clock to output at
-the fast corner, all at the pin and with a 10 fF load.
+at each corner. The figures of the release 1.0 models, written by run r23
+and kept in ``views/``, are summarized below. Setup and clock to output
+are at the slow corner, hold and the fastest clock to output at the fast
+corner, all at the pin and with a 10 fF load.
 
 =========================  ==============  ==============  ======================
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
 ``fe_*``                   4.59            -0.05           1.09 to 3.03
-``dec_*``                  1.43            0.59            0.99 to 3.15
+``dec_*``                  1.43            0.59            0.98 to 3.15
 ``apb_*``                  2.47            -0.07           0.34 to 0.97
 ``test_scan_in``           0.49            0.53            (input)
 ``test_scan_out``,         (output)        (output)        1.04 to 3.21
@@ -249,6 +255,14 @@ Ports                      Setup, slow     Hold, fast      Clock to output
 The ``dec_*`` inputs thus leave the chip 8.33 - 1.43 - 0.25 = 6.65 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
 outputs are valid at most 3.15 ns after the edge at the pin.
+
+``python3 flow/model_figures.py views`` prints the figures of this table
+and the insertion of section 3.1 from the committed models. These
+figures were earlier read from the models of run r22. Against them only
+the fastest ``dec_*`` clock to output changes at two decimals, from
+0.99 ns to 0.98 ns (0.9851 ns in the models of r22b, 0.9849 ns in those
+of r23). No figure of either table moves by more than 1% from the
+models of r22b.
 
 5 Decoder streams
 =================
@@ -417,11 +431,10 @@ netlists and the three SDC files agree on every port, direction, bus width
 and supply pin. The views kept in ``views/`` are those of run r23, and the
 sign-off so23b found the committed abstract, timing models and pin table
 equal to those that ``make views`` wrote from its final layout. The
-figures of sections 3.1 and 4 were taken from the models of r22. They
-were not read again from r23's models, which differ from r22b's in 8 to
-13 entries per corner (pin capacitances and constraint values, by a few
-per cent, for example ``clk_fe`` 0.1343 pF against 0.1312 pF at the
-fast corner).
+model figures of sections 3.1 and 4 are read from these models of r23.
+They differ from the models of r22b in 8 to 13 entries per corner, in
+pin capacitances and constraint values by a few per cent (for example
+``clk_fe`` 0.1343 pF against 0.1312 pF at the fast corner).
 
 9 Open items
 ============

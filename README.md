@@ -100,8 +100,6 @@ remains to know:
   rails that run 2 um from a sample macro's edge and are fed from one
   end only (`doc/spec/power.rst`). The power grid script was not
   changed.
-- The timing figures of the integration notes' sections 3.1 and 4 were
-  read from the models of r22, not again from those of r23.
 - The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
