@@ -33,7 +33,7 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: global-route eco eco2 gds views check-views check-views-bad route-picture check-floorplan-final check-clock-final scan-sim-final em maps
+.PHONY: global-route eco eco2 grid-eco gds views check-views check-views-bad route-picture check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit unit-bad formal bench-checks cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean FORCE
 
@@ -84,6 +84,14 @@ $(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.o
 $(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
 $(eval $(call stage,eco2,flow/eco2.tcl,9_eco2.odb,$(BUILD_DIR)/9_eco.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
 $(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco2.odb flow/parasitics.tcl))
+$(eval $(call stage,grid_eco,flow/grid_eco.tcl,10_final.odb,$(BUILD_DIR)/9_final.odb flow/eco_check.tcl \
+                              flow/held_routes.tcl flow/extract.tcl flow/parasitics.tcl))
+
+# Release 1.0's final database is 9_final. Release 1.1 adds rail stacks to
+# it by metal only, and every later target reads that layout, 10_final.
+FINAL_STAGE ?= 10_final
+FINAL_ODB   := $(BUILD_DIR)/$(FINAL_STAGE).odb
+export FINAL_STAGE
 
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
 scan:         $(BUILD_DIR)/3_scan.odb
@@ -235,13 +243,13 @@ scan-sim: $(BUILD_DIR)/6_place.odb tb/scan/run.sh tb/scan/scan_tb.sv
 	tb/scan/run.sh --selftest $<
 
 # The same checks on the final layout
-check-floorplan-final: $(BUILD_DIR)/9_final.odb flow/check_floorplan.tcl
+check-floorplan-final: $(FINAL_ODB) flow/check_floorplan.tcl
 	CHECK_ODB=$< $(OPENROAD) flow/check_floorplan.tcl
 
-check-clock-final: $(BUILD_DIR)/9_final.odb flow/check_clock.tcl
+check-clock-final: $(FINAL_ODB) flow/check_clock.tcl
 	CHECK_ODB=$< $(OPENROAD) flow/check_clock.tcl
 
-scan-sim-final: $(BUILD_DIR)/9_final.odb tb/scan/run.sh tb/scan/scan_tb.sv
+scan-sim-final: $(FINAL_ODB) tb/scan/run.sh tb/scan/scan_tb.sv
 	tb/scan/run.sh $<
 	tb/scan/run.sh --selftest $<
 
@@ -259,7 +267,7 @@ picture: $(BUILD_DIR)/6_place.odb flow/picture.py
 # netlist, with BIST_DELAYS set to placement, loads or unit.
 .PHONY: bist-final
 
-BIST_DESIGN ?= $(BUILD_DIR)/9_final.odb
+BIST_DESIGN ?= $(FINAL_ODB)
 BIST_DELAYS ?= extracted
 
 # A design named on the command line is taken as it is, so that naming an
@@ -276,11 +284,15 @@ bist-final: $(if $(filter command line,$(origin BIST_DESIGN)),,$(BIST_DESIGN)) \
 # wire widths and via cuts from the routed DEF.
 .PHONY: em em-bad maps
 
-EM_DEF  ?= $(BUILD_DIR)/9_final.def
+EM_DEF  ?= $(BUILD_DIR)/$(FINAL_STAGE).def
 EM_CASE := tests/cases/em_bad
 
+# A run of rail must have a stack within one TopMetal1 pitch of each end
+# and between stacks (pdn.tcl).
+EM_STACK_PITCH := 37.8
+
 em: flow/check_em.py
-	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF)
+	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --stack-pitch $(EM_STACK_PITCH)
 
 maps: flow/power_maps.py flow/check_em.py
 	python3 flow/power_maps.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --out runs
@@ -290,7 +302,7 @@ maps: flow/power_maps.py flow/check_em.py
 # joined to nothing.
 em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CASE)/VSS.current.csv
 	rm -rf build/cases/em
-	for variant in within over empty layer garbled offgrid missing notap deadtap; do \
+	for variant in within over empty layer garbled offgrid missing notap deadtap fed unfed gap; do \
 	    mkdir -p build/cases/em/$$variant; \
 	    cp $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CASE)/VSS.current.csv build/cases/em/$$variant/; \
 	done
@@ -302,10 +314,19 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 	rm build/cases/em/missing/VSS.current.csv
 	sed -i '/^    - VDD + NET VDD/,/;$$/d' build/cases/em/notap/grid.def
 	sed -i 's/FIXED ( 60000 70000 )/FIXED ( 90000 70000 )/' build/cases/em/deadtap/grid.def
+	for variant in fed unfed gap; do \
+	    cp build/cases/em/within/VDD.current.csv build/cases/em/$$variant/; \
+	done
+	sed -i 's/^\( *NEW Metal1 0 + SHAPE STRIPE\) ( 20000 10000 ) \(via1_2_\S*\)$$/&\n\1 ( 55000 10000 ) \2\n\1 ( 90000 10000 ) \2/' \
+	    build/cases/em/fed/grid.def
+	sed -i 's/^\( *NEW TopMetal2 5000 + SHAPE STRIPE ( 0 70000 ) ( 100000 70000 )\)$$/&\n      NEW Metal1 0 + SHAPE STRIPE ( 20000 20000 ) via1_2_5000_440_1_12_410_410\n      NEW Metal1 0 + SHAPE STRIPE ( 55000 20000 ) via1_2_5000_440_1_12_410_410\n      NEW Metal1 0 + SHAPE STRIPE ( 90000 20000 ) via1_2_5000_440_1_12_410_410/' \
+	    build/cases/em/fed/grid.def build/cases/em/gap/grid.def
+	sed -i 's/^\( *NEW Metal1 0 + SHAPE STRIPE\) ( 20000 10000 ) \(via1_2_\S*\)$$/&\n\1 ( 90000 10000 ) \2/' \
+	    build/cases/em/gap/grid.def
 	python3 flow/check_em.py build/cases/em/within --def build/cases/em/within/grid.def > build/cases/em/within.log
 	grep -q "^PASS em:" build/cases/em/within.log
 	grep -q "^VDD  TopMetal2 *40.00 *50.00 *0.300 " build/cases/em/within.log
-	for case in "over|(2 over)" "empty|has no segments" "layer|unknown layer Metal9" "garbled|unparsed line" \
+	for case in "over|(3 over 45%, 2 over 60%)" "empty|has no segments" "layer|unknown layer Metal9" "garbled|unparsed line" \
 	            "offgrid|not on the grid" "missing|cannot read" "notap|net VDD has no supply pin" \
 	            "deadtap|VSS tap at (90.00, 70.00) on TopMetal2 carries no current"; do \
 	    variant=$${case%%|*}; \
@@ -314,6 +335,21 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 	        echo "check_em passed the $$variant case"; exit 1; \
 	    fi; \
 	    tail -1 build/cases/em/$$variant.log | grep -q "^FAIL em:" || { echo "check_em ended the $$variant case without a verdict"; exit 1; }; \
+	    grep -qF "$$expected" build/cases/em/$$variant.log || { echo "check_em missed the $$variant case"; exit 1; }; \
+	    tail -1 build/cases/em/$$variant.log; \
+	done
+	python3 flow/check_em.py build/cases/em/fed --def build/cases/em/fed/grid.def --stack-pitch 37.8 > build/cases/em/fed.log
+	tail -1 build/cases/em/fed.log | grep -q "^PASS feed: 2 rail runs fed at both ends"
+	for case in "unfed|VDD rail at y 10.00 from x 0.00 to 100.00 hangs 80.00 um beyond its east stack" \
+	            "unfed|VSS rail at y 20.00 from x 0.00 to 100.00 has no stack" \
+	            "gap|VDD rail at y 10.00 from x 0.00 to 100.00 has stacks 70.00 um apart"; do \
+	    variant=$${case%%|*}; \
+	    expected=$${case#*|}; \
+	    if python3 flow/check_em.py build/cases/em/$$variant --def build/cases/em/$$variant/grid.def \
+	           --stack-pitch 37.8 > build/cases/em/$$variant.log; then \
+	        echo "check_em passed the $$variant case"; exit 1; \
+	    fi; \
+	    tail -1 build/cases/em/$$variant.log | grep -q "^FAIL feed:" || { echo "check_em ended the $$variant case without a verdict"; exit 1; }; \
 	    grep -qF "$$expected" build/cases/em/$$variant.log || { echo "check_em missed the $$variant case"; exit 1; }; \
 	    tail -1 build/cases/em/$$variant.log; \
 	done
@@ -327,6 +363,7 @@ route:        $(BUILD_DIR)/9_route.odb
 eco:          $(BUILD_DIR)/9_eco.odb
 eco2:         $(BUILD_DIR)/9_eco2.odb
 final:        $(BUILD_DIR)/9_final.odb
+grid-eco:     $(BUILD_DIR)/10_final.odb
 
 # --------------------------------------------------------------------------
 # GDS
@@ -349,9 +386,9 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 
 # The SRAM LEFs also define BITKIT cells that no GDS holds and no instance
 # uses, so they may stay empty.
-$(BUILD_DIR)/bhaktapur_eq.gds: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/klayout.lyt
+$(BUILD_DIR)/bhaktapur_eq.gds: $(FINAL_ODB) $(BUILD_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=bhaktapur_eq \
-	    -rd in_def=$(BUILD_DIR)/9_final.def \
+	    -rd in_def=$(BUILD_DIR)/$(FINAL_STAGE).def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
 	    -rd seal_file="" \
 	    -rd out_file=$@ \
@@ -386,7 +423,7 @@ $(VIEWS_PORTS_SDC): constraints/ports.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	if grep -q driving_cell $@; then echo "views: a set_driving_cell in $< was left in"; exit 1; fi
 
-views: $(FINAL_DIR)/9_final.odb $(FINAL_DIR)/bhaktapur_eq.gds $(VIEWS_PORTS_SDC) \
+views: $(FINAL_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/bhaktapur_eq.gds $(VIEWS_PORTS_SDC) \
        flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/pin_table.py
 	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
 	$(OPENROAD) flow/views_abstract.tcl > $(BUILD_DIR)/logs/views_abstract.log 2>&1 || \

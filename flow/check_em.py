@@ -11,7 +11,8 @@ import re
 import sys
 
 POWER_SCALE    = 1.25
-LIMIT_FRACTION = 0.6
+LIMIT_FRACTION = 0.60
+TARGET_FRACTION = 0.45
 NETS           = ("VDD", "VSS")
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -151,6 +152,7 @@ class Grid:
         self.instances = []
         self.instance_index = {}
         self.taps = {}
+        self.rails = []
 
     def cells(self, box):
         for bx in range(box[0] // self.bucket, box[2] // self.bucket + 1):
@@ -306,7 +308,10 @@ def read_special_net(words, grid, technology, def_vias, where):
         layer = words[position]
         width = int(words[position + 1])
         position += 2
+        shape = None
         while position < len(words) and words[position] == "+" and words[position + 1] in ("SHAPE", "MASK"):
+            if words[position + 1] == "SHAPE":
+                shape = words[position + 2]
             position += 3
         if position < len(words) and words[position] == "+" and words[position + 1] == "STYLE":
             raise InputError("%s: net %s has an angled wire" % (where, net))
@@ -342,6 +347,8 @@ def read_special_net(words, grid, technology, def_vias, where):
                 raise InputError("%s: net %s has an angled wire" % (where, net))
             if y0 == y1:
                 grid.add_shape(net, layer, (min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+                if shape == "FOLLOWPIN":
+                    grid.rails.append((net, layer, min(x0, x1), y0 - half, max(x0, x1), y0 + half))
             else:
                 grid.add_shape(net, layer, (x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
 
@@ -545,7 +552,7 @@ def analyse(ir_folder, def_path, lef_paths, nets=NETS):
                 width = max(extent(box) for box in common)
             else:
                 width = min(extent(box) for box in shapes0 + shapes1)
-            limit = LIMIT_FRACTION * technology.limits.get(layer0, float("nan")) * 1e-3 * width / dbu
+            limit = technology.limits.get(layer0, float("nan")) * 1e-3 * width / dbu
             if not limit > 0:
                 raise InputError("%s: no DC current limit for %s" % (where, layer0))
             results.append((net, layer0, "wire", (x0 + x1) / 2, (y0 + y1) / 2, POWER_SCALE * current / limit))
@@ -556,7 +563,7 @@ def analyse(ir_folder, def_path, lef_paths, nets=NETS):
             for x, y, cuts, current in vias:
                 if current == 0.0:
                     continue
-                limit = LIMIT_FRACTION * technology.limits.get(cut_layer, float("nan")) * 1e-3
+                limit = technology.limits.get(cut_layer, float("nan")) * 1e-3
                 if not limit > 0:
                     raise InputError("%s: no DC current limit for %s" % (net, cut_layer))
                 results.append((net, cut_layer, "via", x / dbu, y / dbu, POWER_SCALE * current / cuts / limit))
@@ -587,25 +594,30 @@ def report_taps(grid):
     print()
 
 
-def report(technology, grid, results, pins, errors):
-    print("Supply current at %.2f times the analysed power, against %d%% of the LEF DC limit"
-          % (POWER_SCALE, round(LIMIT_FRACTION * 100)))
+def report(technology, grid, results, pins, errors, target):
+    print("Supply current at %.2f times the analysed power, as a share of the LEF DC limit;"
+          " the specification allows %d%%, and this check fails over %d%%"
+          % (POWER_SCALE, round(LIMIT_FRACTION * 100), round(target * 100)))
     print()
-    print("%-10s %-5s %9s %9s %6s   %s" % ("layer", "kind", "items", "worst", "over", "worst at (um)"))
+    print("%-10s %-5s %9s %9s %6s %6s   %s" % ("layer", "kind", "items", "worst", "> %d%%" % round(target * 100),
+                                             "> %d%%" % round(LIMIT_FRACTION * 100), "worst at (um)"))
     by_layer = {}
     for result in results:
         by_layer.setdefault(result[1], []).append(result)
     worst = None
-    over_total = 0
+    over_target = 0
+    over_limit = 0
     for layer in technology.layers:
         items = by_layer.get(layer)
         if not items:
             continue
         top = max(items, key=lambda result: result[5])
-        over = sum(1 for result in items if result[5] > 1.0)
-        over_total += over
-        print("%-10s %-5s %9d %8.1f%% %6d   %s %.2f %.2f"
-              % (layer, top[2], len(items), 100 * top[5], over, top[0], top[3], top[4]))
+        over = sum(1 for result in items if result[5] > target)
+        beyond = sum(1 for result in items if result[5] > LIMIT_FRACTION)
+        over_target += over
+        over_limit += beyond
+        print("%-10s %-5s %9d %8.1f%% %6d %6d   %s %.2f %.2f"
+              % (layer, top[2], len(items), 100 * top[5], over, beyond, top[0], top[3], top[4]))
         if worst is None or top[5] > worst[5]:
             worst = top
     for layer, (count, largest) in sorted(pins.items()):
@@ -621,12 +633,57 @@ def report(technology, grid, results, pins, errors):
     if worst is None:
         print("FAIL em: no grid segment or via was judged")
         return 1
-    verdict = "FAIL" if over_total else "PASS"
-    summary = "%s em: worst %.1f%% of limit on %s" % (verdict, 100 * worst[5], worst[1])
-    if over_total:
-        summary += " (%d over)" % over_total
+    verdict = "FAIL" if over_target else "PASS"
+    summary = "%s em: worst %.1f%% of the LEF limit on %s" % (verdict, 100 * worst[5], worst[1])
+    if over_target:
+        summary += " (%d over %d%%, %d over %d%%)" % (over_target, round(target * 100), over_limit,
+                                                    round(LIMIT_FRACTION * 100))
     print(summary)
-    return 1 if over_total else 0
+    return 1 if over_target else 0
+
+
+# --------------------------------------------------------------------------
+# Rail feed
+# --------------------------------------------------------------------------
+# Each run of follow-pin rail must have a via up from it within one stack
+# pitch of each of its ends, and no two of its vias may stand further
+# apart than the pitch, so that no stretch of rail hangs from one end.
+def check_feed(grid, nets, pitch_um):
+    dbu = grid.dbu
+    pitch = pitch_um * dbu
+    runs = 0
+    faults = []
+    worst_end = worst_gap = 0.0
+    for net, layer, x0, y0, x1, y1 in grid.rails:
+        if net not in nets:
+            continue
+        runs += 1
+        stacks = sorted(x for x, y, _, _ in grid.vias.get((net, "Via1"), []) if y0 <= y <= y1 and x0 <= x <= x1)
+        where = "%s rail at y %.2f from x %.2f to %.2f" % (net, (y0 + y1) / 2 / dbu, x0 / dbu, x1 / dbu)
+        if not stacks:
+            faults.append("%s has no stack" % where)
+            continue
+        ends = (stacks[0] - x0, x1 - stacks[-1])
+        gaps = [second - first for first, second in zip(stacks, stacks[1:])]
+        worst_end = max(worst_end, *ends)
+        worst_gap = max([worst_gap] + gaps)
+        if max(ends) > pitch:
+            faults.append("%s hangs %.2f um beyond its %s stack" % (where, max(ends) / dbu,
+                                                                   "west" if ends[0] > ends[1] else "east"))
+        elif gaps and max(gaps) > pitch:
+            faults.append("%s has stacks %.2f um apart" % (where, max(gaps) / dbu))
+    print("Rail feed: %d runs of follow-pin rail, stack pitch %.2f um" % (runs, pitch_um))
+    print("farthest rail end from a stack %.2f um, widest gap between stacks %.2f um" % (worst_end / dbu, worst_gap / dbu))
+    for fault in faults[:40]:
+        print("feed: %s" % fault)
+    if not runs:
+        print("FAIL feed: no follow-pin rail in the DEF")
+        return 1
+    if faults:
+        print("FAIL feed: %d of %d rail runs not fed at both ends" % (len(faults), runs))
+        return 1
+    print("PASS feed: %d rail runs fed at both ends" % runs)
+    return 0
 
 
 def main():
@@ -635,7 +692,13 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--lef", nargs="+", help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--nets", nargs="+", default=list(NETS))
+    parser.add_argument("--target", type=float, default=TARGET_FRACTION,
+                        help="largest share of the LEF DC limit that passes")
+    parser.add_argument("--stack-pitch", type=float, help="also check the rail feed against this stack pitch in um")
     args = parser.parse_args()
+    if not 0 < args.target <= LIMIT_FRACTION:
+        print("FAIL em: input: target %.2f is not within the specification's %.2f" % (args.target, LIMIT_FRACTION))
+        return 1
     try:
         technology, grid, results, pins, errors = analyse(args.ir, args.def_path, args.lef or default_lefs(), args.nets)
     except InputError as error:
@@ -644,7 +707,11 @@ def main():
     except (KeyError, IndexError, ValueError) as error:
         print("FAIL em: input: malformed DEF or LEF (%s %s)" % (type(error).__name__, error))
         return 1
-    return report(technology, grid, results, pins, errors)
+    status = report(technology, grid, results, pins, errors, args.target)
+    if args.stack_pitch is not None:
+        print()
+        status |= check_feed(grid, args.nets, args.stack_pitch)
+    return status
 
 
 if __name__ == "__main__":

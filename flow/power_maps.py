@@ -219,7 +219,8 @@ def main():
     write_png(path, picture(panels, top, "0 mV", "%.1f mV" % top))
     print("picture %s: worst drop %s" % (path, ", ".join("%s %.2f mV" % (net, drop.max()) for net, _, drop in drops)))
 
-    # EM ratio to the derated limit, wires and vias together
+    # EM as a share of the LEF limit, wires and vias together, on a scale
+    # that ends at the specification's limit
     panels = []
     for net in check_em.NETS:
         mine = [result for result in results if result[0] == net]
@@ -231,8 +232,9 @@ def main():
         ratio = np.array([100 * result[5] for result in mine])
         panels.append((net, raster(grid.die, args.width, x, y, ratio)))
     path = os.path.join(args.out, "em_map.png")
-    write_png(path, picture(panels, 100.0, "0%", "100%", ">100%"))
-    print("picture %s: worst %.1f%% of limit at %.2f times the analysed power"
+    limit = 100 * check_em.LIMIT_FRACTION
+    write_png(path, picture(panels, limit, "0%", "%.0f%%" % limit, ">%.0f%%" % limit))
+    print("picture %s: worst %.1f%% of the LEF limit at %.2f times the analysed power"
           % (path, max(100 * result[5] for result in results), check_em.POWER_SCALE))
     return 0
 

@@ -19,7 +19,7 @@ foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
     read_liberty $sram_dir/lib/${sram}_$sram_suffix.lib
 }
-read_db $final/9_final.odb
+read_db $final/$::env(FINAL_STAGE).odb
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
@@ -29,7 +29,7 @@ set block [ord::get_db_block]
 # corners' scaled copies (parasitics.tcl).
 file mkdir $views
 set spef $views/bhaktapur_eq_$corner.spef
-file copy -force $final/9_final$spef_suffix.spef $spef
+file copy -force $final/$::env(FINAL_STAGE)$spef_suffix.spef $spef
 read_spef $spef
 
 # --------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 set views $::env(VIEWS_DIR)
 set lef   $views/bhaktapur_eq.lef
 
-read_db $::env(FINAL_DIR)/9_final.odb
+read_db $::env(FINAL_DIR)/$::env(FINAL_STAGE).odb
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 file mkdir $views

@@ -13,11 +13,11 @@ foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
     read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 }
-read_db $final/9_final.odb
+read_db $final/$::env(FINAL_STAGE).odb
 
 # The port budgets refer to the register nearest the mean clock arrival,
 # which is found on the slow corner's extraction when the SDC is read.
-read_spef $final/9_final_slow.spef
+read_spef $final/$::env(FINAL_STAGE)_slow.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_sdc constraints/ports.sdc
