@@ -33,7 +33,7 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: global-route eco eco2 grid-eco gds views check-views check-views-bad route-picture check-floorplan-final check-clock-final scan-sim-final em maps
+.PHONY: global-route eco eco2 grid-eco gds views check-views check-views-bad route-picture channel-picture check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit unit-bad formal bench-checks cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean FORCE
 
@@ -398,9 +398,20 @@ $(BUILD_DIR)/bhaktapur_eq.gds: $(FINAL_ODB) $(BUILD_DIR)/klayout.lyt
 
 gds: $(BUILD_DIR)/bhaktapur_eq.gds
 
-# runs/route.png is written by flow/layout_picture.py from the GDS.
+# runs/route.png is written by flow/layout_picture.py from the GDS, and
+# runs/channel.png shows the west end of the sample channel between
+# sample_ram[0] and sample_ram[1], where the VSS rails at y 132.30 and
+# 238.14 um gained their stacks in release 1.1. CHANNEL_GDS and
+# CHANNEL_PNG may name release 1.0's GDS and another picture.
+CHANNEL     := 0 120 160 250
+CHANNEL_GDS ?= $(BUILD_DIR)/bhaktapur_eq.gds
+CHANNEL_PNG ?= runs/channel.png
+
 route-picture: $(BUILD_DIR)/bhaktapur_eq.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< runs/route.png 900
+
+channel-picture: $(CHANNEL_GDS) flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $(CHANNEL_PNG) 900 $(CHANNEL)
 
 # --------------------------------------------------------------------------
 # Hand-off views

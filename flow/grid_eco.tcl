@@ -79,11 +79,35 @@ proc write_clock_tree_transitions {label transitions path} {
 # --------------------------------------------------------------------------
 # Figures before
 # --------------------------------------------------------------------------
+# Each A_DOUT bit of an LLR macro drives two registers up to 1 mm apart,
+# which waits for a base-layer release. The worst setup slack through
+# those pins is noted at the slow corner.
+proc llr_read_slack {label} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match RM_IHPSG13_1P_512x32* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+                lappend pins [get_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            }
+        }
+    }
+    foreach mode {func bist} {
+        set path [lindex [find_timing_paths -through $pins -path_delay max -sort_by_slack \
+            -group_path_count 1 -corner ${mode}_slow] 0]
+        utl::report [format "grid_eco %s: LLR read setup slack %s slow %.3f ns through %d A_DOUT pins, to %s" \
+            $label $mode [get_property $path slack] [llength $pins] [get_full_name [$path pin]]]
+    }
+}
+
 set before [eco_figures $build/reports/antenna_grid_eco_before.rpt]
 write_figures $before $build/reports/grid_eco_figures_before.txt
 report_figures before $before
 file delete -force $build/reports/grid_eco_clock_tree.rpt
 write_clock_tree_transitions before [clock_tree_transitions] $build/reports/grid_eco_clock_tree.rpt
+llr_read_slack before
 
 # --------------------------------------------------------------------------
 # Grid as released
@@ -479,19 +503,48 @@ foreach net [signal_nets] {
 }
 utl::report "grid_eco: $shape_count signal wire shapes read"
 
+# A blocked net near a timing limit counts as a thousand others, so that a
+# candidate clear of it is taken where there is one. Hold at the fast
+# corner was met by 0.3 ps in release 1.0, and a new route can move it.
+set hold_guard  0.020
+set setup_guard 0.050
+set critical [dict create]
+foreach name [lsort -unique [concat {*}[lmap entry [dict values $blocked] {dict keys $entry}]]] {
+    dict set critical $name 0
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin ne "" && ([get_property $pin slack_min] < $hold_guard || [get_property $pin slack_max] < $setup_guard)} {
+            dict set critical $name 1
+        }
+    }
+}
+utl::report "grid_eco: [dict size $critical] signal nets near a candidate,\
+    [llength [lsearch -all [dict values $critical] 1]] of them within $hold_guard ns of hold or $setup_guard ns of setup"
+
 # --------------------------------------------------------------------------
 # Choice and insertion
 # --------------------------------------------------------------------------
-# Each place takes the candidate that blocks the fewest signal nets, the
-# earlier one on a tie. A place with no candidate left is reported with
-# what ruled out its core stack.
+# Each place takes the candidate with the lowest cost, the earlier one on a
+# tie. A place with no candidate left is reported with what ruled out its
+# core stack.
+proc cost {nets} {
+    set total 0
+    foreach name $nets {
+        incr total [expr {[dict get $::critical $name] ? 1000 : 1}]
+    }
+    return $total
+}
+
 set swires [dict create]
 foreach net_name {VDD VSS} {
     dict set swires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
 set reroute [dict create]
 set stack_report [open $build/reports/grid_eco_stacks.rpt w]
-puts $stack_report [format "%-6s %-4s %10s %10s %5s %5s %8s  %s" kind net "x (um)" "y (um)" cuts top "blocked" "nets or reason"]
+puts $stack_report [format "%-6s %-4s %10s %10s %5s %5s %8s %5s  %s" kind net "x (um)" "y (um)" cuts top blocked cost "nets or reason"]
 set added 0
 set skipped 0
 set place_number 0
@@ -503,7 +556,7 @@ foreach place $places options $candidate_list {
     foreach option $options {
         set hit "$place_number $option_number"
         if {![dict exists $ruled_out $hit]} {
-            set count [expr {[dict exists $blocked $hit] ? [dict size [dict get $blocked $hit]] : 0}]
+            set count [expr {[dict exists $blocked $hit] ? [cost [dict keys [dict get $blocked $hit]]] : 0}]
             if {$best eq "" || $count < $best_count} {
                 set best $option_number
                 set best_count $count
@@ -513,7 +566,7 @@ foreach place $places options $candidate_list {
     }
     if {$best eq ""} {
         set reason [expr {[dict exists $ruled_out "$place_number 0"] ? [dict get $ruled_out "$place_number 0"] : "no candidate fits"}]
-        puts $stack_report [format "%-6s %-4s %10.2f %10.2f %5s %5s %8s  %s" $kind $net_name [um $x] [um $y] - - - $reason]
+        puts $stack_report [format "%-6s %-4s %10.2f %10.2f %5s %5s %8s %5s  %s" $kind $net_name [um $x] [um $y] - - - - $reason]
         incr skipped
         incr place_number
         continue
@@ -539,8 +592,8 @@ foreach place $places options $candidate_list {
     set cuts [lindex $vias 0 1]
     set top_cuts [expr {$kind eq "full" ? [lindex $vias end 1] : "-"}]
     set stack_x [lindex $vias 0 2]
-    puts $stack_report [format "%-6s %-4s %10.2f %10.2f %5s %5s %8d  %s" $kind $net_name [um $stack_x] [um $y] \
-        $cuts $top_cuts [llength $nets] [join $nets " "]]
+    puts $stack_report [format "%-6s %-4s %10.2f %10.2f %5s %5s %8d %5d  %s" $kind $net_name [um $stack_x] [um $y] \
+        $cuts $top_cuts [llength $nets] $best_count [join $nets " "]]
     incr added
     incr place_number
 }
@@ -614,6 +667,7 @@ set after [eco_figures $build/reports/antenna_grid_eco_after.rpt]
 write_figures $after $build/reports/grid_eco_figures_after.txt
 report_figures after $after
 write_clock_tree_transitions after [clock_tree_transitions] $build/reports/grid_eco_clock_tree.rpt
+llr_read_slack after
 foreach corner {slow fast} {
     report_checks -path_delay max -corner func_$corner -group_path_count 5 -format end
     report_checks -path_delay min -corner func_$corner -group_path_count 5 -format end

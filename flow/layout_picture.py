@@ -11,6 +11,7 @@ import klayout.lay as lay
 gds_path = sys.argv[1]
 png_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+window = [float(value) for value in sys.argv[4:8]] if len(sys.argv) > 4 else None
 
 layer_properties = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp")
 
@@ -18,10 +19,14 @@ view = lay.LayoutView()
 view.load_layout(gds_path, True)
 view.load_layer_props(layer_properties)
 view.max_hier_levels = 1
-view.zoom_fit()
+if window:
+    view.zoom_box(db.DBox(*window))
+else:
+    view.zoom_fit()
 
 # The top metals carry only the grid and would hide the routing, so they
-# are left out.
+# are left out. A window keeps TopVia1, to show where the rails' stacks
+# reach TopMetal1.
 for layer in view.each_layer():
     if layer.source_layer in (126, 134):
         layer.visible = False
