@@ -341,10 +341,19 @@ proc candidates {place} {
         return $found
     }
     lassign $span ox0 ox1
-    foreach cuts {4 3} {
-        set half [expr {[dbu [array_width 0.19 0.22 $cuts]] / 2 + [dbu 0.1]}]
-        if {$x - $half >= $ox0 && $x + $half <= $ox1} {
-            lappend found [bridge_stack $x $y $cuts $strap]
+    set step [dbu 0.24]
+    for {set shift 0} {$shift <= $ox1 - $ox0} {incr shift $step} {
+        foreach side {1 -1} {
+            if {$shift == 0 && $side < 0} {
+                continue
+            }
+            set bridge_x [expr {$x + $side * $shift}]
+            foreach cuts {4 3} {
+                set half [expr {[dbu [array_width 0.19 0.22 $cuts]] / 2 + [dbu 0.1]}]
+                if {$bridge_x - $half >= $ox0 && $bridge_x + $half <= $ox1} {
+                    lappend found [bridge_stack $bridge_x $y $cuts $strap]
+                }
+            }
         }
     }
     return $found
@@ -503,37 +512,137 @@ foreach net [signal_nets] {
 }
 utl::report "grid_eco: $shape_count signal wire shapes read"
 
-# A blocked net near a timing limit counts as a thousand others, so that a
-# candidate clear of it is taken where there is one. Hold at the fast
-# corner was met by 0.3 ps in release 1.0, and a new route can move it.
-set hold_guard  0.020
-set setup_guard 0.050
-set critical [dict create]
-foreach name [lsort -unique [concat {*}[lmap entry [dict values $blocked] {dict keys $entry}]]] {
-    dict set critical $name 0
-    foreach iterm [[$block findNet $name] getITerms] {
-        if {![$iterm isOutputSignal]} {
+# Timing near its limit
+# A blocked net counts as a thousand others when it ends a path near a
+# timing limit, feeds the cell that drives such a net, or runs within a
+# micron of such a net on the same layer, since its new route changes
+# that net's coupling too. Hold at the fast corner was met by 0.3 ps in
+# release 1.0. In a trial of this stage on r24's first routed database, a
+# rerouted net moved from 0.28 um to 2.2 um beside the A_DIN[9] net of
+# apriori_ram[1], which lost 22 fF and 8 ps of hold.
+set hold_guard     0.020
+set setup_guard    0.030
+set coupling_reach [dbu 1.0]
+
+proc limit_nets {} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $::hold_guard -group_path_count 5000 -endpoint_path_count 1] {
+        lappend ends [get_full_name [$path pin]]
+    }
+    foreach path [find_timing_paths -path_delay max -slack_max $::setup_guard -group_path_count 5000 -endpoint_path_count 1] {
+        lappend ends [get_full_name [$path pin]]
+    }
+    set found [dict create]
+    foreach name [lsort -unique $ends] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
             continue
         }
-        set pin [get_pins -quiet [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-        if {$pin ne "" && ([get_property $pin slack_min] < $hold_guard || [get_property $pin slack_max] < $setup_guard)} {
-            dict set critical $name 1
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL"} {
+            continue
+        }
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach input [[$iterm getInst] getITerms] {
+                set input_net [$input getNet]
+                if {[$input isInputSignal] && $input_net ne "NULL" && ![$input_net isSpecial]} {
+                    dict set found [$input_net getName] $input_net
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+set limit [limit_nets]
+set limit_index [dict create]
+dict for {name net} $limit {
+    foreach box [wire_boxes $net] {
+        lassign $box layer x0 y0 x1 y1
+        foreach key [buckets $x0 $y0 $x1 $y1] {
+            dict lappend limit_index "$layer $key" [list $name $x0 $y0 $x1 $y1]
         }
     }
 }
-utl::report "grid_eco: [dict size $critical] signal nets near a candidate,\
-    [llength [lsearch -all [dict values $critical] 1]] of them within $hold_guard ns of hold or $setup_guard ns of setup"
+
+set critical [dict create]
+foreach name [lsort -unique [concat {*}[lmap entry [dict values $blocked] {dict keys $entry}]]] {
+    dict set critical $name [expr {[dict exists $limit $name] ? $name : ""}]
+    if {[dict get $critical $name] ne ""} {
+        continue
+    }
+    foreach box [wire_boxes [$block findNet $name]] {
+        lassign $box layer x0 y0 x1 y1
+        set reach [list [expr {$x0 - $coupling_reach}] [expr {$y0 - $coupling_reach}] \
+                        [expr {$x1 + $coupling_reach}] [expr {$y1 + $coupling_reach}]]
+        foreach key [buckets {*}$reach] {
+            if {![dict exists $limit_index "$layer $key"]} {
+                continue
+            }
+            foreach entry [dict get $limit_index "$layer $key"] {
+                if {[lindex $entry 0] ne $name && [overlaps $reach [lrange $entry 1 4]]} {
+                    dict set critical $name [lindex $entry 0]
+                }
+            }
+        }
+    }
+}
+set near_limit [llength [lsearch -all -not [dict values $critical] ""]]
+utl::report "grid_eco: [dict size $limit] nets within $hold_guard ns of hold or $setup_guard ns of setup,\
+    [dict size $critical] signal nets near a candidate, $near_limit of them near a limit or beside such a net"
 
 # --------------------------------------------------------------------------
 # Choice and insertion
 # --------------------------------------------------------------------------
 # Each place takes the candidate with the lowest cost, the earlier one on a
-# tie. A place with no candidate left is reported with what ruled out its
-# core stack.
+# tie. A place whose every candidate would route again a net near a timing
+# limit, or that has no candidate left, keeps release 1.0's grid and is
+# reported with the nets or with what ruled out its core stack.
+set critical_cost 1000
+
+# Places kept as released after a run of this stage, each with x and y in
+# um and the reason.
+set places_kept {}
+
+proc kept_reason {x y} {
+    foreach entry $::places_kept {
+        lassign $entry kept_x kept_y reason
+        if {abs([um $x] - $kept_x) < 0.01 && abs([um $y] - $kept_y) < 0.01} {
+            return $reason
+        }
+    }
+    return ""
+}
+
 proc cost {nets} {
     set total 0
     foreach name $nets {
-        incr total [expr {[dict get $::critical $name] ? 1000 : 1}]
+        incr total [expr {[dict get $::critical $name] ne "" ? $::critical_cost : 1}]
     }
     return $total
 }
@@ -564,8 +673,19 @@ foreach place $places options $candidate_list {
         }
         incr option_number
     }
-    if {$best eq ""} {
+    set kept [kept_reason $x $y]
+    if {$kept ne ""} {
+        set reason $kept
+        set best ""
+    } elseif {$best ne "" && $best_count >= $critical_cost} {
+        set names [dict keys [dict get $blocked "$place_number $best"]]
+        set reason "would route again [join [lmap name $names {
+            expr {[dict get $critical $name] eq "" ? $name : "$name (near [dict get $critical $name])"}}] {, }]"
+        set best ""
+    } elseif {$best eq ""} {
         set reason [expr {[dict exists $ruled_out "$place_number 0"] ? [dict get $ruled_out "$place_number 0"] : "no candidate fits"}]
+    }
+    if {$best eq ""} {
         puts $stack_report [format "%-6s %-4s %10.2f %10.2f %5s %5s %8s %5s  %s" $kind $net_name [um $x] [um $y] - - - - $reason]
         incr skipped
         incr place_number
@@ -604,15 +724,37 @@ global_connect
 # --------------------------------------------------------------------------
 # Blocked nets routed again
 # --------------------------------------------------------------------------
-# Every other net keeps its wire. The length and code count of each wire
-# are noted first, so that any route the router changed beside the
-# blocked nets is found and named.
+# Every other net keeps its wire. The shapes of each wire are noted first,
+# so that any route the router changed beside the blocked nets is found
+# and named. The router writes every wire of the block back, so the wire
+# codes change where the shapes do not.
+proc wire_geometry {wire} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set shapes {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set layer [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        }
+    }
+    return [zlib crc32 [join [lsort -unique $shapes] ";"]]
+}
+
 proc wire_signatures {} {
     set found [dict create]
     foreach net [signal_nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            dict set found [$net getName] [list [$wire getLength] [$wire length]]
+            dict set found [$net getName] [wire_geometry $wire]
         }
     }
     return $found
@@ -632,7 +774,7 @@ dict for {name signature} $signatures_before {
         continue
     }
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [list [$wire getLength] [$wire length]] ne $signature} {
+    if {$wire eq "NULL" || [wire_geometry $wire] != $signature} {
         lappend changed $name
     }
 }
