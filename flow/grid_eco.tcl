@@ -472,6 +472,13 @@ set clock_names [dict create]
 foreach net [clock_nets] {
     dict set clock_names [$net getName] 1
 }
+
+# Signal nets kept as released, each with the reason, found by earlier
+# runs of this stage. Like a clock wire, each rules a candidate out.
+set nets_kept {
+    {u_trellis/g_ram\[1\].u_forward_ram/net41462}
+        "its new route broke the antenna ratio at forward_ram[1] A_BIST_WEN (Metal4 cumulative 246 against 200)"
+}
 set blocked [dict create]
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -502,6 +509,8 @@ foreach net [signal_nets] {
                 foreach hit [hits $layer $box] {
                     if {[dict exists $clock_names $name]} {
                         dict set ruled_out $hit "clock net $name"
+                    } elseif {[dict exists $nets_kept $name]} {
+                        dict set ruled_out $hit "net $name kept: [dict get $nets_kept $name]"
                     } else {
                         dict set blocked $hit $name 1
                     }
@@ -778,7 +787,7 @@ dict for {name signature} $signatures_before {
         lappend changed $name
     }
 }
-utl::report "grid_eco: [llength $changed] other nets changed by the router[expr {[llength $changed] ? ": [lrange $changed 0 9]" : ""}]"
+utl::report "grid_eco: [llength $changed] other nets changed by the router (grid_eco_other_nets.rpt)"
 set changed_report [open $build/reports/grid_eco_other_nets.rpt w]
 puts $changed_report [join $changed "\n"]
 close $changed_report

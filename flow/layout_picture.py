@@ -18,17 +18,20 @@ layer_properties = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g
 view = lay.LayoutView()
 view.load_layout(gds_path, True)
 view.load_layer_props(layer_properties)
-view.max_hier_levels = 1
+view.max_hier_levels = 5 if window else 1
 if window:
     view.zoom_box(db.DBox(*window))
 else:
     view.zoom_fit()
 
 # The top metals carry only the grid and would hide the routing, so they
-# are left out. A window keeps TopVia1, to show where the rails' stacks
-# reach TopMetal1.
+# are left out. A window shows only Metal1 and the TopVia1 cuts, which
+# mark where the rails' stacks reach the TopMetal1 straps.
+view.set_config("text-visible", "false")
 for layer in view.each_layer():
-    if layer.source_layer in (126, 134):
+    if window:
+        layer.visible = layer.source_layer in (8, 125) and layer.source_datatype == 0
+    elif layer.source_layer in (126, 134):
         layer.visible = False
 
 box = view.box()
