@@ -288,11 +288,16 @@ EM_DEF  ?= $(BUILD_DIR)/$(FINAL_STAGE).def
 EM_CASE := tests/cases/em_bad
 
 # A run of rail must have a stack within one TopMetal1 pitch of each end
-# and between stacks (pdn.tcl).
-EM_STACK_PITCH := 37.8
+# and between stacks (pdn.tcl). One run is left with a wider gap: the only
+# place for its stack along forward_ram[1] blocks the A_BIST_WEN net of
+# that macro, whose new route broke the antenna ratio, and a metal-only
+# change cannot add the diode it would need (grid_eco.tcl).
+EM_STACK_PITCH   := 37.8
+EM_FEED_EXPLAINED = "VSS 132.30 the stack at x 1191.88 um would route forward_ram[1]'s A_BIST_WEN net again, over the antenna ratio; it waits for a base-layer release"
 
 em: flow/check_em.py
-	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --stack-pitch $(EM_STACK_PITCH)
+	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --stack-pitch $(EM_STACK_PITCH) \
+	    $(if $(filter 10_final,$(FINAL_STAGE)),--explained $(EM_FEED_EXPLAINED))
 
 maps: flow/power_maps.py flow/check_em.py
 	python3 flow/power_maps.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --out runs
@@ -353,6 +358,15 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 	    grep -qF "$$expected" build/cases/em/$$variant.log || { echo "check_em missed the $$variant case"; exit 1; }; \
 	    tail -1 build/cases/em/$$variant.log; \
 	done
+	python3 flow/check_em.py build/cases/em/gap --def build/cases/em/gap/grid.def --stack-pitch 37.8 \
+	    --explained "VDD 10.00 a case of the check" > build/cases/em/explained.log
+	grep -q "^feed: explained: VDD rail at y 10.00 .* has stacks 70.00 um apart" build/cases/em/explained.log
+	tail -1 build/cases/em/explained.log | grep -q "^PASS feed: 1 rail runs fed at both ends, 1 explained"
+	if python3 flow/check_em.py build/cases/em/fed --def build/cases/em/fed/grid.def --stack-pitch 37.8 \
+	       --explained "VDD 10.00 a case of the check" > build/cases/em/stale.log; then \
+	    echo "check_em passed an explained run that is fed at both ends"; exit 1; \
+	fi
+	grep -q "is explained but fed at both ends" build/cases/em/stale.log
 	@echo "check_em passed the grid within its limit and rejected every bad input"
 
 # --------------------------------------------------------------------------

@@ -648,11 +648,25 @@ def report(technology, grid, results, pins, errors, target):
 # Each run of follow-pin rail must have a via up from it within one stack
 # pitch of each of its ends, and no two of its vias may stand further
 # apart than the pitch, so that no stretch of rail hangs from one end.
-def check_feed(grid, nets, pitch_um):
+def check_feed(grid, nets, pitch_um, explained=()):
     dbu = grid.dbu
     pitch = pitch_um * dbu
+    reasons = {}
+    for entry in explained:
+        words = entry.split(None, 2)
+        try:
+            key = (words[0], round(float(words[1]), 2))
+        except (IndexError, ValueError):
+            key = None
+        if key is None or len(words) < 3 or key[0] not in nets:
+            print("FAIL feed: input: explained run %r is not NET Y REASON" % entry)
+            return 1
+        reasons[key] = words[2]
+
     runs = 0
     faults = []
+    waived = []
+    used = set()
     worst_end = worst_gap = 0.0
     for net, layer, x0, y0, x1, y1 in grid.rails:
         if net not in nets:
@@ -660,29 +674,48 @@ def check_feed(grid, nets, pitch_um):
         runs += 1
         stacks = sorted(x for x, y, _, _ in grid.vias.get((net, "Via1"), []) if y0 <= y <= y1 and x0 <= x <= x1)
         where = "%s rail at y %.2f from x %.2f to %.2f" % (net, (y0 + y1) / 2 / dbu, x0 / dbu, x1 / dbu)
+        key = (net, round((y0 + y1) / 2 / dbu, 2))
+        fault = None
         if not stacks:
-            faults.append("%s has no stack" % where)
-            continue
-        ends = (stacks[0] - x0, x1 - stacks[-1])
-        gaps = [second - first for first, second in zip(stacks, stacks[1:])]
-        worst_end = max(worst_end, *ends)
-        worst_gap = max([worst_gap] + gaps)
-        if max(ends) > pitch:
-            faults.append("%s hangs %.2f um beyond its %s stack" % (where, max(ends) / dbu,
-                                                                   "west" if ends[0] > ends[1] else "east"))
-        elif gaps and max(gaps) > pitch:
-            faults.append("%s has stacks %.2f um apart" % (where, max(gaps) / dbu))
+            fault = "%s has no stack" % where
+        else:
+            ends = (stacks[0] - x0, x1 - stacks[-1])
+            gaps = [second - first for first, second in zip(stacks, stacks[1:])]
+            if max(ends) > pitch:
+                fault = "%s hangs %.2f um beyond its %s stack" % (where, max(ends) / dbu,
+                                                                  "west" if ends[0] > ends[1] else "east")
+            elif gaps and max(gaps) > pitch:
+                widest = max(range(len(gaps)), key=lambda index: gaps[index])
+                fault = "%s has stacks %.2f um apart, at x %.2f and %.2f" % (
+                    where, gaps[widest] / dbu, stacks[widest] / dbu, stacks[widest + 1] / dbu)
+            elif key not in reasons:
+                worst_end = max(worst_end, *ends)
+                worst_gap = max([worst_gap] + gaps)
+        if key in reasons:
+            used.add(key)
+            if fault:
+                waived.append("%s; %s" % (fault, reasons[key]))
+            else:
+                faults.append("%s is explained but fed at both ends: remove its entry" % where)
+        elif fault:
+            faults.append(fault)
+    for key in sorted(set(reasons) - used):
+        faults.append("explained run %s y %.2f is not a rail of the DEF" % key)
+
     print("Rail feed: %d runs of follow-pin rail, stack pitch %.2f um" % (runs, pitch_um))
-    print("farthest rail end from a stack %.2f um, widest gap between stacks %.2f um" % (worst_end / dbu, worst_gap / dbu))
+    print("farthest rail end from a stack %.2f um, widest gap between stacks %.2f um, on runs fed at both ends"
+          % (worst_end / dbu, worst_gap / dbu))
     for fault in faults[:40]:
         print("feed: %s" % fault)
+    for fault in waived:
+        print("feed: explained: %s" % fault)
     if not runs:
         print("FAIL feed: no follow-pin rail in the DEF")
         return 1
     if faults:
         print("FAIL feed: %d of %d rail runs not fed at both ends" % (len(faults), runs))
         return 1
-    print("PASS feed: %d rail runs fed at both ends" % runs)
+    print("PASS feed: %d rail runs fed at both ends, %d explained" % (runs - len(waived), len(waived)))
     return 0
 
 
@@ -695,6 +728,8 @@ def main():
     parser.add_argument("--target", type=float, default=TARGET_FRACTION,
                         help="largest share of the LEF DC limit that passes")
     parser.add_argument("--stack-pitch", type=float, help="also check the rail feed against this stack pitch in um")
+    parser.add_argument("--explained", action="append", default=[],
+                        help="NET Y REASON: a run of rail that cannot be fed at both ends by metal only")
     args = parser.parse_args()
     if not 0 < args.target <= LIMIT_FRACTION:
         print("FAIL em: input: target %.2f is not within the specification's %.2f" % (args.target, LIMIT_FRACTION))
@@ -710,7 +745,7 @@ def main():
     status = report(technology, grid, results, pins, errors, args.target)
     if args.stack_pitch is not None:
         print()
-        status |= check_feed(grid, args.nets, args.stack_pitch)
+        status |= check_feed(grid, args.nets, args.stack_pitch, args.explained)
     return status
 
 
