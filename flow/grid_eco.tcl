@@ -279,7 +279,9 @@ proc block_via {lower cuts} {
 
 # A full stack: Via1 to Via4 and TopVia1 at one point of the rail. The core
 # stacks have four cuts on every level, as wide as the strap. Narrower ones
-# may move along the strap, to keep clear of signal wires.
+# block fewer signal wires. Each stays at its strap's centre: a stack moved
+# along its strap in the stage's second run of r24 left gaps of up to
+# 42.1 um between stacks, against the 37.8 um pitch.
 proc full_stack {x y cuts top_cuts} {
     set vias {}
     foreach lower {Metal1 Metal2 Metal3 Metal4} {
@@ -321,22 +323,15 @@ proc stack_shapes {stack} {
 }
 
 # Candidate stacks for a place, best first: the core's own stack at the
-# strap centre, then narrower ones along the strap.
+# strap centre, then narrower ones, and for a bridge the same along the
+# rail's end.
 proc candidates {place} {
     lassign $place kind net_name x y strap span
     set found {}
     if {$kind eq "full"} {
         lappend found [full_stack $x $y 4 4]
-        set step [dbu 0.24]
-        for {set shift 0} {$shift <= [dbu 2.88]} {incr shift $step} {
-            foreach side {1 -1} {
-                if {$shift == 0 && $side < 0} {
-                    continue
-                }
-                foreach cuts {4 3} {
-                    lappend found [full_stack [expr {$x + $side * $shift}] $y $cuts 2]
-                }
-            }
+        foreach cuts {4 3} {
+            lappend found [full_stack $x $y $cuts 2]
         }
         return $found
     }
