@@ -293,7 +293,7 @@ EM_CASE := tests/cases/em_bad
 # that macro, whose new route broke the antenna ratio, and a metal-only
 # change cannot add the diode it would need (grid_eco.tcl).
 EM_STACK_PITCH   := 37.8
-EM_FEED_EXPLAINED = "VSS 132.30 the stack at x 1191.88 um would route forward_ram[1]'s A_BIST_WEN net again, over the antenna ratio; it waits for a base-layer release"
+EM_FEED_EXPLAINED = "VSS 132.30 1154.08 1229.68 the stack at x 1191.88 um would route forward_ram[1]'s A_BIST_WEN net again, over the antenna ratio; it waits for a base-layer release"
 
 em: flow/check_em.py
 	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --stack-pitch $(EM_STACK_PITCH) \
@@ -344,10 +344,10 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 	    tail -1 build/cases/em/$$variant.log; \
 	done
 	python3 flow/check_em.py build/cases/em/fed --def build/cases/em/fed/grid.def --stack-pitch 37.8 > build/cases/em/fed.log
-	tail -1 build/cases/em/fed.log | grep -q "^PASS feed: 2 rail runs fed at both ends"
-	for case in "unfed|VDD rail at y 10.00 from x 0.00 to 100.00 hangs 80.00 um beyond its east stack" \
+	tail -1 build/cases/em/fed.log | grep -q "^PASS feed: 2 rail runs, 0 explained"
+	for case in "unfed|VDD rail at y 10.00 from x 0.00 to 100.00: end of 80.00 um from x 20.00 to 100.00" \
 	            "unfed|VSS rail at y 20.00 from x 0.00 to 100.00 has no stack" \
-	            "gap|VDD rail at y 10.00 from x 0.00 to 100.00 has stacks 70.00 um apart"; do \
+	            "gap|VDD rail at y 10.00 from x 0.00 to 100.00: gap between stacks of 70.00 um from x 20.00 to 90.00"; do \
 	    variant=$${case%%|*}; \
 	    expected=$${case#*|}; \
 	    if python3 flow/check_em.py build/cases/em/$$variant --def build/cases/em/$$variant/grid.def \
@@ -359,14 +359,14 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 	    tail -1 build/cases/em/$$variant.log; \
 	done
 	python3 flow/check_em.py build/cases/em/gap --def build/cases/em/gap/grid.def --stack-pitch 37.8 \
-	    --explained "VDD 10.00 a case of the check" > build/cases/em/explained.log
-	grep -q "^feed: explained: VDD rail at y 10.00 .* has stacks 70.00 um apart" build/cases/em/explained.log
-	tail -1 build/cases/em/explained.log | grep -q "^PASS feed: 1 rail runs fed at both ends, 1 explained"
+	    --explained "VDD 10.00 20.00 90.00 a case of the check" > build/cases/em/explained.log
+	grep -q "^feed: explained: VDD rail at y 10.00 .* gap between stacks of 70.00 um" build/cases/em/explained.log
+	tail -1 build/cases/em/explained.log | grep -q "^PASS feed: 2 rail runs, 1 explained"
 	if python3 flow/check_em.py build/cases/em/fed --def build/cases/em/fed/grid.def --stack-pitch 37.8 \
-	       --explained "VDD 10.00 a case of the check" > build/cases/em/stale.log; then \
-	    echo "check_em passed an explained run that is fed at both ends"; exit 1; \
+	       --explained "VDD 10.00 20.00 90.00 a case of the check" > build/cases/em/stale.log; then \
+	    echo "check_em passed an explained gap that is within the pitch"; exit 1; \
 	fi
-	grep -q "is explained but fed at both ends" build/cases/em/stale.log
+	grep -q "is within the pitch or not in the DEF: remove its entry" build/cases/em/stale.log
 	@echo "check_em passed the grid within its limit and rejected every bad input"
 
 # --------------------------------------------------------------------------

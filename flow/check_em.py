@@ -653,16 +653,18 @@ def check_feed(grid, nets, pitch_um, explained=()):
     pitch = pitch_um * dbu
     reasons = {}
     for entry in explained:
-        words = entry.split(None, 2)
+        words = entry.split(None, 4)
         try:
-            key = (words[0], round(float(words[1]), 2))
+            key = (words[0], round(float(words[1]), 2), round(float(words[2]), 2), round(float(words[3]), 2))
         except (IndexError, ValueError):
             key = None
-        if key is None or len(words) < 3 or key[0] not in nets:
-            print("FAIL feed: input: explained run %r is not NET Y REASON" % entry)
+        if key is None or len(words) < 5 or key[0] not in nets:
+            print("FAIL feed: input: explained gap %r is not NET Y X0 X1 REASON" % entry)
             return 1
-        reasons[key] = words[2]
+        reasons[key] = words[4]
 
+    # Each stretch of rail beyond the pitch: an end and its stack, or two
+    # stacks, given by the x of its two sides
     runs = 0
     faults = []
     waived = []
@@ -672,40 +674,36 @@ def check_feed(grid, nets, pitch_um, explained=()):
         if net not in nets:
             continue
         runs += 1
-        stacks = sorted(x for x, y, _, _ in grid.vias.get((net, "Via1"), []) if y0 <= y <= y1 and x0 <= x <= x1)
-        where = "%s rail at y %.2f from x %.2f to %.2f" % (net, (y0 + y1) / 2 / dbu, x0 / dbu, x1 / dbu)
-        key = (net, round((y0 + y1) / 2 / dbu, 2))
-        fault = None
+        y = round((y0 + y1) / 2 / dbu, 2)
+        where = "%s rail at y %.2f from x %.2f to %.2f" % (net, y, x0 / dbu, x1 / dbu)
+        stacks = sorted(x for x, via_y, _, _ in grid.vias.get((net, "Via1"), []) if y0 <= via_y <= y1 and x0 <= x <= x1)
         if not stacks:
-            fault = "%s has no stack" % where
-        else:
-            ends = (stacks[0] - x0, x1 - stacks[-1])
-            gaps = [second - first for first, second in zip(stacks, stacks[1:])]
-            if max(ends) > pitch:
-                fault = "%s hangs %.2f um beyond its %s stack" % (where, max(ends) / dbu,
-                                                                  "west" if ends[0] > ends[1] else "east")
-            elif gaps and max(gaps) > pitch:
-                widest = max(range(len(gaps)), key=lambda index: gaps[index])
-                fault = "%s has stacks %.2f um apart, at x %.2f and %.2f" % (
-                    where, gaps[widest] / dbu, stacks[widest] / dbu, stacks[widest + 1] / dbu)
-            elif key not in reasons:
-                worst_end = max(worst_end, *ends)
-                worst_gap = max([worst_gap] + gaps)
-        if key in reasons:
-            used.add(key)
-            if fault:
-                waived.append("%s; %s" % (fault, reasons[key]))
+            faults.append("%s has no stack" % where)
+            continue
+        stretches = [("end", x0, stacks[0]), ("end", stacks[-1], x1)]
+        stretches += [("gap", first, second) for first, second in zip(stacks, stacks[1:])]
+        for kind, first, second in stretches:
+            length = second - first
+            if kind == "end":
+                worst_end = max(worst_end, length)
             else:
-                faults.append("%s is explained but fed at both ends: remove its entry" % where)
-        elif fault:
-            faults.append(fault)
+                worst_gap = max(worst_gap, length)
+            if length <= pitch:
+                continue
+            key = (net, y, round(first / dbu, 2), round(second / dbu, 2))
+            text = "%s: %s of %.2f um from x %.2f to %.2f" % (
+                where, "end" if kind == "end" else "gap between stacks", length / dbu, first / dbu, second / dbu)
+            if key in reasons:
+                used.add(key)
+                waived.append("%s; %s" % (text, reasons[key]))
+            else:
+                faults.append(text)
     for key in sorted(set(reasons) - used):
-        faults.append("explained run %s y %.2f is not a rail of the DEF" % key)
+        faults.append("explained %s rail at y %.2f from x %.2f to %.2f is within the pitch or not in the DEF: remove its entry" % key)
 
     print("Rail feed: %d runs of follow-pin rail, stack pitch %.2f um" % (runs, pitch_um))
-    print("farthest rail end from a stack %.2f um, widest gap between stacks %.2f um, on runs fed at both ends"
-          % (worst_end / dbu, worst_gap / dbu))
-    for fault in faults[:40]:
+    print("farthest rail end from a stack %.2f um, widest gap between stacks %.2f um" % (worst_end / dbu, worst_gap / dbu))
+    for fault in faults[:60]:
         print("feed: %s" % fault)
     for fault in waived:
         print("feed: explained: %s" % fault)
@@ -713,9 +711,9 @@ def check_feed(grid, nets, pitch_um, explained=()):
         print("FAIL feed: no follow-pin rail in the DEF")
         return 1
     if faults:
-        print("FAIL feed: %d of %d rail runs not fed at both ends" % (len(faults), runs))
+        print("FAIL feed: %d stretches of rail beyond the pitch" % len(faults))
         return 1
-    print("PASS feed: %d rail runs fed at both ends, %d explained" % (runs - len(waived), len(waived)))
+    print("PASS feed: %d rail runs, %d explained stretches beyond the pitch" % (runs, len(waived)))
     return 0
 
 
@@ -729,7 +727,7 @@ def main():
                         help="largest share of the LEF DC limit that passes")
     parser.add_argument("--stack-pitch", type=float, help="also check the rail feed against this stack pitch in um")
     parser.add_argument("--explained", action="append", default=[],
-                        help="NET Y REASON: a run of rail that cannot be fed at both ends by metal only")
+                        help="NET Y X0 X1 REASON: a stretch of rail beyond the pitch that metal alone cannot feed")
     args = parser.parse_args()
     if not 0 < args.target <= LIMIT_FRACTION:
         print("FAIL em: input: target %.2f is not within the specification's %.2f" % (args.target, LIMIT_FRACTION))

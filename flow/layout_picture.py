@@ -25,12 +25,12 @@ else:
     view.zoom_fit()
 
 # The top metals carry only the grid and would hide the routing, so they
-# are left out. A window shows only Metal1 and the TopVia1 cuts, which
-# mark where the rails' stacks reach the TopMetal1 straps.
+# are left out. A window shows only the Via4 and TopVia1 cuts, which mark
+# the rails' stacks and the SRAM grid's vias.
 view.set_config("text-visible", "false")
 for layer in view.each_layer():
     if window:
-        layer.visible = layer.source_layer in (8, 125) and layer.source_datatype == 0
+        layer.visible = layer.source_layer in (66, 125) and layer.source_datatype == 0
     elif layer.source_layer in (126, 134):
         layer.visible = False
 
