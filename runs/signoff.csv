@@ -6,11 +6,11 @@ bhaktapur_eq,core_area_um2,3.86048e+06
 bhaktapur_eq,die_area_um2,3.95139e+06
 bhaktapur_eq,excepted_endpoints,3574
 bhaktapur_eq,exceptions,39
-bhaktapur_eq,hold_slack_ns,0.0003
+bhaktapur_eq,hold_slack_ns,0.000283
 bhaktapur_eq,max_delays_ns,14
 bhaktapur_eq,period_ns,8.333
-bhaktapur_eq,power_mw,80.9448
-bhaktapur_eq,setup_slack_ns,0.074159
+bhaktapur_eq,power_mw,80.9464
+bhaktapur_eq,setup_slack_ns,0.071977
 bhaktapur_eq,synth_cells,83371
 bhaktapur_eq,timed_endpoints,58748
-bhaktapur_eq,wire_length_um,6.08409e+06
+bhaktapur_eq,wire_length_um,6.08443e+06
