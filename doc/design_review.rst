@@ -22,11 +22,14 @@ crosses the die. The RTL change that answers findings 22 and 23, read in
 the same way against its own schedule and a placed database, added findings
 27 and 28. Findings 29 and 30 come from the mutants that survived the bench
 on that RTL, where the change reached no port that the bench checked.
-Finding 31 comes from the setup report of global-route run g18.
+Finding 31 comes from the setup report of global-route run g18, and
+finding 32 from a reading of release 1.0's grid and its current maps.
 Each finding below gives its failing case, its severity, the fix taken into
 the datasheet, and the bench run, assertion or flow run that covers it. The
 status column says whether that test or run exists and passes at release
-1.0, whose sign-off is so23b on layout r23.
+1.0, whose sign-off is so23b on layout r23. Release 1.1 changes metal only,
+and its sign-off so24 passes every check that so23b passed, so the states
+given for so23b hold for it too. Finding 32 is stated for release 1.1.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -339,7 +342,10 @@ status column says whether that test or run exists and passes at release
        sign-off setup from the LLR macros
      - open. The fix changes the RTL and waits for a base-layer release,
        and release 1.0 keeps both loads on every ``A_DOUT`` bit of the LLR
-       macros.
+       macros. Their paths are the block's worst in the flow's timing of
+       the release layouts: +0.059 ns at the slow corner in release 1.0 and
+       +0.056 ns in release 1.1 (run ge24c), into ``ext_ram[1]``'s
+       ``dout_q[23]``.
    * - 29
      - ``param_req`` held high after its grant keeps ``A_MEN`` of
        ``param_ram`` high when ``A_BIST_EN`` rises, against the macro's
@@ -379,3 +385,19 @@ status column says whether that test or run exists and passes at release
        is 99.7% of lines and 99.0% of branches, mutants are caught 29 of 30
        and 20 of 20, and setup is met at every endpoint of layout r23,
        ``det`` included (worst +0.074 ns at the slow corner).
+   * - 32
+     - three ``VSS`` rails reach 0.04 to 0.12 um into a sample macro's
+       2 um grid halo, where pdngen makes no stack, so the cells beside the
+       pin edges of ``sample_ram[0]`` to ``[2]`` hang on up to 615 um of rail
+       from one stack (worst rail 35.1% of the LEF limit, ``VSS`` drop
+       7.98 mV at a pin register); 26 runs of rail reach past one pitch
+       from a stack
+     - moderate
+     - release 1.1 adds 79 full stacks and 24 bridges into the SRAM grid's
+       Metal5 straps by metal only and routes the blocked nets again;
+       one stack along ``forward_ram[1]`` is left for a base-layer release
+     - ``make em`` with the rail-feed rule; the sign-off's frozen, routing,
+       antenna, DRC, slack and IR checks on release 1.1
+     - passes in so24: worst rail 16.1% of the LEF limit, ``VSS`` drop
+       1.99 mV, every stretch of rail within the 37.8 um pitch but one
+       explained gap of 75.6 um

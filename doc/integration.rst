@@ -19,12 +19,13 @@ specified in *Bhaktapur-EQ ports and registers* and its design in the
 
 The figures below are from run r22, the layout of the RTL of commit
 2442f2b taken through the ECO stage, and from the sign-off of r22, the
-whole sign-off run on its final database, unless they name run r23.
-The closing layout is run r23: the same RTL laid out by ``make signoff``
-from an empty build folder on the flow whose ECO draws the clock trunk
-wires as obstructions while it routes. Up to the ECO, r23 repeats r22
-figure for figure. Its sign-off, so23b, gives ``SIGNOFF PASS`` (section
-9). Each measured figure names the run that made it.
+whole sign-off run on its final database, unless they name a later run.
+Release 1.0 is run r23: the same RTL laid out by ``make signoff`` from an
+empty build folder on the flow whose ECO draws the clock trunk wires as
+obstructions while it routes, signed off in run so23b. Release 1.1 is run
+r24, which rebuilds r23 figure for figure, and its grid ECO ge24c, which
+adds rail stacks by metal only, signed off in run so24 (section 9). Each
+measured figure names the run that made it.
 
 1.1 Outline and orientation
 ---------------------------
@@ -73,10 +74,12 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the static analysis of the sign-off of r22, with all ten
-taps held at 1.2 V. The currents are read by ``make em`` from the
-analysis's current files and add up to 67.46 mA on each rail, the
-workload's 80.95 mW at 1.2 V.
+at peak power in the static analysis of release 1.1 (the sign-off's power
+and IR checks on run ge24c), with all ten taps held at 1.2 V. The
+currents are read by ``make em`` from the analysis's current files and
+add up to 67.46 mA on each rail, the workload's 80.95 mW at 1.2 V. The
+grid ECO moved no ``VDD`` tap's current by more than 0.003 mA and no
+``VSS`` tap's by more than 0.02 mA.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
@@ -88,11 +91,11 @@ Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
 ``VDD``   NW        608.64      1,193.14    11.43        14.29
 ``VDD``   NE        1,825.92    1,193.14    15.80        19.75
 ``VDD``   all                               67.46        84.32
-``VSS``   SW        608.64      474.94      10.38        12.97
-``VSS``   SE        1,825.92    474.94      15.80        19.75
-``VSS``   centre    1,217.28    852.94      14.30        17.88
-``VSS``   NW        608.64      1,230.94    10.98        13.72
-``VSS``   NE        1,825.92    1,230.94    16.00        20.00
+``VSS``   SW        608.64      474.94      10.39        12.99
+``VSS``   SE        1,825.92    474.94      15.78        19.73
+``VSS``   centre    1,217.28    852.94      14.30        17.87
+``VSS``   NW        608.64      1,230.94    10.99        13.74
+``VSS``   NE        1,825.92    1,230.94    16.00        19.99
 ``VSS``   all                               67.46        84.32
 ========  ========  ==========  ==========  ===========  ===============
 
@@ -147,8 +150,25 @@ on the final database of run r23 (slow corner, wire loads estimated from
 placement) finds an insertion of at most 2.628 ns and a skew of 0.476 ns
 over the core sinks, against the specification's 3.0 ns and 0.6 ns. The
 sinks were counted in run r22 (7,768), whose synthesis, placement and
-clock tree r23 repeats figure for figure. The worst clock slew in so23b
-is 79.9 ps against 150 ps. The duty cycle is not
+clock tree r23 repeats figure for figure. The worst clock slew at a
+register or macro clock pin in so23b is 79.9 ps at the typical corner,
+against the sign-off's 150 ps. Over the whole tree, buffer inputs and the
+clock ports' nets included, the worst transitions are those below, read
+by the grid ECO stage on the extraction of release 1.0 and again on that
+of release 1.1, which left them unchanged.
+
+========  ==============  ===================  ======================
+Corner    Worst           Pins over 150 ps     Worst at
+========  ==============  ===================  ======================
+slow      335.4 ps        26                   ``clkbuf_split_1/A``
+typical   245.0 ps        11                   ``clkbuf_read_12_4/A``
+fast      189.4 ps        8                    ``clkbuf_read_12_4/A``
+========  ==============  ===================  ======================
+
+These pins are the inputs of trunk buffers on long trunk nets, among them
+``clknet_split_1`` and ``param_clk``, and the nets from the clock ports.
+More trunk repeaters would bring them under 150 ps, which needs a
+base-layer release (section 9). The duty cycle is not
 constrained beyond the kit's minimum pulse widths, which sign-off checks.
 In scan shift the tester drives all three clock pins from one clock of
 25 MHz (section 6.1).
@@ -373,25 +393,27 @@ in the *Bhaktapur-EQ block datasheet*, section 13.
 
 The specification allows each rail a static drop of 2% at 1.25 times peak
 power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
-in the block's add up, so this limit is to be shared between them. In the
-sign-off of r22 the block's own grid, fed from ideal taps, drops 1.81 mV
-(0.15%) on ``VDD`` and 7.98 mV (0.67%) on ``VSS`` at peak power, which is
-0.19% and 0.83% at 1.25 times peak. The worst ``VSS`` drop is at the west
-end of a rail along the edge of ``sample_ram[0]`` that is fed from one end
-only (*Bhaktapur-EQ block datasheet*, section 13.5). The block therefore
-takes a share of 0.2% of the 2% on ``VDD`` and 0.85% on ``VSS``, and the
-chip's grid may use the rest up to the taps, 1.8% on ``VDD`` and 1.15% on
-``VSS``.
+in the block's add up, so this limit is to be shared between them. In
+release 1.1 (run ge24c) the block's own grid, fed from ideal taps, drops
+1.80 mV (0.15%) on ``VDD`` and 1.99 mV (0.17%) on ``VSS`` at peak power,
+which is 0.19% and 0.21% at 1.25 times peak. Release 1.0 dropped 7.98 mV
+on ``VSS``, at the west end of a rail along ``sample_ram[0]`` that was
+fed from one end only (*Bhaktapur-EQ block datasheet*, section 13.1.1).
+The block takes a share of 0.2% of the 2% on each rail, and the chip's
+grid may use the rest up to the taps, 1.8%.
 
 7.3 Electromigration
 --------------------
 
-Every segment and via of the block's grid carries at most 60% of the
-technology LEF's DC current limit at 1.25 times peak power, which derates
-the kit's limit for 15 years at 125 C junction. In the sign-off of r22 the
-worst element is a ``VSS`` Metal1 rail at (623.2, 238.1) um, at 58.5% of
-that limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
-north-east tap at 14.3%. The chip's straps that land on the taps must
+The specification holds every segment and via of the block's grid to 60%
+of the technology LEF's DC current limit at 1.25 times peak power, which
+derates the kit's limit for 15 years at 125 C junction, and the block
+holds itself to 45%. In release 1.1 (run ge24c) the worst element is a
+``VSS`` Metal1 rail in the core at (928.8, 517.9) um, at 16.1% of the LEF
+limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
+north-east tap at 8.6%. Release 1.0's worst element was a ``VSS`` rail
+beside the sample column at 35.1%, which its documents gave as 58.5% of
+the specification's 60%. The chip's straps that land on the taps must
 carry the tap currents of section 2.2 at 1.25 times under the same rule,
 at least 20.0 mA each.
 
@@ -428,10 +450,14 @@ by 1.12 and 0.88. The SDC of each mode refers its port budgets to a
 register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
-and supply pin. The views kept in ``views/`` are those of run r23, and the
-sign-off so23b found the committed abstract, timing models and pin table
-equal to those that ``make views`` wrote from its final layout. The
-model figures of sections 3.1 and 4 are read from these models of r23.
+and supply pin. The views kept in ``views/`` are those of release 1.1
+(run ge24c), and the sign-off so24 found the committed abstract, timing
+models and pin table equal to those that ``make views`` wrote from its
+final layout. The abstract and the pin table are release 1.0's, since the
+abstract obstructs Metal1 to TopMetal1 over the whole outline, and the
+timing models differ from release 1.0's in the fifth digit of a few arcs.
+The model figures of sections 3.1 and 4 are read from the models of r23,
+and at two decimals those of ge24c give the same.
 They differ from the models of r22b in 8 to 13 entries per corner, in
 pin capacitances and constraint values by a few per cent (for example
 ``clk_fe`` 0.1343 pF against 0.1312 pF at the fast corner).
@@ -439,27 +465,32 @@ pin capacitances and constraint values by a few per cent (for example
 9 Open items
 ============
 
-The final layout of run r23 is its routed database taken through the
-ECO stage twice, which repaired hold, slew and capacitance on the
-extracted parasitics, and then through the final stage. Its sign-off
-so23b, ``make signoff SIGNOFF_ARGS=--record THREADS=11`` at commit
-30a006f on that layout, ends with ``SIGNOFF PASS bhaktapur_eq: 30
-passed``: setup and hold in every mode and corner (worst setup
-+0.074 ns at the slow corner, worst hold +0.0003 ns at the fast corner),
-slew, capacitance and fanout at every corner, clocks, antennas, routing,
-DRC, LVS, the grid, IR drop, power and the rebuilt views. The project's
-own checks in the same run (floorplan, clock tree, four-state reset
-simulation, shift simulation of every chain, electromigration and
-views) all pass on the final layout. The BIST simulation with extracted
-delays (``make bist-final``) passed at the slow and fast corners, clean
-and with one stuck bit, on the final netlist of r23.
+Release 1.1 is run ge24c: release 1.0's final database, rebuilt by run
+r24, with 103 rail stacks added by metal only and the 86 signal nets they
+block routed again. Its sign-off so24, ``make signoff SIGNOFF_ARGS=--record
+THREADS=11`` at commit 51f87b5, ends with ``SIGNOFF PASS bhaktapur_eq: 31 passed``: setup
+and hold in every mode and corner (worst setup +0.072 ns at the slow
+corner, worst hold +0.0003 ns at the fast corner), slew, capacitance and
+fanout at every corner, clocks, antennas, routing, DRC, LVS, the grid, IR
+drop, power, the rebuilt views, and the frozen check against release
+1.0's final database. The project's own checks in the same
+run (floorplan, clock tree, four-state reset simulation, shift simulation
+of every chain, electromigration with the rail-feed rule, and views) all
+pass on the final layout. The BIST simulation with extracted delays
+(``make bist-final``) passed at the slow and fast corners, clean and with
+one stuck bit, on the final netlist of ge24c.
 
 What the chip team should still know:
 
 - Hold at the fast corner is met by 0.3 ps inside the block. The
   block's ECO mends hold to zero and keeps no margin beyond it.
-- The supply EM check passes at 58.5% of its 60% limit on Metal1 VSS
-  rails beside the sample macros (section 7).
+- One stretch of ``VSS`` rail along ``forward_ram[1]`` is 75.6 um between
+  stacks, twice the pitch, because its stack would route an antenna-
+  sensitive net again (*Bhaktapur-EQ block datasheet*, section 13.1.2).
+  It carries 16% of the LEF limit or less, like every rail.
+- Trunk buffer inputs and the clock ports' nets see up to 245 ps of
+  transition at the typical corner (section 3.1). Register and macro
+  clock pins are within 150 ps.
 - The TopMetal2 density over the block (section 2.3) is not checked by
   the block's DRC deck; the SRAMs are the kit's black boxes in DRC and
   LVS.

@@ -21,8 +21,8 @@ into ``sample_ram[6]``. The stuck run makes bit 17 of word 200 of
 same burst.
 
 The final netlists simulated are those of run r18 (RTL of commit
-3c00045), of run r21 (RTL of commit d3efb88) and of runs r22b and r23
-(RTL of commit 2442f2b), each read where the flow
+3c00045), of run r21 (RTL of commit d3efb88) and of runs r22b, r23 and
+ge24c (RTL of commit 2442f2b), each read where the flow
 left it with the slow and fast extraction beside it. The runs made before
 a routed database existed are in section 4.
 
@@ -82,8 +82,25 @@ self-test passed:
    bist-final: PASS slow fast, clean and stuck-bit runs (1296 s)
    bist-final: PASS selftest, the stuck bit with a clean expectation failed (400 s)
 
+On the final database of release 1.1 (run ge24c, release 1.0's netlist
+with rail stacks added and 86 nets routed again), ``make bist-final``
+passed at both corners with that layout's extracted delays, and its
+self-test passed:
+
+.. code-block:: text
+
+   delay_netlist: slow corner, 102201 instances (93922 gates, 8279 sequential, 15 SRAM and 0 register clocks shifted, 2 latches), 276579 IOPATH, 216612 INTERCONNECT (216553 with a delay), 55867 SETUP and 8260 RECOVERY entries read, 8968 output and 214672 input delays written, propagated clocks
+   BIST_FINAL PASS slow clean on build/pnr/10_final.odb
+   BIST_FINAL PASS slow stuck on build/pnr/10_final.odb
+   BIST_FINAL fast clean: register BIST: test_bist_done 15241 to 15258 clk_core cycles after the request
+   BIST_FINAL PASS fast clean on build/pnr/10_final.odb
+   BIST_FINAL fast stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS fast stuck on build/pnr/10_final.odb
+   bist-final: PASS slow fast, clean and stuck-bit runs (1581 s)
+   bist-final: PASS selftest, the stuck bit with a clean expectation failed (369 s)
+
 The SDF session left 56 drivers without parasitics at each corner in
-r21, r22b and r23 (10 on r18), and they were not listed. ``test_bist_done`` rose 15,249 cycles
+r21, r22b, r23 and ge24c (10 on r18), and they were not listed. ``test_bist_done`` rose 15,249 cycles
 after the pin request at both corners, as on r18.
 
 2 Results on run r18

@@ -128,7 +128,7 @@ so21   d3efb88      sign-off    +0.102     0.00       -0.010     n/a       0    
 e21b   d3efb88      ECO (25)    +0.144     0.00       +0.005     n/a       0        n/r       n/r
 s22    2442f2b      synthesis   n/a        n/a        n/a        n/a       n/a      77,443    1.012
                     (26)
-p22    2442f2b      placement   n/r        n/r       n/r        n/a       n/a      99,127    1.323
+p22    2442f2b      placement   n/r        n/r        n/r        n/a       n/a      99,127    1.323
 c22    2442f2b      clock tree  -0.138     -0.76      +0.053     n/a       n/a      n/r       n/r
 g22    2442f2b      global      -0.100     -1.01      -0.028     0         n/a      n/r       n/r
                     route (27)
@@ -157,6 +157,20 @@ so23b  2442f2b      sign-off    +0.074     0.00       +0.000     n/a       0    
                     (37)
 rel23  2442f2b      release     +0.074     0.00       +0.000     n/a       0        102,186   1.417
                     (38)
+r24    2442f2b      detailed    +0.059     0.00       +0.003     0         0        n/r       n/r
+                    route (39)
+t24    2442f2b      grid ECO    +0.089     0.00       -0.008     n/a       0        n/r       n/r
+                    trial (40)
+ge24a  2442f2b      grid ECO    n/r        n/r        n/r        n/a       0        n/r       n/r
+                    (41)
+ge24b  2442f2b      grid ECO    +0.071     0.00       +0.000     n/a       0        102,186   n/r
+                    (42)
+ge24c  2442f2b      grid ECO    +0.056     0.00       +0.003     n/a       0        102,186   n/r
+                    (43)
+so24   2442f2b      sign-off    +0.072     0.00       +0.000     n/a       0        102,186   1.417
+                    (44)
+rel24  2442f2b      release     +0.072     0.00       +0.000     n/a       0        102,186   1.417
+                    (45)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -278,6 +292,26 @@ Notes to the table:
 - (38) ``signoff run --release`` at commit 30a006f on r23's build
   folder, its own output folder: SIGNOFF PASS, 31 passed, the recorded
   figures included.
+- (39) ``make gds THREADS=11`` at commit 8e37af5, the release 1.0
+  commit, from an empty build folder: synthesis to the final stage
+  repeat r23 and its ECO runs e23 and e23b in every reported figure
+  (``route_r24.rst``); the figures are the final stage's.
+- (40) the grid ECO stage on a copy of r24's database before its antenna
+  rounds, on that database's own extraction, 4 threads; it stopped on
+  hold and antenna figures worse than before (``route_r24.rst``,
+  section 5).
+- (41) the grid ECO stage on r24's final database, stopped on antenna
+  nets 0 to 1.
+- (42) the same with ``forward_ram[1]``'s ``A_BIST_WEN`` net kept as
+  released; every class as before or better, slack from the sign-off's
+  slack check on it; its stacks moved along their straps left gaps over
+  the pitch, and its sign-off was stopped.
+- (43) the same with every full stack at its strap's centre, the
+  release 1.1 layout; figures are the stage's own.
+- (44) ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean clone
+  of commit 51f87b5 on r24's build folder, no stage redone.
+- (45) ``signoff run --release`` at commit 60aa475 on the same build
+  folder, its own output folder.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -321,6 +355,9 @@ The runs that decided something have records of their own:
 - ``route_r23.rst``: run r23, the closing layout made by ``make
   signoff`` from an empty build folder, and its sign-off so23b
   (SIGNOFF PASS).
+- ``route_r24.rst``: release 1.1, run r24 rebuilding release 1.0, the
+  grid ECO runs t24 to ge24c that add the rail stacks by metal only, and
+  the sign-off so24.
 - ``bist_final.rst``: the memory BIST simulation of ``make bist-final`` on
   r18's routed database, where a first run failed on an SDF written
   without wires, and the earlier runs on the synthesized, placed and

@@ -32,24 +32,87 @@ The connections are made as follows.
 Connection                  Vias
 ==========================  ==================================================
 Metal1 rail to TopMetal1    stack of Via1 to Via4 and TopVia1 at each crossing,
-                            at most four cuts wide
+                            four cuts a level (three, and two on TopVia1, on
+                            13 stacks of release 1.1, section 13.1.2)
+Metal1 rail end to an SRAM  Via1 to Via3 on the rail, a Metal4 landing and
+Metal5 strap                Via4 inside the strap (a bridge), three or four
+                            cuts a level
 SRAM Metal4 pin to Metal5   Via4 array where a Metal5 strap crosses a pin
 Metal5 to TopMetal1         TopVia1 array at each crossing over an SRAM
 TopMetal1 to TopMetal2      TopVia2 array at each crossing
 ==========================  ==================================================
 
-Where a TopMetal1 strap crosses a macro edge, the SRAM grid's TopVia1
-array and a rail stack would land in the same strap a few tenths of a
-micron apart, against the TopVia1 size and spacing rules (TV1.a, TV1.b)
-and the Metal5 spacing. The rail stack is left out there (24 stacks on
-the block; ``flow/pdn.tcl``), and the rail is fed from its other straps.
-The first routed database of run r12, which still had them, gave 79
-TopVia1 and 2 Metal5 faults at these places.
-
 The SRAMs' supply pins are upright Metal4 bars, 2.81 um wide and 11.24 um
 apart for each net. The Metal5 straps cross every bar of every macro, so no
 macro depends on the standard-cell rails. Signals are routed on Metal2 to
 Metal5 and never above.
+
+13.1.1 Rails beside the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run of Metal1 rail is fed by stacks no more than one TopMetal1 pitch
+(37.8 um) apart, and each of its ends lies within that pitch of a stack.
+Two places beside the SRAMs need more than the core grid gives them.
+
+Where a TopMetal1 strap crosses a macro's side edge, the SRAM grid joins
+its Metal5 strap to the TopMetal1 strap with a TopVia1 array, and a rail
+stack in the same strap would stand a few tenths of a micron from it,
+against the TopVia1 size and spacing rules (TV1.a, TV1.b) and the Metal5
+spacing. The grid stage takes such a stack out (24 stacks, beside the LLR
+macros, ``forward_ram[0]`` and ``param_ram``; ``flow/pdn.tcl``). The first
+routed database of run r12, which still had them, gave 79 TopVia1 and 2
+Metal5 faults at these places. In each of the 24 places the SRAM grid's
+Metal5 strap of the rail's own net reaches over the rail's end, so the
+end is joined to that strap by a bridge, which stops at Via4 and has no
+TopVia1.
+
+pdngen makes no rail stack where a rail reaches into an SRAM grid's 2 um
+halo, even by 0.04 um. Three ``VSS`` rails run 2.1 to 2.2 um from the pin
+edge of a sample macro (y = 132.30, 238.14 and 487.62 um, beside
+``sample_ram[0]``, ``sample_ram[1]`` and ``sample_ram[2]``) and reach 0.04
+to 0.12 um into its halo, and the ``VSS`` rail at y = 132.30 um also runs
+along ``forward_ram[1]``. The ``VDD`` rail at y = 476.28 um above
+``apriori_ram[0]`` had no stack along the LLR column either. These rails
+take a full stack at every crossing of a TopMetal1 strap of their net,
+80 places in all, of which release 1.1 fills 79 (section 13.1.2). Their Metal5 landings lie 4.6 um or more from the
+SRAM grid's straps, whose nearest strap along each of these rails is of
+the other net and carries no TopVia1 on the rail's strap.
+
+Release 1.0 had neither the bridges nor the 80 stacks. The cells on the
+three ``VSS`` rails in the sample channels, the sample pin registers among
+them, were fed along up to 615 um of rail from the first stack at x =
+624.9 um, and 26 runs of rail had an end farther than one pitch from a
+stack. Release 1.1 adds both to release 1.0's final layout by metal only
+(section 13.1.2).
+
+13.1.2 Stacks added by metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes release 1.0's final database as it is and adds the
+stacks by metal only, in the flow's grid ECO stage (``flow/grid_eco.tcl``,
+``make grid-eco``). Cells, placement, clock tree, pins and outline stay as
+released, and the sign-off proves it against release 1.0's database. The
+stage finds each place from the database. A full stack stands at its
+strap's centre, with four cuts a level and four TopVia1 cuts as in the
+core, or three and two where that blocks fewer signal wires. A bridge may
+move along the rail's end. A candidate near a supply shape of the other
+net, a macro, a clock wire or a net kept as released is ruled out, and of
+the rest the one that blocks the fewest signal nets is taken, where a net
+near a timing limit, or beside one, costs a thousand. The signal nets
+that the stacks block are routed again with every clock wire held, and
+the stage stops if any timing, electrical, antenna or routing figure ends
+worse.
+
+In run ge24c the stage added 79 full stacks and 24 bridges and routed 86
+signal nets again. One place is left, on the ``VSS`` rail at y = 132.30
+um along ``forward_ram[1]`` at x = 1,191.88 um. Every candidate there
+blocks the ``A_BIST_WEN`` net of ``forward_ram[1]``, whose new route broke
+the antenna rule (Metal4 cumulative ratio 246 against 200) in the stage's
+first run, and a metal-only change cannot add the diode it would need.
+That rail has a gap of 75.6 um between its stacks at x = 1,154.08 and
+1,229.68 um. A base-layer release can put a diode on that net, or move
+it, and add the stack. Every other stretch of rail in the block is at
+most one pitch long, and every run has a stack within 34.7 um of each end.
 
 13.2 Supply taps
 ----------------
@@ -117,67 +180,66 @@ with the limits below.
 13.4 Current limits
 -------------------
 
-The grid is held to 60% of the technology LEF's ``DCCURRENTDENSITY`` at 1.25
-times peak power. The resulting limits are listed below.
+The specification holds every grid segment and via to 60% of the
+technology LEF's ``DCCURRENTDENSITY`` at 1.25 times peak power. From
+release 1.1 the block keeps a quarter of that in reserve and is held to
+45% of the LEF limit. The resulting limits are listed below.
 
-==============  ==================  =====================
-Layer           LEF limit           Limit in this block
-==============  ==================  =====================
-Metal1          1.0 mA/um           0.6 mA/um
-Metal2-Metal5   2.0 mA/um           1.2 mA/um
-TopMetal1       15 mA/um            9 mA/um
-TopMetal2       16 mA/um            9.6 mA/um
-Via1-Via4       0.4 mA a cut        0.24 mA a cut
-TopVia1         1.4 mA a cut        0.84 mA a cut
-TopVia2         10 mA a cut         6 mA a cut
-==============  ==================  =====================
+==============  ==================  ==================  ==================
+Layer           LEF limit           Specification       Block (45%)
+                                    (60%)
+==============  ==================  ==================  ==================
+Metal1          1.0 mA/um           0.6 mA/um           0.45 mA/um
+Metal2-Metal5   2.0 mA/um           1.2 mA/um           0.9 mA/um
+TopMetal1       15 mA/um            9 mA/um             6.75 mA/um
+TopMetal2       16 mA/um            9.6 mA/um           7.2 mA/um
+Via1-Via4       0.4 mA a cut        0.24 mA a cut       0.18 mA a cut
+TopVia1         1.4 mA a cut        0.84 mA a cut       0.63 mA a cut
+TopVia2         10 mA a cut         6 mA a cut          4.5 mA a cut
+==============  ==================  ==================  ==================
+
+Figures of use in this section and the next are shares of the LEF limit.
+Release 1.0 stated them as shares of the specification's 60% limit, so its
+58.5% for the worst Metal1 rail is 35.1% of the LEF limit.
 
 13.5 Strap and via sizing
 -------------------------
 
 The currents below are the largest that the static analysis in the
-sign-off of r22 gave each element, scaled by 1.25 (``make em``). The least
-width or cut count follows from each current and its limit of section
-13.4, and the margin is the limit over the current.
+sign-off of release 1.1 (run so24 on ge24c) gave each element, scaled by 1.25
+(``make em``). The least width or cut count follows from each current
+and the block's limit of section 13.4, and the margin is the block's
+limit over the use. Release 1.0's use is given beside it.
 
-==================================  =============  ===========  ==========  ==========  =======
-Element                             Current at     Least width  Chosen      Use of      Margin
-                                    1.25 x peak    or cuts                  limit
-==================================  =============  ===========  ==========  ==========  =======
-Metal1 rail                         0.154 mA       0.26 um      0.44 um     58.5%       1.7
-Via1 to Via4 stack at a rail        0.173 mA       1 cut        4 cuts      18.0%       5.5
-Metal4 landings on SRAM pins                                                3.1%        33
-Via4 at an SRAM pin                 within the     1 cut        24 cuts     under       over 5.5
-                                    stack figure                            18.0%
-Metal5 over an SRAM                 0.174 mA       0.15 um      2.0 um      7.3%        14
-TopVia1 in a rail stack             0.173 mA       1 cut        4 cuts      5.2%        19
-TopVia1 over an SRAM                0.203 mA       1 cut        9 cuts      2.7%        37
-TopMetal1 strap                     2.1 mA         0.24 um      8.0 um      3.0%        34
-TopVia2 at a crossing               4.4 mA         1 cut        16 cuts     4.6%        22
-TopMetal2 strap at a tap            11.0 mA        1.15 um      8.0 um      14.3%       7.0
-==================================  =============  ===========  ==========  ==========  =======
+==============================  ===========  ===========  ========  =========  =========  ======
+Element                         Current at   Least width  Chosen    Use, 1.0   Use, 1.1   Margin
+                                1.25 x peak  or cuts
+==============================  ===========  ===========  ========  =========  =========  ======
+Metal1 rail                     0.071 mA     0.16 um      0.44 um   35.1%      16.1%      2.8
+Via1 to Via4 stack at a rail    0.038 mA     1 cut        3 or 4    10.8%      2.4%       19
+                                                          cuts
+Metal4 landings on SRAM pins                                        1.8%       1.9%       24
+Metal5 over an SRAM             0.18 mA      0.20 um      2.0 um    4.4%       4.4%       10
+TopVia1                         0.20 mA      1 cut        2 to 9    3.1%       1.6%       28
+                                                          cuts
+TopMetal1 strap                 2.2 mA       0.32 um      8.0 um    1.8%       1.8%       25
+TopVia2 at a crossing           4.3 mA       1 cut        16 cuts   2.7%       2.7%       17
+TopMetal2 strap at a tap        11.0 mA      1.5 um       8.0 um    8.6%       8.6%       5.2
+==============================  ===========  ===========  ========  =========  =========  ======
 
-The Metal1 rails are the only elements near their limit. Their width is the
-kit's follow-pin width, and their current is set by the length of rail
-that each via stack feeds, which the TopMetal1 pitch of 37.8 um halves
-against the first grid (section 13.7). Over most of the core a stack feeds
-at most 19 um of rail to each side. Three ``VSS`` rails are the exception.
-They run 2.1 to 2.2 um from the edge of a sample macro (y = 132.30,
-238.14 and 487.62 um, beside ``sample_ram[0]``, ``sample_ram[1]`` and
-``sample_ram[2]``) and carry no via stack over the sample column, so the
-cells on them in the sample channels, the pin registers among them, are
-fed along up to 615 um of rail from the first stack at x = 624.9 um. The
-worst rail segment of run r22 is on one of them, on ``VSS`` at
-(623.2, 238.1) um beside that stack, and so are the worst via stack, at
-(624.9, 132.3) um, and the worst drop of section 13.6. In run r14, before
-the sample macros had pin registers in their channels, the worst rail
-segment carried 36.2% of its limit, and in the sign-off of r18, the first
-sign-off run with them, 58.4% at the same place as in r22.
+The Metal1 rails remain the elements nearest their limit. Their width is
+the kit's follow-pin width, and their current is set by the length of
+rail that each stack feeds. In release 1.0 the worst segment was on the
+``VSS`` rail at y = 238.14 um beside the first stack at x = 623.2 um,
+which fed 615 um of rail along the sample column, and the worst stack
+was the one at (624.9, 132.3) um. With the stacks of section 13.1.1 in
+place, the worst segment is a ``VSS`` rail in dense logic at (928.8,
+517.9) um, and no rail beside an SRAM comes near it.
 
 A tap's current leaves it three ways, along its strap to either side and
-down the TopVia2 arrays beneath it, so the busiest ``VDD`` tap (19.8 mA at
-1.25 times peak) puts 11.0 mA into one TopMetal2 segment. The 8 um top
-straps, sized for the early estimate, are therefore seven times wider than
+down the TopVia2 arrays beneath it, so the busiest tap (20.0 mA at 1.25
+times peak) puts 11.0 mA into one TopMetal2 segment. The 8 um top
+straps, sized for the early estimate, are therefore five times wider than
 the current needs. They are kept, because their width costs no signal
 track (signals stay below TopMetal1) and leaves room for a heavier
 workload. Every via array has its cut count from the via rules and the
@@ -189,13 +251,22 @@ current.
 
 The requirement of 2% at 1.25 times peak power is 1.6% at peak power, or
 19.2 mV at 1.2 V, on each rail. The sign-off holds all ten taps at 1.2 V
-and solves the grid with the workload's power of each instance. In the
-sign-off of r22 the worst drops are 1.81 mV (0.15%) on ``VDD``, at a
-``trellis_clk`` clock buffer, and 7.98 mV (0.67%) on ``VSS``, at the pin
-register ``sample_ram[0]`` ``dout_q[0]`` at the west end of the ``VSS``
-rail at y = 132.30 um (section 13.5). The margin on the limit is 2.4. The
-drop in the chip's grid up to the taps adds to these figures (*Bhaktapur-EQ
-integration notes*, section 7.2).
+and solves the grid with the workload's power of each instance. The worst
+drops are listed below.
+
+=========  =========================================  =========================================
+Rail       Release 1.0 (run r24 before the grid ECO)  Release 1.1 (run ge24c)
+=========  =========================================  =========================================
+``VDD``    1.81 mV (0.15%), ``trellis_clk`` buffer    1.80 mV (0.15%), ``trellis_clk`` buffer
+           at (1,799.8, 1,511.5) um                   at (1,718.2, 1,511.5) um
+``VSS``    7.98 mV (0.67%), ``sample_ram[0]``         1.99 mV (0.17%), ``clk_core`` leaf
+           ``dout_q[0]`` at (21.1, 132.6) um          buffer at (2,418.5, 745.0) um
+=========  =========================================  =========================================
+
+In release 1.0 the worst ``VSS`` drop was at the west end of the rail at
+y = 132.30 um, 615 um from its first stack. The margin on the limit is
+now 8.0. The drop in the chip's grid up to the taps adds to these figures
+(*Bhaktapur-EQ integration notes*, section 7.2).
 
 13.7 Analysis at placement
 --------------------------
@@ -264,7 +335,10 @@ from the ten taps and the grid's connectivity. Current density against
 section 13.4 is the project's own check on sign-off's current maps
 (``make em``). It scales each segment's and via's current by 1.25, takes
 widths and cut counts from the routed DEF, and fails on any element over
-60% of the LEF limit and on any input it can't read. It also gives each
+45% of the LEF limit and on any input it can't read. It also fails on a
+stretch of rail longer than the TopMetal1 pitch, between a run's end and
+its nearest stack or between two stacks, unless the stretch is named with
+the reason that metal alone cannot feed it. It also gives each
 tap's current, the current that crosses the tap's edge, and fails on a
 rail without a tap in the DEF or a tap that carries nothing. ``make
 em-bad`` shows it failing on a set of bad inputs. ``make maps`` draws the IR drop and the
