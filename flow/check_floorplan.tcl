@@ -167,17 +167,10 @@ verdict keepout [expr {$channels > 0}] "$channels pin channels found"
 # --------------------------------------------------------------------------
 # Macro read registers
 # --------------------------------------------------------------------------
-# Every A_DOUT bit of a sample, parameter or forward macro drives one
-# register within 50 um. The 512x32 wrappers are left out because the LLR
-# bank registers their A_DOUT a second time.
+# Every A_DOUT bit of a macro drives one register within 50 um.
 set read_nets 0
 set long_nets {}
 foreach inst $macros {
-    set master [[$inst getMaster] getName]
-    if {![string match *_256x48_* $master] && ![string match *_256x64_* $master]
-        && ![string match *_64x64_* $master]} {
-        continue
-    }
     foreach iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue

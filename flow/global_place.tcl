@@ -16,8 +16,7 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # Macro read registers
 # --------------------------------------------------------------------------
-# Each A_DOUT bit of a sample, parameter or forward macro feeds one pin
-# register. Each macro's registers are placed and fixed first, in the two
+# Each A_DOUT bit of a macro feeds one pin register. Each macro's registers are placed and fixed first, in the two
 # rows nearest its pin edge, each as close to its pin as the row allows.
 # Left to the placer, most sample registers would land a channel east of
 # the column at the channels' 3% density. A fixed register keeps the long
@@ -97,9 +96,7 @@ proc place_in_rows {macro cells rows} {
 set fixed_registers 0
 set macro_registers [dict create]
 foreach macro [$block getInsts] {
-    set master [[$macro getMaster] getName]
-    if {![string match *_256x48_* $master] && ![string match *_256x64_* $master]
-        && ![string match *_64x64_* $master]} {
+    if {![[$macro getMaster] isBlock]} {
         continue
     }
     set registers {}

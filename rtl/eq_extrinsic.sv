@@ -65,8 +65,6 @@ module eq_extrinsic (
     output logic [3:0]  bist_fail
 );
 
-    logic [31:0] ext_dout [2];
-    logic [31:0] apriori_dout [2];
     logic [31:0] ext_dout_q [2];
     logic [31:0] apriori_dout_q [2];
     logic [3:0]  bist_fail_ram;
@@ -169,7 +167,7 @@ module eq_extrinsic (
                 .addr       (ext_trellis[t] ? ext_addr : stream_addr),
                 .din        ({4{ext_llr}}),
                 .bm         ({{8{ext_burst == 2'd3}}, {8{ext_burst == 2'd2}}, {8{ext_burst == 2'd1}}, {8{ext_burst == 2'd0}}}),
-                .dout       (ext_dout[t]),
+                .dout_q     (ext_dout_q[t]),
                 .bist_en    (bist_en_q),
                 .bist_men   (bist_men_q[t]),
                 .bist_wen   (bist_wen_q),
@@ -191,7 +189,7 @@ module eq_extrinsic (
                 .addr       (apriori_return[t] ? word_index[8:0] : apr_addr),
                 .din        (word_data),
                 .bm         ({32{1'b1}}),
-                .dout       (apriori_dout[t]),
+                .dout_q     (apriori_dout_q[t]),
                 .bist_en    (bist_en_q),
                 .bist_men   (bist_men_q[t + 2]),
                 .bist_wen   (bist_wen_q),
@@ -203,16 +201,6 @@ module eq_extrinsic (
             );
         end
     endgenerate
-
-    // Output registers at the macro pins
-    // The 512x32 leaves about 1.2 ns after access, so A_DOUT goes into a
-    // register of its own macro with nothing in between.
-    always_ff @(posedge clk) begin
-        ext_dout_q[0] <= ext_dout[0];
-        ext_dout_q[1] <= ext_dout[1];
-        apriori_dout_q[0] <= apriori_dout[0];
-        apriori_dout_q[1] <= apriori_dout[1];
-    end
 
     // ======================================================================
     // A priori read

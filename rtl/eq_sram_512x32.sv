@@ -11,7 +11,7 @@ module eq_sram_512x32 (
     input  logic [8:0]    addr,
     input  logic [31:0]   din,
     input  logic [31:0]   bm,
-    output logic [31:0]   dout,
+    output logic [31:0]   dout_q,
     input  logic          bist_en,
     input  logic          bist_men,
     input  logic          bist_wen,
@@ -22,7 +22,7 @@ module eq_sram_512x32 (
     output logic          bist_fail
 );
 
-    logic [31:0] dout_q;
+    logic [31:0] macro_dout;
     logic        check_q;
     logic        data_q;
     logic [3:0]  bist_mismatch;
@@ -38,7 +38,7 @@ module eq_sram_512x32 (
         .A_ADDR      (addr),
         .A_DIN       (din),
         .A_DLY       (1'b1),
-        .A_DOUT      (dout),
+        .A_DOUT      (macro_dout),
         .A_BM        (bm),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
@@ -50,13 +50,19 @@ module eq_sram_512x32 (
         .A_BIST_BM   ({32{1'b1}})
     );
 
-    // BIST compare
-    // The 6.4 ns read of this macro leaves no room for logic, so its output
-    // is registered first and the compare follows a cycle later, a byte at
-    // a time. The fault bit therefore comes one cycle after the other
-    // wrappers' bits.
+    // Pin register
+    // The 6.4 ns read of this macro leaves no room for logic, so A_DOUT
+    // drives only this register, which the floorplan places at the macro's
+    // pin edge. The output port is the register itself, as in the other
+    // wrappers.
     always_ff @(posedge clk) begin
-        dout_q <= dout;
+        dout_q <= macro_dout;
+    end
+
+    // BIST compare
+    // The compare reads the pin register a byte at a time, so the fault
+    // bit comes three cycles after the check.
+    always_ff @(posedge clk) begin
         check_q <= bist_check;
         data_q <= bist_data;
         for (int slice = 0; slice < 4; slice++) begin
