@@ -717,10 +717,32 @@ def check_feed(grid, nets, pitch_um, explained=()):
     return 0
 
 
+# The grid stage's DEF has no currents yet, so only the feed is judged.
+def feed_only(args):
+    if args.ir is not None:
+        print("FAIL feed: input: --feed-only reads no currents, but %s was given" % args.ir)
+        return 1
+    if args.stack_pitch is None:
+        print("FAIL feed: input: --feed-only needs --stack-pitch")
+        return 1
+    try:
+        technology = Technology()
+        for path in args.lef or default_lefs():
+            read_lef(path, technology)
+        grid = read_def(args.def_path, technology, args.nets)
+    except InputError as error:
+        print("FAIL feed: input: %s" % error)
+        return 1
+    except (KeyError, IndexError, ValueError) as error:
+        print("FAIL feed: input: malformed DEF or LEF (%s %s)" % (type(error).__name__, error))
+        return 1
+    return check_feed(grid, args.nets, args.stack_pitch, args.explained)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("ir", help="sign-off ir folder with NET.current.csv")
-    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
+    parser.add_argument("ir", nargs="?", help="sign-off ir folder with NET.current.csv")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF, or the grid stage's DEF with --feed-only")
     parser.add_argument("--lef", nargs="+", help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--nets", nargs="+", default=list(NETS))
     parser.add_argument("--target", type=float, default=TARGET_FRACTION,
@@ -728,7 +750,14 @@ def main():
     parser.add_argument("--stack-pitch", type=float, help="also check the rail feed against this stack pitch in um")
     parser.add_argument("--explained", action="append", default=[],
                         help="NET Y X0 X1 REASON: a stretch of rail beyond the pitch that metal alone cannot feed")
+    parser.add_argument("--feed-only", action="store_true",
+                        help="check the rail feed of a grid DEF alone, without currents")
     args = parser.parse_args()
+    if args.feed_only:
+        return feed_only(args)
+    if args.ir is None:
+        print("FAIL em: input: no sign-off ir folder given")
+        return 1
     if not 0 < args.target <= LIMIT_FRACTION:
         print("FAIL em: input: target %.2f is not within the specification's %.2f" % (args.target, LIMIT_FRACTION))
         return 1

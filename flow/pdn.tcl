@@ -50,7 +50,16 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
-define_pdn_grid -macro -name sram -cells {RM_IHPSG13_1P_.*} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+# Rows stop 2 um from a macro (floorplan.tcl), but the rail on a row's
+# edge reaches 0.22 um further. A 2 um halo above or below a macro covered
+# the first rail by up to 0.12 um, and pdngen dropped every stack on it.
+# The halo there is 1.5 um, inside the 1.78 um that such a rail leaves.
+# The side halo stays at the rows' 2 um.
+set sram_halo_side 2.0
+set sram_halo_end  1.5
+
+define_pdn_grid -macro -name sram -cells {RM_IHPSG13_1P_.*} -grid_over_boundary \
+    -halo [list $sram_halo_side $sram_halo_end $sram_halo_side $sram_halo_end]
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
     -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}] -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -59,90 +68,150 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # --------------------------------------------------------------------------
-# Stacks beside the SRAM grid
+# Rail stacks under the SRAM grid's TopVia1
 # --------------------------------------------------------------------------
-# Where a TopMetal1 strap crosses a macro edge, the SRAM grid joins its
-# Metal5 strap to it with a TopVia1 array while the core grid drops a
-# rail stack into the same strap a few tenths of a micron away, and the
-# two arrays break the TopVia1 size and spacing rules (TV1.a, TV1.b) and
-# the Metal5 spacing. Such a rail stack is removed: the rail ends at the
-# macro halo and is fed from its other straps.
-proc sbox_um {box} {
-    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-                 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+# Where a TopMetal1 strap crosses a macro side edge, pdngen stretches the
+# SRAM grid's Metal5 strap out to it and joins the two with a TopVia1
+# array. A rail that ends under that strap also gets the core's stack,
+# whose TopVia1 cuts then stand within the cut spacing of the array or on
+# it (TV1.b). Such a stack keeps Via1 to Via4, which land in the SRAM
+# strap of its own net, and only its TopVia1 is removed.
+proc via_shapes {box layer_name} {
+    set shapes {}
+    lassign [$box getViaXY] x y
+    foreach shape [[$box getBlockVia] getBoxes] {
+        if {[[$shape getTechLayer] getName] eq $layer_name} {
+            lappend shapes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                                 [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        }
+    }
+    return $shapes
 }
 
-proc boxes_near {a b distance} {
+proc box_gap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
-    return [expr {$ax0 < $bx1 + $distance && $bx0 < $ax1 + $distance
-                  && $ay0 < $by1 + $distance && $by0 < $ay1 + $distance}]
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+    return [expr {hypot($dx, $dy)}]
 }
 
-set sram_straps {}
-set rail_stacks [dict create]
+proc overlapping {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# SRAM cuts are kept in 10 um buckets, since the block has some 20,000
+# rail stacks.
+set bucket_size [ord::microns_to_dbu 10.0]
+
+proc bucket_of {x y} {
+    return [list [expr {$x / $::bucket_size}] [expr {$y / $::bucket_size}]]
+}
+
+# A full stack whose Metal5 landing stops short of an SRAM strap of its
+# net by less than the Metal5 spacing (M5.b) is joined to the strap by a
+# patch as wide as the landing, where pdngen left no fill.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set joints 0
+
+proc join_landing {box landing straps} {
+    lassign $landing lx0 ly0 lx1 ly1
+    foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        set run [expr {min($lx1, $sx1) - max($lx0, $sx0)}]
+        set gap [expr {max($sy0 - $ly1, $ly0 - $sy1)}]
+        if {$run <= 0 || $gap <= 0 || $gap >= [$::metal5 findV55Spacing [expr {$sy1 - $sy0}] $run]} {
+            continue
+        }
+        set y0 [expr {$sy0 > $ly1 ? $ly1 : $sy1}]
+        set y1 [expr {$sy0 > $ly1 ? $sy0 : $ly0}]
+        odb::dbSBox_create [$box getSWire] $::metal5 [expr {max($lx0, $sx0)}] $y0 [expr {min($lx1, $sx1)}] $y1 DRCFILL
+        incr ::joints
+    }
+}
+
+set cut_spacing [[[ord::get_db_tech] findLayer TopVia1] getSpacing]
+set bridges 0
 foreach net_name {VDD VSS} {
+    set sram_arrays [dict create]
+    set rail_arrays {}
+    set rail_landings [dict create]
+    set sram_straps [dict create]
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} {
                 if {[[$box getTechLayer] getName] eq "Metal5" && [$box getWireShapeType] eq "STRIPE"} {
-                    lappend sram_straps [sbox_um $box]
+                    dict lappend sram_straps [expr {[$box yMin] / $bucket_size}] \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
                 continue
             }
             set via [$box getBlockVia]
-            if {$via eq "NULL" || ![regexp {^via[1-5]_[2-6]_[0-9]+_440_} [$via getName]]} {
+            if {$via ne "NULL" && [string match via4_5_*_440_* [$via getName]]} {
+                dict set rail_landings [$box getViaXY] [lindex [via_shapes $box Metal5] 0]
+            }
+            if {$via eq "NULL" || ![string match via5_6_* [$via getName]]} {
                 continue
             }
-            lassign [sbox_um $box] x0 y0 x1 y1
-            set key [format "%s %.3f %.3f" $net_name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-            dict lappend rail_stacks $key $box
-        }
-    }
-}
-
-set removed 0
-set removed_boxes {}
-dict for {key boxes} $rail_stacks {
-    set clash 0
-    foreach box $boxes {
-        if {![string match "via5_6_*" [[$box getBlockVia] getName]]} {
-            continue
-        }
-        foreach strap $sram_straps {
-            if {[boxes_near [sbox_um $box] $strap 0.5]} {
-                set clash 1
-                break
-            }
-        }
-    }
-    if {$clash} {
-        foreach box $boxes {
-            lappend removed_boxes [sbox_um $box]
-            odb::dbSBox_destroy $box
-        }
-        incr removed
-    }
-}
-
-# Metal5 fill that pdngen laid between such a stack and the strap would
-# be left floating.
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} {
-                continue
-            }
-            foreach removed_box $removed_boxes {
-                if {[boxes_near [sbox_um $box] $removed_box 0.0]} {
-                    odb::dbSBox_destroy $box
-                    break
+            if {[string match via5_6_*_440_* [$via getName]]} {
+                lappend rail_arrays $box
+            } else {
+                foreach cut [via_shapes $box TopVia1] {
+                    dict lappend sram_arrays [bucket_of {*}[lrange $cut 0 1]] $cut
                 }
             }
         }
     }
+
+    foreach box $rail_arrays {
+        set clash 0
+        foreach cut [via_shapes $box TopVia1] {
+            lassign [bucket_of {*}[lrange $cut 0 1]] bx by
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+                    if {![dict exists $sram_arrays $key]} {
+                        continue
+                    }
+                    foreach sram_cut [dict get $sram_arrays $key] {
+                        if {[box_gap $cut $sram_cut] < $cut_spacing} {
+                            set clash 1
+                        }
+                    }
+                }
+            }
+        }
+        set landing [lindex [via_shapes $box Metal5] 0]
+        set near_straps {}
+        set row [expr {[lindex $landing 1] / $bucket_size}]
+        foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {[dict exists $sram_straps $key]} {
+                lappend near_straps {*}[dict get $sram_straps $key]
+            }
+        }
+        if {!$clash} {
+            join_landing $box $landing $near_straps
+            continue
+        }
+        set joined 0
+        foreach strap $near_straps {
+            if {[dict exists $rail_landings [$box getViaXY]]
+                && [overlapping [dict get $rail_landings [$box getViaXY]] $strap]} {
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            utl::error FLW 40 [format "%s rail stack at (%.2f, %.2f) meets an SRAM TopVia1 array but not its strap" \
+                $net_name {*}[lmap value [$box getViaXY] {ord::dbu_to_microns $value}]]
+        }
+        odb::dbSBox_destroy $box
+        incr bridges
+    }
 }
-utl::report "grid: $removed rail stacks removed beside the SRAM grid"
+utl::report "grid: $bridges rail stacks end in the SRAM grid's Metal5 strap, $joints joined to it on Metal5"
 
 # --------------------------------------------------------------------------
 # Supply taps
@@ -221,3 +290,4 @@ check_power_grid -net VSS -floorplanning
 check_supply
 
 write_db $build/4_pdn.odb
+write_def $build/4_pdn.def

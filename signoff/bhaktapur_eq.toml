@@ -8,24 +8,13 @@ design  = "design.json"
 # DRC of the full block takes close to an hour, past the default time-outs.
 patience = 3
 
-# The final layout is release 1.1's, 10_final. Release 1.0's, 9_final, is
-# its start, and -D final=9_final judges release 1.0's layout instead.
 [vars]
-final = "10_final"
+final = "9_final"
 
 [files]
 synth = "build/synth/results/ihp-sg13g2/bhaktapur_eq/base/1_2_yosys.v"
 odb   = "build/pnr/$final.odb"
 gds   = "build/pnr/bhaktapur_eq.gds"
-
-# --------------------------------------------------------------------------
-# Metal-only change
-# --------------------------------------------------------------------------
-[frozen]
-start  = "build/pnr/9_final.odb"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia2", "TopMetal2"]
-reason = "release 1.1 adds supply via stacks to release 1.0's final layout and routes the signal nets they block again, by metal only"
 
 # --------------------------------------------------------------------------
 # Modes

@@ -11,7 +11,7 @@ fail() {
 }
 
 selftest=0
-design=build/pnr/10_final.odb
+design=build/pnr/9_final.odb
 delays=extracted
 corners=(slow fast)
 while [[ $# -gt 0 ]]; do
