@@ -1,21 +1,63 @@
 # ==========================================================================
-# check_clock.tcl : core clock insertion, skew, fanout and trunk rule
+# check_clock.tcl : clock insertion, skew, transition, fanout and trunk rule
 # ==========================================================================
 
+set timing_modes {func}
 source flow/setup.tcl
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
-read_mode func
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+# CHECK_SPEF names the base of an extraction's three files (BASE_slow.spef,
+# BASE_fast.spef and BASE.spef at the typical corner). Without it every
+# corner takes the placement estimate. A missing file or a net of the
+# extraction that the database lacks stops the check.
+set corners {slow fast typ}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    set spef_base $::env(CHECK_SPEF)
+    set spef_files [dict create slow ${spef_base}_slow.spef fast ${spef_base}_fast.spef typ ${spef_base}.spef]
+    dict for {corner file} $spef_files {
+        if {![file readable $file]} {
+            utl::error FLW 60 "extraction $file is missing"
+        }
+        utl::teeStringBegin
+        read_spef -name $corner $file
+        set messages [utl::teeStringEnd]
+        if {[regexp -line {^.*(not found|Warning).*$} $messages line]} {
+            utl::error FLW 61 "extraction $file does not match the database: $line"
+        }
+    }
+    set parasitics "extracted, $spef_base"
+} else {
+    set parasitics "placement estimate"
+}
+set_mode func
+foreach corner $corners {
+    set libraries [lmap file $liberty_files($corner) {file rootname [file tail $file]}]
+    if {[info exists spef_files]} {
+        define_scene func_$corner -mode func -liberty $libraries -spef $corner
+    } else {
+        define_scene func_$corner -mode func -liberty $libraries
+    }
+}
+sta::set_cmd_scene [sta::find_scene func_slow]
+read_mode func -mode func
 source flow/wire_rc.tcl
-estimate_parasitics -placement
+if {![info exists spef_files]} {
+    estimate_parasitics -placement
+}
+puts "parasitics: $parasitics"
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set failures 0
 
-set insertion_limit 3.0
-set skew_limit      0.6
-set fanout_limit    8
+set insertion_limit  3.0
+set skew_limit       0.6
+set fanout_limit     8
+set transition_limit 0.150
 
 proc verdict {rule ok detail} {
     if {$ok} {
@@ -110,7 +152,7 @@ proc late_arrival {pin_name} {
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ slow \S+ clk_core \^} [$path tag]]} {
+        if {![regexp {^\S+ func_slow \S+ clk_core \^} [$path tag]]} {
             continue
         }
         set time [$path arrival]
@@ -169,6 +211,61 @@ if {[llength $arrivals] > 0} {
     verdict skew [expr {$skew <= $skew_limit}] \
         [format "%.3f ns, %s at %.3f ns to %s at %.3f ns (limit %.1f ns)" $skew \
             [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] $insertion $skew_limit]
+}
+
+# --------------------------------------------------------------------------
+# Transition over the whole tree
+# --------------------------------------------------------------------------
+# Every pin of every clock net, from the ports through the root and trunk
+# buffers and clock gates to the register and SRAM clock pins. The limit
+# holds at the typical corner, and the slow and fast corners are reported.
+# It is judged on an extraction only. On trunk nets the placement estimate
+# read two to three times release 1.1's extraction (clknet_read_12: 381 ps
+# against 133 ps), since it knows neither the trunk rule's width nor the
+# route, so on the estimate the figures are printed and not judged.
+set tree_pins {}
+foreach port {clk_core clk_fe clk_apb} {
+    foreach entry [lindex [clock_network $port] 0] {
+        set net [lindex $entry 0]
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            lappend tree_pins [list [$net getName] $pin]
+        }
+    }
+}
+foreach corner $corners {
+    set scenes [list [sta::find_scene func_$corner]]
+    set worst 0.0
+    set worst_pin ""
+    set over {}
+    foreach entry $tree_pins {
+        lassign $entry net_name pin
+        set transition 0.0
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set transition [expr {max($transition, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+            }
+        }
+        if {$transition > $transition_limit} {
+            lappend over [list $transition "[get_full_name $pin] ($net_name)"]
+        }
+        if {$transition > $worst} {
+            set worst $transition
+            set worst_pin "[get_full_name $pin] ($net_name)"
+        }
+    }
+    set worst_at($corner) $worst
+    set over_at($corner) [lsort -real -decreasing -index 0 $over]
+    puts [format "clock tree %-4s %6d pins, worst %5.1f ps at %s, %d over %.0f ps" $corner \
+        [llength $tree_pins] [expr {$worst * 1e3}] $worst_pin [llength $over] [expr {$transition_limit * 1e3}]]
+}
+set listed [lmap entry [lrange $over_at(typ) 0 9] {format "%s %.1f ps" [lindex $entry 1] [expr {[lindex $entry 0] * 1e3}]}]
+if {![info exists spef_files]} {
+    puts [format "NOTE tree_transition: not judged on the placement estimate; %.1f ps typical worst over %d clock tree pins" \
+        [expr {$worst_at(typ) * 1e3}] [llength $tree_pins]]
+} else {
+    verdict tree_transition [expr {[llength $tree_pins] > 0 && $worst_at(typ) > 0.0 && $worst_at(typ) <= $transition_limit}] \
+        [format "%.1f ps typical worst over %d clock tree pins, %s (limit %.0f ps) %s" [expr {$worst_at(typ) * 1e3}] \
+            [llength $tree_pins] $parasitics [expr {$transition_limit * 1e3}] [join $listed ", "]]
 }
 
 # --------------------------------------------------------------------------

@@ -508,6 +508,171 @@ while {[llength $queue] > 0} {
 utl::report "clock leaves: $moved leaf buffers moved to the centre of their registers"
 
 # --------------------------------------------------------------------------
+# Port buffers, gate buffers and trunk repeaters
+# --------------------------------------------------------------------------
+# Release 1.1's extraction gave 150 to 245 ps of transition at the typical
+# corner on three kinds of trunk net: the clock ports' nets, up to 1 mm to
+# the tree's root, the parameter gate's output, where the one-size gate
+# drove three root buffers (52 fF), and trunk nets of 750 to 1,160 um. The
+# placement estimate of such nets reads two to three times the extraction,
+# so the rules below take geometry and load, not the estimate.
+proc insert_driver {net master name x y} {
+    set block [ord::get_db_block]
+    set loads [clock_loads $net]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+proc inside_macro {x y} {
+    set margin [ord::microns_to_dbu 10.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+            && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set core [$block getCoreArea]
+
+# Port buffers
+set port_buffers 0
+foreach port {clk_core clk_fe clk_apb} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_driver [$bterm getNet] $repeater_master clkbuf_port_$port $x $y
+    incr port_buffers
+}
+
+# Gate buffers
+# A gate whose loads take more than 20 fF drives one buf_8 beside it.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set load 0.0
+    foreach iterm [clock_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        set pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+            set load [expr {$load + [get_property [lindex $pin 0] capacitance]}]
+        }
+    }
+    if {$load > 0.020} {
+        lassign [$inst getLocation] x y
+        insert_driver $net $gate_buffer_master clkbuf_gate_$gate_buffers $x $y
+        utl::info FLW 26 [format "%s drives %.1f fF, now through clkbuf_gate_%d" [$inst getName] [expr {$load * 1000}] $gate_buffers]
+        incr gate_buffers
+    }
+}
+
+# Trunk repeaters
+# A net that drives clock buffers over a half-perimeter of more than 700 um
+# gets a buf_16 halfway along an L from its driver to the centre of its
+# loads. Where that point lies over a macro, the nearest free point along
+# either L is taken.
+proc repeater_site {x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
+        set step [expr {$share * $length}]
+        set dx [expr {abs($x1 - $x0)}]
+        set sx [expr {$x1 >= $x0 ? 1 : -1}]
+        set sy [expr {$y1 >= $y0 ? 1 : -1}]
+        if {$step <= $dx} {
+            set across [list [expr {$x0 + $sx * $step}] $y0]
+        } else {
+            set across [list $x1 [expr {$y0 + $sy * ($step - $dx)}]]
+        }
+        set dy [expr {abs($y1 - $y0)}]
+        if {$step <= $dy} {
+            set up [list $x0 [expr {$y0 + $sy * $step}]]
+        } else {
+            set up [list [expr {$x0 + $sx * ($step - $dy)}] $y1]
+        }
+        foreach point [list $across $up] {
+            lassign $point x y
+            set x [expr {int($x)}]
+            set y [expr {int($y)}]
+            if {![inside_macro $x $y]} {
+                return [list $x $y]
+            }
+        }
+    }
+    return [list $x1 $y1]
+}
+
+set long_limit [ord::microns_to_dbu 700.0]
+set repeaters 0
+set queue {}
+foreach port {clk_core clk_fe clk_apb} {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+set seen [dict create]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    lassign [tree_loads $net] buffers sinks
+    foreach iterm $buffers {
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    set driver [driver_of $net]
+    if {[llength $buffers] == 0 || $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $long_limit} {
+        continue
+    }
+    set x_sum 0
+    set y_sum 0
+    set loads [clock_loads $net]
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set x_centre [expr {$x_sum / [llength $loads]}]
+    set y_centre [expr {$y_sum / [llength $loads]}]
+    lassign [$driver getLocation] x_driver y_driver
+    lassign [repeater_site $x_driver $y_driver $x_centre $y_centre] x y
+    set output [insert_driver $net $repeater_master clkbuf_repeat_$repeaters $x $y]
+    dict set seen [$output getName] 1
+    utl::info FLW 27 [format "%s spans %.0f um, repeater clkbuf_repeat_%d at (%.1f, %.1f) um" [$net getName] \
+        [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] $repeaters [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr repeaters
+}
+utl::report "clock roots: $port_buffers port buffers, $gate_buffers gate buffers, $repeaters trunk repeaters"
+
+# --------------------------------------------------------------------------
 # Trunk rule
 # --------------------------------------------------------------------------
 # A net of the core clock that drives a clock buffer or a clock gate is a

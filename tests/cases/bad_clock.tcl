@@ -4,12 +4,13 @@
 
 # The placed block gets a tree that breaks each rule of flow/check_clock.tcl
 # once, as listed below.
-#   fanout      small roots left driving 16 clusters, without the split
-#   trunk_rule  the root net of clk_core left on the default rule
-#   insertion   eight delay cells ahead of one register's clock pin
-#   skew        the same register against the rest of the tree
-#   clock_pins  A_BIST_CLK of param_ram left off the tree
-#   leaf_only   one register moved from its leaf net onto the branch above
+#   fanout           small roots left driving 16 clusters, without the split
+#   trunk_rule       the root net of clk_core left on the default rule
+#   insertion        eight delay cells ahead of one register's clock pin
+#   skew             the same register against the rest of the tree
+#   clock_pins       A_BIST_CLK of param_ram left off the tree
+#   leaf_only        one register moved from its leaf net onto the branch above
+#   tree_transition  the root buffer of clk_core shrunk to a buf_1
 
 source flow/setup.tcl
 read_db $build/6_place.odb
@@ -101,6 +102,20 @@ $clock_pin disconnect
 $clock_pin connect $branch
 
 # --------------------------------------------------------------------------
+# Weak root
+# --------------------------------------------------------------------------
+set root_buffer ""
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set root_buffer [$iterm getInst]
+    }
+}
+if {$root_buffer eq ""} {
+    utl::error FLW 33 "clk_core has no root buffer"
+}
+$root_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+
+# --------------------------------------------------------------------------
 # Loose SRAM clock pin
 # --------------------------------------------------------------------------
 foreach inst [$block getInsts] {
@@ -114,3 +129,7 @@ detailed_placement
 
 file mkdir build/cases
 write_db build/cases/bad_clock.odb
+
+# The whole-tree transition is judged on an extraction only, so the
+# placement estimate stands in for one here.
+estimate_parasitics -placement -spef_file build/cases/bad_clock.spef
