@@ -335,6 +335,129 @@ foreach level [list $min_layer $max_layer] {
 verdict routing_layers [expr {$names eq {Metal2 Metal5}}] "signal routing [join $names -]"
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Each group of the table stands within its tolerance of its site, fixed,
+# with every cell of the contents. Each input, a flop's clock included, is
+# on a tie cell of its own group, each tie drives only its own group and
+# every other output is open.
+set table [expr {[info exists ::env(SPARE_SITES)] ? $::env(SPARE_SITES) : "flow/spare_sites.tcl"}]
+if {[catch {source $table} message]} {
+    verdict spares 0 "table $table not read: $message"
+} else {
+    set expected [dict create]
+    foreach {group site_x site_y} $spare_groups {
+        foreach {role master} $spare_contents {
+            dict set expected spare_${group}_$role [list $group $role $master]
+        }
+    }
+    set found [dict create]
+    set unknown {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        if {[dict exists $expected $name]} {
+            dict set found $name $inst
+        } else {
+            lappend unknown $name
+        }
+    }
+
+    set missing {}
+    set moved {}
+    set connected {}
+    set groups 0
+    foreach {group site_x site_y} $spare_groups {
+        set absent 0
+        set farthest 0.0
+        set loose 0
+        foreach {role master} $spare_contents {
+            set name spare_${group}_$role
+            if {![dict exists $found $name] || [[[dict get $found $name] getMaster] getName] ne $master} {
+                incr absent
+                continue
+            }
+            set inst [dict get $found $name]
+            set box [$inst getBBox]
+            set distance [expr {hypot([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $site_x,
+                                      [microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $site_y)}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {![$inst isFixed]} {
+                incr loose
+            }
+
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    if {$net eq "NULL"} {
+                        continue
+                    }
+                    set loads [llength [$net getBTerms]]
+                    foreach other [$net getITerms] {
+                        if {$other eq $iterm} {
+                            continue
+                        }
+                        if {![string match tie_* $role] || ![string match spare_${group}_* [[$other getInst] getName]]} {
+                            incr loads
+                        }
+                    }
+                    if {$loads > 0} {
+                        lappend connected "$name/$pin drives $loads pins"
+                    }
+                } else {
+                    set driver ""
+                    if {$net ne "NULL"} {
+                        foreach other [$net getITerms] {
+                            if {[$other isOutputSignal]} {
+                                set driver [[$other getInst] getName]
+                            }
+                        }
+                    }
+                    if {![string match spare_${group}_tie_* $driver]} {
+                        lappend connected "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+                    }
+                }
+            }
+        }
+        set cells [expr {[llength $spare_contents] / 2}]
+        if {$absent == $cells} {
+            lappend missing $group
+        } elseif {$absent > 0} {
+            lappend missing "$group ($absent of $cells cells)"
+        }
+        if {$farthest > $spare_tolerance || $loose > 0} {
+            lappend moved [format "%s (%.1f um, %d not fixed)" $group $farthest $loose]
+        }
+        if {$absent < $cells} {
+            incr groups
+        }
+    }
+
+    set placed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && ![is_fill [$inst getMaster]]} {
+            incr placed
+        }
+    }
+    set share [expr {$placed > 0 ? 100.0 * [dict size $found] / $placed : 0.0}]
+    set faults [expr {[llength $missing] + [llength $moved] + [llength $connected] + [llength $unknown]}]
+    set detail [format "%d of %d groups, %d cells, %.2f%% of %d placed cells" \
+        $groups [expr {[llength $spare_groups] / 3}] [dict size $found] $share $placed]
+    foreach {label list} [list missing $missing moved $moved connected $connected "not in the table" $unknown] {
+        if {[llength $list] > 0} {
+            append detail "; $label: [llength $list], [join [lrange $list 0 4] {, }]"
+        }
+    }
+    verdict spares [expr {[llength $spare_groups] > 0 && $faults == 0}] $detail
+}
+
+# --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
 # Each chain is traced from its scan input port through SCD and Q, or D
@@ -367,9 +490,10 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Spare flops stand outside the chains.
 set all_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr all_flops
     }
 }

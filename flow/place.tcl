@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/setup.tcl
-read_db $build/5_global_place.odb
+read_db $build/5_spares.odb
 read_mode func
 source flow/wire_rc.tcl
 set block [ord::get_db_block]
@@ -128,15 +128,19 @@ check_supply
 estimate_parasitics -placement
 
 set cells 0
+set spares 0
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        }
         set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
 }
-utl::report [format "placed %d cells, %.3f mm2, utilization %.1f%%" $cells [expr {$area / 1e6}] \
+utl::report [format "placed %d cells, %d of them spare, %.3f mm2, utilization %.1f%%" $cells $spares [expr {$area / 1e6}] \
     [expr {100 * ([rsz::utilization])}]]
 
 report_worst_slack -max -digits 3

@@ -69,7 +69,7 @@ if [[ $selftest -eq 1 ]]; then
 import re
 import sys
 text = open(sys.argv[1]).read()
-starts = [match.start() for match in re.finditer(r"^\s*sg13g2_sdf\w+\s", text, re.M)]
+starts = [match.start() for match in re.finditer(r"^\s*sg13g2_sdf\w+\s+(?!spare_)", text, re.M)]
 if len(starts) < 2:
     sys.exit("fewer than two scan flops")
 pins = []
@@ -93,8 +93,11 @@ fi
 # Expected chains
 # --------------------------------------------------------------------------
 # The flow cuts the ordered scan flops into eight chains of N/8 each,
-# rounded so that the lengths differ by at most one.
-flops=$(grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s' "$netlist" || true)
+# rounded so that the lengths differ by at most one. The spare flops, named
+# spare_*, are placed after stitching with their scan pins tied and are on
+# no chain.
+flops=$(grep -E '^\s*sg13g2_sdf[a-z0-9_]+\s' "$netlist" | grep -cvE '^\s*sg13g2_sdf[a-z0-9_]+\s+spare_' || true)
+spares=$(grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s+spare_' "$netlist" || true)
 latches=$(grep -cE '^\s*sg13g2_dllrq_1\s' "$netlist" || true)
 [[ $flops -ge 8 ]] || fail "$flops scan flops in $netlist"
 lengths=()
@@ -135,7 +138,7 @@ if [[ $selftest -eq 1 ]]; then
 fi
 
 if [[ $last == "SCAN PASS"* ]] && ! grep -q "SCAN FAIL" "$out/sim.log"; then
-    echo "scan: PASS chains 8 lengths ${lengths[*]}, $flops flops, $latches lockup latches (${seconds} s)"
+    echo "scan: PASS chains 8 lengths ${lengths[*]}, $flops flops, $latches lockup latches, $spares spare flops off the chains (${seconds} s)"
     exit 0
 fi
 grep -m 20 "SCAN FAIL" "$out/sim.log" || true

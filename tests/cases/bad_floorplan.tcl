@@ -15,6 +15,10 @@
 #   scan_balance       chain 0 holds two flops, the others one
 #   macro_read         the sample macro's A_DOUT[0] drives a flop 1 mm away
 #   macro_tie          the sample macro's A_BM[0] is tied from 1 mm away
+#   spares             of four spare groups in a table of their own, one is
+#                      missing, one 100 um from its site, and one has an
+#                      input on fe_valid, an output on a flop's scan enable
+#                      and a flop clocked by clk_fe
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -96,5 +100,58 @@ foreach inst [$block getInsts] {
         incr x 20
     }
 }
+
+# --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+set spare_table build/cases/bad_spare_sites.tcl
+set file [open $spare_table w]
+puts $file "set spare_tolerance 25.0"
+puts $file "set spare_contents {nand_0 sg13g2_nand2_1 inverter_0 sg13g2_inv_1 flop_0 sg13g2_sdfrbpq_1 tie_high sg13g2_tiehi tie_low_0 sg13g2_tielo}"
+puts $file "set spare_groups {kept 300.0 700.0 lost 600.0 700.0 shifted 900.0 700.0 wired 1200.0 700.0}"
+close $file
+
+proc spare_group {group x y} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set cells [dict create]
+    foreach {role master} {nand_0 sg13g2_nand2_1 inverter_0 sg13g2_inv_1 flop_0 sg13g2_sdfrbpq_1 tie_high sg13g2_tiehi tie_low_0 sg13g2_tielo} {
+        set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$role]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus FIRM
+        dict set cells $role $inst
+        set x [expr {$x + 5.04}]
+    }
+    set high [odb::dbNet_create $block spare_${group}_high]
+    set low  [odb::dbNet_create $block spare_${group}_low_0]
+    [[dict get $cells tie_high] findITerm L_HI] connect $high
+    [[dict get $cells tie_low_0] findITerm L_LO] connect $low
+    foreach pin {A B} {
+        [[dict get $cells nand_0] findITerm $pin] connect $low
+    }
+    [[dict get $cells inverter_0] findITerm A] connect $low
+    set flop [dict get $cells flop_0]
+    foreach pin {CLK D SCD SCE} {
+        [$flop findITerm $pin] connect $low
+    }
+    [$flop findITerm RESET_B] connect $high
+    return $cells
+}
+
+spare_group kept 300.0 698.11
+spare_group shifted 1000.0 698.11
+set wired [spare_group wired 1200.0 698.11]
+
+set nand_input [[dict get $wired nand_0] findITerm A]
+$nand_input disconnect
+$nand_input connect [[$block findBTerm fe_valid] getNet]
+set scan_enable [[$block findInst flop_8] findITerm SCE]
+set inverter_output [odb::dbNet_create $block spare_wired_output]
+$scan_enable disconnect
+$scan_enable connect $inverter_output
+[[dict get $wired inverter_0] findITerm Y] connect $inverter_output
+set clock [[dict get $wired flop_0] findITerm CLK]
+$clock disconnect
+$clock connect [[$block findBTerm clk_fe] getNet]
 
 write_db build/cases/bad_floorplan.odb
