@@ -872,7 +872,8 @@ proc repair_extracted_electrical {violations label} {
 proc all_met {figures} {
     foreach entry $figures {
         lassign $entry name value
-        if {([string match "* WNS *" $name] && $value < 0.0)
+        if {([string match "setup WNS *" $name] && $value < 0.0)
+            || ([string match "hold WNS *" $name] && $value < $::hold_target)
             || ($name in {"slew pins" "capacitance pins" "fanout nets"} && $value > 0)} {
             return 0
         }
@@ -912,14 +913,17 @@ set states_seen  [list before $before]
 # on r18 the figures before took 13 minutes and the round with its antenna
 # pass 38. A second round repairs on the extraction of the first.
 set eco_rounds 1
+set hold_target 0.020
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set label round_$round
     begin_round
 
     # Hold, the scan shift paths among them
-    # Each endpoint that misses hold gets a delay cell in front of it, where
-    # setup has room for one. repair_timing -hold is not used: with the
+    # Each endpoint within the hold target gets a delay cell in front of it,
+    # where setup has room for one. The target leaves 10 ps at sign-off,
+    # which read hold 2.7 ps below this stage's extraction in release 1.1
+    # (so24 against eco2). repair_timing -hold is not used: with the
     # placement source it estimated every net again, and on r18 it read
     # 0.118 pF on a net extracted at 0.075 pF, timed the two hold misses at
     # apriori_ram[1] (-0.004 ns) as met and changed nothing. The misses are
@@ -931,8 +935,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set mended [dict create]
     set pins {}
     set names {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    set missing [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
         lappend names [get_full_name [$path pin]]
+        if {[get_property $path slack] < 0.0} {
+            dict set missing [get_full_name [$path pin]] 1
+        }
     }
     foreach name $names {
         set pin [get_pins -quiet $name]
@@ -984,7 +992,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach pin $pins {
         insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
     }
-    utl::report "eco $label: [llength $pins] hold endpoints mended with $delay_cell"
+    utl::report "eco $label: [llength $pins] hold endpoints mended with $delay_cell, [dict size $missing] of [llength [lsort -unique $names]] below 0 and the rest within the [expr {$hold_target * 1000}] ps target"
     repair_extracted_electrical $electrical $label
 
     # Electrical and setup
