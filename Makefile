@@ -33,9 +33,9 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: global-route eco eco2 grid-eco gds views check-views check-views-bad route-picture channel-picture check-floorplan-final check-clock-final scan-sim-final em maps
+.PHONY: global-route eco eco2 gds views check-views check-views-bad route-picture channel-picture check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit unit-bad formal bench-checks cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
-        check-floorplan check-floorplan-bad cts route final signoff clean FORCE
+        check-floorplan check-floorplan-bad cts route final signoff clean spares FORCE
 
 all: place
 
@@ -76,7 +76,8 @@ $(eval $(call stage,floorplan,flow/floorplan.tcl,2_floorplan.odb,$(SYNTH_ODB)))
 $(eval $(call stage,scan,flow/scan.tcl,3_scan.odb,$(BUILD_DIR)/2_floorplan.odb))
 $(eval $(call stage,pdn,flow/pdn.tcl,4_pdn.odb,$(BUILD_DIR)/3_scan.odb))
 $(eval $(call stage,global_place,flow/global_place.tcl,5_global_place.odb,$(BUILD_DIR)/4_pdn.odb flow/stitch.tcl))
-$(eval $(call stage,place,flow/place.tcl,6_place.odb,$(BUILD_DIR)/5_global_place.odb))
+$(eval $(call stage,spares,flow/spares.tcl,5_spares.odb,$(BUILD_DIR)/5_global_place.odb flow/spare_sites.tcl))
+$(eval $(call stage,place,flow/place.tcl,6_place.odb,$(BUILD_DIR)/5_spares.odb))
 $(eval $(call stage,cts,flow/cts.tcl,7_cts.odb,$(BUILD_DIR)/6_place.odb))
 $(eval $(call stage,global_route,flow/global_route.tcl,8_global_route.odb,$(BUILD_DIR)/7_cts.odb))
 $(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/8_global_route.odb))
@@ -84,12 +85,8 @@ $(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.o
 $(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
 $(eval $(call stage,eco2,flow/eco2.tcl,9_eco2.odb,$(BUILD_DIR)/9_eco.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
 $(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco2.odb flow/parasitics.tcl))
-$(eval $(call stage,grid_eco,flow/grid_eco.tcl,10_final.odb,$(BUILD_DIR)/9_final.odb flow/eco_check.tcl \
-                              flow/held_routes.tcl flow/extract.tcl flow/parasitics.tcl))
 
-# Release 1.0's final database is 9_final. Release 1.1 adds rail stacks to
-# it by metal only, and every later target reads that layout, 10_final.
-FINAL_STAGE ?= 10_final
+FINAL_STAGE ?= 9_final
 FINAL_ODB   := $(BUILD_DIR)/$(FINAL_STAGE).odb
 export FINAL_STAGE
 
@@ -97,6 +94,7 @@ floorplan:    $(BUILD_DIR)/2_floorplan.odb
 scan:         $(BUILD_DIR)/3_scan.odb
 pdn:          $(BUILD_DIR)/4_pdn.odb
 global-place: $(BUILD_DIR)/5_global_place.odb
+spares:       $(BUILD_DIR)/5_spares.odb
 place:        $(BUILD_DIR)/6_place.odb
 
 # Slow-corner timing of the placed design in every mode
@@ -121,28 +119,34 @@ check-clock: $(BUILD_DIR)/7_cts.odb flow/check_clock.tcl
 check-clock-bad: flow/check_clock.tcl tests/cases/bad_clock.tcl $(BUILD_DIR)/6_place.odb
 	@mkdir -p build/cases
 	$(OPENROAD) tests/cases/bad_clock.tcl > build/cases/bad_clock.log 2>&1
-	if CHECK_ODB=build/cases/bad_clock.odb $(OPENROAD) flow/check_clock.tcl > build/cases/check_clock_bad.log 2>&1; then \
+	cp build/cases/bad_clock_slow.spef build/cases/bad_clock.spef
+	if CHECK_ODB=build/cases/bad_clock.odb CHECK_SPEF=build/cases/bad_clock $(OPENROAD) flow/check_clock.tcl \
+	        > build/cases/check_clock_bad.log 2>&1; then \
 	    echo "check_clock passed a bad clock tree"; exit 1; \
 	fi
-	for rule in clock_pins insertion skew fanout trunk_rule leaf_only; do \
+	for rule in clock_pins insertion skew fanout trunk_rule leaf_only tree_transition; do \
 	    grep -q "^FAIL $$rule:" build/cases/check_clock_bad.log || { echo "check_clock missed $$rule"; exit 1; }; \
 	done
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-check-floorplan: $(BUILD_DIR)/5_global_place.odb flow/check_floorplan.tcl
+check-floorplan: $(BUILD_DIR)/5_spares.odb flow/check_floorplan.tcl flow/spare_sites.tcl
 	CHECK_ODB=$< $(OPENROAD) flow/check_floorplan.tcl
 
 # The checker must reject a database built to break each of its rules.
 check-floorplan-bad: flow/check_floorplan.tcl tests/cases/bad_floorplan.tcl
 	@mkdir -p build/cases
 	$(OPENROAD) tests/cases/bad_floorplan.tcl > build/cases/bad_floorplan.log 2>&1
-	if CHECK_ODB=build/cases/bad_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl > build/cases/check_bad.log 2>&1; then \
+	if CHECK_ODB=build/cases/bad_floorplan.odb SPARE_SITES=build/cases/bad_spare_sites.tcl \
+	        $(OPENROAD) flow/check_floorplan.tcl > build/cases/check_bad.log 2>&1; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
-	for rule in utilization outline macro_orientation macro_legal keepout macro_read macro_tie pin_sides routing_layers scan_chains scan_balance; do \
+	for rule in utilization outline macro_orientation macro_legal keepout macro_read macro_tie pin_sides routing_layers scan_chains scan_balance spares; do \
 	    grep -q "^FAIL $$rule:" build/cases/check_bad.log || { echo "check_floorplan missed $$rule"; exit 1; }; \
+	done
+	for fault in "missing: 1, lost;" "moved: 1, shifted" "connected: 3, spare_wired_nand_0/A on fe_valid"; do \
+	    grep -qF "$$fault" build/cases/check_bad.log || { echo "check_floorplan missed the spare fault: $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan rejected the bad floorplan on every rule"
 
@@ -186,9 +190,40 @@ eco-check-bad: flow/eco_check.tcl tests/cases/eco_bad.tcl $(ECO_CASE)/before.txt
 	done
 	@echo "eco_check passed figures no worse and stopped on every loss and unreadable figure"
 
-ci-flow: global-place
-	signoff run $(CONFIG) --early $(BUILD_DIR)/5_global_place.odb
-	$(MAKE) check-floorplan check-floorplan-bad
+# Ports, pins and the die against the released abstract, views/bhaktapur_eq.lef,
+# which a release with an unchanged interface does not rewrite.
+.PHONY: check-interface check-interface-final check-interface-bad
+
+INTERFACE_LEF := views/bhaktapur_eq.lef
+
+check-interface: $(BUILD_DIR)/4_pdn.odb flow/check_interface.tcl
+	CHECK_ODB=$< CHECK_LEF=$(INTERFACE_LEF) $(OPENROAD) flow/check_interface.tcl
+
+check-interface-final: $(FINAL_ODB) flow/check_interface.tcl
+	CHECK_ODB=$< CHECK_LEF=$(INTERFACE_LEF) $(OPENROAD) flow/check_interface.tcl
+
+# The check must reject a pin moved by one track and an abstract it cannot read.
+check-interface-bad: $(BUILD_DIR)/4_pdn.odb flow/check_interface.tcl tests/cases/interface_bad.tcl
+	@mkdir -p build/cases
+	$(OPENROAD) tests/cases/interface_bad.tcl > build/cases/interface_bad.log 2>&1
+	if CHECK_ODB=build/cases/interface_bad.odb CHECK_LEF=$(INTERFACE_LEF) $(OPENROAD) flow/check_interface.tcl \
+	        > build/cases/check_interface_bad.log 2>&1; then \
+	    echo "check_interface passed a moved pin"; exit 1; \
+	fi
+	grep -q "^FAIL pins: .* 1 differ {clk_core (released Metal2 1595.900 0.000 1596.100 0.720; built Metal2 1596.380" \
+	    build/cases/check_interface_bad.log || { echo "check_interface missed the moved pin"; exit 1; }
+	sed '0,/DIRECTION INPUT ;/s//&\n    POLYGON 0 0 1 1 ;/' $(INTERFACE_LEF) > build/cases/interface_garbled.lef
+	if CHECK_ODB=$< CHECK_LEF=build/cases/interface_garbled.lef $(OPENROAD) flow/check_interface.tcl \
+	        > build/cases/check_interface_garbled.log 2>&1; then \
+	    echo "check_interface passed an abstract it cannot read"; exit 1; \
+	fi
+	grep -q "^FAIL interface: unparsed line" build/cases/check_interface_garbled.log || \
+	    { echo "check_interface missed the unparsed line"; exit 1; }
+	@echo "check_interface rejected the moved pin and the unparsed abstract"
+
+ci-flow: spares
+	signoff run $(CONFIG) --early $(BUILD_DIR)/5_spares.odb
+	$(MAKE) check-floorplan check-floorplan-bad check-interface check-interface-bad feed
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
@@ -246,8 +281,9 @@ scan-sim: $(BUILD_DIR)/6_place.odb tb/scan/run.sh tb/scan/scan_tb.sv
 check-floorplan-final: $(FINAL_ODB) flow/check_floorplan.tcl
 	CHECK_ODB=$< $(OPENROAD) flow/check_floorplan.tcl
 
+# The final layout is checked on its own extraction.
 check-clock-final: $(FINAL_ODB) flow/check_clock.tcl
-	CHECK_ODB=$< $(OPENROAD) flow/check_clock.tcl
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE) $(OPENROAD) flow/check_clock.tcl
 
 scan-sim-final: $(FINAL_ODB) tb/scan/run.sh tb/scan/scan_tb.sv
 	tb/scan/run.sh $<
@@ -282,29 +318,29 @@ bist-final: $(if $(filter command line,$(origin BIST_DESIGN)),,$(BIST_DESIGN)) \
 # --------------------------------------------------------------------------
 # Both read the supply currents of the sign-off run in SIGNOFF_OUT and take
 # wire widths and via cuts from the routed DEF.
-.PHONY: em em-bad maps
+.PHONY: em em-bad feed maps
 
 EM_DEF  ?= $(BUILD_DIR)/$(FINAL_STAGE).def
 EM_CASE := tests/cases/em_bad
 
 # A run of rail must have a stack within one TopMetal1 pitch of each end
-# and between stacks (pdn.tcl). One run is left with a wider gap: the only
-# place for its stack along forward_ram[1] blocks the A_BIST_WEN net of
-# that macro, whose new route broke the antenna ratio, and a metal-only
-# change cannot add the diode it would need (grid_eco.tcl).
-EM_STACK_PITCH   := 37.8
-EM_FEED_EXPLAINED = "VSS 132.30 1154.08 1229.68 the stack at x 1191.88 um would route forward_ram[1]'s A_BIST_WEN net again, over the antenna ratio; it waits for a base-layer release"
+# and between stacks (pdn.tcl). The grid stage makes every stack, so the
+# rule holds on its own layout before placement, with no stretch explained.
+EM_STACK_PITCH := 37.8
 
 em: flow/check_em.py
-	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --stack-pitch $(EM_STACK_PITCH) \
-	    $(if $(filter 10_final,$(FINAL_STAGE)),--explained $(EM_FEED_EXPLAINED))
+	python3 flow/check_em.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --stack-pitch $(EM_STACK_PITCH)
+
+feed: $(BUILD_DIR)/4_pdn.odb flow/check_em.py
+	python3 flow/check_em.py --feed-only --def $(BUILD_DIR)/4_pdn.def --stack-pitch $(EM_STACK_PITCH)
 
 maps: flow/power_maps.py flow/check_em.py
 	python3 flow/power_maps.py $(SIGNOFF_OUT)/ir --def $(EM_DEF) --out runs
 
 # The EM check must pass the small grid within its limit, and fail it over
 # the limit, on each kind of broken input and on a tap that is missing or
-# joined to nothing.
+# joined to nothing. The feed check alone must fail the unfed rails, a
+# folder of currents it would not read, a missing DEF and a missing pitch.
 em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CASE)/VSS.current.csv
 	rm -rf build/cases/em
 	for variant in within over empty layer garbled offgrid missing notap deadtap fed unfed gap; do \
@@ -367,6 +403,29 @@ em-bad: flow/check_em.py $(EM_CASE)/grid.def $(EM_CASE)/VDD.current.csv $(EM_CAS
 	    echo "check_em passed an explained gap that is within the pitch"; exit 1; \
 	fi
 	grep -q "is within the pitch or not in the DEF: remove its entry" build/cases/em/stale.log
+	python3 flow/check_em.py --feed-only --def build/cases/em/fed/grid.def --stack-pitch 37.8 > build/cases/em/feed_only.log
+	tail -1 build/cases/em/feed_only.log | grep -q "^PASS feed: 2 rail runs, 0 explained"
+	for case in "unfed||VSS rail at y 20.00 from x 0.00 to 100.00 has no stack" \
+	            "gap||gap between stacks of 70.00 um from x 20.00 to 90.00" \
+	            "fed|build/cases/em/fed|--feed-only reads no currents" \
+	            "absent||cannot read"; do \
+	    variant=$${case%%|*}; \
+	    rest=$${case#*|}; \
+	    folder=$${rest%%|*}; \
+	    expected=$${rest#*|}; \
+	    log=build/cases/em/feed_only_$$variant.log; \
+	    if python3 flow/check_em.py $$folder --feed-only --def build/cases/em/$$variant/grid.def \
+	           --stack-pitch 37.8 > $$log; then \
+	        echo "check_em --feed-only passed the $$variant case"; exit 1; \
+	    fi; \
+	    tail -1 $$log | grep -q "^FAIL feed:" || { echo "check_em --feed-only ended the $$variant case without a verdict"; exit 1; }; \
+	    grep -qF -e "$$expected" $$log || { echo "check_em --feed-only missed the $$variant case"; exit 1; }; \
+	    tail -1 $$log; \
+	done
+	if python3 flow/check_em.py --feed-only --def build/cases/em/fed/grid.def > build/cases/em/feed_only_pitch.log; then \
+	    echo "check_em --feed-only passed without a stack pitch"; exit 1; \
+	fi
+	grep -q "^FAIL feed: input: --feed-only needs --stack-pitch" build/cases/em/feed_only_pitch.log
 	@echo "check_em passed the grid within its limit and rejected every bad input"
 
 # --------------------------------------------------------------------------
@@ -377,7 +436,6 @@ route:        $(BUILD_DIR)/9_route.odb
 eco:          $(BUILD_DIR)/9_eco.odb
 eco2:         $(BUILD_DIR)/9_eco2.odb
 final:        $(BUILD_DIR)/9_final.odb
-grid-eco:     $(BUILD_DIR)/10_final.odb
 
 # --------------------------------------------------------------------------
 # GDS
@@ -541,6 +599,7 @@ signoff: gds
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || failed="$$failed signoff"; \
 	for check in check-floorplan-final check-floorplan-bad check-clock-final check-clock-bad \
+	             check-interface-final check-interface-bad \
 	             fourstate scan-sim-final em-bad em maps check-views check-views-bad; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
