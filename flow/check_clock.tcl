@@ -118,14 +118,24 @@ foreach port {clk_core clk_fe clk_apb} {
         dict set reached $iterm 1
     }
 }
+# The spare flops (spare_*) clock nothing: their clock pin is tied low by
+# their group's tie cell (spares.tcl), and the floorplan check's spares
+# rule holds them to it. A spare flop clocked from anything else is loose.
 set loose {}
 set clock_pins 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set names {A_CLK A_BIST_CLK}
     } elseif {[regexp {^sg13g2_s?df} [$master getName]]} {
         set names {CLK}
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[string match spare_* [$inst getName]] && $clock_net ne "NULL"
+            && [string match spare_*_low_* [$clock_net getName]]} {
+            incr spare_flops
+            continue
+        }
     } else {
         continue
     }
@@ -138,7 +148,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict clock_pins [expr {[llength $loose] == 0 && $clock_pins > 0}] \
-    "[expr {$clock_pins - [llength $loose]}] of $clock_pins flop and SRAM clock pins on a tree [lrange $loose 0 4]"
+    "[expr {$clock_pins - [llength $loose]}] of $clock_pins flop and SRAM clock pins on a tree, $spare_flops spare flops tied off [lrange $loose 0 4]"
 
 # --------------------------------------------------------------------------
 # Insertion delay and skew
@@ -293,6 +303,56 @@ foreach port {clk_core clk_fe clk_apb} {
 }
 verdict fanout [expr {[llength $over] == 0}] \
     "$clock_net_count clock nets, largest fanout $widest (limit $fanout_limit) [lrange $over 0 9]"
+
+# --------------------------------------------------------------------------
+# Buffer levels
+# --------------------------------------------------------------------------
+# Reported, not judged: for each tree, the buffers and inverters between
+# each register or macro clock pin and the tree's own root, a clock port or
+# the output of a clock gate (datasheet, section 10.6.2).
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set levels [dict create]
+foreach port {clk_core clk_fe clk_apb} {
+    foreach sink [lindex [clock_network $port] 1] {
+        set net [$sink getNet]
+        set count 0
+        while {1} {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                set root $port
+                break
+            }
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]} {
+                set root "[$net getName] ([[$inst getMaster] getName])"
+                break
+            }
+            incr count
+            set input ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input [$iterm getNet]
+                }
+            }
+            if {$input eq ""} {
+                utl::error FLW 62 "clock buffer [$inst getName] has no input net"
+            }
+            set net $input
+        }
+        dict lappend levels $root $count
+    }
+}
+dict for {root counts} $levels {
+    puts [format "levels %-44s %5d sinks, %d to %d buffers" $root [llength $counts] \
+        [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
+}
 
 # --------------------------------------------------------------------------
 # Trunk rule

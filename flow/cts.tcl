@@ -588,10 +588,13 @@ foreach inst [$block getInsts] {
 }
 
 # Trunk repeaters
-# A net that drives clock buffers over a half-perimeter of more than 700 um
-# gets a buf_16 halfway along an L from its driver to the centre of its
-# loads. Where that point lies over a macro, the nearest free point along
-# either L is taken.
+# A net that drives clock buffers over a half-perimeter of more than 600 um
+# gets a buf_16 halfway along an L from its driver to the centre of each
+# group of its loads. Where that point lies over a macro, the nearest free
+# point along either L is taken. With one repeater a net at 700 um (run
+# ck1), the repeaters' own nets still spanned up to 942 um and read up to
+# 368 ps at the typical corner on the placement estimate; with groups and
+# chains (run ck2) the worst read 172 ps.
 proc repeater_site {x0 y0 x1 y1} {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
@@ -622,7 +625,55 @@ proc repeater_site {x0 y0 x1 y1} {
     return [list $x1 $y1]
 }
 
-set long_limit [ord::microns_to_dbu 700.0]
+# A long net's loads are cut in two along the longer side of their box
+# until each group spans at most half the limit, and each group more than
+# half the limit from the driver gets its own repeater. The repeaters'
+# nets are measured again, so a net longer than twice the limit gets a
+# chain.
+set long_limit [ord::microns_to_dbu 600.0]
+set group_limit [expr {$long_limit / 2}]
+
+proc load_groups {loads limit} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $dx + $dy <= $limit} {
+        return [list $loads]
+    }
+    set index [expr {$dx >= $dy ? 0 : 1}]
+    set placed {}
+    foreach iterm $loads {
+        lappend placed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set low  [lmap entry [lrange $placed 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $placed $half end] {lindex $entry 1}]
+    return [concat [load_groups $low $limit] [load_groups $high $limit]]
+}
+
+proc insert_repeater {net loads master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 set repeaters 0
 set queue {}
 foreach port {clk_core clk_fe clk_apb} {
@@ -635,6 +686,40 @@ while {[llength $queue] > 0} {
     if {[dict exists $seen [$net getName]]} {
         continue
     }
+    lassign [tree_loads $net] buffers sinks
+    set driver [driver_of $net]
+    set box [$net getTermBBox]
+    if {[llength $buffers] > 0 && $driver ne "" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]
+        && [$box dx] + [$box dy] > $long_limit} {
+        if {$repeaters >= 200} {
+            utl::error FLW 28 "more than 200 trunk repeaters"
+        }
+        lassign [$driver getLocation] x_driver y_driver
+        set added {}
+        foreach group [load_groups [clock_loads $net] $group_limit] {
+            set x_sum 0
+            set y_sum 0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] x y
+                incr x_sum $x
+                incr y_sum $y
+            }
+            set x_centre [expr {$x_sum / [llength $group]}]
+            set y_centre [expr {$y_sum / [llength $group]}]
+            if {abs($x_centre - $x_driver) + abs($y_centre - $y_driver) <= $group_limit} {
+                continue
+            }
+            lassign [repeater_site $x_driver $y_driver $x_centre $y_centre] x y
+            set output [insert_repeater $net $group $repeater_master clkbuf_repeat_$repeaters $x $y]
+            lappend queue $output
+            lappend added clkbuf_repeat_$repeaters
+            incr repeaters
+        }
+        if {[llength $added] > 0} {
+            utl::info FLW 27 [format "%s spans %.0f um, repeaters %s" [$net getName] \
+                [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] [join $added ", "]]
+        }
+    }
     dict set seen [$net getName] 1
     lassign [tree_loads $net] buffers sinks
     foreach iterm $buffers {
@@ -644,31 +729,6 @@ while {[llength $queue] > 0} {
             }
         }
     }
-    set driver [driver_of $net]
-    if {[llength $buffers] == 0 || $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-        continue
-    }
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] <= $long_limit} {
-        continue
-    }
-    set x_sum 0
-    set y_sum 0
-    set loads [clock_loads $net]
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-    }
-    set x_centre [expr {$x_sum / [llength $loads]}]
-    set y_centre [expr {$y_sum / [llength $loads]}]
-    lassign [$driver getLocation] x_driver y_driver
-    lassign [repeater_site $x_driver $y_driver $x_centre $y_centre] x y
-    set output [insert_driver $net $repeater_master clkbuf_repeat_$repeaters $x $y]
-    dict set seen [$output getName] 1
-    utl::info FLW 27 [format "%s spans %.0f um, repeater clkbuf_repeat_%d at (%.1f, %.1f) um" [$net getName] \
-        [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] $repeaters [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr repeaters
 }
 utl::report "clock roots: $port_buffers port buffers, $gate_buffers gate buffers, $repeaters trunk repeaters"
 
