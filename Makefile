@@ -33,7 +33,7 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: global-route eco eco2 gds views check-views check-views-bad route-picture channel-picture check-floorplan-final check-clock-final scan-sim-final em maps
+.PHONY: power-share global-route eco eco2 gds views check-views check-views-bad route-picture channel-picture check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit unit-bad formal bench-checks cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean spares FORCE
 
@@ -284,6 +284,12 @@ check-floorplan-final: $(FINAL_ODB) flow/check_floorplan.tcl
 # The final layout is checked on its own extraction.
 check-clock-final: $(FINAL_ODB) flow/check_clock.tcl
 	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE) $(OPENROAD) flow/check_clock.tcl
+
+# Power of the spare cells, the clock port buffers and repeaters and the
+# hold cells on the final layout, at the typical corner (an estimate, see
+# the script); it stops without the typical extraction.
+power-share: $(FINAL_ODB) flow/power_share.tcl
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE) $(OPENROAD) flow/power_share.tcl
 
 scan-sim-final: $(FINAL_ODB) tb/scan/run.sh tb/scan/scan_tb.sv
 	tb/scan/run.sh $<
