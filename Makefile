@@ -33,7 +33,7 @@ define sign
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: power-share global-route eco eco2 gds views check-views check-views-bad route-picture channel-picture check-floorplan-final check-clock-final scan-sim-final em maps
+.PHONY: clock-route spare-picture power-share global-route eco eco2 gds views check-views check-views-bad route-picture channel-picture check-floorplan-final check-clock-final scan-sim-final em maps
 .PHONY: all ci ci-flow unit unit-bad formal bench-checks cases ber fourstate scan-sim picture timing-cts check-clock check-clock-bad synth floorplan scan pdn global-place place timing \
         check-floorplan check-floorplan-bad cts route final signoff clean spares FORCE
 
@@ -84,7 +84,8 @@ $(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/
 $(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.odb flow/parasitics.tcl))
 $(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
 $(eval $(call stage,eco2,flow/eco2.tcl,9_eco2.odb,$(BUILD_DIR)/9_eco.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
-$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_eco2.odb flow/parasitics.tcl))
+$(eval $(call stage,clock_route,flow/clock_route.tcl,9_clock.odb,$(BUILD_DIR)/9_eco2.odb flow/wires.tcl))
+$(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_clock.odb flow/parasitics.tcl))
 
 FINAL_STAGE ?= 9_final
 FINAL_ODB   := $(BUILD_DIR)/$(FINAL_STAGE).odb
@@ -441,6 +442,7 @@ global-route: $(BUILD_DIR)/8_global_route.odb
 route:        $(BUILD_DIR)/9_route.odb
 eco:          $(BUILD_DIR)/9_eco.odb
 eco2:         $(BUILD_DIR)/9_eco2.odb
+clock-route:  $(BUILD_DIR)/9_clock.odb
 final:        $(BUILD_DIR)/9_final.odb
 
 # --------------------------------------------------------------------------
@@ -487,6 +489,11 @@ CHANNEL_PNG ?= runs/channel.png
 
 route-picture: $(BUILD_DIR)/bhaktapur_eq.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< runs/route.png 900
+
+# One spare group in place, its cells framed (SPARE_GROUP names another)
+SPARE_GROUP ?= grid_8_5
+spare-picture: $(BUILD_DIR)/bhaktapur_eq.gds flow/spare_picture.py
+	$(PYTHON_EXE) flow/spare_picture.py $< $(BUILD_DIR)/$(FINAL_STAGE).def $(SPARE_GROUP) runs/spare_group.png
 
 channel-picture: $(CHANNEL_GDS) flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(CHANNEL_PNG) 900 $(CHANNEL)

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/setup.tcl
-read_db $build/9_eco2.odb
+read_db $build/9_clock.odb
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
