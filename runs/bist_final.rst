@@ -21,10 +21,30 @@ into ``sample_ram[6]``. The stuck run makes bit 17 of word 200 of
 same burst.
 
 The final netlists simulated are those of run r18 (RTL of commit
-3c00045), of run r21 (RTL of commit d3efb88) and of runs r22b, r23 and
-ge24c (RTL of commit 2442f2b), each read where the flow
+3c00045), of run r21 (RTL of commit d3efb88), of runs r22b, r23 and
+ge24c (RTL of commit 2442f2b) and of run r25 (RTL of commit c629ea3), each read where the flow
 left it with the slow and fast extraction beside it. The runs made before
 a routed database existed are in section 4.
+
+On the final database of run r25, release 1.2 (RTL of commit c629ea3),
+``make bist-final`` passed at both corners, clean and with the stuck bit
+(``tb/bist/run.sh`` run directly, 1,630 s), and its self-test passed: the stuck bit run with a clean expectation failed on 4 errors (470 s).
+The 1,709 unannotated drivers are the outputs of the spare cells, which
+drive no net (118 groups of 14 gates and flip-flops, 1,652 pins), and the
+56 that r21 had already.
+
+.. code-block:: text
+
+   bist-final: build/pnr/9_final.odb; sdf delays: extracted parasitics of each corner, unannotated drivers slow 1709, fast 1709; placed 1; clock buffers 1347
+   BIST_FINAL slow clean: pin BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
+   BIST_FINAL slow clean: register BIST: test_bist_done 15239 to 15258 clk_core cycles after the request
+   BIST_FINAL PASS slow clean on build/pnr/9_final.odb
+   BIST_FINAL slow stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS slow stuck on build/pnr/9_final.odb
+   BIST_FINAL PASS fast clean on build/pnr/9_final.odb
+   BIST_FINAL fast stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS fast stuck on build/pnr/9_final.odb
+   bist-final: PASS slow fast, clean and stuck-bit runs (1630 s)
 
 On r21's final database (the routed database taken through the final
 stage without the ECO, as signed off in run so21), ``make bist-final

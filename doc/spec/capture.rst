@@ -175,15 +175,16 @@ and ``bist_fail`` once after them, as given in section 3.2.
 4.6 Size and testbench
 ----------------------
 
-The cell counts below are from Yosys with the slow liberty of the kit and the
-SRAM wrappers as black boxes. They are estimates until the trial synthesis of
-the block.
+The cell counts below are from the synthesis of release 1.2 (run s25,
+``make synth``, cells per unit), with the SRAM macros as black boxes.
+The sample bank's flip-flops include the 416 pin and select registers
+of the sample read (section 2.3).
 
 ==================  ======  ===========  ==================
 Module              Cells   Flip-flops   Area (um2)
 ==================  ======  ===========  ==================
-``eq_capture``      1,786   597          43,681
-``eq_sample_bank``  1,354   141          22,038
+``eq_capture``      2,515   597          45,275
+``eq_sample_bank``  3,927   613          56,344
 ==================  ======  ===========  ==================
 
 The unit testbench (``tb/unit/infra/capture_tb.sv``) runs capture with the

@@ -164,37 +164,64 @@ typical corner against the limit of 0.150 ns. A leaf buffer more than
 40 um from the centre of its registers is therefore moved to that centre
 before the tree is legalized (27 leaves in run c13).
 
+From release 1.2 each clock port drives an ``sg13g2_buf_16`` root buffer
+beside its pin, so that the port's own net is a few microns long, and
+long trunk nets get repeaters. A clock net that drives clock buffers over
+a half-perimeter of more than 600 um is cut: its loads are split in two
+along the longer side of their box until each group spans at most
+300 um, and each group more than 300 um from the driver gets an
+``sg13g2_buf_16`` halfway along an L from the driver to the group's
+centre, or at the nearest point along either L that is not over a macro.
+The repeaters' own nets are measured again, so a net longer than twice
+the limit gets a chain. A clock gate whose loads take more than 20 fF
+drives one ``sg13g2_buf_8`` beside it. In release 1.1 the clock ports'
+nets, the parameter gate's output and trunk nets of 750 to 1,160 um had
+transitions of 150 to 245 ps at the typical corner on extraction
+(section 10.6.4). Run r25 has 3 port buffers, no gate buffer and 45
+repeaters (``flow/cts.tcl``).
+
+The detailed router can take a clock net far round a macro. After the
+ECO, which holds every clock wire, the clock route stage
+(``flow/clock_route.tcl``) routes again each clock net whose route is
+more than 1.8 times its half-perimeter plus 20 um and longer than
+300 um, with every other clock wire held, and moves a register that
+stands across a macro from its leaf buffer to the nearest leaf of its
+clock that has room. In run r25 it routed six nets again and moved one
+register of ``trellis_clk`` (``u_trellis/rotate_sum[9]``, whose leaf net
+had been routed 1,301 um round ``param_ram`` and read 349.5 ps).
+
 10.6.2 Buffer levels
 ~~~~~~~~~~~~~~~~~~~~
 
 At a fanout of 8, a tree of n sinks needs at least the smallest L with
 8^L >= n buffer levels. The H-tree branches by two and adds a buffer every
-200 um, so the built trees are deeper. The trees are listed below, with the
-levels counted from the tree's own root (for a gated clock, from the gate
-output).
+200 um, and the port buffers, the builder's delay buffers and the trunk
+repeaters of section 10.6.1 add more, so the built trees are deeper. The
+trees of release 1.2 are listed below, as the flow's clock check counts
+them on the final database of run r25 (``make check-clock-final``): the
+sinks are the register, latch and SRAM clock pins, and the levels are the
+buffers from the tree's own root, the clock port or, for a gated clock,
+the gate output, to each sink.
 
 ====================  ======  =============  =============
 Tree                  Sinks   Least levels   Built levels
 ====================  ======  =============  =============
-``clk_core``, gates   4       1              2
-``clk_core``, free    1,363   4              10 to 11
-``trellis_clk``       4,554   5              9 to 10
-``front_clk``         1,095   4              5 to 6
-``param_clk``         86      3              3
-``mbist_clk``         59      2              2
-``clk_fe``            442     3              3
-``clk_apb``           80      3              2
+``clk_core``, free    1,675   4              14 to 17
+``trellis_clk``       4,712   5              9 to 10
+``front_clk``         1,104   4              7 to 8
+``param_clk``         90      3              3 to 4
+``mbist_clk``         59      2              4 to 5
+``clk_fe``            442     3              7 to 8
+``clk_apb``           80      3              3
 ====================  ======  =============  =============
 
-The SRAM clock pins (30 on ``clk_core`` and its gated clocks) are not
-counted above, since each macro adds one leaf buffer. At the slow corner a
-``sg13g2_buf_16`` stage with 200 um of wire takes about 0.11 ns, the clock
-gate 0.2 ns and the port's driving cell 0.2 ns. The deepest path, through
-``u_trellis_gate``, is about 0.2 + 2 x 0.12 + 0.2 + 10 x 0.11 + 0.15 = 1.9
-ns before derating, and the other branches are delayed to match it. On the
-earlier outline of 2,526 by 1,684 um, buffers 100 um apart gave an insertion
-delay of 3.0 ns, and 300 um or more let the roots of the small trees drive
-16 clusters.
+The free ``clk_core`` tree counts from the port: its port buffer, three
+delay buffers that the builder put ahead of the register tree to match
+the gated trees, and the H-tree below. The four clock gates hang on a
+small tree of their own from the port buffer, two of them behind delay
+buffers. At the slow corner an
+``sg13g2_buf_16`` stage with 200 um of wire takes about 0.11 ns and the
+clock gate about 0.2 ns (section 10.6.4 gives the measured insertion).
 
 10.6.3 Trunk rule
 ~~~~~~~~~~~~~~~~~
@@ -214,22 +241,41 @@ Arrivals are the late rising arrivals at every register clock pin and SRAM
 clock pin of ``clk_core`` and its gated clocks, at the slow corner with
 propagated clocks, derates and the port's driving cell. Insertion delay is
 the latest arrival and skew the spread between the earliest and the latest.
-The flow's clock check reads the database after the tree and fails when any
-target below is missed. The targets and the figures of the current layout
-are given below.
+From release 1.2 the transition is measured at every pin of every clock
+net, from the three clock ports through the root, trunk and repeater
+buffers and the clock gates to the register and macro clock pins, and
+must be at most 150 ps at the typical corner; the slow and fast corners
+are reported. The flow's clock check (``make check-clock-final``) reads
+the final database with its extraction at the three corners and fails
+when any target below is missed; on the placement estimate it prints the
+transitions and does not judge them, since that estimate read two to
+three times the extraction on trunk nets in release 1.1. The targets and
+the figures of release 1.2 (run r25) are given below.
 
 ==========================  ===============  ================================
 Quantity                    Target           Measured
 ==========================  ===============  ================================
-insertion delay             3.0 ns at most   2.328 ns
-skew                        0.6 ns at most   0.378 ns
-register arrivals                            1.950 to 2.328 ns (7,157 pins)
-SRAM clock pin arrivals                      1.956 to 2.256 ns (30 pins)
-fanout of any clock net     8 at most        8 (1,693 clock nets)
-trunk nets with the rule    all              433 of 433
+insertion delay             3.0 ns at most   2.461 ns
+skew                        0.6 ns at most   0.642 ns, missed
+register arrivals                            1.842 to 2.461 ns (7,610 pins)
+SRAM clock pin arrivals                      1.819 to 2.425 ns (30 pins)
+whole-tree transition,      150 ps at most   152.9 ps, missed at one pin
+typical                                      (``clkbuf_read_12/A``)
+whole-tree transition,                       195.5 ps, 8 pins over 150 ps
+slow
+whole-tree transition,                       120.8 ps
+fast
+fanout of any clock net     8 at most        8 (1,842 clock nets)
+trunk nets with the rule    all              469 of 469
 ==========================  ===============  ================================
 
-The figures are those of run c12 (``make check-clock``).
+Release 1.1's check gave 2.628 ns of insertion and 0.476 ns of skew on
+the placement estimate of its final database (sign-off so24), and the
+grid ECO stage read a whole-tree transition of 245.0 ps at the typical
+corner on its extraction, with 11 pins over 150 ps (run ge24c). The two misses of release 1.2 come from the
+repeaters, which ``flow/cts.tcl`` adds after the builder has balanced the
+tree: the latest sinks are behind them, and the worst pin is on a
+repeater net routed round ``param_ram`` (run record of r25, section 3).
 
 The check also fails when a flop or SRAM clock pin hangs on none of the
 three trees. A database built to break each rule is kept with its generator

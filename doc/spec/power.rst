@@ -32,11 +32,9 @@ The connections are made as follows.
 Connection                  Vias
 ==========================  ==================================================
 Metal1 rail to TopMetal1    stack of Via1 to Via4 and TopVia1 at each crossing,
-                            four cuts a level (three, and two on TopVia1, on
-                            13 stacks of release 1.1, section 13.1.2)
-Metal1 rail end to an SRAM  Via1 to Via3 on the rail, a Metal4 landing and
-Metal5 strap                Via4 inside the strap (a bridge), three or four
-                            cuts a level
+                            four cuts a level
+Metal1 rail end to an SRAM  Via1 to Via4 on the rail, landing inside the
+Metal5 strap                strap (a bridge), four cuts a level
 SRAM Metal4 pin to Metal5   Via4 array where a Metal5 strap crosses a pin
 Metal5 to TopMetal1         TopVia1 array at each crossing over an SRAM
 TopMetal1 to TopMetal2      TopVia2 array at each crossing
@@ -56,63 +54,45 @@ Two places beside the SRAMs need more than the core grid gives them.
 
 Where a TopMetal1 strap crosses a macro's side edge, the SRAM grid joins
 its Metal5 strap to the TopMetal1 strap with a TopVia1 array, and a rail
-stack in the same strap would stand a few tenths of a micron from it,
-against the TopVia1 size and spacing rules (TV1.a, TV1.b) and the Metal5
-spacing. The grid stage takes such a stack out (24 stacks, beside the LLR
-macros, ``forward_ram[0]`` and ``param_ram``; ``flow/pdn.tcl``). The first
-routed database of run r12, which still had them, gave 79 TopVia1 and 2
-Metal5 faults at these places. In each of the 24 places the SRAM grid's
-Metal5 strap of the rail's own net reaches over the rail's end, so the
-end is joined to that strap by a bridge, which stops at Via4 and has no
-TopVia1.
+stack in the same strap would put its TopVia1 cuts within the cut
+spacing of that array or on it (TV1.b). The first routed database of run
+r12 gave 79 TopVia1 and 2 Metal5 faults at such places, and releases 1.0
+and 1.1 removed the whole stack there. From release 1.2 the grid stage
+keeps such a stack's Via1 to Via4, which land in the SRAM grid's Metal5
+strap of the rail's own net (a bridge), and removes only its TopVia1; it
+stops with an error if no strap of that net is there. Where a full
+stack's Metal5 landing stops short of a strap of its net by less than
+the Metal5 spacing (M5.b), a Metal5 patch as wide as the landing joins
+the two. Run r25 has 9 bridges, 3 of them with a patch
+(``flow/pdn.tcl``).
 
-pdngen makes no rail stack where a rail reaches into an SRAM grid's 2 um
-halo, even by 0.04 um. Three ``VSS`` rails run 2.1 to 2.2 um from the pin
-edge of a sample macro (y = 132.30, 238.14 and 487.62 um, beside
-``sample_ram[0]``, ``sample_ram[1]`` and ``sample_ram[2]``) and reach 0.04
-to 0.12 um into its halo, and the ``VSS`` rail at y = 132.30 um also runs
-along ``forward_ram[1]``. The ``VDD`` rail at y = 476.28 um above
-``apriori_ram[0]`` had no stack along the LLR column either. These rails
-take a full stack at every crossing of a TopMetal1 strap of their net,
-80 places in all, of which release 1.1 fills 79 (section 13.1.2). Their Metal5 landings lie 4.6 um or more from the
-SRAM grid's straps, whose nearest strap along each of these rails is of
-the other net and carries no TopVia1 on the rail's strap.
+Rows stop 2 um from a macro, but the rail on a row's edge reaches
+0.22 um further. In releases 1.0 and 1.1 the SRAM grid's halo was 2 um
+on every side, so a rail above or below a macro reached 0.04 to 0.12 um
+into it, and pdngen made no stack on such a rail: three ``VSS`` rails
+beside ``sample_ram[0]`` to ``[2]`` (y = 132.30, 238.14 and 487.62 um,
+the first also along ``forward_ram[1]``) and the ``VDD`` rail at
+y = 476.28 um above ``apriori_ram[0]``. From release 1.2 the halo is
+1.5 um above and below a macro, inside the 1.78 um that such a rail
+leaves, and stays 2 um at the sides, where the rows stop. Those rails
+take a full stack at every crossing of a TopMetal1 strap of their net.
 
-Release 1.0 had neither the bridges nor the 80 stacks. The cells on the
-three ``VSS`` rails in the sample channels, the sample pin registers among
-them, were fed along up to 615 um of rail from the first stack at x =
-624.9 um, and 26 runs of rail had an end farther than one pitch from a
-stack. Release 1.1 adds both to release 1.0's final layout by metal only
-(section 13.1.2).
+Release 1.2's grid stage makes 104 more stacks than release 1.1's: 80
+full stacks on the four rails, 15 at macro side edges and the 9
+bridges. Release 1.1 had added 79 full stacks and 24 bridges to release
+1.0's final layout by metal only, in a grid ECO stage that release 1.2
+no longer has; its one place left, on the ``VSS`` rail at y = 132.30 um
+along ``forward_ram[1]`` at x = 1,191.88 um, now has its stack, and the
+``A_BIST_WEN`` net of ``forward_ram[1]`` is routed round it by the
+flow, with antenna repair as for any net.
 
-13.1.2 Stacks added by metal only
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 takes release 1.0's final database as it is and adds the
-stacks by metal only, in the flow's grid ECO stage (``flow/grid_eco.tcl``,
-``make grid-eco``). Cells, placement, clock tree, pins and outline stay as
-released, and the sign-off proves it against release 1.0's database. The
-stage finds each place from the database. A full stack stands at its
-strap's centre, with four cuts a level and four TopVia1 cuts as in the
-core, or three and two where that blocks fewer signal wires. A bridge may
-move along the rail's end. A candidate near a supply shape of the other
-net, a macro, a clock wire or a net kept as released is ruled out, and of
-the rest the one that blocks the fewest signal nets is taken, where a net
-near a timing limit, or beside one, costs a thousand. The signal nets
-that the stacks block are routed again with every clock wire held, and
-the stage stops if any timing, electrical, antenna or routing figure ends
-worse.
-
-In run ge24c the stage added 79 full stacks and 24 bridges and routed 86
-signal nets again. One place is left, on the ``VSS`` rail at y = 132.30
-um along ``forward_ram[1]`` at x = 1,191.88 um. Every candidate there
-blocks the ``A_BIST_WEN`` net of ``forward_ram[1]``, whose new route broke
-the antenna rule (Metal4 cumulative ratio 246 against 200) in the stage's
-first run, and a metal-only change cannot add the diode it would need.
-That rail has a gap of 75.6 um between its stacks at x = 1,154.08 and
-1,229.68 um. A base-layer release can put a diode on that net, or move
-it, and add the stack. Every other stretch of rail in the block is at
-most one pitch long, and every run has a stack within 34.7 um of each end.
+The rail-feed rule (``make feed``, ``flow/check_em.py --feed-only``)
+reads the grid stage's DEF before placement and fails unless every run
+of rail has a stack within the pitch of each end and no two stacks
+farther apart than the pitch. On release 1.1's grid stage it fails on
+27 stretches; on run r25's it passes: 489 runs of rail, the farthest end
+34.66 um from a stack, the widest gap 37.80 um, and no stretch
+explained. ``make em`` applies the same rule to the final layout.
 
 13.2 Supply taps
 ----------------

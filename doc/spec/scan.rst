@@ -69,19 +69,22 @@ left out, when a chain changes domain without a lockup latch, when a chain
 ends on a synchronizer's first stage, or when the longest and the shortest
 chain differ by more than 10% of the longest.
 
-The chains of the current layout (run p6), with 7,677 scan flip-flops (441 on
-``clk_fe``, 79 on ``clk_apb`` and 7,157 on ``clk_core``), are listed below.
+The chains of release 1.2 (run r25, stitched at global placement and
+unchanged in the final layout), with 8,130 scan flip-flops (441 on
+``clk_fe``, 79 on ``clk_apb`` and 7,610 on ``clk_core``), are listed
+below. The 236 spare flip-flops of section 12.6 are on no chain.
 
 =======  ===========  ====================================  ==============
 Chain    Flip-flops   Domains in order                      Lockup latches
 =======  ===========  ====================================  ==============
-0        959          ``clk_fe`` 441, ``clk_apb`` 79,       2
-                      ``clk_core`` 439
-1 to 7   959 or 960   ``clk_core``                          0
+0        1,016        ``clk_fe`` 441, ``clk_apb`` 79,       2
+                      ``clk_core`` 496
+1 to 7   1,016 or     ``clk_core``                          0
+         1,017
 =======  ===========  ====================================  ==============
 
 The longest and the shortest chain differ by one flip-flop (0.1%). A full
-shift takes 960 cycles of 40 ns, or 38.4 us. The shift simulation
+shift takes 1,017 cycles of 40 ns, or 40.7 us. The shift simulation
 (``make scan-sim``) shifts 256 random bits and 16 zeros through every chain
 of the placed netlist and checks that each bit leaves after exactly the
 chain's length. Its self-test swaps the scan inputs of two flip-flops in a
