@@ -172,6 +172,42 @@ Yosys elaborates the whitening unit to the same RTLIL before and after,
 apart from source attributes. Runs r22, r22b and r23 lay out this text,
 and r23 is the layout of release 1.0.
 
+2.6 LLR read register, commit c629ea3
+-------------------------------------
+
+The pin register of the 512x32 wrapper is now the read register of the
+LLR bank, as the pin registers of the other wrappers are for their
+banks. Before, each ``A_DOUT`` bit of the four LLR macros drove two
+registers, the wrapper's BIST register and the bank's read register,
+which global placement put up to 1,046 um apart (*Bhaktapur-EQ design
+review*, finding 28). That finding is the reason for this change after
+the freeze. These paths were the block's worst in the flow's timing of
+release 1.1: +0.056 ns at the slow corner into ``ext_ram[1]``'s
+``dout_q[23]`` (run ge24c).
+
+The wrapper's output port is the register, ``dout_q``, and the bank
+drops its own four read registers of 32 bits, so the read still takes
+two cycles and the pass length is unchanged. The BIST compare reads the
+pin register a byte at a time, and its fault bit arrives three cycles
+after the check. Global placement fixes the 128 registers along the LLR
+macros' pin edges, and the floorplan check's rule ``macro_read`` now
+holds every ``A_DOUT`` net of all 15 macros to one register load within
+50 um (704 nets).
+
+The synthesized netlist has 77,057 cells and 8,130 flip-flops, 128
+fewer. In the sign-off so25 of release 1.2 on this RTL the bench
+passes 17 of 17 runs with the same cycles as release 1.1 (9,067
+a pass), coverage is 99.7% of lines and 99.0% of branches, and mutants
+are caught 29 of 30 and 20 of 20. ``make unit`` passes 12 of 12 and
+``make formal`` passes. Run r25 lays out this RTL. On its final
+extraction at the slow corner the worst path from an ``A_DOUT`` pin of
+the four LLR macros has +0.950 ns of setup slack, into ``ext_ram[0]``'s
+``dout_q[7]``, against +0.056 ns in release 1.1 (run ge24c).
+The gate-level bench passes 24 of 24 runs on the synthesized and final
+netlists in so25, the final netlist is proved equal to the synthesized
+one (6 of 6 items), and its comparison with the RTL passes 7 of 7 items
+with 1 of 27,819 compare points resting on random runs.
+
 3 Checks of each version
 ========================
 
@@ -193,5 +229,7 @@ RTL        Bench     Cycles     Coverage,       Mutants      Unit      Cells    
                                 (v16)           20 of 20     (v16)
                                                 (v16)
 d3efb88    17 of 17  9,067      99.7%, 99.0%    29 of 30,    12 of 12  77,443   r21
+                                                20 of 20
+c629ea3    17 of 17  9,067      99.7%, 99.0%    29 of 30,    12 of 12  77,057   r25
                                                 20 of 20
 =========  ========  =========  ==============  ===========  ========  =======  ==========

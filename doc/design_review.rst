@@ -29,7 +29,8 @@ the datasheet, and the bench run, assertion or flow run that covers it. The
 status column says whether that test or run exists and passes at release
 1.0, whose sign-off is so23b on layout r23. Release 1.1 changes metal only,
 and its sign-off so24 passes every check that so23b passed, so the states
-given for so23b hold for it too. Finding 32 is stated for release 1.1.
+given for so23b hold for it too. Release 1.2 is a new layout, run r25,
+signed off in so25; findings 26, 28 and 32 are stated for it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -312,10 +313,12 @@ given for so23b hold for it too. Finding 32 is stated for release 1.1.
      - minor
      - measure again on the next layout and correct the datasheet
      - floorplan check (scan chains) and ``make synth`` cell counts
-     - open. The sign-off so23b counts 8,258 flip-flops at synthesis and
-       eight scan chains of 1,032 and 1,033 on layout r23, but the
-       datasheet's sections 4.6, 10.6.2 and 11.2.3 still give the counts
-       from before the pin registers.
+     - closed in release 1.2. The datasheet's sections 4.6, 10.6.2 and
+       11.2.3 give the counts of run r25: 597 flip-flops in capture and
+       613 in the sample bank at synthesis (s25), the sinks and buffer
+       levels of each clock tree from ``check_clock`` on the final
+       database, and 8,130 scan flip-flops in eight chains of 1,016 and
+       1,017 (floorplan check).
    * - 27
      - the row buffer takes word 3j + 1 of an 8PSK pair, and words 1 and 2
        of a GMSK step, at the end of the cycle before their first use; one
@@ -340,12 +343,15 @@ given for so23b hold for it too. Finding 32 is stated for release 1.1.
        other wrappers, and then hold these nets to the ``macro_read`` rule
      - floorplan check rule ``macro_read`` with the 512x32 macros included;
        sign-off setup from the LLR macros
-     - open. The fix changes the RTL and waits for a base-layer release,
-       and release 1.0 keeps both loads on every ``A_DOUT`` bit of the LLR
-       macros. Their paths are the block's worst in the flow's timing of
-       the release layouts: +0.059 ns at the slow corner in release 1.0 and
-       +0.056 ns in release 1.1 (run ge24c), into ``ext_ram[1]``'s
-       ``dout_q[23]``.
+     - closed in release 1.2 (RTL commit c629ea3, *Bhaktapur-EQ change
+       history*, section 2.6). Each ``A_DOUT`` bit of the LLR macros has
+       one load, and the floorplan check's ``macro_read`` rule passes on
+       all 704 ``A_DOUT`` nets of the 15 macros in run r25. Their paths
+       were the block's worst in release 1.1 (+0.056 ns at the slow
+       corner, run ge24c, into ``ext_ram[1]``'s ``dout_q[23]``); in run
+       r25 the worst ``A_DOUT`` path of the four macros has +0.950 ns
+       at the slow corner on the final extraction, into ``ext_ram[0]``'s
+       ``dout_q[7]``.
    * - 29
      - ``param_req`` held high after its grant keeps ``A_MEN`` of
        ``param_ram`` high when ``A_BIST_EN`` rises, against the macro's
@@ -395,9 +401,17 @@ given for so23b hold for it too. Finding 32 is stated for release 1.1.
      - moderate
      - release 1.1 adds 79 full stacks and 24 bridges into the SRAM grid's
        Metal5 straps by metal only and routes the blocked nets again;
-       one stack along ``forward_ram[1]`` is left for a base-layer release
+       one stack along ``forward_ram[1]`` is left for a base-layer release.
+       Release 1.2 draws the grid with an SRAM halo of 2.0 um at the
+       sides and 1.5 um at top and bottom and every stack in the grid
+       stage (*Bhaktapur-EQ block datasheet*, section 13.1.1)
      - ``make em`` with the rail-feed rule; the sign-off's frozen, routing,
        antenna, DRC, slack and IR checks on release 1.1
      - passes in so24: worst rail 16.1% of the LEF limit, ``VSS`` drop
        1.99 mV, every stretch of rail within the 37.8 um pitch but one
-       explained gap of 75.6 um
+       explained gap of 75.6 um. Closed in release 1.2: the grid stage
+       keeps the rails out of the SRAM grid's halo and makes every stack
+       itself, and ``make feed`` on run r25's grid finds every one of the
+       489 runs of rail fed within the pitch, none explained, and
+       ``make em`` on the final layout in so25 finds the same; worst
+       rail 14.2% of the LEF limit, ``VSS`` drop 1.81 mV

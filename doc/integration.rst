@@ -12,27 +12,30 @@ Bhaktapur-EQ integration notes
 ``bhaktapur_eq`` is a flat hard block in IHP SG13G2 that equalizes the
 GSM/EDGE bursts of two receive antennas and exchanges LLRs with the
 convolutional decoder. It holds 15 SRAM macros and about 102,000 placed
-cells, has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal) and runs
-from three mutually asynchronous clocks. Its ports and registers are
+cells (2,360 of them spare cells), has one supply pair (``VDD`` and
+``VSS``, 1.2 V nominal) and runs from three mutually asynchronous
+clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-The figures below are from run r22, the layout of the RTL of commit
-2442f2b taken through the ECO stage, and from the sign-off of r22, the
-whole sign-off run on its final database, unless they name a later run.
-Release 1.0 is run r23: the same RTL laid out by ``make signoff`` from an
-empty build folder on the flow whose ECO draws the clock trunk wires as
-obstructions while it routes, signed off in run so23b. Release 1.1 is run
-r24, which rebuilds r23 figure for figure, and its grid ECO ge24c, which
-adds rail stacks by metal only, signed off in run so24 (section 9). Each
+The figures below are from release 1.2, run r25: the RTL of commit
+c629ea3 laid out by the flow of commit bb9267a from an empty build
+folder, signed off in run so25, unless they name an earlier run. Release
+1.2 is a base-layer revision of release 1.1 (base commit a40b11b): it
+adds 118 groups of spare cells (section 6.3), makes the LLR macros' pin
+registers the bank's read registers, adds clock port buffers and trunk
+repeaters, and draws every rail stack in the grid stage. Releases 1.0
+and 1.1 are runs r23 and ge24c, signed off in so23b and so24. Each
 measured figure names the run that made it.
 
 1.1 Outline and orientation
 ---------------------------
 
 The outline is a rectangle of 2,434.56 um by 1,623.04 um (3.951 mm2) with
-its origin at the lower left corner, unchanged since the freeze outline and
-read again from the final database of run r22. Coordinates in this document
+its origin at the lower left corner, unchanged since the freeze outline.
+The project's interface check (``make check-interface-final``) finds the
+die, the 251 ports and every pin shape of run r25's final database equal
+to release 1.1's committed abstract. Coordinates in this document
 are in the block's own frame, orientation R0. The signal pins are on the
 west, south and east edges, and the north edge has none. The block's top
 straps run horizontally on TopMetal2 (section 2.3), so only orientations
@@ -74,29 +77,27 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the static analysis of release 1.1 (the sign-off's power
-and IR checks on run ge24c), with all ten taps held at 1.2 V. The
+at peak power in the static analysis of release 1.2 (the sign-off's power
+and IR checks in so25 on run r25), with all ten taps held at 1.2 V. The
 currents are read by ``make em`` from the analysis's current files and
-add up to 67.46 mA on each rail, the workload's 80.95 mW at 1.2 V. The
-grid ECO moved no ``VDD`` tap's current by more than 0.003 mA and no
-``VSS`` tap's by more than 0.02 mA.
+add up to 67.04 mA on each rail, the workload's 80.4 mW at 1.2 V.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
                                                          (mA)
 ========  ========  ==========  ==========  ===========  ===============
-``VDD``   SW        608.64      437.14      10.42        13.02
-``VDD``   SE        1,825.92    437.14      14.94        18.68
-``VDD``   centre    1,217.28    815.14      14.86        18.58
-``VDD``   NW        608.64      1,193.14    11.43        14.29
-``VDD``   NE        1,825.92    1,193.14    15.80        19.75
-``VDD``   all                               67.46        84.32
-``VSS``   SW        608.64      474.94      10.39        12.99
-``VSS``   SE        1,825.92    474.94      15.78        19.73
-``VSS``   centre    1,217.28    852.94      14.30        17.87
-``VSS``   NW        608.64      1,230.94    10.99        13.74
-``VSS``   NE        1,825.92    1,230.94    16.00        19.99
-``VSS``   all                               67.46        84.32
+``VDD``   SW        608.64      437.14      10.38        12.98
+``VDD``   SE        1,825.92    437.14      14.86        18.58
+``VDD``   centre    1,217.28    815.14      14.71        18.38
+``VDD``   NW        608.64      1,193.14    11.44        14.30
+``VDD``   NE        1,825.92    1,193.14    15.65        19.56
+``VDD``   all                               67.04        83.80
+``VSS``   SW        608.64      474.94      10.38        12.97
+``VSS``   SE        1,825.92    474.94      15.70        19.62
+``VSS``   centre    1,217.28    852.94      14.11        17.63
+``VSS``   NW        608.64      1,230.94    11.01        13.76
+``VSS``   NE        1,825.92    1,230.94    15.85        19.81
+``VSS``   all                               67.04        83.80
 ========  ========  ==========  ==========  ===========  ===============
 
 The western taps carry less, since the sample bank under them draws little
@@ -132,43 +133,40 @@ The three clocks are mutually asynchronous, and the block carries every
 signal between them through its own synchronizers. They are listed below
 with the clock insertion from the clock pin to the block's registers at
 the slow and the fast corner, as given by the timing models of release
-1.0, which run r23 wrote (section 8).
+1.2, written from run r25 (section 8).
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
 =============  =========  ===============  =======================  =======================
-``clk_core``   120 MHz    all but the two  1.63 to 2.00             0.72 to 0.91
+``clk_core``   120 MHz    all but the two  1.68 to 2.36             0.74 to 1.04
                           below, 15 SRAMs
-``clk_fe``     26 MHz     capture FIFO     0.63 to 0.67             0.28 to 0.30
+``clk_fe``     26 MHz     capture FIFO     0.94 to 1.16             0.42 to 0.51
                           write side
-``clk_apb``    50 MHz     APB slave        0.27 to 0.30             0.12 to 0.15
+``clk_apb``    50 MHz     APB slave        0.39 to 0.41             0.17 to 0.19
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
-``clk_core`` at its pin. In the sign-off so23b the project's clock check
-on the final database of run r23 (slow corner, wire loads estimated from
-placement) finds an insertion of at most 2.628 ns and a skew of 0.476 ns
-over the core sinks, against the specification's 3.0 ns and 0.6 ns. The
-sinks were counted in run r22 (7,768), whose synthesis, placement and
-clock tree r23 repeats figure for figure. The worst clock slew at a
-register or macro clock pin in so23b is 79.9 ps at the typical corner,
-against the sign-off's 150 ps. Over the whole tree, buffer inputs and the
-clock ports' nets included, the worst transitions are those below, read
-by the grid ECO stage on the extraction of release 1.0 and again on that
-of release 1.1, which left them unchanged.
+``clk_core`` at its pin, where a root buffer stands beside the pin from
+release 1.2. On the final extraction of release 1.2 (run r25) the
+project's clock check finds an insertion of at most 2.461 ns and a skew
+of 0.642 ns over the 7,640 core sinks at the slow corner, against the
+specification's 3.0 ns and 0.6 ns; the skew is missed by 42 ps (section
+9). Over the whole tree, from the clock pins through every buffer to the
+register and macro clock pins, the worst transitions are those below.
 
 ========  ==============  ===================  ======================
 Corner    Worst           Pins over 150 ps     Worst at
 ========  ==============  ===================  ======================
-slow      335.4 ps        26                   ``clkbuf_split_1/A``
-typical   245.0 ps        11                   ``clkbuf_read_12_4/A``
-fast      189.4 ps        8                    ``clkbuf_read_12_4/A``
+slow      195.5 ps        8                    ``clkbuf_read_12/A``
+typical   152.9 ps        1                    ``clkbuf_read_12/A``
+fast      120.8 ps        0                    ``clkbuf_read_12/A``
 ========  ==============  ===================  ======================
 
-These pins are the inputs of trunk buffers on long trunk nets, among them
-``clknet_split_1`` and ``param_clk``, and the nets from the clock ports.
-More trunk repeaters would bring them under 150 ps, which needs a
-base-layer release (section 9). The duty cycle is not
+Release 1.1 read 335.4 ps, 245.0 ps and 189.4 ps, with 11 pins over
+150 ps at the typical corner. The one pin over the limit in release 1.2
+is the input of a trunk buffer, the root of the parameter bank's read
+registers, on a repeater net routed round ``param_ram``; every register
+and macro clock pin is within 150 ps. The duty cycle is not
 constrained beyond the kit's minimum pulse widths, which sign-off checks.
 In scan shift the tester drives all three clock pins from one clock of
 25 MHz (section 6.1).
@@ -255,34 +253,33 @@ Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. The figures of the release 1.0 models, written by run r23
-and kept in ``views/``, are summarized below. Setup and clock to output
-are at the slow corner, hold and the fastest clock to output at the fast
-corner, all at the pin and with a 10 fF load.
+at each corner. The figures of the release 1.2 models, written from run
+r25 and kept in ``views/``, are summarized below. Setup and clock to
+output are at the slow corner, hold and the fastest clock to output at
+the fast corner, all at the pin and with a 10 fF load.
 
 =========================  ==============  ==============  ======================
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
-``fe_*``                   4.59            -0.05           1.09 to 3.03
-``dec_*``                  1.43            0.59            0.98 to 3.15
-``apb_*``                  2.47            -0.07           0.34 to 0.97
-``test_scan_in``           0.49            0.53            (input)
-``test_scan_out``,         (output)        (output)        1.04 to 3.21
+``fe_*``                   4.07            0.08            1.27 to 4.16
+``dec_*``                  1.82            0.67            1.07 to 3.33
+``apb_*``                  1.93            -0.03           0.38 to 1.05
+``test_scan_in``           0.05            0.59            (input)
+``test_scan_out``,         (output)        (output)        1.09 to 3.56
 ``test_bist_*``
 =========================  ==============  ==============  ======================
 
-The ``dec_*`` inputs thus leave the chip 8.33 - 1.43 - 0.25 = 6.65 ns for
+The ``dec_*`` inputs thus leave the chip 8.33 - 1.82 - 0.25 = 6.26 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
-outputs are valid at most 3.15 ns after the edge at the pin.
+outputs are valid at most 3.33 ns after the edge at the pin.
 
 ``python3 flow/model_figures.py views`` prints the figures of this table
-and the insertion of section 3.1 from the committed models. These
-figures were earlier read from the models of run r22. Against them only
-the fastest ``dec_*`` clock to output changes at two decimals, from
-0.99 ns to 0.98 ns (0.9851 ns in the models of r22b, 0.9849 ns in those
-of r23). No figure of either table moves by more than 1% from the
-models of r22b.
+and the insertion of section 3.1 from the committed models. Release 1.1's
+models (run ge24c) gave 4.59, 1.43, 2.47 and 0.49 ns of setup and clock
+to output up to 3.03, 3.15, 0.97 and 3.21 ns for the four groups; the
+root buffers at the clock pins of release 1.2 move the clock insertion
+that the models give, and with it every arc.
 
 5 Decoder streams
 =================
@@ -324,13 +321,14 @@ not begun, never into the middle of one. The rules are given in full in
 6.1 Scan
 --------
 
-Every flip-flop of the block is in one of eight scan chains, chain k from
-``test_scan_in[k]`` to ``test_scan_out[k]``. Run r22 has 8,258 scan
-flip-flops, in chains 3 and 7 of 1,033 and in the other six of 1,032.
-Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops, with a
-lockup latch at each of its two changes of clock, and the other chains are
-on ``clk_core`` alone. The shift mode is set as below, and a full shift
-takes 1,033 cycles, 41.3 us at 25 MHz.
+Every functional flip-flop of the block is in one of eight scan chains,
+chain k from ``test_scan_in[k]`` to ``test_scan_out[k]``. Release 1.2
+(run r25) has 8,130 scan flip-flops, in chains 3 and 7 of 1,017 and in
+the other six of 1,016; the 236 spare flip-flops (section 6.3) are on no
+chain. Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops,
+with a lockup latch at each of its two changes of clock, and the other
+chains are on ``clk_core`` alone. The shift mode is set as below, and a
+full shift takes 1,017 cycles, 40.7 us at 25 MHz.
 
 ================  =======  =====================================================
 Port              Value    Effect
@@ -343,8 +341,8 @@ Port              Value    Effect
 ================  =======  =====================================================
 
 In functional use ``test_mode`` and ``test_scan_en`` must be tied low and
-``test_scan_in`` may be left low. The shift simulation in the sign-off of
-r22 passed every chain of the final netlist.
+``test_scan_in`` may be left low. The shift simulation in the sign-off
+so25 passed every chain of the final netlist of run r25.
 
 6.2 Memory BIST
 ---------------
@@ -358,12 +356,35 @@ finishes the work in hand and stops taking bursts and returns, then runs
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
 failed, and ``BIST_RESULT`` holds one bit per macro. Both pins hold until
 the next start or core reset. The bench's BIST tests passed on the final
-netlist of run r22 in its sign-off, which simulates without cell delays.
+netlist of run r25 in its sign-off so25, which simulates without cell
+delays, and ``make bist-final`` passed on the same netlist with the
+extracted delays of the slow and fast corners.
 
 A tester can run the BIST with the three clocks running, ``clk_core`` at
 120 MHz, ``test_bist_en`` held high from reset and the other inputs idle,
 and read the two pins at the end. This is the ``bist`` mode that sign-off
 times.
+
+6.3 Spare cells
+---------------
+
+Release 1.2 carries 118 groups of spare cells for a later fix by metal
+only: 115 on a grid of about 142 um by 145 um over the core and one
+each beside the APB registers, the pass sequencer and the BIST
+controller, so that any point of the standard-cell area has a group
+within about 110 um. Each group holds two ``inv_2``, two ``nand2_1``,
+two ``nor2_1``, one each of ``a21oi_1``, ``a22oi_1``, ``o21ai_1``,
+``mux2_1``, ``xor2_1`` and ``buf_4``, two scan flip-flops with reset
+(``sdfrbpq_1``), and one ``tiehi`` and five ``tielo`` that tie every
+input; the outputs are open (*Bhaktapur-EQ block datasheet*, section
+12.6). The cells are named ``spare_<group>_<role>``, for example
+``spare_grid_5_10_mux`` or ``spare_apb_flop_0``, and are fixed in place.
+The 2,360 spare cells are part of the placed cell count and of the
+netlists in the views, and are an ECO reserve, not function. A fix takes
+a cell's inputs off its tie nets and drives its output into the
+function; a spare flip-flop takes its clock from a leaf of its domain's
+tree, and its scan pins stay tied unless the fix stitches it into a
+chain.
 
 7 Power
 =======
@@ -371,22 +392,13 @@ times.
 7.1 Power at the workload
 -------------------------
 
-The block draws 80.9 mW at the typical corner (1.2 V, 25 C) on the
+The block draws 80.4 mW at the typical corner (1.2 V, 25 C) on the
 sustained 8PSK workload, one burst through four passes with every lane
-busy, in the sign-off of r22. The parts are listed below.
-
-===========================  ===========
-Part                         Power (mW)
-===========================  ===========
-clock network                34.5
-sequential cells             32.6
-combinational cells          13.2
-SRAMs                        0.74
-**total**                    **80.9**
-===========================  ===========
-
-Leakage is 0.02 mW of the total. The power is derived and its margins given
-in the *Bhaktapur-EQ block datasheet*, section 13.
+busy, in the sign-off so25 of release 1.2 (80.9 mW in release 1.1). Of
+that the 2,360 spare cells draw 0.4 uW, the 3 clock port buffers and 45
+trunk repeaters 1.24 mW, and the 50 hold delay cells 0.6 uW, by the
+sign-off's power of each instance. The power is derived and its margins
+given in the *Bhaktapur-EQ block datasheet*, section 13.
 
 7.2 IR drop
 -----------
@@ -394,9 +406,10 @@ in the *Bhaktapur-EQ block datasheet*, section 13.
 The specification allows each rail a static drop of 2% at 1.25 times peak
 power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
 in the block's add up, so this limit is to be shared between them. In
-release 1.1 (run ge24c) the block's own grid, fed from ideal taps, drops
-1.80 mV (0.15%) on ``VDD`` and 1.99 mV (0.17%) on ``VSS`` at peak power,
-which is 0.19% and 0.21% at 1.25 times peak. Release 1.0 dropped 7.98 mV
+release 1.2 (sign-off so25) the block's own grid, fed from ideal taps,
+drops 1.91 mV (0.16%) on ``VDD`` and 1.81 mV (0.15%) on ``VSS`` at peak
+power, which is 0.20% and 0.19% at 1.25 times peak (release 1.1: 1.80 mV
+and 1.99 mV). Release 1.0 dropped 7.98 mV
 on ``VSS``, at the west end of a rail along ``sample_ram[0]`` that was
 fed from one end only (*Bhaktapur-EQ block datasheet*, section 13.1.1).
 The block takes a share of 0.2% of the 2% on each rail, and the chip's
@@ -408,14 +421,14 @@ grid may use the rest up to the taps, 1.8%.
 The specification holds every segment and via of the block's grid to 60%
 of the technology LEF's DC current limit at 1.25 times peak power, which
 derates the kit's limit for 15 years at 125 C junction, and the block
-holds itself to 45%. In release 1.1 (run ge24c) the worst element is a
-``VSS`` Metal1 rail in the core at (928.8, 517.9) um, at 16.1% of the LEF
-limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
-north-east tap at 8.6%. Release 1.0's worst element was a ``VSS`` rail
+holds itself to 45%. In release 1.2 (sign-off so25) the worst element is
+a ``VSS`` Metal1 rail in the core at (891.0, 1,092.4) um, at 14.2% of the
+LEF limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
+north-east tap at 8.5% (release 1.1: 16.1% and 8.6%). Release 1.0's worst element was a ``VSS`` rail
 beside the sample column at 35.1%, which its documents gave as 58.5% of
 the specification's 60%. The chip's straps that land on the taps must
 carry the tap currents of section 2.2 at 1.25 times under the same rule,
-at least 20.0 mA each.
+at least 19.9 mA each.
 
 8 Views
 =======
@@ -450,47 +463,40 @@ by 1.12 and 0.88. The SDC of each mode refers its port budgets to a
 register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
-and supply pin. The views kept in ``views/`` are those of release 1.1
-(run ge24c), and the sign-off so24 found the committed abstract, timing
-models and pin table equal to those that ``make views`` wrote from its
-final layout. The abstract and the pin table are release 1.0's, since the
-abstract obstructs Metal1 to TopMetal1 over the whole outline, and the
-timing models differ from release 1.0's in the fifth digit of a few arcs.
-The model figures of sections 3.1 and 4 are read from the models of r23,
-and at two decimals those of ge24c give the same.
-They differ from the models of r22b in 8 to 13 entries per corner, in
-pin capacitances and constraint values by a few per cent (for example
-``clk_fe`` 0.1343 pF against 0.1312 pF at the fast corner).
+and supply pin. The timing models kept in ``views/`` are those of
+release 1.2 (run r25), and the abstract and the pin table are release
+1.1's: ``make views`` on r25 wrote them again byte for byte, since the
+abstract obstructs Metal1 to TopMetal1 over the whole outline and the
+pins have not moved. The sign-off so25 finds the committed abstract,
+timing models and pin table equal to those that ``make views`` wrote
+from its final layout. The model figures of sections 3.1 and 4 are read
+from the models of r25.
 
 9 Open items
 ============
 
-Release 1.1 is run ge24c: release 1.0's final database, rebuilt by run
-r24, with 103 rail stacks added by metal only and the 86 signal nets they
-block routed again. Its sign-off so24, ``make signoff SIGNOFF_ARGS=--record
-THREADS=11`` at commit 51f87b5, ends with ``SIGNOFF PASS bhaktapur_eq: 31 passed``: setup
-and hold in every mode and corner (worst setup +0.072 ns at the slow
-corner, worst hold +0.0003 ns at the fast corner), slew, capacitance and
-fanout at every corner, clocks, antennas, routing, DRC, LVS, the grid, IR
-drop, power, the rebuilt views, and the frozen check against release
-1.0's final database. The project's own checks in the same
-run (floorplan, clock tree, four-state reset simulation, shift simulation
-of every chain, electromigration with the rail-feed rule, and views) all
-pass on the final layout. The BIST simulation with extracted delays
-(``make bist-final``) passed at the slow and fast corners, clean and with
-one stuck bit, on the final netlist of ge24c.
+Release 1.2 is run r25, laid out from an empty build folder with the
+grid, spare cells, clock and ECO stages of commit bb9267a. Its sign-off
+so25, ``make signoff SIGNOFF_ARGS=--record THREADS=11`` at commit
+bb9267a, ends with SO25_VERDICT. The BIST simulation with extracted
+delays (``make bist-final``) passed at the slow and fast corners, clean
+and with one stuck bit, on the final netlist of r25. The release run
+(``signoff run --release``) has not been made on release 1.2.
 
 What the chip team should still know:
 
-- Hold at the fast corner is met by 0.3 ps inside the block. The
-  block's ECO mends hold to zero and keeps no margin beyond it.
-- One stretch of ``VSS`` rail along ``forward_ram[1]`` is 75.6 um between
-  stacks, twice the pitch, because its stack would route an antenna-
-  sensitive net again (*Bhaktapur-EQ block datasheet*, section 13.1.2).
-  It carries 16% of the LEF limit or less, like every rail.
-- Trunk buffer inputs and the clock ports' nets see up to 245 ps of
-  transition at the typical corner (section 3.1). Register and macro
-  clock pins are within 150 ps.
+- The clock skew over the core sinks is 0.642 ns on the final
+  extraction, against the specification's 0.6 ns, and one trunk buffer
+  input (``clkbuf_read_12/A``) sees 152.9 ps of transition at the
+  typical corner, against 150 ps. Setup and hold are met with these
+  arrivals in every mode and corner. The trunk repeaters are added after
+  the tree is balanced; a base-layer revision must build the tree with
+  them inside the balancing.
+- Hold inside the block is met by 19 ps at the fast corner (sign-off
+  so25), against the block's own target of 10 ps; the ECO mends every
+  endpoint within 20 ps of hold on its extraction.
 - The TopMetal2 density over the block (section 2.3) is not checked by
   the block's DRC deck; the SRAMs are the kit's black boxes in DRC and
   LVS.
+- The 2,360 spare cells are in every netlist of the views; they drive
+  nothing and take no part in the function (section 6.3).

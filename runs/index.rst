@@ -171,6 +171,23 @@ so24   2442f2b      sign-off    +0.072     0.00       +0.000     n/a       0    
                     (44)
 rel24  2442f2b      release     +0.072     0.00       +0.000     n/a       0        102,186   1.417
                     (45)
+s25    c629ea3      synthesis   n/a        n/a        n/a        n/a       n/a      77,057    1.003
+p25    c629ea3      placement   n/r        n/r        n/r        n/a       n/a      99,443    1.326
+c25a   c629ea3      clock tree  -0.244     -1.75      +0.038     n/a       n/a      n/r       n/r
+                    (46)
+c25    c629ea3      clock tree  -0.127     -1.63      +0.038     n/a       n/a      n/r       n/r
+                    (47)
+g25    c629ea3      global      -0.422     -6.40      +0.035     0         n/a      n/r       n/r
+                    route
+r25    c629ea3      detailed    -0.119     -0.65      -0.001     0         0        n/r       n/r
+                    route
+e25    c629ea3      ECO         +0.085     0.00       +0.024     n/a       0        n/r       n/r
+e25b   c629ea3      ECO         +0.085     0.00       +0.024     n/a       0        n/r       n/r
+cr25   c629ea3      clock       n/r        n/r        n/r        n/a       0        n/r       n/r
+                    route (48)
+f25    c629ea3      final       +0.085     0.00       +0.012     n/a       n/a      102,546   n/r
+so25   c629ea3      sign-off    +0.096     0.00       +0.019     n/a       0        102,546   n/r
+                    (49)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -312,6 +329,19 @@ Notes to the table:
   of commit 51f87b5 on r24's build folder, no stage redone.
 - (45) ``signoff run --release`` at commit 60aa475 on the same build
   folder, its own output folder.
+- (46) release 1.2's first clock tree, one repeater on each clock net
+  over 700 um; the run was stopped in detailed routing
+  (``route_r25.rst``). Trial ck2 on a copy of its placement at 4 threads
+  gave the figures of c25.
+- (47) repeaters by load group (commit 138a19d); the stages from here
+  on are run r25, ``make gds THREADS=11`` from commit 138a19d to
+  bb9267a (``route_r25.rst``).
+- (48) the clock route stage: six detoured clock nets routed again and
+  one register moved to another leaf; trial cr on a copy of r25's
+  routed database at 4 threads, without the move, stopped on a net 3 um
+  longer than before.
+- (49) ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean clone
+  of commit bb9267a on r25's build folder, no stage redone.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -355,6 +385,9 @@ The runs that decided something have records of their own:
 - ``route_r23.rst``: run r23, the closing layout made by ``make
   signoff`` from an empty build folder, and its sign-off so23b
   (SIGNOFF PASS).
+- ``route_r25.rst``: release 1.2, run r25 with the spare cells, the LLR
+  read register, the clock repeaters and the grid's own stacks, the clock
+  route stage, and the sign-off so25.
 - ``route_r24.rst``: release 1.1, run r24 rebuilding release 1.0, the
   grid ECO runs t24 to ge24c that add the rail stacks by metal only, and
   the sign-off so24.

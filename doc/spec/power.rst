@@ -189,7 +189,10 @@ The currents below are the largest that the static analysis in the
 sign-off of release 1.1 (run so24 on ge24c) gave each element, scaled by 1.25
 (``make em``). The least width or cut count follows from each current
 and the block's limit of section 13.4, and the margin is the block's
-limit over the use. Release 1.0's use is given beside it.
+limit over the use. Release 1.0's use is given beside it, and release
+1.2's (sign-off so25 on run r25, ``make em``) after it: Metal1 rail
+14.2%, rail stacks 2.7%, Metal4 landings 1.9%, Metal5 4.3%, TopVia1 1.6%,
+TopMetal1 1.7%, TopVia2 2.7% and TopMetal2 8.5%.
 
 ==============================  ===========  ===========  ========  =========  =========  ======
 Element                         Current at   Least width  Chosen    Use, 1.0   Use, 1.1   Margin
@@ -242,6 +245,9 @@ Rail       Release 1.0 (run r24 before the grid ECO)  Release 1.1 (run ge24c)
 ``VSS``    7.98 mV (0.67%), ``sample_ram[0]``         1.99 mV (0.17%), ``clk_core`` leaf
            ``dout_q[0]`` at (21.1, 132.6) um          buffer at (2,418.5, 745.0) um
 =========  =========================================  =========================================
+
+In release 1.2 (sign-off so25 on run r25) the worst drops are 1.91 mV
+(0.16%) on ``VDD`` and 1.81 mV (0.15%) on ``VSS``.
 
 In release 1.0 the worst ``VSS`` drop was at the west end of the rail at
 y = 132.30 um, 615 um from its first stack. The margin on the limit is
