@@ -478,7 +478,11 @@ from the models of r25.
 Release 1.2 is run r25, laid out from an empty build folder with the
 grid, spare cells, clock and ECO stages of commit bb9267a. Its sign-off
 so25, ``make signoff SIGNOFF_ARGS=--record THREADS=11`` at commit
-bb9267a, ends with SO25_VERDICT. The BIST simulation with extracted
+bb9267a, ends with ``SIGNOFF PASS bhaktapur_eq: 30 passed``: setup and hold in every mode
+and corner (worst setup +0.096 ns at the slow corner, worst hold
++0.019 ns at the fast corner), slew, capacitance and fanout, clocks,
+antennas, routing, DRC, LVS, the grid, IR drop, power and the rebuilt
+views. The BIST simulation with extracted
 delays (``make bist-final``) passed at the slow and fast corners, clean
 and with one stuck bit, on the final netlist of r25. The release run
 (``signoff run --release``) has not been made on release 1.2.

@@ -186,7 +186,7 @@ e25b   c629ea3      ECO         +0.085     0.00       +0.024     n/a       0    
 cr25   c629ea3      clock       n/r        n/r        n/r        n/a       0        n/r       n/r
                     route (48)
 f25    c629ea3      final       +0.085     0.00       +0.012     n/a       n/a      102,546   n/r
-so25   c629ea3      sign-off    +0.096     0.00       +0.019     n/a       0        102,546   n/r
+so25   c629ea3      sign-off    +0.096     0.00       +0.019     n/a       0        102,546   1.422
                     (49)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 

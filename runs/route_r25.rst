@@ -143,3 +143,26 @@ routed 865 um for a half-perimeter of 263 um), while
 read as the reason, not tested by a tree built the other way. On the routed database before the clock route the
 same check read 349.5 ps and 0.722 ns. Both need the clock tree built
 again with the repeaters inside the balancing, a base-layer change.
+
+4 Sign-off so25
+===============
+
+``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean clone of
+commit bb9267a beside the project, on r25's build folder, redid no stage
+and gave:
+
+.. code-block:: text
+
+   figures: bench_front_cycles=8371 bench_pass_cycles=9067 synth_cells=82950 die_area_um2=3.9514e+06 core_area_um2=3.8605e+06 cell_area_um2=1.4216e+06 wire_length_um=6.0455e+06 power_mw=80.444 period_ns=8.333 setup_slack_ns=0.096119 hold_slack_ns=0.018944 timed_endpoints=57980 exceptions=39 excepted_endpoints=3574 max_delays_ns=14
+   SIGNOFF PASS bhaktapur_eq: 30 passed; not applicable: frozen, levels, faults, record
+
+Its DRC ran 862 KLayout rules with no marker (4,285 s), LVS passed 13 of
+13 items, mutants were caught 29 of 30 and 20 of 20, and coverage is
+99.7% of lines and 99.0% of branches. A first start of the same run from
+a clone outside the project's folder found no lock to compare and was
+stopped. ``make em`` and ``make maps`` on its current files give the
+worst EM element at 14.2% of the LEF limit and the rail feed of 489 of
+489 runs with none explained; the sign-off's IR check gives 1.91 mV on
+``VDD`` and 1.81 mV on ``VSS``. Per instance, the sign-off's power at
+the workload (80.44 mW) gives the 2,360 spare cells 0.4 uW, the 48 port
+buffers and repeaters 1.24 mW and the 50 hold cells 0.6 uW.
