@@ -166,3 +166,14 @@ worst EM element at 14.2% of the LEF limit and the rail feed of 489 of
 ``VDD`` and 1.81 mV on ``VSS``. Per instance, the sign-off's power at
 the workload (80.44 mW) gives the 2,360 spare cells 0.4 uW, the 48 port
 buffers and repeaters 1.24 mW and the 50 hold cells 0.6 uW.
+
+The project's own checks that ``make signoff`` runs after the sign-off
+all passed on the final layout except ``check-clock-final`` (section 3),
+and the target ended with ``signoff: failed: check-clock-final``: the
+floorplan check and its bad case, the clock check's bad case, the
+interface check (outline, 251 ports and every pin shape equal to release
+1.1's abstract) and its moved-pin and unreadable-abstract cases, the
+four-state reset check and its self-test, the scan shift simulation of
+all eight chains of the final netlist (1,016 and 1,017 flops, 236 spare
+flops off the chains) and its self-test, ``make em-bad``, ``make em``,
+``make maps``, ``make check-views`` and ``make check-views-bad``.
