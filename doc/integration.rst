@@ -130,7 +130,9 @@ density over the block.
 ----------
 
 The three clocks are mutually asynchronous, and the block carries every
-signal between them through its own synchronizers. They are listed below
+signal between them through its own synchronizers. Each clock runs at its
+listed frequency or up to 3% slower, never faster, because sign-off times
+exactly these periods. They are listed below
 with the clock insertion from the clock pin to the block's registers at
 the slow and the fast corner, as given by the timing models of release
 1.2, written from run r25 (section 8).
@@ -350,7 +352,9 @@ so25 passed every chain of the final netlist of run r25.
 The BIST runs March C- on all 15 macros through their own BIST ports. It is
 started by a rising edge of ``test_bist_en`` (asynchronous, synchronized in
 the block) or by a write of ``CTRL.BIST_START``, and a ``test_bist_en`` that
-is high when the core reset ends counts as an edge. The block first
+is high when the core reset ends counts as an edge. ``test_bist_en`` must be
+high, and then low, for at least 3 ``clk_core`` cycles (25 ns) each, since a
+shorter pulse can fall between two edges of the synchronizer and be lost. The block first
 finishes the work in hand and stops taking bursts and returns, then runs
 15,243 ``clk_core`` cycles (127 us at 120 MHz). At the end
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro

@@ -16,7 +16,8 @@ the rising edge of the interface's clock.
 1.1 Clocks and resets
 ---------------------
 
-The three clocks are mutually asynchronous. Each reset is active low, is
+The three clocks are mutually asynchronous. Each clock runs at its listed
+frequency or up to 3% slower, never faster. Each reset is active low, is
 asserted asynchronously and is released synchronously to its own clock.
 
 ==============  ======  =========  ==================================================
@@ -105,7 +106,9 @@ Port                       Dir     Description
 ``test_scan_en``           in      scan shift enable
 ``test_scan_in[7:0]``      in      scan chain inputs
 ``test_scan_out[7:0]``     out     scan chain outputs (low until scan insertion)
-``test_bist_en``           in      memory BIST request, asynchronous
+``test_bist_en``           in      memory BIST request, asynchronous; high, and
+                                   then low, for at least 3 ``clk_core`` cycles
+                                   (25 ns) each
 ``test_bist_done``         out     memory BIST finished, in ``clk_core``
 ``test_bist_fail``         out     memory BIST found a fault, in ``clk_core``
 =========================  ======  ==================================================
@@ -129,13 +132,14 @@ An access to an unmapped address (0x03C and above) completes after one wait
 state with ``apb_pslverr`` high, writes nothing and reads 0. An access to a
 mapped address waits while the core side is not ready. The core side becomes
 ready 8 ``clk_core`` cycles after its synchronized reset ends, and the APB
-side sees this through a two-flop synchronizer. If the core is still not
-ready after 12 ``clk_apb`` cycles of the access phase, the access completes
-with ``apb_pslverr`` high, writes nothing and reads 0. An access that starts
-while ``rst_core_n`` is low and stays low for the next 12 cycles therefore
-fails, and an access that starts in the first cycle after ``rst_core_n``
-rises is served. An access that is in flight to the core when the core is
-reset completes at once with ``apb_pslverr`` high.
+side sees this through a two-flop synchronizer. After the APB side has seen
+the core not ready for 12 ``clk_apb`` cycles of the access phase, the access
+completes with ``apb_pslverr`` high, writes nothing and reads 0. An access
+that starts while ``rst_core_n`` is low and stays low for the next 12 cycles
+therefore fails, and an access that starts in the first cycle after
+``rst_core_n`` rises is served. An access that is in flight to the core when
+the core is reset completes at once with ``apb_pslverr`` high. An access that
+starts in the cycle in which ``rst_core_n`` falls fails by one of these rules.
 
 After ``rst_apb_n`` ends, the APB side waits 4 ``clk_apb`` cycles before it
 carries an access to the core, so that a request dropped by the reset has
@@ -145,7 +149,8 @@ left the core's synchronizer. An access in this time waits.
 ----------------
 
 The register map is given below. RW is read and write, RO read only, W1C
-write 1 to clear, and W1S write 1 to start (reads 0).
+write 1 to clear, and W1S write 1 to start (reads 0). A write to an RO
+register completes without ``apb_pslverr`` and changes nothing.
 
 =======  ================  ====  ======  ===================================================
 Offset   Name              Type  Reset   Fields
@@ -197,8 +202,9 @@ symbol 156, or while ``CTRL.ENABLE`` is clear) are taken and discarded.
 A ``fe_burst_start`` that arrives before symbol 155 of the burst in capture
 ends that burst as lost, and its buffer returns to empty. A burst whose buffer
 is not empty is taken and discarded whole, ``OVERRUNS`` counts it and
-``IRQ_STATUS.2`` is set, and the block of that timeslot ends after the pass
-that it is in, or at once with its first pass if it has not started.
+``IRQ_STATUS.2`` is set. The block in work of that timeslot, or the block
+waiting to start if none is in work, then ends after the pass that it is in,
+or at once with its first pass if it has not started.
 
 3.2 Radio blocks
 ----------------
@@ -258,7 +264,8 @@ Extrinsic transfers leave one at a time, in the order in which their passes
 end, and an abort transfer goes ahead of transfers that have not begun. The
 decoder may return in any order, since each return is matched by its tag.
 
-An overrun stops the block of its timeslot from starting a further pass. The
+An overrun stops the block in work of its timeslot, or the block waiting to
+start if none is in work, from starting a further pass. The
 pass in work, or pass 0 if no pass has started, is completed with its
 transfer and, if it awaits a return, with that return or its time-out, and
 then the block ends. A block that is waiting for its start condition starts
@@ -272,9 +279,9 @@ at once with the bursts it has.
 burst, and captured bursts still form blocks, which start and run to their
 end. The counters and ``IRQ_STATUS`` are updated in the cycle of the event,
 and a W1C write in the same cycle as a new event leaves the bit set.
-``apb_irq`` is the OR over the bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``
-taken together, registered once in ``clk_core`` and carried to ``clk_apb``
-through a two-flop synchronizer.
+``apb_irq`` is high while some bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. It is registered once in ``clk_core`` and carried to
+``clk_apb`` through a two-flop synchronizer.
 
 3.4 Resets
 ----------
@@ -332,8 +339,9 @@ When the block is quiet, every block is dropped without setting
 ``IRQ_STATUS`` bits 0 and 1, every buffer becomes empty, no return is
 awaited, and the BIST runs March C- on every macro through its BIST port.
 When it ends, ``BIST_RESULT`` holds the fault of each macro (it keeps the
-previous result until then), ``STATUS.1`` is cleared, ``STATUS`` bits 2 and 3
-and ``IRQ_STATUS.4`` are set, and ``test_bist_done`` and ``test_bist_fail``
+previous result until then), ``STATUS.1`` is cleared, ``STATUS.2`` and
+``IRQ_STATUS.4`` are set, ``STATUS.3`` is set if any macro failed, and
+``test_bist_done`` and ``test_bist_fail``
 hold the result until the next BIST start or core reset. Capture and returns
 resume 4 ``clk_core`` cycles after the end. ``A_MEN`` and ``A_BIST_MEN`` are
 low for at least one cycle on each side of every ``A_BIST_EN`` change.

@@ -50,14 +50,14 @@ data that has been stable for at least two cycles of the sampling clock.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` leave from flops.
 
 The wait states of an access are listed below. The mapped figure was
-measured in simulation at 50 MHz and 120 MHz and varies by one cycle with the
-phase between the clocks.
+measured in simulation at 50 MHz and 120 MHz and depends on the phase
+between the clocks.
 
 ==============================  ===========  ========================================
 Access                          Wait states  Path
 ==============================  ===========  ========================================
 unmapped address                1            decode in ``clk_apb``
-mapped address                  4            ``request`` synchronizer, access in
+mapped address                  4 or 5       ``request`` synchronizer, access in
                                              ``clk_core``, ``acknowledge``
                                              synchronizer, response flop
 first cycle after a core reset  8            core ready delay, then as mapped
@@ -85,9 +85,8 @@ The register map is given in *Bhaktapur-EQ ports and registers*, section
 and the four counters. The counters saturate at 65,535. An event pulse from
 the sequencer sets its ``IRQ_STATUS`` bit in the next cycle, and a W1C write
 in that cycle clears only bits without a new event. The core side's
-interrupt flop is the OR over ``IRQ_STATUS`` and ``IRQ_ENABLE`` taken bit by
-bit, and ``apb_irq`` is that flop after a two-flop synchronizer in
-``clk_apb``.
+interrupt flop is the OR of the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``,
+and ``apb_irq`` is that flop after a two-flop synchronizer in ``clk_apb``.
 
 9.3 Radio block states
 ----------------------

@@ -33,7 +33,7 @@ at the fast corner unless named otherwise, on extracted parasitics.
 |---|---|---|---|
 | Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,057 logic cells at synthesis, 8,130 registers; 102,546 placed cells in the final layout, of which 2,360 are spare cells (100,186 without them) | sign-off so25 (size), run r25 |
 | Spare cells | groups at most 150 um apart, a group within about 110 um, 2 to 3% of the placed cells | 118 groups of 20 cells (115 on a 142.0 x 145.4 um grid, 3 beside the APB registers, pass sequencer and BIST controller), farthest row point 110.3 um from a group, 2,360 cells, 2.30% of the final placed cells; an ECO reserve, not function | `check_floorplan` spares rule in so25 |
-| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles | sign-off so25, bench `workload` |
+| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles, a quarter of the cycles from a return's last word to the next pass's first extrinsic word; `PASS_CYCLES` reads 9,063, the trellis's own count of one burst pass | sign-off so25, bench `workload` |
 | Bench, 17 runs | all pass | 17 of 17 | sign-off so25 |
 | Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so25 |
 | Memory BIST, final netlist | clean run passes, stuck bit found | both pass at the slow and fast corners with extracted delays on the final netlist of r25 (`BIST_RESULT` 0x0000 and 0x0020), and the self-test passes | `make bist-final` (`runs/bist_final.rst`) |
