@@ -479,6 +479,9 @@ from the models of r25.
 9 Open items
 ============
 
+Release 1.2 is not signed off, because its clock skew (0.642 ns against
+the specification's 0.6 ns) and one trunk buffer input (152.9 ps against
+150 ps) fail the block's own clock check on the final extraction.
 Release 1.2 is run r25, laid out from an empty build folder with the
 grid, spare cells, clock and ECO stages of commit bb9267a. Its sign-off
 so25, ``make signoff SIGNOFF_ARGS=--record THREADS=11`` at commit

@@ -9,10 +9,11 @@ the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
 ![Routed block, release 1.2](runs/route.png)
 
-**Release 1.2: signed off** in sign-off so25 (`SIGNOFF PASS
-bhaktapur_eq: 30 passed`); the release run is still to be made, and the
-project's clock check misses two rules by a little (skew 0.642 ns against
-0.6 ns, one trunk buffer input at 152.9 ps against 150 ps). Release 1.2
+**Release 1.2: not signed off**, because `make check-clock-final` fails on
+the core clock skew (0.642 ns against the specification's 0.6 ns) and on
+one trunk buffer input (152.9 ps against 150 ps), both listed in
+`signoff/pending`, although the sign-off command itself gives `SIGNOFF PASS
+bhaktapur_eq: 30 passed` (so25). Release 1.2
 is a base-layer revision of release 1.1 (base commit a40b11b, which stays
 buildable) with 118 spare-cell groups, the LLR read register, clock trunk
 repeaters, every rail stack made by the grid stage, and a hold margin.
@@ -88,20 +89,22 @@ the workload's. The ECO's hold target of 20 ps added 3 delay cells.
 
 ## Open items
 
-No sign-off item is open, and there is no `signoff/pending`. Still open
-in release 1.2:
+Two items stand in `signoff/pending`, so release 1.2 is not signed off.
+Open in release 1.2:
 
+- Core clock skew, the specification's target of 0.6 ns: 0.642 ns over
+  the core sinks on the final extraction (`check_clock`). The trunk
+  repeaters are added after the builder balances the tree, and the
+  latest sinks are behind them. A base-layer change must build the tree
+  with the repeaters inside the balancing.
+- Whole-tree clock transition, the project's rule of 150 ps at every pin
+  of every clock net at the typical corner (`check_clock`): one trunk
+  buffer input, `clkbuf_read_12/A`, sees 152.9 ps, on a repeater net
+  routed round `param_ram` (`runs/route_r25.rst`, section 3). `make
+  check-clock-final` fails on both items, and so `make signoff` ends with
+  `failed: check-clock-final`.
 - The release run, `signoff run --release` on its own output folder, has
   not been made on release 1.2.
-- Clock skew and whole-tree transition (project rules, `check_clock`):
-  the skew over the core sinks is 0.642 ns against 0.6 ns, and one trunk
-  buffer input, `clkbuf_read_12/A`, sees 152.9 ps at the typical corner
-  against 150 ps; `make check-clock-final` fails on both, and so `make
-  signoff` ends with `failed: check-clock-final`. The trunk repeaters
-  are added after the builder balances the tree, and the latest sinks
-  are behind them; the worst pin is on a repeater net routed round
-  `param_ram` (`runs/route_r25.rst`, section 3). A base-layer change
-  must build the tree with the repeaters inside the balancing.
 - `flow/floorplan.tcl` still says that the SRAM grid keeps a 2 um halo on
   every side, which release 1.2's grid stage changed to 1.5 um above and
   below a macro; the comment was left, since a change to that file
@@ -162,7 +165,7 @@ which is the project's sign-off.
 | `tests/cases/` | the bench's case files, written by `model/make_cases.py`, and the checks' bad inputs |
 | `constraints/` | SDC per mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS synthesis settings, the Tcl stages after synthesis and the own checks |
-| `signoff/` | sign-off configuration and the locked limits; open items would stand in `pending`, which is empty and removed |
+| `signoff/` | sign-off configuration, the locked limits, and the open items in `pending` |
 | `doc/` | datasheet, interface, integration notes, design review, change history |
 | `views/` | abstract LEF and Liberty of the last full layout, written by `make views` and compared with the rebuilt ones by sign-off |
 | `runs/` | run table and records |
