@@ -125,7 +125,7 @@ check-clock-bad: flow/check_clock.tcl tests/cases/bad_clock.tcl $(BUILD_DIR)/6_p
 	        > build/cases/check_clock_bad.log 2>&1; then \
 	    echo "check_clock passed a bad clock tree"; exit 1; \
 	fi
-	for rule in clock_pins insertion skew fanout trunk_rule leaf_only tree_transition; do \
+	for rule in clock_pins insertion skew fanout trunk_rule trunk_wires leaf_only tree_transition; do \
 	    grep -q "^FAIL $$rule:" build/cases/check_clock_bad.log || { echo "check_clock missed $$rule"; exit 1; }; \
 	done
 

@@ -358,10 +358,11 @@ dict for {root counts} $levels {
 # Trunk rule
 # --------------------------------------------------------------------------
 # Every core clock net that drives a buffer or a clock gate must carry a
-# rule of at least twice the minimum width and spacing on Metal3 to Metal5,
-# the clock routing layers, and no register or macro clock pin.
-set routing_layers {Metal3 Metal4 Metal5}
+# rule of at least twice the minimum width and spacing on Metal1 to Metal5,
+# every layer it can use, and no register or macro clock pin.
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set trunk_count 0
+set trunk_nets {}
 set bare {}
 set branch_sinks {}
 foreach entry $core_nets {
@@ -370,6 +371,7 @@ foreach entry $core_nets {
         continue
     }
     incr trunk_count
+    lappend trunk_nets $net
     set rule [$net getNonDefaultRule]
     set ok [expr {$rule ne "NULL"}]
     foreach layer_name $routing_layers {
@@ -393,6 +395,118 @@ foreach entry $core_nets {
 }
 verdict trunk_rule [expr {$trunk_count > 0 && [llength $bare] == 0}] \
     "$trunk_count trunk nets, [llength $bare] without twice width and spacing [lrange $bare 0 9]"
+
+# --------------------------------------------------------------------------
+# Trunk wires as routed
+# --------------------------------------------------------------------------
+# The router may narrow a rule's wire to the default width where it meets a
+# pin, so every routed segment of a trunk net is measured on every layer.
+# A segment narrower than twice the layer's minimum width is single width.
+# Its driver stub, the narrow segment nearest the driving pin, carries the
+# whole net's charging current, C V f at 1.32 V and 120 MHz with the slow
+# corner's capacitance (125 C), held against 60% of the layer's LEF
+# DCCURRENTDENSITY. On a database without routing the rule is not judged.
+set tech_lef [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lef sg13g2_tech.lef]
+set current_density [dict create]
+set lef [open $tech_lef]
+set layer_name ""
+foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+        continue
+    }
+    if {[regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+(\S+)\s*;} $line -> density]} {
+        dict set current_density $layer_name $density
+    }
+}
+close $lef
+foreach layer_name $routing_layers {
+    if {![dict exists $current_density $layer_name]} {
+        utl::error FLW 64 "$tech_lef gives no DCCURRENTDENSITY for $layer_name"
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set routed 0
+set narrow_length [dict create]
+set narrow_nets [dict create]
+set worst_stub ""
+set worst_share 0.0
+foreach layer_name $routing_layers {
+    dict set narrow_length $layer_name 0.0
+}
+foreach net $trunk_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver ne ""} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+    } else {
+        set bterm [lindex [$net getBTerms] 0]
+        lassign [$bterm getFirstPinLocation] found driver_x driver_y
+    }
+    set nearest ""
+    set nearest_distance 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            set layer_name [$layer getName]
+            if {$layer_name ni $routing_layers} {
+                utl::error FLW 63 "trunk net [$net getName] has wire on $layer_name"
+            }
+            set width [expr {min([$shape getDX], [$shape getDY])}]
+            if {$width >= 2 * [$layer getWidth]} {
+                continue
+            }
+            set length [expr {max([$shape getDX], [$shape getDY])}]
+            dict set narrow_length $layer_name [expr {[dict get $narrow_length $layer_name] + double($length) / $dbu}]
+            dict set narrow_nets [$net getName] 1
+            set box [$shape getBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $driver_x)
+                + abs(([$box yMin] + [$box yMax]) / 2 - $driver_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest [list $layer_name $width]
+                set nearest_distance $distance
+            }
+        }
+    }
+    if {$nearest eq ""} {
+        continue
+    }
+    lassign $nearest layer_name width
+    set capacitance [expr {[sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene func_slow] max]}]
+    set current [expr {$capacitance * 1.32 * 120e6}]
+    set limit [expr {0.6 * [dict get $current_density $layer_name] * 1e-3 * double($width) / $dbu}]
+    set share [expr {$current / $limit}]
+    if {$share > $worst_share} {
+        set worst_share $share
+        set worst_stub [format "%s on %s, %.3f um wide, %.1f uA against %.1f uA (%.0f%%)" [$net getName] $layer_name \
+            [expr {double($width) / $dbu}] [expr {$current * 1e6}] [expr {$limit * 1e6}] [expr {$share * 100}]]
+    }
+}
+set lengths [lmap layer_name $routing_layers {format "%s %.1f um" $layer_name [dict get $narrow_length $layer_name]}]
+if {$routed == 0} {
+    puts "NOTE trunk_wires: not judged, no trunk net is routed"
+} else {
+    verdict trunk_wires [expr {$routed == $trunk_count && [dict size $narrow_nets] == 0}] \
+        "$routed of $trunk_count trunk nets routed, [dict size $narrow_nets] with single-width wire; single width by layer: [join $lengths {, }]; worst driver stub: [expr {$worst_stub eq {} ? {none} : $worst_stub}]"
+}
+
 verdict leaf_only [expr {$trunk_count > 0 && [llength $branch_sinks] == 0}] \
     "[llength $branch_sinks] register or macro clock pins on trunk nets [lrange $branch_sinks 0 9]"
 

@@ -736,10 +736,10 @@ utl::report "clock roots: $port_buffers port buffers, $gate_buffers gate buffers
 # Trunk rule
 # --------------------------------------------------------------------------
 # A net of the core clock that drives a clock buffer or a clock gate is a
-# trunk net and gets twice the minimum width and spacing on Metal3 to
-# Metal5, the clock layers (set_flow_routing_layers). Leaf nets, which
-# drive only registers and SRAM clock pins, keep the default rule.
-create_ndr -name clock_trunk -width {Metal1:Metal2 *1 Metal3:Metal5 *2} -spacing {Metal1:Metal2 *1 Metal3:Metal5 *2}
+# trunk net and gets twice the minimum width and spacing on every layer it
+# can use, Metal1 and Metal2 pin access included. Leaf nets, which drive
+# only registers and SRAM clock pins, keep the default rule.
+create_ndr -name clock_trunk -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
 
 proc is_sink {inst} {
     set master [$inst getMaster]

@@ -185,10 +185,9 @@ proc check_supply {} {
 # --------------------------------------------------------------------------
 # Routing layers and clock buffer padding
 # --------------------------------------------------------------------------
-# Clock nets run on Metal3 to Metal5, where the trunk's double width and
-# spacing apply. Metal2 carries their pin access only: in runs r13 and r14
-# most of the detailed router's leftovers were double-width trunk wires on
-# Metal2 among the cells' pins.
+# Clock nets run on Metal3 to Metal5, and Metal1 and Metal2 carry their
+# pin access only. Trunk buffers and clock gates are padded so that the
+# trunk's double-width stubs on Metal2 fit among the neighbours' pins.
 proc set_flow_routing_layers {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 }
@@ -203,7 +202,7 @@ proc pad_clock_buffers {} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf_|s?lgcp_)} [[$inst getMaster] getName]]} {
                 dict set buffers [$inst getName] $inst
             }
         }
@@ -211,7 +210,7 @@ proc pad_clock_buffers {} {
     foreach inst [dict values $buffers] {
         dpl::set_padding_inst $inst 2 2
     }
-    utl::report "clock padding: [dict size $buffers] trunk buffers padded by two sites each side"
+    utl::report "clock padding: [dict size $buffers] trunk buffers and clock gates padded by two sites each side"
 }
 
 # Antenna diodes count as loads in repair_design's fanout check, not in the

@@ -230,9 +230,21 @@ Every ``clk_core`` net that drives a clock buffer or a clock gate is a trunk
 net, from the port down to the nets of the last buffers above the leaves,
 below the gates as well. Each trunk net carries the non-default rule
 ``clock_trunk`` with twice the minimum width and twice the minimum spacing
-on every routing layer (0.40 um width and 0.42 um spacing on Metal2 to
-Metal5). Leaf nets, which drive only registers and SRAM clock pins, keep the
-default rule. The builder's own rule is not applied.
+on every layer that it can use: 0.32 um width and 0.36 um spacing on
+Metal1, and 0.40 um width and 0.42 um spacing on Metal2 to Metal5. The
+tree is routed on Metal3 to Metal5, and Metal1 and Metal2 carry the pin
+access of its buffers and clock gates, which are padded by two sites on
+each side so that the wide stubs fit among their neighbours' pins. Leaf
+nets, which drive only registers and SRAM clock pins, keep the default
+rule. The builder's own rule is not applied.
+
+``check_clock`` holds every trunk net to the rule on Metal1 to Metal5
+(``trunk_rule``) and, on a routed database, measures every routed segment
+of every trunk net on each of those layers (``trunk_wires``). A segment
+narrower than twice the layer's minimum width fails the rule. For such
+segments it reports their length on each layer and the current of the
+worst driver stub, C V f at 1.32 V and 120 MHz with the slow corner's
+capacitance, against 60% of the layer's LEF ``DCCURRENTDENSITY``.
 
 10.6.4 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,7 @@
 #   clock_pins       A_BIST_CLK of param_ram left off the tree
 #   leaf_only        one register moved from its leaf net onto the branch above
 #   tree_transition  the root buffer of clk_core shrunk to a buf_1
+#   trunk_wires      a default-width Metal2 wire on the root buffer's output
 
 source flow/setup.tcl
 read_db $build/6_place.odb
@@ -114,6 +115,19 @@ if {$root_buffer eq ""} {
     utl::error FLW 33 "clk_core has no root buffer"
 }
 $root_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+
+# --------------------------------------------------------------------------
+# Narrow wire on a trunk net
+# --------------------------------------------------------------------------
+set trunk_net [[$root_buffer findITerm X] getNet]
+lassign [[$root_buffer findITerm X] getAvgXY] found x y
+set wire [odb::dbWire_create $trunk_net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer Metal2] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y + 20000}]
+$encoder end
 
 # --------------------------------------------------------------------------
 # Loose SRAM clock pin
