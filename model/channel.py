@@ -62,18 +62,19 @@ def symbols_8psk(rng, tsc):
 
 
 def symbols_gmsk(rng, tsc):
-    """Derotated GMSK channel symbols of one burst and its 116 data bits.
+    """Derotated GMSK symbols of one burst and its 116 data bits.
 
-    The channel bits c(n) give symbols 1 - 2 c(n), and the data bit of
-    symbol n is c(n) xor c(n - 1)."""
-    channel_bits = np.zeros(ACTIVE_SYMBOLS, dtype=int)
+    The differential encoding and the phase steps of the modulator cancel
+    after derotation, so data bit d(n) gives symbol 1 - 2 d(n) up to a sign
+    common to the burst."""
+    data_bits = np.zeros(ACTIVE_SYMBOLS, dtype=int)
     for n in EQUALIZED:
-        channel_bits[n] = rng.integers(0, 2)
+        data_bits[n] = rng.integers(0, 2)
     training = training_symbols(tsc)
     for i in range(26):
-        channel_bits[TRAINING_START + i] = (1 - training[i]) // 2
-    symbols = (1 - 2 * channel_bits).astype(complex)
-    bits = [int(channel_bits[n] ^ channel_bits[n - 1]) for n in EQUALIZED]
+        data_bits[TRAINING_START + i] = (1 - training[i]) // 2
+    symbols = (1 - 2 * data_bits).astype(complex)
+    bits = [int(data_bits[n]) for n in EQUALIZED]
     return symbols, bits
 
 

@@ -130,9 +130,8 @@ def branch_bits(modulation):
             bits[:, value, :] = GRAY_BITS[value]
         return bits
     bits = np.zeros((states, count, 1), dtype=np.int64)
-    for state in range(states):
-        for value in range(count):
-            bits[state, value, 0] = value ^ (state >> 3)
+    for value in range(count):
+        bits[:, value, 0] = value
     return bits
 
 
@@ -186,14 +185,12 @@ def sample_index(half, t, modulation):
 
 def step_llrs(half, t, modulation):
     """LLR indices j carried by a step, or an empty list."""
+    if t >= DATA_STEPS:
+        return []
+    s = DATA_STEPS + t if half else DATA_STEPS - 1 - t
     if modulation == PSK8:
-        if t >= DATA_STEPS:
-            return []
-        s = DATA_STEPS + t if half else DATA_STEPS - 1 - t
         return [3 * s, 3 * s + 1, 3 * s + 2]
-    if half:
-        return [DATA_STEPS + t] if t < DATA_STEPS else []
-    return [DATA_STEPS - t] if 1 <= t <= DATA_STEPS else []
+    return [s]
 
 
 def training_values(tsc, modulation):

@@ -83,8 +83,9 @@ module eq_trellis #(
     function automatic logic [8:0] first_position(logic psk, logic rec, logic [2:0] window);
         if (!psk) begin
             case ({rec, window[0]})
-                2'b00, 2'b01: return 9'd58;
-                2'b10: return 9'd18;
+                2'b00: return 9'd9;
+                2'b01: return 9'd58;
+                2'b10: return 9'd85;
                 default: return 9'd98;
             endcase
         end
@@ -271,11 +272,8 @@ module eq_trellis #(
         return 9'(difference);
     endfunction
 
-    function automatic logic data_step(logic psk, logic half, logic [5:0] t);
-        if (psk || half) begin
-            return t <= 6'd57;
-        end
-        return (t >= 6'd1) && (t <= 6'd58);
+    function automatic logic data_step(logic [5:0] t);
+        return t <= 6'd57;
     endfunction
 
     function automatic logic [7:0] sample_index(logic psk, logic half, logic [5:0] t);
@@ -686,7 +684,7 @@ module eq_trellis #(
             slot_first <= {slot_first[2:0], issuing && (slot_count == 5'd0)};
             slot_last <= {slot_last[2:0], last_slot};
             slot_llr <= {slot_llr[2:0], issuing && (current == BACKWARD) && (backward_t <= backward_last)
-                                        && data_step(modulation, backward_half, backward_t)};
+                                        && data_step(backward_t)};
         end
     end
 
@@ -840,7 +838,7 @@ module eq_trellis #(
             if (fetch_start) begin
                 fetch_busy <= 1'b1;
                 fetch_rec <= fetch_start_rec;
-                fetch_read <= apriori && data_step(modulation, fetch_half, fetch_t);
+                fetch_read <= apriori && data_step(fetch_t);
                 fetch_left <= modulation ? 2'd2 : 2'd0;
                 fetch_index <= '0;
             end else if (fetch_busy) begin
@@ -988,7 +986,7 @@ module eq_trellis #(
                     default: bits = 3'b011;
                 endcase
             end else begin
-                bits = {2'b00, 1'(g) ^ slot_k[2][0]};
+                bits = {2'b00, 1'(g)};
             end
             sum = '0;
             for (int i = 0; i < 3; i++) begin

@@ -60,7 +60,6 @@ module eq_trellis_backward (
     logic               last_q3;
     logic [2:0]         k_q1;
     logic [2:0]         k_q2;
-    logic               k_q3;
     logic [1:0]         c_q1;
     logic [1:0]         c_q2;
     logic [1:0]         c_q3;
@@ -129,7 +128,6 @@ module eq_trellis_backward (
         if (!rst_n) begin
             k_q1 <= '0;
             k_q2 <= '0;
-            k_q3 <= '0;
             c_q1 <= '0;
             c_q2 <= '0;
             c_q3 <= '0;
@@ -139,7 +137,6 @@ module eq_trellis_backward (
         end else begin
             k_q1 <= slot_k;
             k_q2 <= k_q1;
-            k_q3 <= k_q2[0];
             c_q1 <= slot_c;
             c_q2 <= c_q1;
             c_q3 <= c_q2;
@@ -319,7 +316,7 @@ module eq_trellis_backward (
             if (modulation) begin
                 group_bits[g] = gray_bits({c_q3, 1'(g)});
             end else begin
-                group_bits[g] = {2'b00, 1'(g) ^ k_q3};
+                group_bits[g] = {2'b00, 1'(g)};
             end
         end
     end
