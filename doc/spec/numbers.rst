@@ -122,8 +122,10 @@ The LLRs of one burst are numbered j = 0 to M - 1 in symbol order, with M =
 (symbols 3 to 60) and the second the rest (symbols 87 to 144). An 8PSK symbol
 gives three LLRs, j = 3s, 3s + 1 and 3s + 2 for its bits d(3s), d(3s+1) and
 d(3s+2) in the Gray mapping of 3GPP TS 45.004, where s counts the equalized
-symbols from 0. A GMSK symbol gives one LLR, for the data bit after
-differential decoding.
+symbols from 0. A GMSK symbol n gives one LLR, for its data bit d(n) ahead of
+the differential encoding of 3GPP TS 45.004. That encoding and the phase steps
+of the modulator cancel in the derotation, so the derotated symbol n is
+1 - 2 d(n), up to a sign common to the burst, and carries d(n) itself.
 
 The four bursts of a radio block are interleaved over the block. LLR j of
 burst b goes to the deinterleaved index

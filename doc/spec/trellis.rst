@@ -93,8 +93,8 @@ This is abs(d)^2 / 512, because whitening scales the residual to 32 LSB RMS a
 field and an LLR has 4 LSB a nat. The a priori cost of a branch adds, for each
 bit b of the branch with a priori LLR La, max(La, 0) if b = 1 and max(-La, 0)
 if b = 0. The 8PSK branch carries the three Gray bits of its new symbol. The
-GMSK branch carries the differential bit, the exclusive OR of the two newest
-symbol bits of the state after the step. The branch metric is
+GMSK branch carries the value v of its new symbol, which is the data bit of
+section 2.5. The branch metric is
 
     g = -(D + a priori cost),  -508 <= g <= 0.
 
@@ -146,7 +146,7 @@ Modulation  Half      Steps             LLR index
 ==========  ========  ================  ====================================
 8PSK        first     t = 0 to 57       j = 3 (57 - t) + i, bit i = 0, 1, 2
 8PSK        second    t = 0 to 57       j = 3 (58 + t) + i
-GMSK        first     t = 1 to 58       j = 58 - t (bit of symbol 61 - t)
+GMSK        first     t = 0 to 57       j = 57 - t (bit of symbol 60 - t)
 GMSK        second    t = 0 to 57       j = 58 + t
 ==========  ========  ================  ====================================
 

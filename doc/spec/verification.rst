@@ -66,9 +66,9 @@ by n x 3 pi/8 (8PSK) or n x pi/2 (GMSK) at symbol n.
 
 8PSK symbols carry three data bits each, mapped by the Gray code of 3GPP TS
 45.004 to exp(j pi v / 4) with symbol index v. The tail symbols are index 0
-(bits 1, 1, 1). GMSK is linearized, so the derotated channel symbols are
-c(n) = 1 - 2 b(n) with channel bits b(n). The data bit of symbol n is b(n)
-xor b(n - 1), the tail bits are 0, and b(n) of the training is the TSC bit.
+(bits 1, 1, 1). GMSK is linearized, and the derotated symbol n is
+x(n) = 1 - 2 d(n) with the data bit d(n) of section 2.5. The tail bits are 0,
+and d(n) of the training is the TSC bit.
 For both modulations the training symbols 61 to 86 are the training symbols
 of section 5.2. The guard symbols 148 to 155 carry no signal.
 
