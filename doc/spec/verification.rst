@@ -260,8 +260,8 @@ Modulation  SIR       Whitening  Errors    Bits    BER
 8PSK        3 dB      spatial    7623      69600   0.110
 8PSK        3 dB      diagonal   10781     69600   0.155
 GMSK        none      spatial    0         23200   0
-GMSK        3 dB      spatial    1275      23200   0.055
-GMSK        3 dB      diagonal   2253      23200   0.097
+GMSK        3 dB      spatial    811       23200   0.035
+GMSK        3 dB      diagonal   1475      23200   0.064
 ==========  ========  =========  ========  ======  ========
 
 The modulation of every block was decided correctly. The measurement takes
