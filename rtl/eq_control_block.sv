@@ -263,10 +263,15 @@ module eq_control_block #(
     assign front_request = (state == FRONT_WAIT);
     assign trellis_request = (state == READY) && !(cut && (pass != 2'd0));
     assign stream_request = (state == SEND_WAIT);
-    assign await_valid = (state == AWAIT);
     assign final_pass = (pass == last_pass);
     assign tag = {1'b0, block_number, pass, SLOT};
     assign words = modulation ? 9'd348 : 9'd116;
+
+    // Awaited tag
+    // The LLR bank matches a first word a cycle before return_started
+    // reaches the block, so the wait must close in the cycle in which it
+    // ends. Otherwise a first word in that cycle would be written.
+    assign await_valid = (state == AWAIT) && !timeout && !return_done;
 
     // Hazards
     always_ff @(posedge clk) begin

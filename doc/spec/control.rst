@@ -122,8 +122,12 @@ The ``BLOCK_WAIT`` timer is loaded at every captured burst of the timeslot and
 counts down to zero. The block's ``DEC_TIMEOUT`` timer is loaded when the
 transfer ends and again at the first word of the awaited return. If it
 reaches zero before a return starts, the block ends on a time-out, and if it
-reaches zero during the return, the return is stalled (section 9.4). An
-overrun sets the block's cut flag. The flag makes an ``IDLE`` block with
+reaches zero during the return, the return is stalled (section 9.4).
+``await_valid`` is high in ``AWAIT`` except in the cycle in which the wait
+ends by ``return_done`` or a time-out. The LLR bank matches a first word one
+cycle before ``return_started`` reaches the block, so a return whose first
+word is matched in that cycle is discarded. An overrun sets the block's cut
+flag. The flag makes an ``IDLE`` block with
 captured bursts start, makes a block in ``READY`` for a pass above 0 end at
 once, and makes ``AWAIT`` end the block after the return. It is cleared when
 the block ends.
