@@ -147,7 +147,6 @@ module eq_control (
     logic [1:0]  block_stream_done;
     logic [1:0]  block_return_started;
     logic [1:0]  block_return_done;
-    logic [1:0]  return_aborted;
     logic [1:0]  block_pass [2];
     logic [1:0]  final_pass;
     logic [1:0]  modulation;
@@ -171,8 +170,10 @@ module eq_control (
     logic        stream_running;
     logic        stream_is_abort;
     logic        stream_pick;
-    logic        abort_pending;
+    logic [1:0]  abort_pending;
+    logic        abort_first;
     logic        abort_slot;
+    logic [6:0]  abort_tag [2];
     logic [1:0]  return_busy;
     logic [1:0]  stalled;
 
@@ -327,7 +328,6 @@ module eq_control (
                 .return_started   (block_return_started[t]),
                 .return_done      (block_return_done[t]),
                 .return_ok        (return_ok),
-                .return_aborted   (return_aborted[t]),
                 .returning        (return_busy[t]),
                 .stalled          (stalled[t]),
                 .pass             (block_pass[t]),
@@ -455,26 +455,44 @@ module eq_control (
     // Awaited returns in progress
     assign block_return_started = {return_started && return_slot, return_started && !return_slot};
     assign block_return_done = {return_done && return_slot, return_done && !return_slot};
-    assign return_aborted = {stream_abort && abort_slot, stream_abort && !abort_slot};
 
-    // Stalled return
+    // Stalled returns
     // A return that has started and not ended DEC_TIMEOUT cycles later is
-    // dropped, and a one-word abort transfer tells the decoder. The abort
-    // waits for a transfer in progress and goes ahead of waiting ones.
+    // dropped and its block ends. The awaited tag is kept for the abort
+    // transfer, because the timeslot can start its next block before the
+    // abort leaves. The abort waits for a transfer in progress and goes
+    // ahead of waiting ones, the older of two aborts first.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            abort_pending <= 1'b0;
-            abort_slot <= 1'b0;
-        end else if (stream_abort) begin
-            abort_pending <= 1'b0;
-        end else if ((|stalled) && !abort_pending) begin
-            abort_pending <= 1'b1;
-            abort_slot <= stalled[1];
+            abort_pending <= '0;
+            abort_first <= 1'b0;
+        end else begin
+            for (int t = 0; t < 2; t++) begin
+                if (stalled[t]) begin
+                    abort_pending[t] <= 1'b1;
+                end else if (stream_abort && (stream_slot == 1'(t))) begin
+                    abort_pending[t] <= 1'b0;
+                end
+            end
+
+            if (abort_pending == 2'b00) begin
+                abort_first <= !stalled[0];
+            end
         end
     end
 
-    assign stream_grant[0] = !quiesce && !stream_running && !abort_pending && stream_request[0];
-    assign stream_grant[1] = !quiesce && !stream_running && !abort_pending && stream_request[1] && stream_pick;
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < 2; t++) begin
+            if (stalled[t]) begin
+                abort_tag[t] <= block_tag[t][6:0];
+            end
+        end
+    end
+
+    assign abort_slot = (abort_pending == 2'b11) ? abort_first : abort_pending[1];
+
+    assign stream_grant[0] = !quiesce && !stream_running && !(|abort_pending) && stream_request[0];
+    assign stream_grant[1] = !quiesce && !stream_running && !(|abort_pending) && stream_request[1] && stream_pick;
     assign block_stream_done = {stream_done && !stream_is_abort && stream_slot,
                                 stream_done && !stream_is_abort && !stream_slot};
 
@@ -491,13 +509,13 @@ module eq_control (
             stream_start <= 1'b0;
             stream_abort <= 1'b0;
 
-            if (abort_pending && !stream_running) begin
+            if ((|abort_pending) && !stream_running) begin
                 stream_abort <= 1'b1;
                 stream_running <= 1'b1;
                 stream_is_abort <= 1'b1;
                 stream_slot <= abort_slot;
                 stream_words <= 9'd1;
-                stream_tag <= {1'b1, block_tag[abort_slot][6:0]};
+                stream_tag <= {1'b1, abort_tag[abort_slot]};
             end else if (|stream_grant) begin
                 stream_start <= 1'b1;
                 stream_running <= 1'b1;
@@ -536,7 +554,7 @@ module eq_control (
     assign quiet = (bist_count == 3'(QUIESCE_CYCLES))
                  && !front_running && !front_busy
                  && !trellis_running && !tr_busy
-                 && !stream_running && !abort_pending
+                 && !stream_running && !(|abort_pending)
                  && !(|return_busy);
 
     assign quiesce = (bist_state != BIST_IDLE);

@@ -48,7 +48,6 @@ module eq_control_block #(
     input  logic        return_started,
     input  logic        return_done,
     input  logic        return_ok,
-    input  logic        return_aborted,
     output logic        returning,
     output logic        stalled,
 
@@ -126,9 +125,16 @@ module eq_control_block #(
     // still counts.
     assign return_expired = (state == AWAIT) && !return_active && !return_started
                           && (return_timer == 24'd0);
-    assign timeout = return_expired || ((state == AWAIT) && return_aborted);
+
+    // Stalled return
+    // The timer is loaded with return_started, a cycle after the LLR bank
+    // matched the first word, so the first late word reaches the bank at a
+    // count of one. The block ends in that cycle as on a time-out.
+    assign stalled = (state == AWAIT) && return_active && !return_done
+                   && (return_timer[23:1] == 23'd0);
+
+    assign timeout = return_expired || stalled;
     assign returning = return_active;
-    assign stalled = (state == AWAIT) && return_active && (return_timer == 24'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,7 +147,7 @@ module eq_control_block #(
                 return_timer <= return_timer - 24'd1;
             end
 
-            if ((state != AWAIT) || return_done || return_aborted) begin
+            if ((state != AWAIT) || return_done || stalled) begin
                 return_active <= 1'b0;
             end else if (return_started) begin
                 return_active <= 1'b1;

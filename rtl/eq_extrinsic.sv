@@ -124,6 +124,7 @@ module eq_extrinsic (
     logic        writing_slot;
     logic [9:0]  word_count;
     logic        first_word;
+    logic        dropped;
     logic        match_0;
     logic        match_1;
     logic        matched;
@@ -340,7 +341,8 @@ module eq_extrinsic (
 
     // Port
     // A return that has begun is taken through its last word even when
-    // control stops accepting new ones. An abort drops it.
+    // control stops accepting new ones. A dropped return is not, so that its
+    // rest waits while control holds new returns.
     assign apr_take = dec_apr_valid && dec_apr_ready;
     assign apr_open_next = apr_take ? !dec_apr_last : apr_open;
 
@@ -350,9 +352,9 @@ module eq_extrinsic (
             dec_apr_ready <= 1'b0;
             word_valid <= 1'b0;
         end else begin
-            apr_open <= apr_open_next && !stream_abort;
-            dec_apr_ready <= !stream_abort && (return_enable || apr_open_next);
-            word_valid <= apr_take && !stream_abort;
+            apr_open <= apr_open_next && !dropped;
+            dec_apr_ready <= return_enable || (apr_open_next && !dropped);
+            word_valid <= apr_take;
         end
     end
 
@@ -363,7 +365,10 @@ module eq_extrinsic (
     end
 
     // Tag match on the first word
-    assign first_word = word_valid && !taking;
+    // Control drops await_valid at the deadline of a return in progress.
+    // Its next word then starts a return whose tag is not awaited.
+    assign dropped = taking && writing && !await_valid[writing_slot];
+    assign first_word = word_valid && (!taking || dropped);
     assign match_0 = await_valid[0] && (word_tag == await_tag[7:0]);
     assign match_1 = await_valid[1] && (word_tag == await_tag[15:8]);
     assign matched = match_0 || match_1;
@@ -382,14 +387,14 @@ module eq_extrinsic (
             writing <= 1'b0;
             writing_slot <= 1'b0;
             word_count <= '0;
-        end else if (stream_abort) begin
-            taking <= 1'b0;
-            writing <= 1'b0;
         end else if (word_valid) begin
             taking <= !word_last;
             writing <= storing;
             writing_slot <= word_slot;
             word_count <= word_index[9] ? word_index : word_index + 10'd1;
+        end else if (dropped) begin
+            taking <= 1'b0;
+            writing <= 1'b0;
         end
     end
 

@@ -120,14 +120,18 @@ and it is passed to the trellis with every burst pass and to the LLR bank.
 
 The ``BLOCK_WAIT`` timer is loaded at every captured burst of the timeslot and
 counts down to zero. The block's ``DEC_TIMEOUT`` timer is loaded when the
-transfer ends and again at the first word of the awaited return. If it
-reaches zero before a return starts, the block ends on a time-out, and if it
-reaches zero during the return, the return is stalled (section 9.4).
+transfer ends and again at ``return_started`` of the awaited return. If it
+reaches zero before a return starts, the block ends on a time-out. If it
+reaches one during the return, the return has passed its deadline (section
+9.4). The reload comes a cycle after the LLR bank matched the first word,
+hence the count of one.
+
 ``await_valid`` is high in ``AWAIT`` except in the cycle in which the wait
-ends by ``return_done`` or a time-out. The LLR bank matches a first word one
-cycle before ``return_started`` reaches the block, so a return whose first
-word is matched in that cycle is discarded. An overrun sets the block's cut
-flag. The flag makes an ``IDLE`` block with
+ends by ``return_done``, a time-out or the deadline. The LLR bank matches a
+first word one cycle before ``return_started`` reaches the block, so a return
+whose first word is matched in that cycle is discarded.
+
+An overrun sets the block's cut flag. The flag makes an ``IDLE`` block with
 captured bursts start, makes a block in ``READY`` for a pass above 0 end at
 once, and makes ``AWAIT`` end the block after the return. It is cleared when
 the block ends.
@@ -149,12 +153,23 @@ to 3 in turn, and waits for ``tr_done`` each time. The fourth ``tr_done``
 ends the pass. A burst counter of 24 bits runs from ``tr_start`` and is
 copied to ``PASS_CYCLES`` at ``tr_done`` of a present burst.
 
-An awaited return is timed from its first word. If it has not ended after
-``DEC_TIMEOUT`` cycles, an abort is queued. The abort waits for a transfer in
-progress, goes ahead of waiting transfers, and is issued as
-``stream_abort`` with the tag of the awaited return and bit 7 set. The LLR
-bank drops the return in the same cycle, and the block of that timeslot ends
-as on a time-out.
+An awaited return is timed from its first word, taken in cycle m, and its
+deadline is cycle m + ``DEC_TIMEOUT``. A return whose last word is taken by
+the deadline ends normally. Otherwise it is dropped at the deadline. The
+block ends as on a time-out (``TIMEOUTS``, ``IRQ_STATUS.3`` and bit t), and
+``await_valid`` falls in the cycle in which the LLR bank handles the word
+taken in cycle m + ``DEC_TIMEOUT`` + 1. The bank writes no word taken after
+the deadline and takes the rest as a return whose tag is not awaited
+(section 8.5).
+
+At the deadline the awaited tag is kept and an abort is queued for the
+timeslot. The abort waits for a transfer in progress, goes ahead of waiting
+transfers, and is issued as ``stream_abort`` with the kept tag and bit 7 set.
+On an idle stream the abort word is offered 8 cycles after the deadline. A
+transfer whose first word is offered up to 7 cycles after the deadline has
+begun and goes first. Each timeslot holds at most one abort, because no
+transfer is granted while an abort waits, and two aborts leave in the order
+of their deadlines, timeslot 0 first when both fall in one cycle.
 
 9.5 Memory BIST start
 ---------------------
@@ -214,14 +229,14 @@ Port                     Dir   Description
 ``tr_done``              in    burst pass ended
 ``tr_busy``              in    trellis at work
 ``stream_start``         out   start an extrinsic transfer
-``stream_abort``         out   send the abort transfer and drop the return in progress
+``stream_abort``         out   send the abort transfer
 ``stream_slot``          out   timeslot, held
 ``stream_words[8:0]``    out   116 or 348, held
 ``stream_tag[7:0]``      out   transfer tag, held
 ``stream_done``          in    last word of the transfer taken
 ``apriori_valid[1:0]``   out   a priori flag of each timeslot
 ``return_enable``        out   a new return may start
-``await_valid[1:0]``     out   timeslot t awaits a return
+``await_valid[1:0]``     out   timeslot t awaits a return (section 9.3)
 ``await_tag[15:0]``      out   awaited tag, timeslot t in bits 8t + 7 to 8t
 ``await_words[17:0]``    out   expected length, timeslot t in bits 9t + 8 to 9t
 ``return_started``       in    first word of an awaited return

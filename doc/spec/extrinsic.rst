@@ -27,14 +27,14 @@ Port                       Dir     Description
 ``apr_llr[7:0]``           out     a priori LLR, two cycles after ``apr_re``
 ``apriori_valid[1:0]``     in      timeslot t has valid a priori input, read with ``apr_re``
 ``stream_start``           in      pulse, send ``stream_words`` words of ``ext_ram[stream_slot]``
-``stream_abort``           in      pulse, send the one-word abort transfer and drop the return
-                                   in progress
+``stream_abort``           in      pulse, send the one-word abort transfer
 ``stream_slot``            in      timeslot of the transfer
 ``stream_words[8:0]``      in      116 or 348
 ``stream_tag[7:0]``        in      tag of the transfer, shown on ``dec_ext_tag``
 ``stream_done``            out     pulse, the last word of the transfer was taken
 ``return_enable``          in      new returns may start (low in reset and while quiescing)
-``await_valid[1:0]``       in      timeslot t awaits a return
+``await_valid[1:0]``       in      timeslot t awaits a return, and a fall during its return
+                                   drops the return
 ``await_tag[15:0]``        in      awaited tag of timeslot t in bits 8t+7:8t
 ``await_words[17:0]``      in      expected word count of timeslot t in bits 9t+8:9t
 ``return_started``         out     pulse, an awaited return began
@@ -107,11 +107,18 @@ A long return writes no further than address 511, and its count stops at
 and word count of a timeslot stable while its return is in progress, and it
 decides from ``return_ok`` whether the next pass has a priori input.
 
+A return in progress is dropped when ``await_valid`` of its timeslot falls
+before its last word. Control does this at the deadline of section 9.4, in
+the cycle in which the bank handles the first word taken after the deadline.
+No further word is written, and the next word of the return, in that cycle
+or later, is handled as the first word of a return whose tag is not awaited.
+The rest of the dropped return is therefore discarded and counted once.
+
 ``dec_apr_ready`` is driven by a flip-flop. It is high when ``return_enable``
 is high or when a return has begun and its last word has not been taken, so a
 return in progress is taken through its last word after control stops new
-ones. ``stream_abort`` drops ``dec_apr_ready`` and the return in progress,
-and the words that the decoder may still offer then wait.
+ones. A dropped return no longer counts as begun, and while
+``return_enable`` is low its rest waits.
 
 8.6 Reset
 ---------
