@@ -78,6 +78,7 @@ module eq_control_block #(
     logic [3:0]   block_count;
     logic [3:0]   block_number;
     logic         cut;
+    logic         ended;
     logic [23:0]  wait_timer;
     logic [23:0]  return_timer;
     logic         return_active;
@@ -109,13 +110,19 @@ module eq_control_block #(
     // Overrun cut
     // A cut block starts no further pass. An overrun that finds the
     // timeslot idle starts the block at once, with its first pass only.
+    // The overrun arrives a cycle after its burst start was framed, so one
+    // framed in the cycle of a block end belongs to the ended block.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cut <= 1'b0;
-        end else if (drop || finish) begin
-            cut <= 1'b0;
-        end else if (overrun) begin
-            cut <= 1'b1;
+            ended <= 1'b0;
+        end else begin
+            ended <= finish;
+            if (drop || finish) begin
+                cut <= 1'b0;
+            end else if (overrun && !ended) begin
+                cut <= 1'b1;
+            end
         end
     end
 

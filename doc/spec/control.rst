@@ -134,7 +134,9 @@ whose first word is matched in that cycle is discarded.
 An overrun sets the block's cut flag. The flag makes an ``IDLE`` block with
 captured bursts start, makes a block in ``READY`` for a pass above 0 end at
 once, and makes ``AWAIT`` end the block after the return. It is cleared when
-the block ends.
+the block ends. The overrun reaches the block one cycle after its burst start
+was framed. One framed in the cycle of a block end belongs to the ended
+block, so it neither cuts nor starts the next block.
 
 9.4 Shared units
 ----------------
