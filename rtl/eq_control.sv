@@ -170,6 +170,7 @@ module eq_control (
     logic        stream_running;
     logic        stream_is_abort;
     logic        stream_pick;
+    logic        stream_older;
     logic [1:0]  abort_pending;
     logic        abort_first;
     logic        abort_slot;
@@ -346,12 +347,23 @@ module eq_control (
     assign await_words = {block_words[1], block_words[0]};
 
     // Request order
-    // A shared unit is only ever busy with the block of the other timeslot,
-    // so at most one request waits for it. Requests that rise in the same
-    // cycle go to timeslot 0.
+    // The estimator and the trellis are only ever busy with the block of
+    // the other timeslot, so at most one request waits for either. Requests
+    // that rise in the same cycle go to timeslot 0.
     assign front_pick = !front_request[0];
     assign trellis_pick = !trellis_request[0];
-    assign stream_pick = !stream_request[0];
+
+    // A waiting abort holds every stream grant, so both timeslots can wait
+    // for the stream. The older request goes first.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_older <= 1'b0;
+        end else if (stream_request != 2'b11) begin
+            stream_older <= stream_request[1];
+        end
+    end
+
+    assign stream_pick = (stream_request == 2'b11) ? stream_older : stream_request[1];
 
     // ======================================================================
     // Estimator and whitening
@@ -491,7 +503,7 @@ module eq_control (
 
     assign abort_slot = (abort_pending == 2'b11) ? abort_first : abort_pending[1];
 
-    assign stream_grant[0] = !quiesce && !stream_running && !(|abort_pending) && stream_request[0];
+    assign stream_grant[0] = !quiesce && !stream_running && !(|abort_pending) && stream_request[0] && !stream_pick;
     assign stream_grant[1] = !quiesce && !stream_running && !(|abort_pending) && stream_request[1] && stream_pick;
     assign block_stream_done = {stream_done && !stream_is_abort && stream_slot,
                                 stream_done && !stream_is_abort && !stream_slot};
@@ -655,6 +667,9 @@ module eq_control (
         if (stream_done) begin
             assert (stream_running);
         end
+        assert (!(front_grant[0] && front_grant[1]));
+        assert (!(trellis_grant[0] && trellis_grant[1]));
+        assert (!(stream_grant[0] && stream_grant[1]));
         if (bist_done) begin
             assert (bist_state == BIST_RUN);
         end

@@ -142,12 +142,16 @@ block, so it neither cuts nor starts the next block.
 ----------------
 
 The estimator and whitening, the trellis and the extrinsic stream each serve
-one block at a time. A timeslot has one block, and that block waits for one
-shared unit at a time, so a unit can only be busy with the other timeslot's
-block. At most one request therefore waits for a unit, and it is served when
-the unit becomes free, which keeps the order in which requests were made.
-Requests that rise in the same cycle go to timeslot 0. No grant is given
-while the block quiesces for the BIST.
+one block at a time, in the order in which the requests were made. Requests
+that rise in the same cycle go to timeslot 0. No grant is given while the
+block quiesces for the BIST.
+
+A timeslot has one block, and that block waits for one shared unit at a time,
+so the estimator and the trellis can only be busy with the other timeslot's
+block. At most one request therefore waits for either of them, and it is
+served when the unit becomes free. The extrinsic stream gives no grant while
+an abort waits, so requests of both timeslots can wait for it. A flag keeps
+the timeslot of the older stream request, which is served first.
 
 A trellis grant starts the burst loop. The loop presents ``tr_start`` with
 the timeslot, burst b, modulation, present bit and a priori flag for b = 0
@@ -256,5 +260,6 @@ Port                     Dir   Description
 
 The unit asserts that a capture starts only in an empty buffer (or in the
 buffer whose burst is lost in the same cycle), that a capture ends only in a
-capturing buffer, and that ``front_done``, ``tr_done``, ``stream_done`` and
-``bist_done`` arrive only while the sequencer waits for them.
+capturing buffer, that ``front_done``, ``tr_done``, ``stream_done`` and
+``bist_done`` arrive only while the sequencer waits for them, and that no
+shared unit gives two grants in one cycle.
