@@ -156,6 +156,10 @@ Run           Content
 ``returns``   returns of 116 and 348 words with random gaps read back by the
               trellis port, a priori invalid, short and long returns, tags not
               awaited, ``return_enable`` dropped in mid-return
+``drops``     ``await_valid`` dropped after 30 words of a return, with
+              ``return_enable`` high (the rest is taken at once) and low (the
+              rest waits with ``dec_apr_ready`` low), the rest discarded once,
+              only the first 30 words written
 ``reset``     ``rst_core_n`` in mid-transfer and mid-return, then a return offered
               at once and a new transfer
 ============  =====================================================================

@@ -535,8 +535,8 @@ Bench          Runs                                 Units and models
 =============  ===================================  ======================================================
 ``capture``    ``stream``, ``rules``, ``resets``,   ``eq_capture`` and ``eq_sample_bank`` with the kit's
                ``slowcore``                         256x48 model (section 4)
-``extrinsic``  ``streams``, ``returns``, ``reset``  ``eq_extrinsic`` with the kit's 512x32 model
-                                                    (section 8)
+``extrinsic``  ``streams``, ``returns``,            ``eq_extrinsic`` with the kit's 512x32 model
+               ``drops``, ``reset``                 (section 8)
 ``mbist``      no fault, ``+bist_fault``            ``eq_mbist`` with ``eq_sample_bank``, ``eq_extrinsic``,
                                                     ``eq_param_bank`` and both forward wrappers behind the
                                                     trellis's register stages, macro models of
@@ -555,7 +555,7 @@ Bench          Runs                                 Units and models
 requires the runner to fail on each of them: the trellis bench with its
 sample model a cycle early and a cycle late (``+sample_latency=2`` and
 ``4``), the capture bench with a test name that it does not know, and the
-front bench with a vector folder that does not exist. All 12 runs pass, and
+front bench with a vector folder that does not exist. All 13 runs pass, and
 the runner fails on all 4 bad runs with a ``BENCH FAIL`` line and exit
 status 1.
 

@@ -206,6 +206,54 @@ module extrinsic_tb;
         repeat (4) @(posedge clk);
     endtask
 
+    // Words first to first + count - 1 of a return, without gaps
+    task automatic send_part(input logic [7:0] tag, input logic [31:0] data [], input int first, input int count,
+                             input bit last);
+        for (int a = first; a < first + count; a++) begin
+            @(negedge clk);
+            dec_apr_valid = 1'b1;
+            dec_apr_data = data[a];
+            dec_apr_last = last && (a == first + count - 1);
+            dec_apr_tag = tag;
+            while (!dec_apr_ready) @(negedge clk);
+            @(posedge clk);
+        end
+        @(negedge clk);
+        dec_apr_valid = 1'b0;
+        repeat (4) @(posedge clk);
+    endtask
+
+    // A return dropped by await_valid after its first 30 words
+    task automatic run_drop(input logic slot, input logic [7:0] tag, input bit hold);
+        logic [31:0] data [];
+        int started_before;
+        int done_before;
+        int discarded_before;
+        data = new [116];
+        foreach (data[a]) data[a] = $urandom;
+        started_before = started_count;
+        done_before = returns_done;
+        discarded_before = discarded_count;
+        await_valid[slot] = 1'b1;
+        await_tag[8 * slot +: 8] = tag;
+        await_words[9 * slot +: 9] = 9'd116;
+        send_part(tag, data, 0, 30, 1'b0);
+        for (int a = 0; a < 30; a++) apr_image[slot][a] = data[a];
+        return_enable = !hold;
+        @(negedge clk);
+        await_valid[slot] = 1'b0;
+        repeat (20) begin
+            @(negedge clk);
+            if (dec_apr_ready == hold) fail($sformatf("dec_apr_ready %0d after the drop", dec_apr_ready));
+        end
+        return_enable = 1'b1;
+        send_part(tag, data, 30, 86, 1'b1);
+        if (started_count != started_before + 1) fail("dropped return not started once");
+        if (returns_done != done_before) fail("dropped return ended as awaited");
+        if (discarded_count != discarded_before + 1) fail("rest of the dropped return not discarded once");
+        check_apriori(slot, 116, 1);
+    endtask
+
     // Trellis a priori read of every byte, two cycles of latency
     task automatic check_apriori(input logic slot, input int words, input bit valid);
         for (int i = 0; i < 4 * words + 2; i++) begin
@@ -329,6 +377,15 @@ module extrinsic_tb;
                 repeat (3) @(posedge clk);
                 if (dec_apr_ready) fail("dec_apr_ready high with returns disabled");
                 return_enable = 1'b1;
+            end
+
+            "drops": begin
+                // The rest is taken and discarded, or waits while new
+                // returns are held
+                run_return(1'b0, 8'h21, 116, 116, 1);
+                run_return(1'b1, 8'h31, 116, 116, 1);
+                run_drop(1'b0, 8'h23, 1'b0);
+                run_drop(1'b1, 8'h33, 1'b1);
             end
 
             "reset": begin
