@@ -48,7 +48,6 @@ module eq_control_block #(
     input  logic        return_started,
     input  logic        return_done,
     input  logic        return_ok,
-    input  logic        return_aborted,
     output logic        returning,
     output logic        stalled,
 
@@ -79,6 +78,7 @@ module eq_control_block #(
     logic [3:0]   block_count;
     logic [3:0]   block_number;
     logic         cut;
+    logic         ended;
     logic [23:0]  wait_timer;
     logic [23:0]  return_timer;
     logic         return_active;
@@ -110,13 +110,19 @@ module eq_control_block #(
     // Overrun cut
     // A cut block starts no further pass. An overrun that finds the
     // timeslot idle starts the block at once, with its first pass only.
+    // The overrun arrives a cycle after its burst start was framed, so one
+    // framed in the cycle of a block end belongs to the ended block.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cut <= 1'b0;
-        end else if (drop || finish) begin
-            cut <= 1'b0;
-        end else if (overrun) begin
-            cut <= 1'b1;
+            ended <= 1'b0;
+        end else begin
+            ended <= finish;
+            if (drop || finish) begin
+                cut <= 1'b0;
+            end else if (overrun && !ended) begin
+                cut <= 1'b1;
+            end
         end
     end
 
@@ -126,9 +132,16 @@ module eq_control_block #(
     // still counts.
     assign return_expired = (state == AWAIT) && !return_active && !return_started
                           && (return_timer == 24'd0);
-    assign timeout = return_expired || ((state == AWAIT) && return_aborted);
+
+    // Stalled return
+    // The timer is loaded with return_started, a cycle after the LLR bank
+    // matched the first word, so the first late word reaches the bank at a
+    // count of one. The block ends in that cycle as on a time-out.
+    assign stalled = (state == AWAIT) && return_active && !return_done
+                   && (return_timer[23:1] == 23'd0);
+
+    assign timeout = return_expired || stalled;
     assign returning = return_active;
-    assign stalled = (state == AWAIT) && return_active && (return_timer == 24'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,7 +154,7 @@ module eq_control_block #(
                 return_timer <= return_timer - 24'd1;
             end
 
-            if ((state != AWAIT) || return_done || return_aborted) begin
+            if ((state != AWAIT) || return_done || stalled) begin
                 return_active <= 1'b0;
             end else if (return_started) begin
                 return_active <= 1'b1;
@@ -263,10 +276,15 @@ module eq_control_block #(
     assign front_request = (state == FRONT_WAIT);
     assign trellis_request = (state == READY) && !(cut && (pass != 2'd0));
     assign stream_request = (state == SEND_WAIT);
-    assign await_valid = (state == AWAIT);
     assign final_pass = (pass == last_pass);
     assign tag = {1'b0, block_number, pass, SLOT};
     assign words = modulation ? 9'd348 : 9'd116;
+
+    // Awaited tag
+    // The LLR bank matches a first word a cycle before return_started
+    // reaches the block, so the wait must close in the cycle in which it
+    // ends. Otherwise a first word in that cycle would be written.
+    assign await_valid = (state == AWAIT) && !timeout && !return_done;
 
     // Hazards
     always_ff @(posedge clk) begin
