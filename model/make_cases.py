@@ -12,6 +12,7 @@ from eq_capture import EMPTY
 from eq_extrinsic import decoder_return
 from eq_chest import estimate_block
 from eq_whiten import front_block
+from gmsk_bursts import gmsk_block
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -36,11 +37,15 @@ class Case:
         lines = ["%0*x\n" % (digits, value) for value in values]
         self.files[name] = HEADER + "".join(lines)
 
-    def add(self, block, sent):
+    def add(self, block, sent, data_bits=None):
         """One block as the testbench sends it.
 
-        `sent` holds the four bursts' words, including lost or dropped ones."""
+        `sent` holds the four bursts' words, including lost or dropped ones.
+        `data_bits` holds each burst's data bits in LLR order."""
         n = len(self.entries)
+        if data_bits is not None:
+            values = [sum(bit << j for j, bit in enumerate(bits)) for bits in data_bits]
+            self.hex_file("bits_%d.hex" % n, values, (len(data_bits[0]) + 3) // 4)
         self.entries.append((block.slot, block.modulation, block.tsc,
                              block.iterations, block.present,
                              len(block.extrinsic), block.front_cycles))
@@ -126,6 +131,16 @@ def gmsk():
     block = send_block(model, 1, sent).run(decoder=short_return)
     assert block.extrinsic[1] == block.extrinsic[0]
     case.add(block, sent)
+    model.end_block(1)
+
+    # clean blocks modulated from their data bits, pass 0 only
+    model.iterations = 0
+    for slot, seed, tsc in ((0, 211, 6), (1, 212, 1)):
+        model.tsc[slot] = tsc
+        sent, data_bits = gmsk_block(seed, tsc, snr_db=35.0)
+        block = send_block(model, slot, sent).run()
+        assert block.modulation == GMSK and len(block.extrinsic) == 1
+        case.add(block, sent, data_bits)
     return case
 
 
