@@ -70,6 +70,7 @@
       "tb/tb_apb_master.sv",
       "tb/tb_fe_driver.sv",
       "tb/tb_decoder.sv",
+      "tb/tb_bit_check.sv",
       "tb/tb_reset_checker.sv",
       "tb/bhaktapur_eq_tb.sv"
     ],

@@ -198,6 +198,16 @@ module bhaktapur_eq_tb;
         .apr_tag   (dec_apr_tag)
     );
 
+    tb_bit_check u_bit_check (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .ext_valid (dec_ext_valid),
+        .ext_ready (dec_ext_ready),
+        .ext_data  (dec_ext_data),
+        .ext_last  (dec_ext_last),
+        .ext_tag   (dec_ext_tag)
+    );
+
     tb_reset_checker u_reset_checker (
         .clk_core       (clk_core),
         .rst_core_n     (rst_core_n),
@@ -816,11 +826,13 @@ module bhaktapur_eq_tb;
     // The first 20 words of burst 2 go ahead of the block and are lost at
     // the start of burst 0. Bursts 1 and 3 carry a 157th word, which must
     // be discarded. The return of pass 0 is one word short, so pass 1 runs
-    // without a priori input and must repeat the words of pass 0.
+    // without a priori input and must repeat the words of pass 0. Blocks 1
+    // and 2 then run pass 0 alone, and their hard decisions are judged
+    // against the data bits of the case.
     task automatic run_gmsk();
         bit cut;
 
-        if (!require_blocks(1)) return;
+        if (!require_blocks(3)) return;
         power_up();
         apb_write(IRQ_ENABLE_ADDRESS, 32'h3);
         apb_write(CTRL_ADDRESS, CTRL_ENABLE);
@@ -832,9 +844,21 @@ module bhaktapur_eq_tb;
         long_bursts = 4'b0000;
         wait_block_end(0, "gmsk");
         irq_expected[IRQ_DISCARD] = 1'b1;
+
+        // Clean blocks on both timeslots
+        for (int n = 1; n < 3; n++) begin
+            configure_block(n);
+            send_block(n, 4'hf, u_decoder.RETURN_ANSWER);
+            u_bit_check.watch(n, u_decoder.block_tag(n, 0), u_decoder.block_length(n), case_directory);
+        end
+        for (int n = 1; n < 3; n++) begin
+            wait_block_end(n, $sformatf("gmsk block %0d", n));
+        end
+        u_bit_check.expect_judged("gmsk end");
+
         expect_pass_cycles(0, "gmsk end");
         check_counters(0, 0, 1, erasures_of(0), "gmsk end");
-        check_end_state(2'(1 << slot_of(0)), 2'(u_decoder.block_mod(0)) << slot_of(0), "gmsk end");
+        check_end_state(2'b11, 2'b00, "gmsk end");
     endtask
 
     // ----------------------------------------------------------------------
