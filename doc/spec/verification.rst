@@ -28,6 +28,7 @@ File                        Contents
 ``model/eq_extrinsic.py``   word layout of the decoder streams, stand-in decoder
 ``model/bhaktapur_eq.py``   block starts and ends, passes, a priori input
 ``model/channel.py``        bursts, channels, interferer, noise and quantization
+``model/gmsk_bursts.py``    GMSK bursts modulated from their data bits (section 14.2)
 ``model/make_cases.py``     case files of the testbench runs
 ``model/ber.py``            bit error rate of the hard decisions of pass 0
 ==========================  ========================================================
@@ -93,6 +94,19 @@ complex Gaussian, independent on the two branches. The two branches are
 scaled together to an RMS of 400 LSB a real dimension over the 156 samples,
 rounded to the nearest integer and saturated to 12 bits.
 
+Blocks 1 and 2 of the *gmsk* run come from ``model/gmsk_bursts.py``
+instead, which modulates data bits as 3GPP TS 45.004 (Modulation, section 2)
+does for GMSK. A burst holds random data bits d(n) in symbols 3 to 60 and 87
+to 144, tail bits 0 in symbols 0 to 2 and 145 to 147, and the TSC bits of
+section 5.2 in symbols 61 to 86. The bits are differentially encoded as
+d^(n) = d(n) xor d(n - 1), with a 1 ahead of the burst, and symbol n
+advances the phase by (1 - 2 d^(n)) pi/2. This envelope, at one sample a
+symbol, passes each branch's own 5-tap channel (three Rayleigh paths of
+the table above through the main Laurent pulse), and noise and quantization
+follow as above. After derotation by n pi/2, symbol n is 1 - 2 d(n) times a
+constant phase, so the LLR of symbol n must carry the data bit d(n). The
+data bits are written into the case for the testbench to compare with.
+
 Block 2 of the *edges* run tests the modulation decision near its
 threshold. Each of its bursts holds a GMSK burst through the real channel
 (1, 0.5) and an 8PSK burst of the same TSC through the imaginary channel
@@ -142,6 +156,9 @@ File               Contents
                    block N, written for every pass P < I that has a transfer
 ``white_N_B.hex``  156 words of 12 hex digits, the whitened symbols 0 to 155
                    of burst B of block N, for a present burst
+``bits_N.hex``     4 words of M/4 hex digits, for a block modulated from its
+                   data bits: bit j of word B is the data bit of LLR j of
+                   burst B
 ``param_N_B.hex``  8 words of 16 hex digits, the parameter words of burst B of
                    block N (section 6.7)
 =================  ========================================================
@@ -174,6 +191,9 @@ Run          Block  Slot  Mod   TSC  Iterations  Present  Transfers  Conditions
 ===========  =====  ====  ====  ===  ==========  =======  =========  ==============================
 workload     0      0     8PSK  2    3           f        4
 gmsk         0      1     GMSK  3    1           f        2          SNR 10 dB, short return
+gmsk         1      0     GMSK  6    0           f        1          SNR 35 dB, no interferer,
+                                                                     bursts of section 14.2
+gmsk         2      1     GMSK  1    0           f        1          as block 1
 two_slots    0      0     8PSK  6    2           f        3          SIR 6 dB
 two_slots    1      1     GMSK  3    2           f        3          SNR 10 dB
 stalls       0      1     8PSK  5    1           f        2
@@ -202,7 +222,8 @@ The runs in which the block model needs more than its bursts are described
 below.
 
 *gmsk*. The decoder's return of pass 0 is sent one word short, so pass 1
-has no a priori input and ``ext_0_1.hex`` equals ``ext_0_0.hex``.
+has no a priori input and ``ext_0_1.hex`` equals ``ext_0_0.hex``. Blocks 1
+and 2 are sent one after the other once block 0 has ended.
 
 *reset_core*. Block 0 is sent and answered after pass 0, and ``rst_core_n`` is
 asserted during its pass 1. Burst 0 of block 1 is offered in the first cycle
@@ -289,6 +310,7 @@ Module                  Role
 ``tb_apb_master``       APB4 accesses, abandoned when ``rst_apb_n`` falls
 ``tb_fe_driver``        bursts from ``burst_N_B.hex`` with optional random gaps
 ``tb_decoder``          extrinsic checker and stand-in decoder
+``tb_bit_check``        hard decisions of pass 0 against ``bits_N.hex``
 ``tb_reset_checker``    port levels in and after each reset
 ``tb_checks``           package that counts the failures of the bound checkers
                         (section 14.7.3) into the verdict
@@ -395,9 +417,11 @@ Run              Stimulus                                            Added check
                                                                      cycles plus 7 to 9
 ``gmsk``         the first 20 words of burst 2 ahead of the          the early burst is lost and the extra words are
                  block, bursts 1 and 3 with a 157th word, the        discarded, ``DISCARDS`` 1 and ``IRQ_STATUS.5``,
-                 return of pass 0 one word short                     pass 1 has no a priori input and is compared with
-                                                                     ``ext_0_0.hex``, ``PASS_CYCLES`` equal to the GMSK
-                                                                     burst pass of section 7.7
+                 return of pass 0 one word short, then blocks 1      pass 1 has no a priori input and is compared with
+                 and 2                                               ``ext_0_0.hex``, ``PASS_CYCLES`` equal to the GMSK
+                                                                     burst pass of section 7.7, at most 2 of the 464
+                                                                     hard decisions of pass 0 of block 1 and of block
+                                                                     2 differ from ``bits_N.hex``
 ``two_slots``    bursts in frame order, ``dec_ext_ready`` low and    both blocks complete under their own tags, at least
                  high in stretches of 20 to 620 cycles, each         one return is answered ahead of an earlier one
                  return held 2,000 to 4,000 cycles and then until
@@ -444,6 +468,15 @@ Run              Stimulus                                            Added check
                                                                      decided as GMSK (116-word transfers, ``STATUS.4``
                                                                      clear)
 ===============  ==================================================  =====================================================
+
+The hard decisions of the *gmsk* run are judged at the port by
+``tb_bit_check``. LLR j of burst b is byte b of word (49 j) mod 116 of the
+block's pass-0 transfer, a negative LLR decides 1, and a zero LLR counts as
+a wrong decision. The run prints ``bits block N`` with the count of wrong
+decisions. At 35 dB the equalizer decides every symbol of these bursts
+right, so the limit of 2 a block only allows for a change of rounding. An
+LLR that carries d(n) xor d(n - 1) instead of d(n) is wrong in about half
+of the bits.
 
 A run passes when its last line is ``BENCH PASS``. A failed check prints a
 line that starts with ``BENCH FAIL``, names the check and gives the time,
