@@ -26,12 +26,12 @@ module tb_bit_check (
     // ----------------------------------------------------------------------
     // Watched blocks
     // ----------------------------------------------------------------------
-    int           watched = 0;
-    int           watch_block  [MAX_WATCHED];
-    logic [7:0]   watch_tag    [MAX_WATCHED];
-    int           watch_length [MAX_WATCHED];
-    bit           judged       [MAX_WATCHED] = '{default: 1'b0};
-    logic [347:0] data_bits    [MAX_WATCHED][4];
+    int                    watched = 0;
+    int                    watch_block  [MAX_WATCHED];
+    logic [7:0]            watch_tag    [MAX_WATCHED];
+    int                    watch_length [MAX_WATCHED];
+    bit                    judged       [MAX_WATCHED] = '{default: 1'b0};
+    logic [MAX_LLRS - 1:0] data_bits    [MAX_WATCHED][4];
 
     // ----------------------------------------------------------------------
     // Transfer in progress
@@ -45,9 +45,9 @@ module tb_bit_check (
     // Bit j of line b of bits_N.hex is the data bit of LLR j of burst b.
     function automatic void watch(input int n, input logic [7:0] tag, input int length,
                                   input string directory);
-        string        path;
-        int           handle;
-        logic [347:0] loaded [4];
+        string                 path;
+        int                    handle;
+        logic [MAX_LLRS - 1:0] loaded [4];
 
         if (watched == MAX_WATCHED) begin
             tb_checks::fail("bits", "too many watched blocks");
