@@ -99,8 +99,8 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/li
 # --------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*wr_gray", "*rd_gray", "*wr_ptr", "*rd_ptr"]
-reason = "capture FIFO pointers, Gray coded, each through an eq_sync in the other domain; synthesis merges the top Gray bit with the binary pointer's"
+from   = ["*wr_gray", "*rd_gray", "*wr_ptr[3]", "*rd_ptr[3]"]
+reason = "capture FIFO pointers, Gray coded, each through an eq_sync in the other domain; bit 3 of each binary pointer equals Gray bit 3, and synthesis may keep either name for the merged register"
 
 [[crossing]]
 scheme = "qualified"
