@@ -20,7 +20,7 @@ module tb_decoder (
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int MAX_BLOCKS   = 4;
+    localparam int MAX_BLOCKS   = 16;
     localparam int MAX_PASSES   = 4;
     localparam int MAX_WORDS    = 348;
     localparam int QUEUE_DEPTH  = 8;
@@ -56,6 +56,17 @@ module tb_decoder (
     int     expected_pass    [MAX_BLOCKS][MAX_PASSES] = '{default: '{0, 1, 2, 3}};
     longint first_word_cycle [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: -1}};
     longint return_end_cycle [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: -1}};
+    longint final_word_cycle [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: -1}};
+    int     transfer_order   [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: -1}};
+    longint return_first     [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: -1}};
+    longint return_last      [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: -1}};
+
+    // Answers of one block: passes answered, and per pass a fixed delay
+    // (-1 for the stream policy) and one word held back to a given cycle
+    int     answer_passes    [MAX_BLOCKS] = '{default: MAX_PASSES};
+    int     answer_delay     [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: -1}};
+    int     answer_pause_at  [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: 0}};
+    int     answer_pause     [MAX_BLOCKS][MAX_PASSES] = '{default: '{default: 0}};
 
     // ----------------------------------------------------------------------
     // Stream policies
@@ -96,20 +107,33 @@ module tb_decoder (
     int          stretch_left = 0;
     bit          stretch_high = 1'b1;
 
+    // Holds of dec_ext_ready
+    // The last word of the transfer with hold_tag waits until hold_until_ns,
+    // and every word waits until stall_until_ns.
+    bit          hold_armed = 1'b0;
+    logic [7:0]  hold_tag = '0;
+    realtime     hold_until_ns = 0.0;
+    realtime     hold_taken_ns = -1.0;
+    realtime     stall_until_ns = 0.0;
+
     // ----------------------------------------------------------------------
     // Return queue and return in progress
     // ----------------------------------------------------------------------
     int          queue_size = 0;
-    int          queue_block [QUEUE_DEPTH];
-    int          queue_pass  [QUEUE_DEPTH];
-    logic [7:0]  queue_tag   [QUEUE_DEPTH];
-    int          queue_words [QUEUE_DEPTH];
-    bit          queue_ends  [QUEUE_DEPTH];
-    longint      queue_due   [QUEUE_DEPTH];
+    int          queue_block    [QUEUE_DEPTH];
+    int          queue_pass     [QUEUE_DEPTH];
+    logic [7:0]  queue_tag      [QUEUE_DEPTH];
+    int          queue_words    [QUEUE_DEPTH];
+    bit          queue_ends     [QUEUE_DEPTH];
+    longint      queue_due      [QUEUE_DEPTH];
+    int          queue_pause_at [QUEUE_DEPTH];
+    int          queue_pause    [QUEUE_DEPTH];
+    bit          queue_follow   [QUEUE_DEPTH];
 
     bit          return_busy = 1'b0;
     int          return_words = 0;
     longint      return_start_cycle = -1;
+    longint      return_last_cycle = -1;
     int          returns_sent = 0;
     int          returns_out_of_order = 0;
     logic [32:0] return_word [MAX_WORDS];
@@ -253,10 +277,21 @@ module tb_decoder (
         abort_tag = tag;
     endfunction
 
+    function automatic void hold_last_word(input logic [7:0] tag, input realtime until_ns);
+        hold_armed = 1'b1;
+        hold_tag = tag;
+        hold_until_ns = until_ns;
+        hold_taken_ns = -1.0;
+    endfunction
+
     // A block of -1 sends a counting pattern. A return that does not end
-    // leaves dec_apr_last low on its final word.
+    // leaves dec_apr_last low on its final word. Word pause_at waits so that
+    // it is taken pause cycles after the first word, and a follower starts
+    // in the cycle after the last word of the return before it.
     function automatic void queue_return(input int n, input int pass, input logic [7:0] tag,
-                                         input int delay, input int words, input bit ends);
+                                         input int delay, input int words, input bit ends,
+                                         input int pause_at = 0, input int pause = 0,
+                                         input bit follow = 1'b0);
         if (queue_size == QUEUE_DEPTH) begin
             fail("return queue overflow");
             return;
@@ -267,6 +302,9 @@ module tb_decoder (
         queue_words[queue_size] = words;
         queue_ends[queue_size] = ends;
         queue_due[queue_size] = cycle + longint'(delay);
+        queue_pause_at[queue_size] = pause_at;
+        queue_pause[queue_size] = pause;
+        queue_follow[queue_size] = follow;
         queue_size++;
     endfunction
 
@@ -339,6 +377,7 @@ module tb_decoder (
 
     function automatic void end_transfer();
         int n;
+        int delay;
 
         n = transfer_block;
         transfers_seen++;
@@ -352,18 +391,29 @@ module tb_decoder (
                            ext_path(n, expected_pass[n][transfer_pass])));
         end
 
+        if (hold_armed && transfer_tag == hold_tag) begin
+            hold_armed = 1'b0;
+            hold_taken_ns = $realtime;
+        end
         if (transfer_abort) begin
             aborts_seen++;
             abort_cycle = cycle;
         end else if (n >= 0) begin
             received[n] = transfer_pass + 1;
+            final_word_cycle[n][transfer_pass] = cycle;
+            transfer_order[n][transfer_pass] = transfers_seen;
             $display("transfer block %0d pass %0d tag 0x%02x: %0d words, %0d mismatches, cycles %0d to %0d",
                      n, transfer_pass, transfer_tag, transfer_words, transfer_mismatches,
                      first_word_cycle[n][transfer_pass], cycle);
-            if (transfer_pass < block_iterations(n) && return_mode[n] == RETURN_ANSWER) begin
-                queue_return(n, transfer_pass, transfer_tag,
-                             return_delay_min + int'(random_below(return_delay_max - return_delay_min + 1)),
-                             (return_length[n] > 0) ? return_length[n] : block_length(n), 1'b1);
+            if (transfer_pass < block_iterations(n) && transfer_pass < answer_passes[n]
+                && return_mode[n] == RETURN_ANSWER) begin
+                delay = answer_delay[n][transfer_pass];
+                if (delay < 0) begin
+                    delay = return_delay_min + int'(random_below(return_delay_max - return_delay_min + 1));
+                end
+                queue_return(n, transfer_pass, transfer_tag, delay,
+                             (return_length[n] > 0) ? return_length[n] : block_length(n), 1'b1,
+                             answer_pause_at[n][transfer_pass], answer_pause[n][transfer_pass]);
             end
         end
         in_transfer = 1'b0;
@@ -402,6 +452,13 @@ module tb_decoder (
     endfunction
 
     function automatic logic next_ready();
+        if ($realtime < stall_until_ns) begin
+            return 1'b0;
+        end
+        if (hold_armed && in_transfer && transfer_tag == hold_tag
+            && transfer_words == transfer_length - 1 && $realtime < hold_until_ns) begin
+            return 1'b0;
+        end
         case (ready_mode)
             READY_RANDOM: begin
                 return random_below(100) < ready_percent;
@@ -492,7 +549,7 @@ module tb_decoder (
     endfunction
 
     task automatic send_return(input int n, input int pass, input logic [7:0] tag, input int words,
-                               input bit ends);
+                               input bit ends, input int pause_at, input int pause, input bit follow);
         int length;
 
         if (n >= 0) begin
@@ -510,7 +567,16 @@ module tb_decoder (
         return_busy = 1'b1;
         return_words = 0;
         for (int i = 0; i < words; i++) begin
-            if (i > 0 && apr_gap_percent > 0 && random_below(100) < apr_gap_percent) begin
+            if (i > 0 && i == pause_at && pause > 0) begin
+                apr_valid <= #DRIVE_NS 1'b0;
+                apr_last <= #DRIVE_NS 1'b0;
+                while (rst_n && cycle < return_start_cycle + longint'(pause) - 1) begin
+                    @(posedge clk);
+                end
+                if (!rst_n) begin
+                    break;
+                end
+            end else if (i > 0 && apr_gap_percent > 0 && random_below(100) < apr_gap_percent) begin
                 apr_valid <= #DRIVE_NS 1'b0;
                 apr_last <= #DRIVE_NS 1'b0;
                 repeat (1 + random_below(4)) @(posedge clk);
@@ -529,7 +595,18 @@ module tb_decoder (
                 break;
             end
             if (return_words == 0) begin
+                if (follow && cycle != return_last_cycle + 1) begin
+                    fail($sformatf("return tag 0x%02x began in cycle %0d, not in the cycle after the last word (%0d) of the one before",
+                                   tag, cycle, return_last_cycle));
+                end
                 return_start_cycle = cycle;
+                if (n >= 0) begin
+                    return_first[n][pass] = cycle;
+                end
+            end
+            return_last_cycle = cycle;
+            if (n >= 0) begin
+                return_last[n][pass] = cycle;
             end
             return_words++;
         end
@@ -546,13 +623,41 @@ module tb_decoder (
         return_busy = 1'b0;
     endtask
 
+    task automatic send_entry(input int chosen);
+        int         n;
+        int         pass;
+        int         words;
+        bit         ends;
+        int         pause_at;
+        int         pause;
+        bit         follow;
+        logic [7:0] tag;
+
+        n = queue_block[chosen];
+        pass = queue_pass[chosen];
+        tag = queue_tag[chosen];
+        words = queue_words[chosen];
+        ends = queue_ends[chosen];
+        pause_at = queue_pause_at[chosen];
+        pause = queue_pause[chosen];
+        follow = queue_follow[chosen];
+        for (int i = chosen; i < queue_size - 1; i++) begin
+            queue_block[i] = queue_block[i + 1];
+            queue_pass[i] = queue_pass[i + 1];
+            queue_tag[i] = queue_tag[i + 1];
+            queue_words[i] = queue_words[i + 1];
+            queue_ends[i] = queue_ends[i + 1];
+            queue_due[i] = queue_due[i + 1];
+            queue_pause_at[i] = queue_pause_at[i + 1];
+            queue_pause[i] = queue_pause[i + 1];
+            queue_follow[i] = queue_follow[i + 1];
+        end
+        queue_size--;
+        send_return(n, pass, tag, words, ends, pause_at, pause, follow);
+    endtask
+
     initial begin
         int chosen;
-        int n;
-        int pass;
-        int words;
-        bit ends;
-        logic [7:0] tag;
 
         apr_valid = 1'b0;
         apr_data = '0;
@@ -568,21 +673,10 @@ module tb_decoder (
             if (chosen < 0) begin
                 continue;
             end
-            n = queue_block[chosen];
-            pass = queue_pass[chosen];
-            tag = queue_tag[chosen];
-            words = queue_words[chosen];
-            ends = queue_ends[chosen];
-            for (int i = chosen; i < queue_size - 1; i++) begin
-                queue_block[i] = queue_block[i + 1];
-                queue_pass[i] = queue_pass[i + 1];
-                queue_tag[i] = queue_tag[i + 1];
-                queue_words[i] = queue_words[i + 1];
-                queue_ends[i] = queue_ends[i + 1];
-                queue_due[i] = queue_due[i + 1];
+            send_entry(chosen);
+            while (rst_n && queue_size > 0 && queue_follow[0]) begin
+                send_entry(0);
             end
-            queue_size--;
-            send_return(n, pass, tag, words, ends);
         end
     end
 

@@ -28,6 +28,7 @@ module tb_fe_driver #(
     int          words_taken = 0;
     bit          sending = 1'b0;
     int          bursts_sent = 0;
+    realtime     start_taken_ns = -1.0;
     logic [48:0] burst_word [BURST_WORDS];
 
     initial begin
@@ -136,6 +137,9 @@ module tb_fe_driver #(
                                STALL_LIMIT, i, path));
                 cut = 1'b1;
                 break;
+            end
+            if (i == 0) begin
+                start_taken_ns = $realtime;
             end
             words_taken++;
         end
