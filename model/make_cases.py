@@ -92,6 +92,16 @@ def short_return(words):
     return decoder_return(words)[:-1]
 
 
+def answers(count):
+    """Decoder that answers the first count passes and then stays silent."""
+    given = []
+
+    def decoder(words):
+        given.append(words)
+        return decoder_return(words) if len(given) <= count else None
+    return decoder
+
+
 def send_block(model, slot, sent, lengths=(None, None, None, None)):
     block = None
     for b in range(4):
@@ -318,6 +328,15 @@ def edges():
     assert 4 * quadrature_energy(taps, PSK8) > 3 * energy[PSK8]
     block = send_block(model, 0, sent).run()
     assert block.modulation == GMSK
+    case.add(block, sent)
+
+    # block D, burst 3 alone; the return of pass 1 comes one cycle after
+    # the time-out and is discarded
+    model.end_block(1)
+    model.iterations = 2
+    sent = words_of(make_block(1230, GMSK, 3, sir_db=3.0))
+    block = model.burst(1, 3, sent[3]).run(decoder=answers(1))
+    assert len(block.extrinsic) == 2
     case.add(block, sent)
     return case
 

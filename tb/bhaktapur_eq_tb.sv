@@ -45,6 +45,7 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     localparam real FE_PERIOD_NS  = 38.461;
     localparam real APB_PERIOD_NS = 20.0;
+    localparam real FOREVER_NS    = 1.0e12;
 
     localparam int     WATCHDOG_CYCLES = 2_000_000;
     localparam int     ERROR_LIMIT     = 20;
@@ -729,6 +730,33 @@ module bhaktapur_eq_tb;
         configure_block(n);
         apb_write(CTRL_ADDRESS, CTRL_ENABLE);
         send_block(n, 4'hf, mode);
+    endtask
+
+    task automatic wait_returns(input int limit, input string label);
+        int waited;
+
+        waited = 0;
+        while ((u_decoder.queue_size != 0 || u_decoder.return_busy) && waited < limit) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (u_decoder.queue_size != 0 || u_decoder.return_busy) begin
+            fail($sformatf("%s: returns not taken within %0d clk_core cycles", label, limit));
+        end
+    endtask
+
+    task automatic wait_aborts(input int count, input int limit, input string label);
+        int waited;
+
+        waited = 0;
+        while (u_decoder.aborts_seen < count && waited < limit) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (u_decoder.aborts_seen != count) begin
+            fail($sformatf("%s: %0d abort transfers within %0d clk_core cycles, expected %0d", label,
+                           u_decoder.aborts_seen, limit, count));
+        end
     endtask
 
     // The front of block n, seen as the latency of pass 0 from the last
@@ -1425,15 +1453,23 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     // Run: edges
     // ----------------------------------------------------------------------
+    localparam int EDGES_TIMEOUT = 300;
+
     task automatic run_edges();
         bit         cut;
         logic [1:0] slots;
         logic [1:0] modulation;
         int         erasures;
+        longint     offset;
 
-        if (!require_blocks(2)) return;
+        if (!require_blocks(4)) return;
         if (slot_of(1) != 1 || u_decoder.block_iterations(1) == 0) begin
             fail("case edges: block 1 must be in timeslot 1 and await a return after pass 0");
+            return;
+        end
+        if (u_decoder.block_iterations(2) == 0 || u_decoder.block_iterations(3) != 2
+            || u_decoder.block_transfers(3) != 2) begin
+            fail("case edges: block 2 must await a return, block 3 two returns of which the second is late");
             return;
         end
         power_up();
@@ -1442,7 +1478,26 @@ module bhaktapur_eq_tb;
         modulation = '0;
         erasures = 0;
         for (int n = 0; n < u_decoder.block_total; n++) begin
-            start_block(n, u_decoder.RETURN_ANSWER);
+            // Block 3 under DEC_TIMEOUT 300: the return of pass 0 begins in
+            // the last cycle that still counts, that of pass 1 one cycle later
+            if (n == 3) begin
+                clear_irq();
+                apb_write(DEC_TIMEOUT_ADDRESS, 32'(EDGES_TIMEOUT));
+                u_decoder.answer_delay[n][0] = EDGES_TIMEOUT - 1;
+                u_decoder.answer_delay[n][1] = EDGES_TIMEOUT;
+                configure_block(n);
+                send_block(n, u_decoder.block_present(n), u_decoder.RETURN_ANSWER);
+            end else begin
+                start_block(n, u_decoder.RETURN_ANSWER);
+            end
+
+            // Block 2: a second return of pass 0 from the cycle after the
+            // last word of the first, with other words
+            if (n == 2) begin
+                wait_transfers(n, 1, pass_limit(n) + 20_000, "edges block 2 pass 0");
+                u_decoder.queue_return(-1, 0, u_decoder.block_tag(n, 0), 0, u_decoder.block_length(n), 1'b1,
+                                       0, 0, 1'b1);
+            end
 
             // Block 1 is cut by a second burst 0 before its pass 0 ends
             if (n == 1) begin
@@ -1459,8 +1514,41 @@ module bhaktapur_eq_tb;
             slots[slot_of(n)] = 1'b1;
             modulation[slot_of(n)] = u_decoder.block_mod(n);
             erasures += erasures_of(n);
+
+            if (n == 2) begin
+                wait_returns(1_000, "edges block 2");
+                expect_register(DISCARDS_ADDRESS, 32'h1, 32'hffff_ffff,
+                                "edges: a second return with pass 0's tag, begun in the cycle after the first one ended, must be discarded");
+                expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                                "edges: the discarded second return of block 2 must set IRQ_STATUS.5");
+                apb_write(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD);
+            end
+
+            if (n == 3) begin
+                wait_returns(2_000, "edges block 3");
+                offset = u_decoder.return_first[n][0] - u_decoder.final_word_cycle[n][0];
+                if (offset != longint'(EDGES_TIMEOUT)) begin
+                    fail($sformatf("edges: the return of block 3 pass 0 began %0d cycles after its transfer, not %0d",
+                                   offset, EDGES_TIMEOUT));
+                end
+                offset = u_decoder.return_first[n][1] - u_decoder.final_word_cycle[n][1];
+                if (offset != longint'(EDGES_TIMEOUT + 1)) begin
+                    fail($sformatf("edges: the return of block 3 pass 1 began %0d cycles after its transfer, not %0d",
+                                   offset, EDGES_TIMEOUT + 1));
+                end
+                expect_register(TIMEOUTS_ADDRESS, 32'h1, 32'hffff_ffff,
+                                "edges: block 3 must end on the time-out of pass 1");
+                expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_TIMEOUT, 32'h1 << IRQ_TIMEOUT,
+                                "edges: the time-out of block 3 must set IRQ_STATUS.3");
+                expect_register(DISCARDS_ADDRESS, 32'h2, 32'hffff_ffff,
+                                "edges: a return whose first word comes one cycle after the time-out must be discarded");
+                expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                                "edges: the late return of block 3 must set IRQ_STATUS.5");
+                irq_expected[IRQ_TIMEOUT] = 1'b1;
+                irq_expected[IRQ_DISCARD] = 1'b1;
+            end
         end
-        check_counters(1, 0, 0, erasures, "edges end");
+        check_counters(1, 1, 2, erasures, "edges end");
         check_end_state(slots, modulation, "edges end");
     endtask
 
