@@ -163,6 +163,15 @@ def stalls():
     sent = words_of(make_block(401, PSK8, 5, snr_db=20.0, sir_db=3.0))
     block = send_block(model, 1, sent).run()
     case.add(block, sent)
+
+    # burst 3 alone; the return of pass 1 ends after its deadline and is
+    # dropped
+    model.end_block(1)
+    model.iterations = 2
+    sent = words_of(make_block(402, GMSK, 5, sir_db=3.0))
+    block = model.burst(1, 3, sent[3]).run(decoder=answers(1))
+    assert len(block.extrinsic) == 2
+    case.add(block, sent)
     return case
 
 

@@ -912,8 +912,17 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     // Run: stalls
     // ----------------------------------------------------------------------
+    localparam int STALLS_TIMEOUT = 300;
+
     task automatic run_stalls();
-        if (!require_blocks(1)) return;
+        int     last;
+        longint span;
+
+        if (!require_blocks(2)) return;
+        if (slot_of(1) != slot_of(0) || u_decoder.block_iterations(1) != 2 || u_decoder.block_transfers(1) != 2) begin
+            fail("case stalls: block 1 must follow block 0 in its timeslot and await two returns");
+            return;
+        end
         power_up();
         u_fe.gap_percent = 30;
         u_decoder.ready_mode = u_decoder.READY_RANDOM;
@@ -923,9 +932,53 @@ module bhaktapur_eq_tb;
         apb_write(IRQ_ENABLE_ADDRESS, 32'h3);
         start_block(0, u_decoder.RETURN_ANSWER);
         wait_block_end(0, "stalls");
-        expect_pass_cycles(0, "stalls end");
-        check_counters(0, 0, 0, erasures_of(0), "stalls end");
-        check_end_state(2'(1 << slot_of(0)), 2'(u_decoder.block_mod(0)) << slot_of(0), "stalls end");
+        expect_pass_cycles(0, "stalls block 0");
+        check_counters(0, 0, 0, erasures_of(0), "stalls block 0");
+        check_end_state(2'(1 << slot_of(0)), 2'(u_decoder.block_mod(0)) << slot_of(0), "stalls block 0");
+        clear_irq();
+
+        // Block 1 on quiet streams under DEC_TIMEOUT 300. The last word of
+        // pass 0's return comes 300 cycles after its first, in time, and
+        // that of pass 1 one cycle later, after the deadline.
+        u_fe.gap_percent = 0;
+        u_decoder.ready_mode = u_decoder.READY_ALWAYS;
+        u_decoder.apr_gap_percent = 0;
+        u_decoder.return_delay_max = 0;
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'(STALLS_TIMEOUT));
+        last = u_decoder.block_length(1) - 1;
+        u_decoder.answer_pause_at[1][0] = last;
+        u_decoder.answer_pause[1][0] = STALLS_TIMEOUT;
+        u_decoder.answer_pause_at[1][1] = last;
+        u_decoder.answer_pause[1][1] = STALLS_TIMEOUT + 1;
+        configure_block(1);
+        send_block(1, u_decoder.block_present(1), u_decoder.RETURN_ANSWER);
+        u_decoder.expect_abort(u_decoder.block_tag(1, 1) | 8'h80);
+        wait_block_end(1, "stalls block 1");
+        wait_returns(2_000, "stalls block 1");
+        wait_aborts(1, 2_000, "stalls block 1");
+
+        span = u_decoder.return_last[1][0] - u_decoder.return_first[1][0];
+        if (span != longint'(STALLS_TIMEOUT)) begin
+            fail($sformatf("stalls: the return of block 1 pass 0 took %0d cycles from its first word to its last, not %0d",
+                           span, STALLS_TIMEOUT));
+        end
+        span = u_decoder.return_last[1][1] - u_decoder.return_first[1][1];
+        if (span < longint'(STALLS_TIMEOUT + 1)) begin
+            fail($sformatf("stalls: the return of block 1 pass 1 ended %0d cycles after its first word, within the deadline",
+                           span));
+        end
+        expect_register(TIMEOUTS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "stalls: a return that ends after its deadline must end block 1 as on a time-out");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_TIMEOUT, 32'h1 << IRQ_TIMEOUT,
+                        "stalls: the dropped return of block 1 must set IRQ_STATUS.3");
+        expect_register(DISCARDS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "stalls: the words of block 1's return from its deadline on must be discarded once");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                        "stalls: the discarded end of block 1's return must set IRQ_STATUS.5");
+        irq_expected[IRQ_TIMEOUT] = 1'b1;
+        irq_expected[IRQ_DISCARD] = 1'b1;
+        check_counters(0, 1, 1, erasures_of(0) + erasures_of(1), "stalls end");
+        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "stalls end");
     endtask
 
     // ----------------------------------------------------------------------
