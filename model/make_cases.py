@@ -152,6 +152,27 @@ def two_slots():
             blocks[slot] = model.burst(slot, b, sent[slot][b]) or blocks[slot]
     for slot in range(2):
         case.add(blocks[slot].run(), sent[slot])
+        model.end_block(slot)
+
+    # blocks of one burst whose returns are dropped: one behind the other
+    # timeslot's transfer, one behind a held abort word
+    for first in (303, 305):
+        model.iterations = 1
+        sent = words_of(make_block(first, GMSK, 6, sir_db=3.0))
+        block = model.burst(0, 3, sent[3]).run(decoder=silent)
+        case.add(block, sent)
+        model.iterations = 0
+        if first == 305:
+            waiting = words_of(make_block(first + 1, GMSK, 6, sir_db=3.0))
+            model.burst(0, 0, waiting[0])
+        other = words_of(make_block(first + 2, GMSK, 3, sir_db=3.0))
+        other_block = model.burst(1, 3, other[3]).run()
+        model.end_block(0)
+        if first == 305:
+            case.add(model.start_block(0).run(), waiting)
+            model.end_block(0)
+        case.add(other_block, other)
+        model.end_block(1)
     return case
 
 

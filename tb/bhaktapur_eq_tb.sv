@@ -868,13 +868,145 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     // Run: two_slots
     // ----------------------------------------------------------------------
+    localparam int      TWO_SLOTS_TIMEOUT    = 150;
+    localparam int      TWO_SLOTS_BLOCK_WAIT = 500;
+    localparam int      TRANSFER_HOLD        = 2_300;
+    localparam int      ABORT_HOLD           = 5_000;
+    localparam int      QUEUE_GAP            = 10;
+
+    task automatic wait_offer(input logic [7:0] tag, input bit last, input int limit, input string label);
+        int waited;
+
+        waited = 0;
+        while (!(dec_ext_valid && dec_ext_tag == tag && (dec_ext_last || !last)) && waited < limit) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (!(dec_ext_valid && dec_ext_tag == tag && (dec_ext_last || !last))) begin
+            fail($sformatf("%s: no word with tag 0x%02x offered within %0d clk_core cycles", label, tag, limit));
+        end
+    endtask
+
+    // Block 2 of timeslot 0 awaits its return, whose deadline passes while
+    // block 3's transfer is held, so the abort waits. The return ends after
+    // its deadline but before the abort can leave.
+    task automatic abort_behind_transfer(input int waiting, input int holder);
+        longint deadline;
+        int     aborts;
+
+        aborts = u_decoder.aborts_seen;
+        u_decoder.answer_delay[waiting][0] = 1;
+        u_decoder.answer_pause_at[waiting][0] = 3;
+        u_decoder.answer_pause[waiting][0] = TWO_SLOTS_TIMEOUT + 20;
+        configure_block(waiting);
+        send_block(waiting, u_decoder.block_present(waiting), u_decoder.RETURN_ANSWER);
+        u_decoder.hold_last_word(u_decoder.block_tag(waiting, 0), FOREVER_NS);
+        u_decoder.expect_abort(u_decoder.block_tag(waiting, 0) | 8'h80);
+        repeat (20) @(posedge clk_core);
+        configure_block(holder);
+        send_block(holder, u_decoder.block_present(holder), u_decoder.RETURN_ANSWER);
+
+        // hold the waiting block's last word until the other pass has ended
+        wait_offer(u_decoder.block_tag(waiting, 0), 1'b1, PASS_LIMIT_GMSK, "two_slots block 2 transfer");
+        repeat (TRANSFER_HOLD) @(posedge clk_core);
+        u_decoder.hold_until_ns = 0.0;
+        wait_transfers(waiting, 1, 100, "two_slots block 2 transfer");
+        u_decoder.hold_last_word(u_decoder.block_tag(holder, 0), FOREVER_NS);
+        wait_returns(2 * TWO_SLOTS_TIMEOUT + 400, "two_slots block 2 return");
+
+        deadline = u_decoder.return_first[waiting][0] + longint'(TWO_SLOTS_TIMEOUT);
+        if (u_decoder.first_word_cycle[holder][0] < 0 || u_decoder.first_word_cycle[holder][0] >= deadline) begin
+            fail($sformatf("two_slots: block 3's transfer was offered in cycle %0d, not before the deadline of block 2's return in cycle %0d",
+                           u_decoder.first_word_cycle[holder][0], deadline));
+        end
+        if (u_decoder.return_last[waiting][0] <= deadline || u_decoder.received[holder] != 0) begin
+            fail("two_slots: block 2's return did not end between its deadline and the end of block 3's held transfer");
+        end
+        u_decoder.hold_until_ns = 0.0;
+        wait_transfers(holder, 1, 200, "two_slots block 3 transfer");
+        wait_aborts(aborts + 1, 200, "two_slots block 2 abort");
+        wait_irq(slot_of(waiting), 200, "two_slots block 2 end");
+        irq_expected[slot_of(waiting)] = 1'b1;
+        wait_block_end(holder, "two_slots block 3");
+
+        expect_register(TIMEOUTS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "two_slots: block 2, whose return ended after its deadline but before the abort left, must end as on a time-out");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_TIMEOUT, 32'h1 << IRQ_TIMEOUT,
+                        "two_slots: the dropped return of block 2 must set IRQ_STATUS.3");
+        expect_register(DISCARDS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "two_slots: the words of block 2's return from its deadline on must be discarded once");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                        "two_slots: the discarded end of block 2's return must set IRQ_STATUS.5");
+    endtask
+
+    // Block 4 of timeslot 0 awaits its return, which stalls, and its abort
+    // word is held. Timeslot 1's block 6 ends its pass and then timeslot
+    // 0's block 5, whose burst waited for block 4 to end.
+    task automatic transfers_behind_abort(input int waiting, input int later, input int earlier);
+        int aborts;
+        int first;
+        int second;
+
+        aborts = u_decoder.aborts_seen;
+        u_decoder.answer_delay[waiting][0] = 1;
+        u_decoder.answer_pause_at[waiting][0] = 3;
+        u_decoder.answer_pause[waiting][0] = TWO_SLOTS_TIMEOUT + 20;
+        configure_block(waiting);
+        send_block(waiting, u_decoder.block_present(waiting), u_decoder.RETURN_ANSWER);
+        u_decoder.expect_abort(u_decoder.block_tag(waiting, 0) | 8'h80);
+        repeat (20) @(posedge clk_core);
+        configure_block(later);
+        send_block(later, u_decoder.block_present(later), u_decoder.RETURN_ANSWER);
+        tsc_register[4 * slot_of(earlier) +: 3] = u_decoder.block_tsc(earlier);
+        apb_write(TSC_ADDRESS, tsc_register);
+        send_block(earlier, u_decoder.block_present(earlier), u_decoder.RETURN_ANSWER);
+
+        wait_transfers(waiting, 1, PASS_LIMIT_GMSK, "two_slots block 4 transfer");
+        u_decoder.stall_until_ns = FOREVER_NS;
+        wait_offer(u_decoder.block_tag(waiting, 0) | 8'h80, 1'b1, 2 * TWO_SLOTS_TIMEOUT + 100, "two_slots block 4 abort");
+        repeat (ABORT_HOLD) @(posedge clk_core);
+        u_decoder.stall_until_ns = 0.0;
+        wait_aborts(aborts + 1, 100, "two_slots block 4 abort");
+        wait_transfers(earlier, 1, 400, "two_slots block 6 transfer");
+        wait_transfers(later, 1, 400, "two_slots block 5 transfer");
+
+        if (u_decoder.transfer_order[earlier][0] > u_decoder.transfer_order[later][0]) begin
+            fail($sformatf("two_slots: behind the held abort, timeslot %0d's transfer (tag 0x%02x) left before timeslot %0d's (tag 0x%02x), whose pass ended first",
+                           slot_of(later), u_decoder.block_tag(later, 0), slot_of(earlier), u_decoder.block_tag(earlier, 0)));
+            first = later;
+            second = earlier;
+        end else begin
+            first = earlier;
+            second = later;
+        end
+        if (u_decoder.first_word_cycle[first][0] > u_decoder.abort_cycle + QUEUE_GAP
+            || u_decoder.first_word_cycle[second][0] > u_decoder.final_word_cycle[first][0] + QUEUE_GAP) begin
+            fail($sformatf("two_slots: the transfers of blocks 5 and 6 did not both wait behind the held abort (abort taken in cycle %0d, transfers offered in cycles %0d and %0d)",
+                           u_decoder.abort_cycle, u_decoder.first_word_cycle[first][0], u_decoder.first_word_cycle[second][0]));
+        end
+        wait_block_end(earlier, "two_slots block 6");
+        wait_block_end(later, "two_slots block 5");
+        wait_returns(2 * TWO_SLOTS_TIMEOUT + 400, "two_slots block 4 return");
+    endtask
+
     task automatic run_two_slots();
         bit cut;
+        int erasures;
 
-        if (!require_blocks(2)) return;
+        if (!require_blocks(7)) return;
         if (slot_of(0) == slot_of(1) || u_decoder.block_iterations(0) != u_decoder.block_iterations(1)) begin
             fail("case two_slots needs its blocks in different timeslots with equal iterations");
             return;
+        end
+        if (slot_of(2) != 0 || slot_of(3) != 1 || slot_of(4) != 0 || slot_of(5) != 0 || slot_of(6) != 1
+            || u_decoder.block_iterations(2) != 1 || u_decoder.block_iterations(4) != 1
+            || u_decoder.block_iterations(5) != u_decoder.block_iterations(6)) begin
+            fail("case two_slots: blocks 2 to 6 do not match the abort sequences of the run");
+            return;
+        end
+        erasures = 0;
+        for (int n = 0; n < 7; n++) begin
+            erasures += erasures_of(n);
         end
         power_up();
         u_decoder.ready_mode = u_decoder.READY_STRETCH;
@@ -904,9 +1036,25 @@ module bhaktapur_eq_tb;
         if (u_decoder.returns_out_of_order == 0) begin
             fail("two_slots: no return was answered ahead of an earlier one");
         end
-        check_counters(0, 0, 0, erasures_of(0) + erasures_of(1), "two_slots end");
+        check_counters(0, 0, 0, erasures_of(0) + erasures_of(1), "two_slots blocks 0 and 1");
         check_end_state(2'b11, 2'((2'(u_decoder.block_mod(0)) << slot_of(0)) | (2'(u_decoder.block_mod(1)) << slot_of(1))),
-                        "two_slots end");
+                        "two_slots blocks 0 and 1");
+
+        // single bursts on quiet streams
+        clear_irq();
+        u_decoder.ready_mode = u_decoder.READY_ALWAYS;
+        u_decoder.return_delay_min = 0;
+        u_decoder.return_delay_max = 0;
+        u_decoder.pair_wait = 0;
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'(TWO_SLOTS_TIMEOUT));
+        apb_write(BLOCK_WAIT_ADDRESS, 32'(TWO_SLOTS_BLOCK_WAIT));
+        abort_behind_transfer(2, 3);
+        transfers_behind_abort(4, 5, 6);
+        irq_expected[IRQ_TIMEOUT] = 1'b1;
+        irq_expected[IRQ_DISCARD] = 1'b1;
+
+        check_counters(0, 2, 2, erasures, "two_slots end");
+        check_end_state(2'b11, 2'b00, "two_slots end");
     endtask
 
     // ----------------------------------------------------------------------
