@@ -283,6 +283,23 @@ def overrun():
     assert block_b.present == 0xE
     case.add(block_a, sent_a)
     case.add(block_b.run(), sent_b)
+    model.end_block(0)
+
+    # chain of one-burst blocks, each burst captured while the block before
+    # is in work: buffer index, iterations and passes answered
+    chain = [(3, 1, 0), (0, 2, 1), (3, 1, 1), (0, 1, 1), (3, 1, 1), (0, 0, 0)]
+    model.tsc[0] = 4
+    sent = [words_of(make_block(910 + i, GMSK, 4, sir_db=3.0)) for i in range(len(chain))]
+    model.capture.burst(0, chain[0][0], sent[0][chain[0][0]])
+    for i, (index, iterations, answered) in enumerate(chain):
+        model.iterations = iterations
+        block = model.start_block(0)
+        assert block.present == 1 << index
+        if i + 1 < len(chain):
+            following = chain[i + 1][0]
+            model.capture.burst(0, following, sent[i + 1][following])
+        case.add(block.run(decoder=answers(answered)), sent[i])
+        model.end_block(0)
     return case
 
 

@@ -1490,11 +1490,174 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     // Run: overrun
     // ----------------------------------------------------------------------
+    localparam int OVERRUN_TIMEOUT    = 200;
+    localparam int OVERRUN_BLOCK_WAIT = 1_000;
+    localparam int CHAIN_FIRST        = 2;
+    localparam int CHAIN_BLOCKS       = 6;
+    localparam int CHAIN_ROUNDS       = 4;
+    localparam int CHAIN_LIMIT        = 12_000;
+
+    // Release offsets, in clk_core cycles from the first edge after the
+    // burst start is taken, at which the framing meets the block end
+    localparam int END_OFFSET_TIMEOUT = -198;
+    localparam int END_OFFSET_PASS    = 3;
+
+    longint core_edge_ps   = 0;
+    longint core_period_ps = 0;
+
+    function automatic longint to_ps(input realtime value);
+        return longint'(value * 1000.0);
+    endfunction
+
+    always @(posedge clk_core) begin
+        core_period_ps = to_ps($realtime) - core_edge_ps;
+        core_edge_ps = to_ps($realtime);
+    end
+
+    // The held last word is released so that it is taken offset clk_core
+    // cycles after the first clk_core edge that follows the clk_fe edge at
+    // which the burst start is taken. The driver offers its first word
+    // after the next clk_fe edge and the FIFO is empty, so that edge is
+    // known ahead.
+    task automatic frame_burst(input int n, input int index, input int offset, output bit overrun);
+        longint fe_period_ps;
+        longint fe_edge_ps;
+        longint take_ps;
+        longint first_ps;
+        longint release_ps;
+        int     lead;
+        bit     cut;
+        logic [31:0] counted;
+        logic [31:0] recounted;
+
+        apb_read(OVERRUNS_ADDRESS, counted);
+        @(posedge clk_fe);
+        fe_edge_ps = to_ps($realtime);
+        @(posedge clk_fe);
+        fe_period_ps = to_ps($realtime) - fe_edge_ps;
+        fe_edge_ps = to_ps($realtime);
+        lead = (offset < 0) ? int'((-offset + 2) * core_period_ps / fe_period_ps) + 1 : 0;
+        take_ps = fe_edge_ps + (lead + 2) * fe_period_ps;
+        while ((take_ps - core_edge_ps) % core_period_ps == 0) begin
+            lead++;
+            take_ps += fe_period_ps;
+        end
+        first_ps = core_edge_ps + ((take_ps - core_edge_ps) / core_period_ps + 1) * core_period_ps;
+        release_ps = first_ps + offset * core_period_ps;
+        u_decoder.hold_until_ns = real'(release_ps - core_period_ps - core_period_ps / 2) / 1000.0;
+
+        u_decoder.arm(n, slot_blocks[slot_of(n)], u_decoder.RETURN_ANSWER);
+        slot_blocks[slot_of(n)]++;
+        repeat (lead) @(posedge clk_fe);
+        u_fe.send_burst(burst_path(n, index), 1'(slot_of(n)), 2'(index), 156, cut);
+        if (to_ps(u_fe.start_taken_ns) != take_ps || to_ps(u_decoder.hold_taken_ns) != release_ps) begin
+            fail($sformatf("overrun: burst start taken at %0d ps and held word at %0d ps, planned %0d and %0d",
+                           to_ps(u_fe.start_taken_ns), to_ps(u_decoder.hold_taken_ns), take_ps, release_ps));
+        end
+
+        apb_read(OVERRUNS_ADDRESS, recounted);
+        overrun = (recounted != counted);
+        if (recounted != counted && recounted != counted + 1) begin
+            fail($sformatf("overrun: OVERRUNS went from %0d to %0d for one burst", counted, recounted));
+        end
+        note($sformatf("burst %0d of block %0d at offset %0d: %s", index, n, offset,
+                       overrun ? "overrun" : "captured"));
+        if (overrun) begin
+            u_fe.send_burst(burst_path(n, index), 1'(slot_of(n)), 2'(index), 156, cut);
+        end
+    endtask
+
+    // Each chain block holds one burst, and the next block's burst waits in
+    // another buffer. The last word of a block's final transfer is held,
+    // and a burst start for its own buffer is framed around its end, as a
+    // pass end or a time-out. The next block must run all its passes
+    // whether the burst is counted as an overrun or captured.
+    task automatic run_chain(output int overruns, output int timeouts);
+        int         offset;
+        int         guess;
+        int         held;
+        int         block;
+        int         index;
+        bit         overrun;
+        bit         outcome [CHAIN_ROUNDS];
+        int         tried [CHAIN_ROUNDS];
+        logic [3:0] present;
+        int         waited;
+
+        overruns = 0;
+        timeouts = 0;
+        for (int n = CHAIN_FIRST; n < CHAIN_FIRST + CHAIN_BLOCKS; n++) begin
+            u_decoder.answer_passes[n] = u_decoder.block_transfers(n) - 1;
+        end
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'(OVERRUN_TIMEOUT));
+        apb_write(BLOCK_WAIT_ADDRESS, 32'(OVERRUN_BLOCK_WAIT));
+        configure_block(CHAIN_FIRST);
+        send_block(CHAIN_FIRST, u_decoder.block_present(CHAIN_FIRST), u_decoder.RETURN_ANSWER);
+        send_block(CHAIN_FIRST + 1, u_decoder.block_present(CHAIN_FIRST + 1), u_decoder.RETURN_ANSWER);
+
+        for (int r = 0; r < CHAIN_ROUNDS; r++) begin
+            block = CHAIN_FIRST + r;
+            held = u_decoder.block_transfers(block) - 1;
+            u_decoder.hold_last_word(u_decoder.block_tag(block, held), FOREVER_NS);
+            configure_block(block + 1);
+
+            waited = 0;
+            while (!(dec_ext_valid && dec_ext_last && dec_ext_tag == u_decoder.block_tag(block, held))
+                   && waited < CHAIN_LIMIT) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (waited == CHAIN_LIMIT) begin
+                fail($sformatf("overrun: block %0d gave %0d of its %0d transfers after a burst start met the end of block %0d",
+                               block, u_decoder.received[block], held + 1, block - 1));
+                return;
+            end
+
+            // Both rounds of a kind first try the offset of the block end,
+            // then move by one toward the other outcome.
+            if (u_decoder.block_iterations(block) > held) begin
+                guess = END_OFFSET_TIMEOUT;
+                timeouts++;
+            end else begin
+                guess = END_OFFSET_PASS;
+            end
+            offset = guess;
+            if (r % 2 == 1) begin
+                offset = outcome[r - 1] ? tried[r - 1] - 1 : tried[r - 1] + 1;
+            end
+            present = u_decoder.block_present(block);
+            index = 0;
+            for (int b = 0; b < 4; b++) begin
+                if (present[b]) begin
+                    index = b;
+                end
+            end
+            frame_burst(block + 2, index, offset, overrun);
+            outcome[r] = overrun;
+            tried[r] = offset;
+            overruns += int'(overrun);
+            if (r % 2 == 1 && outcome[r] == outcome[r - 1]) begin
+                fail($sformatf("overrun: offsets %0d and %0d both gave %s, so neither was framed in the cycle of the block end",
+                               tried[r - 1], offset, overrun ? "an overrun" : "a capture"));
+            end
+        end
+
+        // the last two blocks run freely
+        block = CHAIN_FIRST + CHAIN_ROUNDS;
+        wait_transfers(block, 1, 2 * PASS_LIMIT_GMSK, $sformatf("overrun block %0d pass 0", block));
+        configure_block(block + 1);
+        wait_block_end(block, $sformatf("overrun block %0d", block));
+        wait_block_end(block + 1, $sformatf("overrun block %0d", block + 1));
+    endtask
+
     task automatic run_overrun();
         bit     cut;
         longint wait_start;
+        int     overruns;
+        int     timeouts;
+        int     erasures;
 
-        if (!require_blocks(2)) return;
+        if (!require_blocks(CHAIN_FIRST + CHAIN_BLOCKS)) return;
         if (slot_of(0) != slot_of(1)) begin
             fail("case overrun needs both blocks in one timeslot");
             return;
@@ -1526,8 +1689,19 @@ module bhaktapur_eq_tb;
         wait_block_end(1, "overrun block 1");
         irq_expected[IRQ_DISCARD] = 1'b1;
 
-        check_counters(1, 1, 1, erasures_of(1), "overrun end");
-        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "overrun end");
+        check_counters(1, 1, 1, erasures_of(1), "overrun blocks 0 and 1");
+        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "overrun blocks 0 and 1");
+
+        clear_irq();
+        run_chain(overruns, timeouts);
+        erasures = erasures_of(1);
+        for (int n = CHAIN_FIRST; n < CHAIN_FIRST + CHAIN_BLOCKS; n++) begin
+            erasures += erasures_of(n);
+        end
+        irq_expected[IRQ_OVERRUN] = (overruns > 0);
+        irq_expected[IRQ_TIMEOUT] = (timeouts > 0);
+        check_counters(1 + overruns, 1 + timeouts, 1, erasures, "overrun end");
+        check_end_state(2'(1 << slot_of(1)), 2'b00, "overrun end");
     endtask
 
     // ----------------------------------------------------------------------
