@@ -176,7 +176,13 @@ workload     0      0     8PSK  2    3           f        4
 gmsk         0      1     GMSK  3    1           f        2          SNR 10 dB, short return
 two_slots    0      0     8PSK  6    2           f        3          SIR 6 dB
 two_slots    1      1     GMSK  3    2           f        3          SNR 10 dB
+two_slots    2      0     GMSK  6    1           8        1          return dropped
+two_slots    3      1     GMSK  3    0           8        1
+two_slots    4      0     GMSK  6    1           8        1          return dropped
+two_slots    5      0     GMSK  6    0           1        1
+two_slots    6      1     GMSK  3    0           8        1
 stalls       0      1     8PSK  5    1           f        2
+stalls       1      1     GMSK  5    2           8        2          return of pass 1 dropped
 registers    none
 reset_core   0      0     8PSK  1    1           f        1          core reset in pass 1
 reset_core   1      0     8PSK  4    1           f        2
@@ -185,6 +191,12 @@ reset_fe     1      1     8PSK  5    1           f        2
 reset_apb    0      0     8PSK  7    2           f        3
 overrun      0      0     8PSK  2    3           f        1          silent decoder
 overrun      1      0     8PSK  2    1           e        2          burst 0 dropped
+overrun      2      0     GMSK  4    1           8        1          silent decoder
+overrun      3      0     GMSK  4    2           1        2          pass 1 not answered
+overrun      4      0     GMSK  4    1           8        2
+overrun      5      0     GMSK  4    1           1        2
+overrun      6      0     GMSK  4    1           8        2
+overrun      7      0     GMSK  4    0           1        1
 bist         0      0     8PSK  3    1           f        1          BIST in the transfer
 bist         1      0     GMSK  7    1           f        2          SNR 10 dB
 bist_return  0      0     8PSK  1    1           f        1          BIST in the return
@@ -196,6 +208,7 @@ edges        1      1     8PSK  3    1           f        2          SNR 10 dB, 
                                                                      cut to 1 by the bench (14.7)
 edges        2      0     GMSK  5    1           f        2          GMSK and 8PSK in each burst,
                                                                      no interferer (14.2)
+edges        3      1     GMSK  3    2           8        2          pass 1 answered too late
 ===========  =====  ====  ====  ===  ==========  =======  =========  ==============================
 
 The runs in which the block model needs more than its bursts are described
@@ -219,7 +232,18 @@ timeslot 1, offers its first word in the first cycle after the reset ends.
 block 1 is sent while block 0 waits and is dropped. Bursts 1 to 3 of block 1
 are sent after block 0 has ended and ``ITERATIONS`` is set to 1. The decoder
 then sends ``apr_0_0.hex`` with block 0's tag, which is discarded, and then
-block 1's return of pass 0.
+block 1's return of pass 0. Blocks 2 to 7 hold one burst each, in buffers 3
+and 0 by turns. The burst of each block is captured while the block before
+it is in work, and it is sent again if it was counted as an overrun. The
+model therefore sees the same bursts whichever way the testbench's burst
+start meets a block end (section 14.7.2).
+
+*two_slots*. Blocks 2 and 4 have a silent decoder in the model, because
+their returns are dropped at the deadline. Block 5 holds burst 0 of
+timeslot 0, which is captured while block 4 is in work.
+
+*stalls*. The decoder's return of pass 1 of block 1 is dropped, so the
+block ends after pass 1.
 
 *bist* and *bist_return*. Block 0 gives its pass-0 transfer only. In
 *bist_return* the decoder sends the first 100 words of ``apr_0_0.hex`` and
@@ -231,7 +255,8 @@ read as GMSK, and the block is still decided as 8PSK from the four bursts
 together. Block 2 is decided as GMSK with energies of 23,805 (GMSK) and
 23,757 (8PSK). Of these, 78% of the GMSK energy is in I and 85% of the 8PSK
 energy in Q, so a square that is added at the wrong step or into the wrong
-rotation turns the decision to 8PSK.
+rotation turns the decision to 8PSK. The return of pass 1 of block 3 comes
+after the time-out and is discarded, so the block ends after pass 1.
 
 14.6 Bit error rate
 -------------------
@@ -288,7 +313,8 @@ Module                  Role
 ``bhaktapur_eq_tb``     clocks, resets, run sequences, register checks, verdict
 ``tb_apb_master``       APB4 accesses, abandoned when ``rst_apb_n`` falls
 ``tb_fe_driver``        bursts from ``burst_N_B.hex`` with optional random gaps
-``tb_decoder``          extrinsic checker and stand-in decoder
+``tb_decoder``          extrinsic checker and stand-in decoder, holds of
+                        ``dec_ext_ready``, returns at set cycles
 ``tb_reset_checker``    port levels in and after each reset
 ``tb_checks``           package that counts the failures of the bound checkers
                         (section 14.7.3) into the verdict
@@ -403,10 +429,25 @@ Run              Stimulus                                            Added check
                  return held 2,000 to 4,000 cycles and then until
                  the other timeslot's return is also due (at most
                  9,000 cycles more), the later one first
+
+                 then ``DEC_TIMEOUT`` 150 and ``BLOCK_WAIT`` 500:    block 2's abort carries its awaited tag with bit 7,
+                 block 2's last word held until block 3's pass has   block 2 gives no pass 1, ``TIMEOUTS`` and
+                 ended, its return paused after 3 words until 170    ``DISCARDS`` count the dropped return, with
+                 cycles after its first word while block 3's last    ``IRQ_STATUS`` bits 3 and 5
+                 word is held
+
+                 block 4's return paused likewise, its abort word    block 6's transfer leaves before block 5's, both
+                 held 5,000 cycles while block 6 (timeslot 1) and    right behind the abort, ``TIMEOUTS`` 2,
+                 then block 5 (timeslot 0) end pass 0                ``DISCARDS`` 2
 ``stalls``       1 to 6 idle cycles before 30% of the sample words,  ``PASS_CYCLES`` equal to the 8PSK burst pass of
                  ``dec_ext_ready`` high in 50% of cycles, 1 to 4     section 7.7
                  idle cycles before 30% of the return words,
                  seeded by ``+seed``
+
+                 then block 1 on quiet streams with ``DEC_TIMEOUT``  pass 1 is compared with the model's, one abort
+                 300, the last word of each return held back to      with pass 1's tag and bit 7, no pass 2,
+                 300 cycles (pass 0) and 301 cycles (pass 1) after   ``TIMEOUTS`` 1, ``DISCARDS`` 1, ``IRQ_STATUS``
+                 its first word                                      bits 3 and 5
 ``registers``    register accesses and one return with tag 0 that    ``apb_pslverr`` and read 0 in core reset, reset
                  no block awaits                                     values, RW masks, RO writes ignored, byte address
                                                                      bits 1:0 ignored, unmapped addresses, ``DISCARDS``
@@ -427,6 +468,13 @@ Run              Stimulus                                            Added check
                  burst 0 of block 1 in the wait, bursts 1 to 3       burst, ``TIMEOUTS`` 1 and ``IRQ_STATUS.3`` when block
                  after block 0 ends, then ``apr_0_0`` under block    0 ends, ``DISCARDS`` 1, ``ERASURES`` 1
                  0's tag before block 1's return
+
+                 then ``DEC_TIMEOUT`` 200 and ``BLOCK_WAIT``         of the two offsets of each kind one gives an
+                 1,000: the last word of the final transfer of       overrun and the other a capture, every block runs
+                 blocks 2 to 5 held, and a burst start for the       all its passes, ``OVERRUNS`` and ``TIMEOUTS`` (3)
+                 block's own buffer framed around its end, which is  as counted
+                 a time-out for blocks 2 and 3 and a pass end for
+                 blocks 4 and 5
 ``bist``         ``dec_ext_ready`` high in 50% of cycles,            the transfer completes and matches, ``STATUS.1``,
                  ``CTRL.BIST_START`` after 100 words of block 0's    ``fe_ready`` and ``dec_apr_ready`` low in the BIST,
                  pass-0 transfer, no return, then a BIST from        ``BIST_RESULT`` 0, ``STATUS`` 0x4, ``IRQ_STATUS``
@@ -439,11 +487,27 @@ Run              Stimulus                                            Added check
                                                                      14.7, ``STATUS`` 0xC and ``test_bist_fail`` high
                                                                      to the end of the run, ``TIMEOUTS`` 1,
                                                                      ``DISCARDS`` 0
-``edges``        blocks 0 to 2 one after the other, burst 0 of       ``OVERRUNS`` 1 and ``IRQ_STATUS.2``, block 1 ends
-                 block 1 sent again once block 1 has started         after its pass 0 and that pass's return, block 2
-                                                                     decided as GMSK (116-word transfers, ``STATUS.4``
-                                                                     clear)
+``edges``        blocks 0 to 3 one after the other, burst 0 of       ``OVERRUNS`` 1 and ``IRQ_STATUS.2``, block 1 ends
+                 block 1 sent again once block 1 has started, a      after its pass 0 and that pass's return, block 2
+                 second return of block 2's pass 0 with other        decided as GMSK (116-word transfers, ``STATUS.4``
+                 words from the cycle after the first one ends,      clear), pass 1 of block 2 compared with the model's
+                 block 3 with ``DEC_TIMEOUT`` 300 and its returns    from the first return, ``DISCARDS`` 1 and
+                 begun 300 cycles (pass 0) and 301 cycles (pass 1)   ``IRQ_STATUS.5`` for the second, block 3 ends on
+                 after the last word of the transfer                 the time-out of pass 1 with its late return
+                                                                     counted in ``DISCARDS``
 ===============  ==================================================  =====================================================
+
+The framing of a burst start is not seen at the ports, so in the *overrun*
+run the testbench plans the ``clk_fe`` edge at which the burst start is
+taken and releases the held word so that it is taken k ``clk_core`` cycles
+after the first ``clk_core`` edge that follows. Each step of k moves the
+block end one cycle against the framing. Of two offsets one cycle apart
+that give an overrun and a capture, the overrun is therefore the one framed
+in the cycle of the block end. Each kind first tries the offset of that
+cycle in the present RTL, k = -198 for a time-out with ``DEC_TIMEOUT`` 200
+and k = 3 for a pass end, and then the offset one cycle toward the other
+outcome. A burst that was counted as an overrun is sent again, so the block
+that follows holds the same burst either way.
 
 A run passes when its last line is ``BENCH PASS``. A failed check prints a
 line that starts with ``BENCH FAIL``, names the check and gives the time,
