@@ -97,6 +97,16 @@ def short_return(words):
     return decoder_return(words)[:-1]
 
 
+def answers(count):
+    """Decoder that answers the first count passes and then stays silent."""
+    given = []
+
+    def decoder(words):
+        given.append(words)
+        return decoder_return(words) if len(given) <= count else None
+    return decoder
+
+
 def send_block(model, slot, sent, lengths=(None, None, None, None)):
     block = None
     for b in range(4):
@@ -157,6 +167,27 @@ def two_slots():
             blocks[slot] = model.burst(slot, b, sent[slot][b]) or blocks[slot]
     for slot in range(2):
         case.add(blocks[slot].run(), sent[slot])
+        model.end_block(slot)
+
+    # blocks of one burst whose returns are dropped: one behind the other
+    # timeslot's transfer, one behind a held abort word
+    for first in (303, 305):
+        model.iterations = 1
+        sent = words_of(make_block(first, GMSK, 6, sir_db=3.0))
+        block = model.burst(0, 3, sent[3]).run(decoder=silent)
+        case.add(block, sent)
+        model.iterations = 0
+        if first == 305:
+            waiting = words_of(make_block(first + 1, GMSK, 6, sir_db=3.0))
+            model.burst(0, 0, waiting[0])
+        other = words_of(make_block(first + 2, GMSK, 3, sir_db=3.0))
+        other_block = model.burst(1, 3, other[3]).run()
+        model.end_block(0)
+        if first == 305:
+            case.add(model.start_block(0).run(), waiting)
+            model.end_block(0)
+        case.add(other_block, other)
+        model.end_block(1)
     return case
 
 
@@ -167,6 +198,15 @@ def stalls():
     model.iterations = 1
     sent = words_of(make_block(401, PSK8, 5, snr_db=20.0, sir_db=3.0))
     block = send_block(model, 1, sent).run()
+    case.add(block, sent)
+
+    # burst 3 alone; the return of pass 1 ends after its deadline and is
+    # dropped
+    model.end_block(1)
+    model.iterations = 2
+    sent = words_of(make_block(402, GMSK, 5, sir_db=3.0))
+    block = model.burst(1, 3, sent[3]).run(decoder=answers(1))
+    assert len(block.extrinsic) == 2
     case.add(block, sent)
     return case
 
@@ -258,6 +298,23 @@ def overrun():
     assert block_b.present == 0xE
     case.add(block_a, sent_a)
     case.add(block_b.run(), sent_b)
+    model.end_block(0)
+
+    # chain of one-burst blocks, each burst captured while the block before
+    # is in work: buffer index, iterations and passes answered
+    chain = [(3, 1, 0), (0, 2, 1), (3, 1, 1), (0, 1, 1), (3, 1, 1), (0, 0, 0)]
+    model.tsc[0] = 4
+    sent = [words_of(make_block(910 + i, GMSK, 4, sir_db=3.0)) for i in range(len(chain))]
+    model.capture.burst(0, chain[0][0], sent[0][chain[0][0]])
+    for i, (index, iterations, answered) in enumerate(chain):
+        model.iterations = iterations
+        block = model.start_block(0)
+        assert block.present == 1 << index
+        if i + 1 < len(chain):
+            following = chain[i + 1][0]
+            model.capture.burst(0, following, sent[i + 1][following])
+        case.add(block.run(decoder=answers(answered)), sent[i])
+        model.end_block(0)
     return case
 
 
@@ -333,6 +390,15 @@ def edges():
     assert 4 * quadrature_energy(taps, PSK8) > 3 * energy[PSK8]
     block = send_block(model, 0, sent).run()
     assert block.modulation == GMSK
+    case.add(block, sent)
+
+    # block D, burst 3 alone; the return of pass 1 comes one cycle after
+    # the time-out and is discarded
+    model.end_block(1)
+    model.iterations = 2
+    sent = words_of(make_block(1230, GMSK, 3, sir_db=3.0))
+    block = model.burst(1, 3, sent[3]).run(decoder=answers(1))
+    assert len(block.extrinsic) == 2
     case.add(block, sent)
     return case
 

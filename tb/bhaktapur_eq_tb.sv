@@ -45,6 +45,7 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     localparam real FE_PERIOD_NS  = 38.461;
     localparam real APB_PERIOD_NS = 20.0;
+    localparam real FOREVER_NS    = 1.0e12;
 
     localparam int     WATCHDOG_CYCLES = 2_000_000;
     localparam int     ERROR_LIMIT     = 20;
@@ -741,6 +742,33 @@ module bhaktapur_eq_tb;
         send_block(n, 4'hf, mode);
     endtask
 
+    task automatic wait_returns(input int limit, input string label);
+        int waited;
+
+        waited = 0;
+        while ((u_decoder.queue_size != 0 || u_decoder.return_busy) && waited < limit) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (u_decoder.queue_size != 0 || u_decoder.return_busy) begin
+            fail($sformatf("%s: returns not taken within %0d clk_core cycles", label, limit));
+        end
+    endtask
+
+    task automatic wait_aborts(input int count, input int limit, input string label);
+        int waited;
+
+        waited = 0;
+        while (u_decoder.aborts_seen < count && waited < limit) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (u_decoder.aborts_seen != count) begin
+            fail($sformatf("%s: %0d abort transfers within %0d clk_core cycles, expected %0d", label,
+                           u_decoder.aborts_seen, limit, count));
+        end
+    endtask
+
     // The front of block n, seen as the latency of pass 0 from the last
     // sample word less that of pass 1 from the end of the return
     task automatic check_front_cycles(input int n, input longint last_word_cycle);
@@ -864,13 +892,145 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     // Run: two_slots
     // ----------------------------------------------------------------------
+    localparam int      TWO_SLOTS_TIMEOUT    = 150;
+    localparam int      TWO_SLOTS_BLOCK_WAIT = 500;
+    localparam int      TRANSFER_HOLD        = 2_300;
+    localparam int      ABORT_HOLD           = 5_000;
+    localparam int      QUEUE_GAP            = 10;
+
+    task automatic wait_offer(input logic [7:0] tag, input bit last, input int limit, input string label);
+        int waited;
+
+        waited = 0;
+        while (!(dec_ext_valid && dec_ext_tag == tag && (dec_ext_last || !last)) && waited < limit) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (!(dec_ext_valid && dec_ext_tag == tag && (dec_ext_last || !last))) begin
+            fail($sformatf("%s: no word with tag 0x%02x offered within %0d clk_core cycles", label, tag, limit));
+        end
+    endtask
+
+    // Block 2 of timeslot 0 awaits its return, whose deadline passes while
+    // block 3's transfer is held, so the abort waits. The return ends after
+    // its deadline but before the abort can leave.
+    task automatic abort_behind_transfer(input int waiting, input int holder);
+        longint deadline;
+        int     aborts;
+
+        aborts = u_decoder.aborts_seen;
+        u_decoder.answer_delay[waiting][0] = 1;
+        u_decoder.answer_pause_at[waiting][0] = 3;
+        u_decoder.answer_pause[waiting][0] = TWO_SLOTS_TIMEOUT + 20;
+        configure_block(waiting);
+        send_block(waiting, u_decoder.block_present(waiting), u_decoder.RETURN_ANSWER);
+        u_decoder.hold_last_word(u_decoder.block_tag(waiting, 0), FOREVER_NS);
+        u_decoder.expect_abort(u_decoder.block_tag(waiting, 0) | 8'h80);
+        repeat (20) @(posedge clk_core);
+        configure_block(holder);
+        send_block(holder, u_decoder.block_present(holder), u_decoder.RETURN_ANSWER);
+
+        // hold the waiting block's last word until the other pass has ended
+        wait_offer(u_decoder.block_tag(waiting, 0), 1'b1, PASS_LIMIT_GMSK, "two_slots block 2 transfer");
+        repeat (TRANSFER_HOLD) @(posedge clk_core);
+        u_decoder.hold_until_ns = 0.0;
+        wait_transfers(waiting, 1, 100, "two_slots block 2 transfer");
+        u_decoder.hold_last_word(u_decoder.block_tag(holder, 0), FOREVER_NS);
+        wait_returns(2 * TWO_SLOTS_TIMEOUT + 400, "two_slots block 2 return");
+
+        deadline = u_decoder.return_first[waiting][0] + longint'(TWO_SLOTS_TIMEOUT);
+        if (u_decoder.first_word_cycle[holder][0] < 0 || u_decoder.first_word_cycle[holder][0] >= deadline) begin
+            fail($sformatf("two_slots: block 3's transfer was offered in cycle %0d, not before the deadline of block 2's return in cycle %0d",
+                           u_decoder.first_word_cycle[holder][0], deadline));
+        end
+        if (u_decoder.return_last[waiting][0] <= deadline || u_decoder.received[holder] != 0) begin
+            fail("two_slots: block 2's return did not end between its deadline and the end of block 3's held transfer");
+        end
+        u_decoder.hold_until_ns = 0.0;
+        wait_transfers(holder, 1, 200, "two_slots block 3 transfer");
+        wait_aborts(aborts + 1, 200, "two_slots block 2 abort");
+        wait_irq(slot_of(waiting), 200, "two_slots block 2 end");
+        irq_expected[slot_of(waiting)] = 1'b1;
+        wait_block_end(holder, "two_slots block 3");
+
+        expect_register(TIMEOUTS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "two_slots: block 2, whose return ended after its deadline but before the abort left, must end as on a time-out");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_TIMEOUT, 32'h1 << IRQ_TIMEOUT,
+                        "two_slots: the dropped return of block 2 must set IRQ_STATUS.3");
+        expect_register(DISCARDS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "two_slots: the words of block 2's return from its deadline on must be discarded once");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                        "two_slots: the discarded end of block 2's return must set IRQ_STATUS.5");
+    endtask
+
+    // Block 4 of timeslot 0 awaits its return, which stalls, and its abort
+    // word is held. Timeslot 1's block 6 ends its pass and then timeslot
+    // 0's block 5, whose burst waited for block 4 to end.
+    task automatic transfers_behind_abort(input int waiting, input int later, input int earlier);
+        int aborts;
+        int first;
+        int second;
+
+        aborts = u_decoder.aborts_seen;
+        u_decoder.answer_delay[waiting][0] = 1;
+        u_decoder.answer_pause_at[waiting][0] = 3;
+        u_decoder.answer_pause[waiting][0] = TWO_SLOTS_TIMEOUT + 20;
+        configure_block(waiting);
+        send_block(waiting, u_decoder.block_present(waiting), u_decoder.RETURN_ANSWER);
+        u_decoder.expect_abort(u_decoder.block_tag(waiting, 0) | 8'h80);
+        repeat (20) @(posedge clk_core);
+        configure_block(later);
+        send_block(later, u_decoder.block_present(later), u_decoder.RETURN_ANSWER);
+        tsc_register[4 * slot_of(earlier) +: 3] = u_decoder.block_tsc(earlier);
+        apb_write(TSC_ADDRESS, tsc_register);
+        send_block(earlier, u_decoder.block_present(earlier), u_decoder.RETURN_ANSWER);
+
+        wait_transfers(waiting, 1, PASS_LIMIT_GMSK, "two_slots block 4 transfer");
+        u_decoder.stall_until_ns = FOREVER_NS;
+        wait_offer(u_decoder.block_tag(waiting, 0) | 8'h80, 1'b1, 2 * TWO_SLOTS_TIMEOUT + 100, "two_slots block 4 abort");
+        repeat (ABORT_HOLD) @(posedge clk_core);
+        u_decoder.stall_until_ns = 0.0;
+        wait_aborts(aborts + 1, 100, "two_slots block 4 abort");
+        wait_transfers(earlier, 1, 400, "two_slots block 6 transfer");
+        wait_transfers(later, 1, 400, "two_slots block 5 transfer");
+
+        if (u_decoder.transfer_order[earlier][0] > u_decoder.transfer_order[later][0]) begin
+            fail($sformatf("two_slots: behind the held abort, timeslot %0d's transfer (tag 0x%02x) left before timeslot %0d's (tag 0x%02x), whose pass ended first",
+                           slot_of(later), u_decoder.block_tag(later, 0), slot_of(earlier), u_decoder.block_tag(earlier, 0)));
+            first = later;
+            second = earlier;
+        end else begin
+            first = earlier;
+            second = later;
+        end
+        if (u_decoder.first_word_cycle[first][0] > u_decoder.abort_cycle + QUEUE_GAP
+            || u_decoder.first_word_cycle[second][0] > u_decoder.final_word_cycle[first][0] + QUEUE_GAP) begin
+            fail($sformatf("two_slots: the transfers of blocks 5 and 6 did not both wait behind the held abort (abort taken in cycle %0d, transfers offered in cycles %0d and %0d)",
+                           u_decoder.abort_cycle, u_decoder.first_word_cycle[first][0], u_decoder.first_word_cycle[second][0]));
+        end
+        wait_block_end(earlier, "two_slots block 6");
+        wait_block_end(later, "two_slots block 5");
+        wait_returns(2 * TWO_SLOTS_TIMEOUT + 400, "two_slots block 4 return");
+    endtask
+
     task automatic run_two_slots();
         bit cut;
+        int erasures;
 
-        if (!require_blocks(2)) return;
+        if (!require_blocks(7)) return;
         if (slot_of(0) == slot_of(1) || u_decoder.block_iterations(0) != u_decoder.block_iterations(1)) begin
             fail("case two_slots needs its blocks in different timeslots with equal iterations");
             return;
+        end
+        if (slot_of(2) != 0 || slot_of(3) != 1 || slot_of(4) != 0 || slot_of(5) != 0 || slot_of(6) != 1
+            || u_decoder.block_iterations(2) != 1 || u_decoder.block_iterations(4) != 1
+            || u_decoder.block_iterations(5) != u_decoder.block_iterations(6)) begin
+            fail("case two_slots: blocks 2 to 6 do not match the abort sequences of the run");
+            return;
+        end
+        erasures = 0;
+        for (int n = 0; n < 7; n++) begin
+            erasures += erasures_of(n);
         end
         power_up();
         u_decoder.ready_mode = u_decoder.READY_STRETCH;
@@ -900,16 +1060,41 @@ module bhaktapur_eq_tb;
         if (u_decoder.returns_out_of_order == 0) begin
             fail("two_slots: no return was answered ahead of an earlier one");
         end
-        check_counters(0, 0, 0, erasures_of(0) + erasures_of(1), "two_slots end");
+        check_counters(0, 0, 0, erasures_of(0) + erasures_of(1), "two_slots blocks 0 and 1");
         check_end_state(2'b11, 2'((2'(u_decoder.block_mod(0)) << slot_of(0)) | (2'(u_decoder.block_mod(1)) << slot_of(1))),
-                        "two_slots end");
+                        "two_slots blocks 0 and 1");
+
+        // single bursts on quiet streams
+        clear_irq();
+        u_decoder.ready_mode = u_decoder.READY_ALWAYS;
+        u_decoder.return_delay_min = 0;
+        u_decoder.return_delay_max = 0;
+        u_decoder.pair_wait = 0;
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'(TWO_SLOTS_TIMEOUT));
+        apb_write(BLOCK_WAIT_ADDRESS, 32'(TWO_SLOTS_BLOCK_WAIT));
+        abort_behind_transfer(2, 3);
+        transfers_behind_abort(4, 5, 6);
+        irq_expected[IRQ_TIMEOUT] = 1'b1;
+        irq_expected[IRQ_DISCARD] = 1'b1;
+
+        check_counters(0, 2, 2, erasures, "two_slots end");
+        check_end_state(2'b11, 2'b00, "two_slots end");
     endtask
 
     // ----------------------------------------------------------------------
     // Run: stalls
     // ----------------------------------------------------------------------
+    localparam int STALLS_TIMEOUT = 300;
+
     task automatic run_stalls();
-        if (!require_blocks(1)) return;
+        int     last;
+        longint span;
+
+        if (!require_blocks(2)) return;
+        if (slot_of(1) != slot_of(0) || u_decoder.block_iterations(1) != 2 || u_decoder.block_transfers(1) != 2) begin
+            fail("case stalls: block 1 must follow block 0 in its timeslot and await two returns");
+            return;
+        end
         power_up();
         u_fe.gap_percent = 30;
         u_decoder.ready_mode = u_decoder.READY_RANDOM;
@@ -919,9 +1104,53 @@ module bhaktapur_eq_tb;
         apb_write(IRQ_ENABLE_ADDRESS, 32'h3);
         start_block(0, u_decoder.RETURN_ANSWER);
         wait_block_end(0, "stalls");
-        expect_pass_cycles(0, "stalls end");
-        check_counters(0, 0, 0, erasures_of(0), "stalls end");
-        check_end_state(2'(1 << slot_of(0)), 2'(u_decoder.block_mod(0)) << slot_of(0), "stalls end");
+        expect_pass_cycles(0, "stalls block 0");
+        check_counters(0, 0, 0, erasures_of(0), "stalls block 0");
+        check_end_state(2'(1 << slot_of(0)), 2'(u_decoder.block_mod(0)) << slot_of(0), "stalls block 0");
+        clear_irq();
+
+        // Block 1 on quiet streams under DEC_TIMEOUT 300. The last word of
+        // pass 0's return comes 300 cycles after its first, in time, and
+        // that of pass 1 one cycle later, after the deadline.
+        u_fe.gap_percent = 0;
+        u_decoder.ready_mode = u_decoder.READY_ALWAYS;
+        u_decoder.apr_gap_percent = 0;
+        u_decoder.return_delay_max = 0;
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'(STALLS_TIMEOUT));
+        last = u_decoder.block_length(1) - 1;
+        u_decoder.answer_pause_at[1][0] = last;
+        u_decoder.answer_pause[1][0] = STALLS_TIMEOUT;
+        u_decoder.answer_pause_at[1][1] = last;
+        u_decoder.answer_pause[1][1] = STALLS_TIMEOUT + 1;
+        configure_block(1);
+        send_block(1, u_decoder.block_present(1), u_decoder.RETURN_ANSWER);
+        u_decoder.expect_abort(u_decoder.block_tag(1, 1) | 8'h80);
+        wait_block_end(1, "stalls block 1");
+        wait_returns(2_000, "stalls block 1");
+        wait_aborts(1, 2_000, "stalls block 1");
+
+        span = u_decoder.return_last[1][0] - u_decoder.return_first[1][0];
+        if (span != longint'(STALLS_TIMEOUT)) begin
+            fail($sformatf("stalls: the return of block 1 pass 0 took %0d cycles from its first word to its last, not %0d",
+                           span, STALLS_TIMEOUT));
+        end
+        span = u_decoder.return_last[1][1] - u_decoder.return_first[1][1];
+        if (span < longint'(STALLS_TIMEOUT + 1)) begin
+            fail($sformatf("stalls: the return of block 1 pass 1 ended %0d cycles after its first word, within the deadline",
+                           span));
+        end
+        expect_register(TIMEOUTS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "stalls: a return that ends after its deadline must end block 1 as on a time-out");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_TIMEOUT, 32'h1 << IRQ_TIMEOUT,
+                        "stalls: the dropped return of block 1 must set IRQ_STATUS.3");
+        expect_register(DISCARDS_ADDRESS, 32'h1, 32'hffff_ffff,
+                        "stalls: the words of block 1's return from its deadline on must be discarded once");
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                        "stalls: the discarded end of block 1's return must set IRQ_STATUS.5");
+        irq_expected[IRQ_TIMEOUT] = 1'b1;
+        irq_expected[IRQ_DISCARD] = 1'b1;
+        check_counters(0, 1, 1, erasures_of(0) + erasures_of(1), "stalls end");
+        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "stalls end");
     endtask
 
     // ----------------------------------------------------------------------
@@ -1285,11 +1514,174 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     // Run: overrun
     // ----------------------------------------------------------------------
+    localparam int OVERRUN_TIMEOUT    = 200;
+    localparam int OVERRUN_BLOCK_WAIT = 1_000;
+    localparam int CHAIN_FIRST        = 2;
+    localparam int CHAIN_BLOCKS       = 6;
+    localparam int CHAIN_ROUNDS       = 4;
+    localparam int CHAIN_LIMIT        = 12_000;
+
+    // Release offsets, in clk_core cycles from the first edge after the
+    // burst start is taken, at which the framing meets the block end
+    localparam int END_OFFSET_TIMEOUT = -198;
+    localparam int END_OFFSET_PASS    = 3;
+
+    longint core_edge_ps   = 0;
+    longint core_period_ps = 0;
+
+    function automatic longint to_ps(input realtime value);
+        return longint'(value * 1000.0);
+    endfunction
+
+    always @(posedge clk_core) begin
+        core_period_ps = to_ps($realtime) - core_edge_ps;
+        core_edge_ps = to_ps($realtime);
+    end
+
+    // The held last word is released so that it is taken offset clk_core
+    // cycles after the first clk_core edge that follows the clk_fe edge at
+    // which the burst start is taken. The driver offers its first word
+    // after the next clk_fe edge and the FIFO is empty, so that edge is
+    // known ahead.
+    task automatic frame_burst(input int n, input int index, input int offset, output bit overrun);
+        longint fe_period_ps;
+        longint fe_edge_ps;
+        longint take_ps;
+        longint first_ps;
+        longint release_ps;
+        int     lead;
+        bit     cut;
+        logic [31:0] counted;
+        logic [31:0] recounted;
+
+        apb_read(OVERRUNS_ADDRESS, counted);
+        @(posedge clk_fe);
+        fe_edge_ps = to_ps($realtime);
+        @(posedge clk_fe);
+        fe_period_ps = to_ps($realtime) - fe_edge_ps;
+        fe_edge_ps = to_ps($realtime);
+        lead = (offset < 0) ? int'((-offset + 2) * core_period_ps / fe_period_ps) + 1 : 0;
+        take_ps = fe_edge_ps + (lead + 2) * fe_period_ps;
+        while ((take_ps - core_edge_ps) % core_period_ps == 0) begin
+            lead++;
+            take_ps += fe_period_ps;
+        end
+        first_ps = core_edge_ps + ((take_ps - core_edge_ps) / core_period_ps + 1) * core_period_ps;
+        release_ps = first_ps + offset * core_period_ps;
+        u_decoder.hold_until_ns = real'(release_ps - core_period_ps - core_period_ps / 2) / 1000.0;
+
+        u_decoder.arm(n, slot_blocks[slot_of(n)], u_decoder.RETURN_ANSWER);
+        slot_blocks[slot_of(n)]++;
+        repeat (lead) @(posedge clk_fe);
+        u_fe.send_burst(burst_path(n, index), 1'(slot_of(n)), 2'(index), 156, cut);
+        if (to_ps(u_fe.start_taken_ns) != take_ps || to_ps(u_decoder.hold_taken_ns) != release_ps) begin
+            fail($sformatf("overrun: burst start taken at %0d ps and held word at %0d ps, planned %0d and %0d",
+                           to_ps(u_fe.start_taken_ns), to_ps(u_decoder.hold_taken_ns), take_ps, release_ps));
+        end
+
+        apb_read(OVERRUNS_ADDRESS, recounted);
+        overrun = (recounted != counted);
+        if (recounted != counted && recounted != counted + 1) begin
+            fail($sformatf("overrun: OVERRUNS went from %0d to %0d for one burst", counted, recounted));
+        end
+        note($sformatf("burst %0d of block %0d at offset %0d: %s", index, n, offset,
+                       overrun ? "overrun" : "captured"));
+        if (overrun) begin
+            u_fe.send_burst(burst_path(n, index), 1'(slot_of(n)), 2'(index), 156, cut);
+        end
+    endtask
+
+    // Each chain block holds one burst, and the next block's burst waits in
+    // another buffer. The last word of a block's final transfer is held,
+    // and a burst start for its own buffer is framed around its end, as a
+    // pass end or a time-out. The next block must run all its passes
+    // whether the burst is counted as an overrun or captured.
+    task automatic run_chain(output int overruns, output int timeouts);
+        int         offset;
+        int         guess;
+        int         held;
+        int         block;
+        int         index;
+        bit         overrun;
+        bit         outcome [CHAIN_ROUNDS];
+        int         tried [CHAIN_ROUNDS];
+        logic [3:0] present;
+        int         waited;
+
+        overruns = 0;
+        timeouts = 0;
+        for (int n = CHAIN_FIRST; n < CHAIN_FIRST + CHAIN_BLOCKS; n++) begin
+            u_decoder.answer_passes[n] = u_decoder.block_transfers(n) - 1;
+        end
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'(OVERRUN_TIMEOUT));
+        apb_write(BLOCK_WAIT_ADDRESS, 32'(OVERRUN_BLOCK_WAIT));
+        configure_block(CHAIN_FIRST);
+        send_block(CHAIN_FIRST, u_decoder.block_present(CHAIN_FIRST), u_decoder.RETURN_ANSWER);
+        send_block(CHAIN_FIRST + 1, u_decoder.block_present(CHAIN_FIRST + 1), u_decoder.RETURN_ANSWER);
+
+        for (int r = 0; r < CHAIN_ROUNDS; r++) begin
+            block = CHAIN_FIRST + r;
+            held = u_decoder.block_transfers(block) - 1;
+            u_decoder.hold_last_word(u_decoder.block_tag(block, held), FOREVER_NS);
+            configure_block(block + 1);
+
+            waited = 0;
+            while (!(dec_ext_valid && dec_ext_last && dec_ext_tag == u_decoder.block_tag(block, held))
+                   && waited < CHAIN_LIMIT) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (waited == CHAIN_LIMIT) begin
+                fail($sformatf("overrun: block %0d gave %0d of its %0d transfers after a burst start met the end of block %0d",
+                               block, u_decoder.received[block], held + 1, block - 1));
+                return;
+            end
+
+            // Both rounds of a kind first try the offset of the block end,
+            // then move by one toward the other outcome.
+            if (u_decoder.block_iterations(block) > held) begin
+                guess = END_OFFSET_TIMEOUT;
+                timeouts++;
+            end else begin
+                guess = END_OFFSET_PASS;
+            end
+            offset = guess;
+            if (r % 2 == 1) begin
+                offset = outcome[r - 1] ? tried[r - 1] - 1 : tried[r - 1] + 1;
+            end
+            present = u_decoder.block_present(block);
+            index = 0;
+            for (int b = 0; b < 4; b++) begin
+                if (present[b]) begin
+                    index = b;
+                end
+            end
+            frame_burst(block + 2, index, offset, overrun);
+            outcome[r] = overrun;
+            tried[r] = offset;
+            overruns += int'(overrun);
+            if (r % 2 == 1 && outcome[r] == outcome[r - 1]) begin
+                fail($sformatf("overrun: offsets %0d and %0d both gave %s, so neither was framed in the cycle of the block end",
+                               tried[r - 1], offset, overrun ? "an overrun" : "a capture"));
+            end
+        end
+
+        // the last two blocks run freely
+        block = CHAIN_FIRST + CHAIN_ROUNDS;
+        wait_transfers(block, 1, 2 * PASS_LIMIT_GMSK, $sformatf("overrun block %0d pass 0", block));
+        configure_block(block + 1);
+        wait_block_end(block, $sformatf("overrun block %0d", block));
+        wait_block_end(block + 1, $sformatf("overrun block %0d", block + 1));
+    endtask
+
     task automatic run_overrun();
         bit     cut;
         longint wait_start;
+        int     overruns;
+        int     timeouts;
+        int     erasures;
 
-        if (!require_blocks(2)) return;
+        if (!require_blocks(CHAIN_FIRST + CHAIN_BLOCKS)) return;
         if (slot_of(0) != slot_of(1)) begin
             fail("case overrun needs both blocks in one timeslot");
             return;
@@ -1321,8 +1713,19 @@ module bhaktapur_eq_tb;
         wait_block_end(1, "overrun block 1");
         irq_expected[IRQ_DISCARD] = 1'b1;
 
-        check_counters(1, 1, 1, erasures_of(1), "overrun end");
-        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "overrun end");
+        check_counters(1, 1, 1, erasures_of(1), "overrun blocks 0 and 1");
+        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "overrun blocks 0 and 1");
+
+        clear_irq();
+        run_chain(overruns, timeouts);
+        erasures = erasures_of(1);
+        for (int n = CHAIN_FIRST; n < CHAIN_FIRST + CHAIN_BLOCKS; n++) begin
+            erasures += erasures_of(n);
+        end
+        irq_expected[IRQ_OVERRUN] = (overruns > 0);
+        irq_expected[IRQ_TIMEOUT] = (timeouts > 0);
+        check_counters(1 + overruns, 1 + timeouts, 1, erasures, "overrun end");
+        check_end_state(2'(1 << slot_of(1)), 2'b00, "overrun end");
     endtask
 
     // ----------------------------------------------------------------------
@@ -1449,15 +1852,23 @@ module bhaktapur_eq_tb;
     // ----------------------------------------------------------------------
     // Run: edges
     // ----------------------------------------------------------------------
+    localparam int EDGES_TIMEOUT = 300;
+
     task automatic run_edges();
         bit         cut;
         logic [1:0] slots;
         logic [1:0] modulation;
         int         erasures;
+        longint     offset;
 
-        if (!require_blocks(2)) return;
+        if (!require_blocks(4)) return;
         if (slot_of(1) != 1 || u_decoder.block_iterations(1) == 0) begin
             fail("case edges: block 1 must be in timeslot 1 and await a return after pass 0");
+            return;
+        end
+        if (u_decoder.block_iterations(2) == 0 || u_decoder.block_iterations(3) != 2
+            || u_decoder.block_transfers(3) != 2) begin
+            fail("case edges: block 2 must await a return, block 3 two returns of which the second is late");
             return;
         end
         power_up();
@@ -1466,7 +1877,26 @@ module bhaktapur_eq_tb;
         modulation = '0;
         erasures = 0;
         for (int n = 0; n < u_decoder.block_total; n++) begin
-            start_block(n, u_decoder.RETURN_ANSWER);
+            // Block 3 under DEC_TIMEOUT 300: the return of pass 0 begins in
+            // the last cycle that still counts, that of pass 1 one cycle later
+            if (n == 3) begin
+                clear_irq();
+                apb_write(DEC_TIMEOUT_ADDRESS, 32'(EDGES_TIMEOUT));
+                u_decoder.answer_delay[n][0] = EDGES_TIMEOUT - 1;
+                u_decoder.answer_delay[n][1] = EDGES_TIMEOUT;
+                configure_block(n);
+                send_block(n, u_decoder.block_present(n), u_decoder.RETURN_ANSWER);
+            end else begin
+                start_block(n, u_decoder.RETURN_ANSWER);
+            end
+
+            // Block 2: a second return of pass 0 from the cycle after the
+            // last word of the first, with other words
+            if (n == 2) begin
+                wait_transfers(n, 1, pass_limit(n) + 20_000, "edges block 2 pass 0");
+                u_decoder.queue_return(-1, 0, u_decoder.block_tag(n, 0), 0, u_decoder.block_length(n), 1'b1,
+                                       0, 0, 1'b1);
+            end
 
             // Block 1 is cut by a second burst 0 before its pass 0 ends
             if (n == 1) begin
@@ -1483,8 +1913,41 @@ module bhaktapur_eq_tb;
             slots[slot_of(n)] = 1'b1;
             modulation[slot_of(n)] = u_decoder.block_mod(n);
             erasures += erasures_of(n);
+
+            if (n == 2) begin
+                wait_returns(1_000, "edges block 2");
+                expect_register(DISCARDS_ADDRESS, 32'h1, 32'hffff_ffff,
+                                "edges: a second return with pass 0's tag, begun in the cycle after the first one ended, must be discarded");
+                expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                                "edges: the discarded second return of block 2 must set IRQ_STATUS.5");
+                apb_write(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD);
+            end
+
+            if (n == 3) begin
+                wait_returns(2_000, "edges block 3");
+                offset = u_decoder.return_first[n][0] - u_decoder.final_word_cycle[n][0];
+                if (offset != longint'(EDGES_TIMEOUT)) begin
+                    fail($sformatf("edges: the return of block 3 pass 0 began %0d cycles after its transfer, not %0d",
+                                   offset, EDGES_TIMEOUT));
+                end
+                offset = u_decoder.return_first[n][1] - u_decoder.final_word_cycle[n][1];
+                if (offset != longint'(EDGES_TIMEOUT + 1)) begin
+                    fail($sformatf("edges: the return of block 3 pass 1 began %0d cycles after its transfer, not %0d",
+                                   offset, EDGES_TIMEOUT + 1));
+                end
+                expect_register(TIMEOUTS_ADDRESS, 32'h1, 32'hffff_ffff,
+                                "edges: block 3 must end on the time-out of pass 1");
+                expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_TIMEOUT, 32'h1 << IRQ_TIMEOUT,
+                                "edges: the time-out of block 3 must set IRQ_STATUS.3");
+                expect_register(DISCARDS_ADDRESS, 32'h2, 32'hffff_ffff,
+                                "edges: a return whose first word comes one cycle after the time-out must be discarded");
+                expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                                "edges: the late return of block 3 must set IRQ_STATUS.5");
+                irq_expected[IRQ_TIMEOUT] = 1'b1;
+                irq_expected[IRQ_DISCARD] = 1'b1;
+            end
         end
-        check_counters(1, 0, 0, erasures, "edges end");
+        check_counters(1, 1, 2, erasures, "edges end");
         check_end_state(slots, modulation, "edges end");
     endtask
 
