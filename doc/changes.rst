@@ -208,6 +208,48 @@ netlists in so25, the final netlist is proved equal to the synthesized
 one (6 of 6 items), and its comparison with the RTL passes 7 of 7 items
 with 1 of 27,819 compare points resting on random runs.
 
+2.7 GMSK data bit, commit 38d14b4
+---------------------------------
+
+A GMSK branch of the trellis now carries the value of its new symbol as
+its bit, in the a priori cost (``eq_trellis``) and in the split of the
+LLR maxima (``eq_trellis_backward``). It carried the exclusive OR of the
+two newest symbol bits, which is the modulator's differential bit and
+not the data bit (*Bhaktapur-EQ block datasheet*, sections 2.5 and 7.3).
+On bursts modulated from their data bits as 3GPP TS 45.004 does, every
+sign of pass 0 equalled d(n) xor d(n-1), 495 of 928 of them wrong in the
+bench's gmsk run. The reference model and the burst generator made the
+same error and were mended with it. The first half-burst's data steps
+become t = 0 to 57 (section 7.5), and the backward unit loses one
+register that fed only the old bit.
+
+After the change the gmsk run's sign check finds 0 of 928 signs wrong,
+the model finds 0 of 9,280 on 20 such blocks (4,588 before), and the
+8PSK rows of the bit error rate table (section 14.6) are unchanged.
+
+2.8 Decoder returns, aborts, overruns and stream order, commits 5ebd407 to 607124b
+----------------------------------------------------------------------------------
+
+Four faults at the decoder and sample ports broke *Bhaktapur-EQ ports and
+registers*, sections 3.2 and 3.6, and were mended in the control block,
+the sequencer and the LLR bank.
+
+* A wait for a return now ends in the cycle in which it ends
+  (``await_valid`` falls with ``return_done`` and with the time-out), so a
+  second return that starts in the next cycle, or a first word one cycle
+  after the time-out, is discarded and counted and writes no memory
+  (commit 5ebd407).
+* A return with an awaited tag that has not ended ``DEC_TIMEOUT`` cycles
+  after its first word is dropped at that deadline, and the block ends as
+  on a time-out. The awaited tag is kept for the abort transfer, which
+  before took the tag of the timeslot's next pass or block whenever the
+  return ended before the abort left (commit 266cfd3).
+* An overrun framed in the cycle of its block's end no longer cuts the
+  next block of the timeslot (commit 84674cf).
+* Stream requests are granted in the order in which they were made, since
+  a waiting abort can hold both timeslots' transfers (commit 607124b).
+
+
 3 Checks of each version
 ========================
 
