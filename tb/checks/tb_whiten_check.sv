@@ -23,7 +23,7 @@ module tb_whiten_check (
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int MAX_BLOCKS   = 4;
+    localparam int MAX_BLOCKS   = 16;
     localparam int SYMBOLS      = 156;
     localparam int WORDS        = 8;
     localparam int MAX_REPORTED = 3;
