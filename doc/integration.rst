@@ -496,6 +496,14 @@ and with one stuck bit, on the final netlist of r25. The release run
 
 What the chip team should still know:
 
+- Release 1.2's GMSK LLRs carry the differential bit d(n) xor d(n-1),
+  not the data bit, and its decoder port breaks four rules of
+  *Bhaktapur-EQ ports and registers*, sections 3.2 and 3.6 (a return
+  just after a wait ends, a stalled return that ends before its abort
+  leaves, an overrun in the cycle of a block end, and the order of
+  transfers behind a held abort). The RTL that mends them is not yet
+  laid out to the end (release 1.3).
+
 - The clock skew over the core sinks is 0.642 ns on the final
   extraction, against the specification's 0.6 ns, and one trunk buffer
   input (``clkbuf_read_12/A``) sees 152.9 ps of transition at the

@@ -188,6 +188,18 @@ cr25   c629ea3      clock       n/r        n/r        n/r        n/a       0    
 f25    c629ea3      final       +0.085     0.00       +0.012     n/a       n/a      102,546   n/r
 so25   c629ea3      sign-off    +0.096     0.00       +0.019     n/a       0        102,546   1.422
                     (49)
+t26    c629ea3      global      n/r        n/r        n/r        n/r       n/a      n/r       n/r
+                    route (50)
+s26    38d14b4,     synthesis   n/a        n/a        n/a        n/a       n/a      77,889    1.009
+       607124b
+       (51)
+p26    (51)         placement   -0.111     n/r        n/r        n/a       n/a      100,532   1.334
+c26    (51)         clock tree  -0.118     -0.52      +0.036     n/a       n/a      n/r       n/r
+                    (52)
+g26    (51)         global      -0.301     -5.64      -0.006     0         n/a      n/r       n/r
+                    route
+r26    (51)         detailed    +0.057     0.00       -0.024     0         0        n/r       n/r
+                    route (53)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -342,6 +354,21 @@ Notes to the table:
   longer than before.
 - (49) ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean clone
   of commit bb9267a on r25's build folder, no stage redone.
+- (50) trial of the trunk rule on every layer, on release 1.2's RTL
+  with the flow of commit cee7cc5 at 8 threads; its clock tree passed
+  ``trunk_rule`` on 469 nets with 1,732 buffers and clock gates padded,
+  and its database served the crossing check of the narrowed FIFO
+  pointer entry. It was stopped in global route when r26 began.
+- (51) the RTL of the merge of those commits with the GMSK data-bit rule
+  and the four control fixes (change history 2.7 and 2.8); the stages
+  from here on are run r26, ``make gds THREADS=14`` in a clone of commit
+  35f30d9 (``route_r26.rst``).
+- (52) 3 port buffers, 1 gate buffer and 28 trunk repeaters, 451 trunk
+  nets with the rule on Metal1 to Metal5; placement estimate of the
+  clock check: insertion 2.503 ns, skew 0.558 ns.
+- (53) 0 violations after 11 passes (50,994, 26,881, 24,210, 1,365, 107,
+  52, 22, 9, 5, 5, 0) and two antenna rounds (70 and 4 nets, 119
+  diodes); figures from the ECO stage's reading of the extraction.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -385,6 +412,9 @@ The runs that decided something have records of their own:
 - ``route_r23.rst``: run r23, the closing layout made by ``make
   signoff`` from an empty build folder, and its sign-off so23b
   (SIGNOFF PASS).
+- ``route_r26.rst``: release 1.3, run r26 with the GMSK data-bit rule,
+  the control fixes and the trunk rule on every layer, up to its first
+  ECO round, and the single-width pin stubs of the trunk nets.
 - ``route_r25.rst``: release 1.2, run r25 with the spare cells, the LLR
   read register, the clock repeaters and the grid's own stacks, the clock
   route stage, and the sign-off so25.

@@ -246,6 +246,16 @@ segments it reports their length on each layer and the current of the
 worst driver stub, C V f at 1.32 V and 120 MHz with the slow corner's
 capacitance, against 60% of the layer's LEF ``DCCURRENTDENSITY``.
 
+The detailed router keeps the rule's width along each wire but narrows it
+to the default width where the wire enters a pin, so the rule is not met
+at the pin access on Metal2. On the routed database of run r26, 318 of
+the 451 trunk nets carry such stubs, 755 segments and 1,107.3 um of
+single-width Metal2 in all, none on Metal1 or Metal3 to Metal5. Each stub
+is at most 2.72 um long and lies within 6.6 um of a pin. The worst driver
+stub, on ``clknet_5_2_0_clk_core_regs``, carries 40.3 uA against the
+240 uA that 60% of the LEF limit allows a 0.20 um Metal2 wire (17%). This
+exception stands in ``signoff/pending``, and ``trunk_wires`` fails on it.
+
 10.6.4 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

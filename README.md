@@ -20,6 +20,35 @@ repeaters, every rail stack made by the grid stage, and a hold margin.
 Its figures come from run r25 and sign-off so25 at commit bb9267a; the
 run record is `runs/route_r25.rst`.
 
+**Release 1.3: in work, not laid out to the end and not signed off.** The
+RTL and flow on `main` differ from release 1.2 in five fixes at the ports
+and one flow rule:
+
+- GMSK LLRs now carry the data bit d(n), not d(n) xor d(n-1) (datasheet
+  sections 7.3 and 7.5). Release 1.2's GMSK LLRs are wrong in about half
+  of the bits on bursts modulated as 3GPP TS 45.004 does.
+- A wait for a decoder return ends in the cycle in which it ends, a
+  stalled return is dropped at its deadline and its abort carries the
+  awaited tag, an overrun framed in the cycle of a block end no longer
+  cuts the next block, and transfers behind a held abort leave in the
+  order their passes ended (*Ports and registers*, sections 3.2 and 3.6;
+  change history 2.7 and 2.8).
+- The clock trunk rule covers Metal1 to Metal5, and `check_clock`
+  measures every routed trunk segment (`trunk_wires`).
+
+On the RTL of commit e934d4a (with the bench of commit f65fd22) the bench
+passes 17 of 17 items, coverage is 99.7% of lines and 99.0% of
+branches, mutants are caught 29 of 30 and 20 of 20, `make unit` passes
+13 of 13 runs, `make bench-checks` 12 of 12, and `make unit-bad` and
+`make formal` pass. Synthesis gives 77,889 cells and 8,147 flip-flops.
+Run r26 (`runs/route_r26.rst`) routed this design with 0 violations and
+setup +0.057 ns on its extraction before the ECO. The router leaves
+single-width trunk stubs at pins (1,107.3 um of Metal2 on 318 of 451
+trunk nets, the worst driver stub at 17% of the derated current limit),
+listed in `signoff/pending`. The ECO, the final layout, the views and
+the sign-off of release 1.3 are still to run, so the figures below are
+release 1.2's.
+
 ## Targets
 
 The figures below come from release 1.2 on the RTL of commit c629ea3 and
@@ -89,7 +118,32 @@ the workload's. The ECO's hold target of 20 ps added 3 delay cells.
 
 ## Open items
 
-Two items stand in `signoff/pending`, so release 1.2 is not signed off.
+Three items stand in `signoff/pending`, so neither release 1.2 nor the
+design on `main` is signed off. Open:
+
+- Release 1.3's layout from its first ECO round on, and its whole
+  sign-off (`runs/route_r26.rst`, section 3).
+- Trunk rule at the pins: the detailed router narrows the double-width
+  trunk wire to the default width where it enters a pin, 755 Metal2
+  stubs of at most 2.72 um on the routed database of r26 (`check_clock`
+  rule `trunk_wires`, datasheet section 10.6.3).
+- With `DEC_TIMEOUT` 0 the deadline of a stalled return falls one cycle
+  late, and the first word after it is still written. For 1 and more it
+  is exact. Found by reading the RTL; no test covers it.
+- Under a BIST quiesce, the two words of a dropped return that arrive in
+  the two cycles after its deadline are still taken (and discarded),
+  where *Ports and registers*, section 3.5, says the rest is not taken
+  before the BIST ends. Found by reading the RTL.
+- The bench covers the abort cases of a stalled return that ends after
+  its deadline (a lone return, and one behind a held transfer), but not
+  the case where an overrun cuts the block while it awaits the return;
+  the overrun at a block end is tested at the offsets framed in the
+  block-end cycle and one cycle before, not over the whole sweep of
+  -8 to 16 cycles. Both were run in a separate directed simulation of
+  the control and LLR units, which is not kept.
+- The RTL simulation of the twelve bench runs took 38.7 s in the last
+  sign-off of the bench on a loaded machine, close to the 40 s budget.
+
 Open in release 1.2:
 
 - Core clock skew, the specification's target of 0.6 ns: 0.642 ns over
