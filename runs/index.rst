@@ -200,6 +200,7 @@ g26    (51)         global      -0.301     -5.64      -0.006     0         n/a  
                     route
 r26    (51)         detailed    +0.057     0.00       -0.024     0         0        n/r       n/r
                     route (53)
+e26    (51)         ECO         +0.128     0.00       +0.025     n/a       0        n/r       n/r
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:

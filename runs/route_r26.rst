@@ -74,10 +74,24 @@ shapes that take it; neither was tried.
 3 What was not run
 ==================
 
-At 09:15 UTC the run was in its first ECO round (6 hold endpoints mended,
-2 of them below 0, 17 pins over an electrical limit mended, 67 nets and
-two antenna passes routed again). The second ECO round, the clock route
-stage, the final database, the GDS, the hand-off views and the sign-off
+The first ECO round (e26) mended 6 hold endpoints, 2 of them below 0,
+sized up 11 weak drivers of long nets and mended 17 pins over an
+electrical limit, and routed 67 nets again with two antenna passes. Its
+own reading of each corner's extraction, before and after:
+
+.. code-block:: text
+
+   eco setup WNS func slow (ns)              0.057      0.128
+   eco hold WNS func fast (ns)              -0.024      0.025
+   eco slew pins                                13          1
+   eco capacitance pins                          4          0
+   eco fanout nets                               2          2
+   eco clock pins over 150 ps typical            2          2
+   eco router DRC                                0          0
+   eco trunk nets intact                       451        451
+
+At 10:00 UTC the run was in its second ECO round. That round, the clock
+route stage, the final database, the GDS, the hand-off views and the sign-off
 of release 1.3 had not run when these records were written, so no
 figure of the final layout is recorded here: the clock skew and
 whole-tree transition on the final extraction, the power, IR drop and
