@@ -84,7 +84,7 @@ $(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/
 $(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.odb flow/parasitics.tcl))
 $(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
 $(eval $(call stage,eco2,flow/eco2.tcl,9_eco2.odb,$(BUILD_DIR)/9_eco.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
-$(eval $(call stage,clock_route,flow/clock_route.tcl,9_clock.odb,$(BUILD_DIR)/9_eco2.odb flow/wires.tcl))
+$(eval $(call stage,clock_route,flow/clock_route.tcl,9_clock.odb,$(BUILD_DIR)/9_eco2.odb $(BUILD_DIR)/reports/eco2_clock_transitions.rpt flow/wires.tcl))
 $(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_clock.odb flow/parasitics.tcl))
 
 FINAL_STAGE ?= 9_final

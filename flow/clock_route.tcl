@@ -8,13 +8,22 @@
 # detoured by up to three times their half-perimeter. The ECO holds every
 # clock wire, so this stage, on the ECO's result, takes the wires off each
 # clock net whose route is more than 1.8 times its half-perimeter plus
-# 20 um and longer than 300 um, holds every other clock wire, and routes
-# those nets again. It stops if a net ends unrouted or more than 5%
-# longer than it was (the router's own spread: clknet_clkbuf_repeat_41
-# came back 3 um longer in trial cr), or with a routing violation.
+# 20 um and longer than 300 um and which either has a pin over 150 ps at
+# the typical corner on the ECO's own extraction (its clock transition
+# report) or is a leaf whose register moves across a macro (below), holds
+# every other clock wire, and routes those nets again. A detoured net
+# within the limit keeps its route: in run r26, routing all eight detoured
+# nets again brought clknet_2_3_0_param_clk back at 1,488 um for 690 um,
+# left a short of clknet_clkbuf_repeat_26 to VSS on Metal4, and the global
+# router dropped the trunk rule of three nets to ease congestion, while
+# only one of the eight had a pin over the limit. The stage stops if a net
+# ends unrouted or more than 5% longer than it was (the router's own
+# spread: clknet_clkbuf_repeat_41 came back 3 um longer in trial cr), or
+# with a routing violation.
 
 source flow/setup.tcl
 set input  [expr {[info exists ::env(CLOCK_ROUTE_INPUT)] ? $::env(CLOCK_ROUTE_INPUT) : "9_eco2"}]
+set transitions_report [expr {[info exists ::env(CLOCK_ROUTE_TRANSITIONS)] ? $::env(CLOCK_ROUTE_TRANSITIONS) : "$build/reports/eco2_clock_transitions.rpt"}]
 set output [expr {[info exists ::env(CLOCK_ROUTE_OUTPUT)] ? $::env(CLOCK_ROUTE_OUTPUT) : "9_clock"}]
 file delete -force $build/$output.odb
 file mkdir $build/reports
@@ -73,9 +82,27 @@ foreach net [$block getNets] {
     }
 }
 utl::report "clock route: [llength $detoured] of [llength $clock_nets] clock nets detoured"
-if {[llength $detoured] == 0} {
-    write_db $build/$output.odb
-    exit 0
+
+# Pins over the limit, per clock net, from the ECO's clock transition report
+# (columns: net, before, after, pins over 150 ps after). Every line but the
+# header must parse, and every clock net must be in it.
+if {![file exists $transitions_report]} {
+    utl::error FLW 73 "clock route: no clock transition report $transitions_report"
+}
+set over_limit [dict create]
+set handle [open $transitions_report]
+gets $handle header
+while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9]+)$} $line -> name - - over]} {
+        utl::error FLW 74 "clock route: unparsed line in $transitions_report: $line"
+    }
+    dict set over_limit $name $over
+}
+close $handle
+foreach net $clock_nets {
+    if {![dict exists $over_limit [$net getName]]} {
+        utl::error FLW 75 "clock route: [$net getName] is not in $transitions_report"
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -201,6 +228,38 @@ foreach net $detoured {
         lappend moved_from $net
         lappend moved_to $best
     }
+}
+# Nets that keep their route although a pin is over the limit. The
+# trunk net clknet_5_17_0_front_clk runs from below param_ram's east end to
+# two leaf buffers above it, through the corridor at that end that
+# clknet_clkbuf_repeat_26 and clknet_2_3_0_param_clk also take. In run
+# r26, routed again alone with every other clock wire held, it came back
+# at 2,041 um for 1,621 um; routed with the seven other detoured nets it
+# came back at 788 um, but with a short of clknet_clkbuf_repeat_26 to VSS
+# on Metal4 and with the trunk rule dropped by the global router on three
+# nets. Its 240 ps at the typical corner stays a listed miss of the clock
+# transition rule until the tree is built again.
+set keep_routes {clknet_5_17_0_front_clk}
+set rerouted {}
+foreach net $detoured {
+    set over [dict get $over_limit [$net getName]]
+    if {[$net getName] in $keep_routes && $net ni $moved_from} {
+        lassign [dict get $before [$net getName]] length half_perimeter
+        utl::report [format "clock route: %-36s half-perimeter %6.0f um, route %6.0f um, %d pins over the limit, kept (keep_routes)" \
+            [$net getName] $half_perimeter $length $over]
+    } elseif {$over > 0 || $net in $moved_from} {
+        lappend rerouted $net
+    } else {
+        lassign [dict get $before [$net getName]] length half_perimeter
+        utl::report [format "clock route: %-36s half-perimeter %6.0f um, route %6.0f um, no pin over the limit, kept" \
+            [$net getName] $half_perimeter $length]
+    }
+}
+set detoured $rerouted
+utl::report "clock route: [llength $detoured] detoured nets with a pin over the limit or a moved register, routed again"
+if {[llength $detoured] == 0} {
+    write_db $build/$output.odb
+    exit 0
 }
 foreach net $moved_to {
     if {$net ni $detoured} {
