@@ -274,6 +274,6 @@ d3efb88    17 of 17  9,067      99.7%, 99.0%    29 of 30,    12 of 12  77,443   
                                                 20 of 20
 c629ea3    17 of 17  9,067      99.7%, 99.0%    29 of 30,    12 of 12  77,057   r25
                                                 20 of 20
-e934d4a    17 of 17  9,067      99.7%, 99.0%    29 of 30,    13 of 13  77,889   r26 (to
-                                                20 of 20                        the ECO)
+e934d4a    17 of 17  9,067      99.7%, 99.0%    29 of 30,    13 of 13  77,889   r26, so26
+                                                20 of 20
 =========  ========  =========  ==============  ===========  ========  =======  ==========

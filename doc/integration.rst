@@ -18,15 +18,16 @@ clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-The figures below are from release 1.2, run r25: the RTL of commit
-c629ea3 laid out by the flow of commit bb9267a from an empty build
-folder, signed off in run so25, unless they name an earlier run. Release
-1.2 is a base-layer revision of release 1.1 (base commit a40b11b): it
-adds 118 groups of spare cells (section 6.3), makes the LLR macros' pin
-registers the bank's read registers, adds clock port buffers and trunk
-repeaters, and draws every rail stack in the grid stage. Releases 1.0
-and 1.1 are runs r23 and ge24c, signed off in so23b and so24. Each
-measured figure names the run that made it.
+The figures below are from release 1.3, run r26: the RTL of commit
+e934d4a laid out by the flow of commits cee7cc5 to 121eb7f from an empty
+build folder, with its sign-off run so26, unless they name an earlier
+run. Release 1.3 is a base-layer revision of release 1.2: its GMSK LLRs
+carry the data bit, its decoder port follows *Bhaktapur-EQ ports and
+registers*, sections 3.2 and 3.6, in four more cases, and its clock trunk
+rule covers Metal1 to Metal5. Its ports, pins and outline are those of
+releases 1.1 and 1.2. Releases 1.0, 1.1 and 1.2 are runs r23, ge24c and
+r25, with sign-off runs so23b, so24 and so25. Each measured figure names
+the run that made it.
 
 1.1 Outline and orientation
 ---------------------------
@@ -34,7 +35,7 @@ measured figure names the run that made it.
 The outline is a rectangle of 2,434.56 um by 1,623.04 um (3.951 mm2) with
 its origin at the lower left corner, unchanged since the freeze outline.
 The project's interface check (``make check-interface-final``) finds the
-die, the 251 ports and every pin shape of run r25's final database equal
+die, the 251 ports and every pin shape of run r26's final database equal
 to release 1.1's committed abstract. Coordinates in this document
 are in the block's own frame, orientation R0. The signal pins are on the
 west, south and east edges, and the north edge has none. The block's top
@@ -140,35 +141,37 @@ the slow and the fast corner, as given by the timing models of release
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
 =============  =========  ===============  =======================  =======================
-``clk_core``   120 MHz    all but the two  1.68 to 2.36             0.74 to 1.04
+``clk_core``   120 MHz    all but the two  1.78 to 2.42             0.78 to 1.06
                           below, 15 SRAMs
-``clk_fe``     26 MHz     capture FIFO     0.94 to 1.16             0.42 to 0.51
+``clk_fe``     26 MHz     capture FIFO     0.88 to 0.95             0.38 to 0.42
                           write side
-``clk_apb``    50 MHz     APB slave        0.39 to 0.41             0.17 to 0.19
+``clk_apb``    50 MHz     APB slave        0.38 to 0.42             0.17 to 0.20
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
 ``clk_core`` at its pin, where a root buffer stands beside the pin from
-release 1.2. On the final extraction of release 1.2 (run r25) the
-project's clock check finds an insertion of at most 2.461 ns and a skew
-of 0.642 ns over the 7,640 core sinks at the slow corner, against the
-specification's 3.0 ns and 0.6 ns; the skew is missed by 42 ps (section
-9). Over the whole tree, from the clock pins through every buffer to the
-register and macro clock pins, the worst transitions are those below.
+release 1.2. On the final extraction of release 1.3 (run r26) the
+project's clock check finds an insertion of at most 2.515 ns and a skew
+of 0.590 ns over the 7,657 core sinks at the slow corner, against the
+specification's 3.0 ns and 0.6 ns. Over the whole tree, from the clock
+pins through every buffer to the register and macro clock pins, the
+worst transitions are those below.
 
 ========  ==============  ===================  ======================
 Corner    Worst           Pins over 150 ps     Worst at
 ========  ==============  ===================  ======================
-slow      195.5 ps        8                    ``clkbuf_read_12/A``
-typical   152.9 ps        1                    ``clkbuf_read_12/A``
-fast      120.8 ps        0                    ``clkbuf_read_12/A``
+slow      313.7 ps        16                   ``clkbuf_leaf_4/A``
+typical   240.3 ps        2                    ``clkbuf_leaf_4/A``
+fast      184.7 ps        2                    ``clkbuf_leaf_4/A``
 ========  ==============  ===================  ======================
 
-Release 1.1 read 335.4 ps, 245.0 ps and 189.4 ps, with 11 pins over
-150 ps at the typical corner. The one pin over the limit in release 1.2
-is the input of a trunk buffer, the root of the parameter bank's read
-registers, on a repeater net routed round ``param_ram``; every register
-and macro clock pin is within 150 ps. The duty cycle is not
+Release 1.2 read 195.5 ps, 152.9 ps and 120.8 ps, with 1 pin over
+150 ps at the typical corner, and release 1.1 245.0 ps typical with 11.
+The two pins over the limit in release 1.3 are the inputs of two leaf
+buffers of ``front_clk`` above ``param_ram``, on the trunk net
+``clknet_5_17_0_front_clk``, which is routed 1,621 um through the
+corridor at the macro's east end; every register and macro clock pin is
+within 150 ps (section 9). The duty cycle is not
 constrained beyond the kit's minimum pulse widths, which sign-off checks.
 In scan shift the tester drives all three clock pins from one clock of
 25 MHz (section 6.1).
@@ -255,8 +258,8 @@ Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. The figures of the release 1.2 models, written from run
-r25 and kept in ``views/``, are summarized below. Setup and clock to
+at each corner. The figures of the release 1.3 models, written from run
+r26 and kept in ``views/``, are summarized below. Setup and clock to
 output are at the slow corner, hold and the fastest clock to output at
 the fast corner, all at the pin and with a 10 fF load.
 
@@ -264,24 +267,26 @@ the fast corner, all at the pin and with a 10 fF load.
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
-``fe_*``                   4.07            0.08            1.27 to 4.16
-``dec_*``                  1.82            0.67            1.07 to 3.33
-``apb_*``                  1.93            -0.03           0.38 to 1.05
-``test_scan_in``           0.05            0.59            (input)
-``test_scan_out``,         (output)        (output)        1.09 to 3.56
+``fe_*``                   4.32            0.03            1.17 to 3.88
+``dec_*``                  1.82            0.65            1.08 to 3.32
+``apb_*``                  2.45            -0.03           0.40 to 1.08
+``test_scan_in``           0.35            0.58            (input)
+``test_scan_out``,         (output)        (output)        1.12 to 3.71
 ``test_bist_*``
 =========================  ==============  ==============  ======================
 
 The ``dec_*`` inputs thus leave the chip 8.33 - 1.82 - 0.25 = 6.26 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
-outputs are valid at most 3.33 ns after the edge at the pin.
+outputs are valid at most 3.32 ns after the edge at the pin.
 
 ``python3 flow/model_figures.py views`` prints the figures of this table
-and the insertion of section 3.1 from the committed models. Release 1.1's
-models (run ge24c) gave 4.59, 1.43, 2.47 and 0.49 ns of setup and clock
-to output up to 3.03, 3.15, 0.97 and 3.21 ns for the four groups; the
-root buffers at the clock pins of release 1.2 move the clock insertion
-that the models give, and with it every arc.
+and the insertion of section 3.1 from the committed models. Release 1.2's
+models (run r25) gave 4.07, 1.82, 1.93 and 0.05 ns of setup and clock to
+output up to 4.16, 3.33, 1.05 and 3.56 ns for the four groups, and
+release 1.1's (run ge24c) 4.59, 1.43, 2.47 and 0.49 ns and up to 3.03,
+3.15, 0.97 and 3.21 ns; the root buffers at the clock pins from release
+1.2 move the clock insertion that the models give, and with it every
+arc.
 
 5 Decoder streams
 =================
@@ -468,13 +473,14 @@ register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
 and supply pin. The timing models kept in ``views/`` are those of
-release 1.2 (run r25), and the abstract and the pin table are release
-1.1's: ``make views`` on r25 wrote them again byte for byte, since the
-abstract obstructs Metal1 to TopMetal1 over the whole outline and the
-pins have not moved. The sign-off so25 finds the committed abstract,
-timing models and pin table equal to those that ``make views`` wrote
-from its final layout. The model figures of sections 3.1 and 4 are read
-from the models of r25.
+release 1.3 (run r26), each written in a session with one corner
+loaded, and the abstract and the pin table are release 1.1's: ``make
+views`` on r26 wrote them again byte for byte, since the abstract
+obstructs Metal1 to TopMetal1 over the whole outline and the pins have
+not moved. The sign-off so26 finds the committed abstract, timing
+models and pin table equal to those that ``make views`` wrote from its
+final layout. The model figures of sections 3.1 and 4 are read from the
+models of r26.
 
 9 Open items
 ============

@@ -201,6 +201,11 @@ g26    (51)         global      -0.301     -5.64      -0.006     0         n/a  
 r26    (51)         detailed    +0.057     0.00       -0.024     0         0        n/r       n/r
                     route (53)
 e26    (51)         ECO         +0.128     0.00       +0.025     n/a       0        n/r       n/r
+e26b   (51)         ECO         +0.128     0.00       +0.025     n/a       0        n/r       n/r
+cr26   (51)         clock       n/r        n/r        n/r        n/a       n/a      n/r       n/r
+                    route (54)
+f26    (51)         final       +0.128     0.00       +0.025     n/a       n/a      n/r       n/r
+SO26ROW
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -370,6 +375,12 @@ Notes to the table:
 - (53) 0 violations after 11 passes (50,994, 26,881, 24,210, 1,365, 107,
   52, 22, 9, 5, 5, 0) and two antenna rounds (70 and 4 nets, 119
   diodes); figures from the ECO stage's reading of the extraction.
+- (54) two attempts to route the 8 detoured clock nets again were not
+  kept (one net twice as long and a short to VSS; one net longer); the
+  stage of commit 121eb7f, which routes again only nets with a pin over
+  150 ps and keeps ``clknet_5_17_0_front_clk``, routed none. The clock
+  route, final and GDS stages ran at 10 threads.
+SO26NOTE
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -414,8 +425,9 @@ The runs that decided something have records of their own:
   signoff`` from an empty build folder, and its sign-off so23b
   (SIGNOFF PASS).
 - ``route_r26.rst``: release 1.3, run r26 with the GMSK data-bit rule,
-  the control fixes and the trunk rule on every layer, up to its first
-  ECO round, and the single-width pin stubs of the trunk nets.
+  the control fixes and the trunk rule on every layer, its ECO rounds,
+  the clock route attempts, the final clock tree, the single-width pin
+  stubs of the trunk nets, and its sign-off so26.
 - ``route_r25.rst``: release 1.2, run r25 with the spare cells, the LLR
   read register, the clock repeaters and the grid's own stacks, the clock
   route stage, and the sign-off so25.

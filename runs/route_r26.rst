@@ -14,7 +14,10 @@ of commit 35f30d9: the RTL with the GMSK data-bit rule and the four
 control fixes (change history 2.7 and 2.8), and the flow of commit
 cee7cc5, which puts the trunk rule on Metal1 to Metal5 and pads the
 clock gates on trunk nets as well as the trunk buffers. It started at
-05:08 UTC. Trial t26, the same flow on release 1.2's RTL, had reached
+05:08 UTC. The build machine was replaced in the second ECO round; the
+run went on from that stage on the kept build folder, with the clock
+route stage of commit 121eb7f (section 4) and the final stage and GDS at
+10 threads in place of 14. Trial t26, the same flow on release 1.2's RTL, had reached
 global route with a clock tree that passed ``trunk_rule``; it was
 stopped when r26 began.
 
@@ -40,6 +43,15 @@ stopped when r26 began.
    extraction         setup +0.057 ns (func, slow), hold -0.024 ns
                       (fast, every mode), 17 pins over an electrical
                       limit, 2 clock pins over 150 ps typical
+   ECO e26            6 hold endpoints mended, 11 weak drivers sized up,
+                      17 pins over a limit mended, 67 nets routed again;
+                      setup +0.128 ns, hold +0.025 ns, 1 slew pin
+   ECO e26b           1 buffer at an SRAM input, 2 nets routed again;
+                      setup +0.128 ns, hold +0.025 ns, 0 slew pins
+   clock route        8 detoured clock nets, none routed again (section 4)
+   final f26          setup +0.128 ns (slow), hold +0.025 ns (fast);
+                      clock insertion 2.515 ns, skew 0.590 ns, whole tree
+                      240.3 ps typical at 2 pins (section 5)
 
 2 Trunk rule on Metal1 and Metal2
 =================================
@@ -66,34 +78,119 @@ worst driver stub carries 40.3 uA of charging current at 1.32 V and
 120 MHz with the slow corner's capacitance, 17% of the specification's
 derated limit for a 0.20 um Metal2 wire (60% of 2 mA/um).
 
-The segments were read before the ECO and the clock route stage; the
-figures of the final database are still to be read. Making the stubs
-wide needs a router that keeps the rule's width into the pin, or pin
-shapes that take it; neither was tried.
+On the final database (section 5) the rule reads the same 318 nets and
+1,107.3 um, and the worst driver stub is that of
+``clknet_5_17_0_front_clk``, 50.0 uA against 240 uA (21%), since the
+second ECO round and the clock route left that net's stubs as they were
+and its extraction gives it more capacitance than the routed estimate.
 
-3 What was not run
-==================
+The narrowing is the router's own: OpenROAD's detailed router tapers every
+net with a non-default rule to the default width near its pins, and the
+installed version (26Q2) has no command that keeps the rule's width
+there (``set_routing_disable_auto_taper`` is not in it; the taper is a
+setting fixed when the router is built). Making the stubs wide would need
+a router with that command, or pin shapes and wires drawn by a script of
+the project's own and proved by DRC; neither was tried in this run.
+
+3 The ECO rounds
+===============
 
 The first ECO round (e26) mended 6 hold endpoints, 2 of them below 0,
 sized up 11 weak drivers of long nets and mended 17 pins over an
-electrical limit, and routed 67 nets again with two antenna passes. Its
-own reading of each corner's extraction, before and after:
+electrical limit, and routed 67 nets again with two antenna passes. The
+second (e26b) put one buffer at an SRAM input over its slew limit and
+routed 2 nets again with no antenna pin left. Each round's own reading of
+each corner's extraction, before and after:
 
 .. code-block:: text
 
-   eco setup WNS func slow (ns)              0.057      0.128
-   eco hold WNS func fast (ns)              -0.024      0.025
-   eco slew pins                                13          1
-   eco capacitance pins                          4          0
-   eco fanout nets                               2          2
-   eco clock pins over 150 ps typical            2          2
-   eco router DRC                                0          0
-   eco trunk nets intact                       451        451
+                                            e26 before  e26 after  e26b after
+   eco setup WNS func slow (ns)              0.057      0.128      0.128
+   eco hold WNS func fast (ns)              -0.024      0.025      0.025
+   eco slew pins                                13          1          0
+   eco capacitance pins                          4          0          0
+   eco fanout nets                               2          2          2
+   eco clock pins over 150 ps typical            2          2          2
+   eco router DRC                                0          0          0
+   eco trunk nets intact                       451        451        451
 
-At 10:00 UTC the run was in its second ECO round. That round, the clock
-route stage, the final database, the GDS, the hand-off views and the sign-off
-of release 1.3 had not run when these records were written, so no
-figure of the final layout is recorded here: the clock skew and
-whole-tree transition on the final extraction, the power, IR drop and
-electromigration, DRC and LVS, and the gate-level, equivalence and RTL
-comparison checks of the new netlist are all open.
+The two fanout nets are counted by the ECO and mended by neither round;
+the sign-off's electrical check judges them (section 6).
+
+4 Clock route
+=============
+
+The clock route stage of run r25 routed again every clock net whose
+route is over 1.8 times its half-perimeter plus 20 um and over 300 um.
+On r26's second ECO result that gave 8 nets, of which only the trunk net
+``clknet_5_17_0_front_clk`` had a pin over 150 ps at the typical corner
+(240.3 ps). Two attempts, neither kept:
+
+.. code-block:: text
+
+   all 8 nets routed again (32 min of detailed route at 14 threads)
+   clock route: clknet_clkbuf_repeat_26   half-perimeter 515 um, route 1072 um before,  816 um after
+   clock route: clknet_clkbuf_repeat_18   half-perimeter 419 um, route 1164 um before,  459 um after
+   clock route: clknet_clkbuf_repeat_12   half-perimeter 503 um, route 1000 um before,  580 um after
+   clock route: clknet_5_17_0_front_clk   half-perimeter 518 um, route 1621 um before,  788 um after
+   clock route: clknet_2_3_0_param_clk    half-perimeter 291 um, route  690 um before, 1488 um after
+   clock route: 1 routing violations      (short of clknet_clkbuf_repeat_26 to VSS on Metal4)
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_5_17_0_front_clk
+   (the same for clknet_clkbuf_repeat_26 and clknet_5_12_0_clk_core_regs)
+
+   clknet_5_17_0_front_clk alone, every other clock wire held
+   clock route: clknet_5_17_0_front_clk   half-perimeter 518 um, route 1621 um before, 2041 um after
+   clock route: 0 routing violations
+
+The net's ``buf_16`` stands below the east end of ``param_ram`` (x 795
+um) and drives three leaf buffers below the macro and two above it
+(``clkbuf_leaf_4`` and ``clkbuf_leaf_35_front_clk``). The corridor at
+that end also carries ``clknet_clkbuf_repeat_26`` and
+``clknet_2_3_0_param_clk``, and with the trunk wires held as
+obstructions the router found no short way through it. The stage of
+commit 121eb7f therefore routes again only detoured nets with a pin over
+the limit in the ECO's clock transition report, or whose register it
+moves across a macro, and keeps ``clknet_5_17_0_front_clk``'s route by
+name, with the reason in the script. In r26 it routed no net:
+
+.. code-block:: text
+
+   clock route: 8 of 1839 clock nets detoured
+   clock route: clknet_5_17_0_front_clk   half-perimeter 518 um, route 1621 um, 2 pins over the limit, kept (keep_routes)
+   clock route: 0 detoured nets with a pin over the limit or a moved register, routed again
+
+(the seven other nets print "no pin over the limit, kept").
+
+5 Final database and its clock tree
+===================================
+
+The final stage gives setup +0.128 ns at the slow corner and hold
++0.025 ns at the fast corner on its extraction. ``make
+check-clock-final``:
+
+.. code-block:: text
+
+   PASS clock_pins: 8177 of 8177 flop and SRAM clock pins on a tree, 236 spare flops tied off
+   PASS clock_reach: 7657 sinks timed, 0 without a clk_core arrival
+   clk_core register  7627 pins, arrival 1.925 to 2.515 ns
+   clk_core sram        30 pins, arrival 1.999 to 2.483 ns
+   PASS insertion: 2.515 ns at u_sample_bank/sample_ram\[1\].u_ram/dout_q\[7\]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS skew: 0.590 ns, u_control/u_regs/dec_timeout\[4\]$_DFFE_PN0P_/CLK at 1.925 ns to u_sample_bank/sample_ram\[1\].u_ram/dout_q\[7\]$_DFF_P_/CLK at 2.515 ns (limit 0.6 ns)
+   clock tree slow  11853 pins, worst 313.7 ps at clkbuf_leaf_4/A (clknet_5_17_0_front_clk), 16 over 150 ps
+   clock tree fast  11853 pins, worst 184.7 ps at clkbuf_leaf_4/A (clknet_5_17_0_front_clk), 2 over 150 ps
+   clock tree typ   11853 pins, worst 240.3 ps at clkbuf_leaf_4/A (clknet_5_17_0_front_clk), 2 over 150 ps
+   FAIL tree_transition: 240.3 ps typical worst over 11853 clock tree pins, extracted, build/pnr/9_final (limit 150 ps)
+   PASS fanout: 1839 clock nets, largest fanout 8 (limit 8)
+   PASS trunk_rule: 451 trunk nets, 0 without twice width and spacing
+   FAIL trunk_wires: 451 of 451 trunk nets routed, 318 with single-width wire; single width by layer: Metal1 0.0 um, Metal2 1107.3 um, Metal3 0.0 um, Metal4 0.0 um, Metal5 0.0 um; worst driver stub: clknet_5_17_0_front_clk on Metal2, 0.200 um wide, 50.0 uA against 240.0 uA (21%)
+   PASS leaf_only: 0 register or macro clock pins on trunk nets
+
+The skew is within the specification's 0.6 ns by 10 ps (release 1.2:
+0.642 ns). The tree of r26 has 28 repeaters against r25's 45, and its
+earliest sink is a register clock pin at 1.925 ns where r25's was an
+SRAM clock pin at 1.819 ns; which change of the tree gave the 52 ps was
+not studied.
+The whole-tree transition misses 150 ps at the two far leaf buffers of
+``clknet_5_17_0_front_clk`` (section 4); every register and SRAM clock
+pin is within it. Both misses stand in ``signoff/pending``.
+

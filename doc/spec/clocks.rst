@@ -177,18 +177,23 @@ the limit gets a chain. A clock gate whose loads take more than 20 fF
 drives one ``sg13g2_buf_8`` beside it. In release 1.1 the clock ports'
 nets, the parameter gate's output and trunk nets of 750 to 1,160 um had
 transitions of 150 to 245 ps at the typical corner on extraction
-(section 10.6.4). Run r25 has 3 port buffers, no gate buffer and 45
+(section 10.6.4). Run r26 has 3 port buffers, 1 gate buffer and 28
 repeaters (``flow/cts.tcl``).
 
 The detailed router can take a clock net far round a macro. After the
 ECO, which holds every clock wire, the clock route stage
 (``flow/clock_route.tcl``) routes again each clock net whose route is
 more than 1.8 times its half-perimeter plus 20 um and longer than
-300 um, with every other clock wire held, and moves a register that
-stands across a macro from its leaf buffer to the nearest leaf of its
-clock that has room. In run r25 it routed six nets again and moved one
-register of ``trellis_clk`` (``u_trellis/rotate_sum[9]``, whose leaf net
-had been routed 1,301 um round ``param_ram`` and read 349.5 ps).
+300 um and which has a pin over 150 ps at the typical corner on the
+ECO's extraction, with every other clock wire held, and moves a register
+that stands across a macro from its leaf buffer to the nearest leaf of
+its clock that has room; such a leaf is routed again too. A net named in
+the stage's keep list keeps its route. In run r25 the stage routed six
+nets again and moved one register of ``trellis_clk``
+(``u_trellis/rotate_sum[9]``, whose leaf net had been routed 1,301 um
+round ``param_ram`` and read 349.5 ps). In run r26 it routed none: of
+eight detoured nets only ``clknet_5_17_0_front_clk`` had a pin over the
+limit, and it is kept (section 10.6.4).
 
 10.6.2 Buffer levels
 ~~~~~~~~~~~~~~~~~~~~
@@ -197,8 +202,8 @@ At a fanout of 8, a tree of n sinks needs at least the smallest L with
 8^L >= n buffer levels. The H-tree branches by two and adds a buffer every
 200 um, and the port buffers, the builder's delay buffers and the trunk
 repeaters of section 10.6.1 add more, so the built trees are deeper. The
-trees of release 1.2 are listed below, as the flow's clock check counts
-them on the final database of run r25 (``make check-clock-final``): the
+trees of release 1.3 are listed below, as the flow's clock check counts
+them on the final database of run r26 (``make check-clock-final``): the
 sinks are the register, latch and SRAM clock pins, and the levels are the
 buffers from the tree's own root, the clock port or, for a gated clock,
 the gate output, to each sink.
@@ -206,12 +211,12 @@ the gate output, to each sink.
 ====================  ======  =============  =============
 Tree                  Sinks   Least levels   Built levels
 ====================  ======  =============  =============
-``clk_core``, free    1,675   4              14 to 17
-``trellis_clk``       4,712   5              9 to 10
-``front_clk``         1,104   4              7 to 8
+``clk_core``, free    1,693   4              14 to 17
+``trellis_clk``       4,711   5              9
+``front_clk``         1,104   4              7
 ``param_clk``         90      3              3 to 4
 ``mbist_clk``         59      2              4 to 5
-``clk_fe``            442     3              7 to 8
+``clk_fe``            442     3              6
 ``clk_apb``           80      3              3
 ====================  ======  =============  =============
 
@@ -247,14 +252,15 @@ worst driver stub, C V f at 1.32 V and 120 MHz with the slow corner's
 capacitance, against 60% of the layer's LEF ``DCCURRENTDENSITY``.
 
 The detailed router keeps the rule's width along each wire but narrows it
-to the default width where the wire enters a pin, so the rule is not met
-at the pin access on Metal2. On the routed database of run r26, 318 of
-the 451 trunk nets carry such stubs, 755 segments and 1,107.3 um of
-single-width Metal2 in all, none on Metal1 or Metal3 to Metal5. Each stub
-is at most 2.72 um long and lies within 6.6 um of a pin. The worst driver
-stub, on ``clknet_5_2_0_clk_core_regs``, carries 40.3 uA against the
-240 uA that 60% of the LEF limit allows a 0.20 um Metal2 wire (17%). This
-exception stands in ``signoff/pending``, and ``trunk_wires`` fails on it.
+to the default width near each pin, so the rule is not met at the pin
+access on Metal2. The router of the flow has no command to keep the width
+there. On the final database of run r26, 318 of the 451 trunk nets carry
+such stubs, 1,107.3 um of single-width Metal2 in all, none on Metal1 or
+Metal3 to Metal5; on its routed database they were 755 segments, each at
+most 2.72 um long and within 6.6 um of a pin. The worst driver stub, on
+``clknet_5_17_0_front_clk``, carries 50.0 uA against the 240 uA that 60%
+of the LEF limit allows a 0.20 um Metal2 wire (21%). This exception stands
+in ``signoff/pending``, and ``trunk_wires`` fails on it.
 
 10.6.4 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,32 +278,37 @@ the final database with its extraction at the three corners and fails
 when any target below is missed; on the placement estimate it prints the
 transitions and does not judge them, since that estimate read two to
 three times the extraction on trunk nets in release 1.1. The targets and
-the figures of release 1.2 (run r25) are given below.
+the figures of release 1.3 (run r26) are given below.
 
 ==========================  ===============  ================================
 Quantity                    Target           Measured
 ==========================  ===============  ================================
-insertion delay             3.0 ns at most   2.461 ns
-skew                        0.6 ns at most   0.642 ns, missed
-register arrivals                            1.842 to 2.461 ns (7,610 pins)
-SRAM clock pin arrivals                      1.819 to 2.425 ns (30 pins)
-whole-tree transition,      150 ps at most   152.9 ps, missed at one pin
-typical                                      (``clkbuf_read_12/A``)
-whole-tree transition,                       195.5 ps, 8 pins over 150 ps
+insertion delay             3.0 ns at most   2.515 ns
+skew                        0.6 ns at most   0.590 ns
+register arrivals                            1.925 to 2.515 ns (7,627 pins)
+SRAM clock pin arrivals                      1.999 to 2.483 ns (30 pins)
+whole-tree transition,      150 ps at most   240.3 ps, missed at two pins
+typical                                      (``clkbuf_leaf_4/A``,
+                                             ``clkbuf_leaf_35_front_clk/A``)
+whole-tree transition,                       313.7 ps, 16 pins over 150 ps
 slow
-whole-tree transition,                       120.8 ps
+whole-tree transition,                       184.7 ps, 2 pins over 150 ps
 fast
-fanout of any clock net     8 at most        8 (1,842 clock nets)
-trunk nets with the rule    all              469 of 469
+fanout of any clock net     8 at most        8 (1,839 clock nets)
+trunk nets with the rule    all              451 of 451
+trunk wires at the rule's   all              318 of 451 nets with
+width                                        single-width pin stubs, missed
 ==========================  ===============  ================================
 
-Release 1.1's check gave 2.628 ns of insertion and 0.476 ns of skew on
-the placement estimate of its final database (sign-off so24), and the
-grid ECO stage read a whole-tree transition of 245.0 ps at the typical
-corner on its extraction, with 11 pins over 150 ps (run ge24c). The two misses of release 1.2 come from the
-repeaters, which ``flow/cts.tcl`` adds after the builder has balanced the
-tree: the latest sinks are behind them, and the worst pin is on a
-repeater net routed round ``param_ram`` (run record of r25, section 3).
+Release 1.2 gave 2.461 ns of insertion, 0.642 ns of skew and 152.9 ps
+at the typical corner at one trunk buffer input (run r25). The transition
+miss of release 1.3 is on one trunk net, ``clknet_5_17_0_front_clk``: its
+``buf_16`` below the east end of ``param_ram`` drives two leaf buffers
+above the macro, and the route through the corridor at that end is
+1,621 um for a half-perimeter of 518 um. Routing it again with the other
+clock wires held did not shorten it (run record of r26, section 4); the
+register and SRAM clock pins are all within 150 ps. Both misses stand in
+``signoff/pending`` until the tree is built again.
 
 The check also fails when a flop or SRAM clock pin hangs on none of the
 three trees. A database built to break each rule is kept with its generator
