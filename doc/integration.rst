@@ -78,27 +78,27 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the static analysis of release 1.2 (the sign-off's power
-and IR checks in so25 on run r25), with all ten taps held at 1.2 V. The
+at peak power in the static analysis of release 1.3 (the sign-off's power
+and IR checks in so26 on run r26), with all ten taps held at 1.2 V. The
 currents are read by ``make em`` from the analysis's current files and
-add up to 67.04 mA on each rail, the workload's 80.4 mW at 1.2 V.
+add up to 67.14 mA on each rail, the workload's 80.6 mW at 1.2 V.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
                                                          (mA)
 ========  ========  ==========  ==========  ===========  ===============
-``VDD``   SW        608.64      437.14      10.38        12.98
-``VDD``   SE        1,825.92    437.14      14.86        18.58
-``VDD``   centre    1,217.28    815.14      14.71        18.38
-``VDD``   NW        608.64      1,193.14    11.44        14.30
-``VDD``   NE        1,825.92    1,193.14    15.65        19.56
-``VDD``   all                               67.04        83.80
-``VSS``   SW        608.64      474.94      10.38        12.97
-``VSS``   SE        1,825.92    474.94      15.70        19.62
-``VSS``   centre    1,217.28    852.94      14.11        17.63
-``VSS``   NW        608.64      1,230.94    11.01        13.76
-``VSS``   NE        1,825.92    1,230.94    15.85        19.81
-``VSS``   all                               67.04        83.80
+``VDD``   SW        608.64      437.14      10.33        12.91
+``VDD``   SE        1,825.92    437.14      14.89        18.62
+``VDD``   centre    1,217.28    815.14      14.81        18.51
+``VDD``   NW        608.64      1,193.14    11.47        14.34
+``VDD``   NE        1,825.92    1,193.14    15.63        19.54
+``VDD``   all                               67.14        83.93
+``VSS``   SW        608.64      474.94      10.32        12.90
+``VSS``   SE        1,825.92    474.94      15.76        19.70
+``VSS``   centre    1,217.28    852.94      14.18        17.72
+``VSS``   NW        608.64      1,230.94    11.05        13.82
+``VSS``   NE        1,825.92    1,230.94    15.84        19.80
+``VSS``   all                               67.14        83.93
 ========  ========  ==========  ==========  ===========  ===============
 
 The western taps carry less, since the sample bank under them draws little
@@ -136,7 +136,7 @@ listed frequency or up to 3% slower, never faster, because sign-off times
 exactly these periods. They are listed below
 with the clock insertion from the clock pin to the block's registers at
 the slow and the fast corner, as given by the timing models of release
-1.2, written from run r25 (section 8).
+1.3, written from run r26 (section 8).
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
@@ -329,13 +329,13 @@ not begun, never into the middle of one. The rules are given in full in
 --------
 
 Every functional flip-flop of the block is in one of eight scan chains,
-chain k from ``test_scan_in[k]`` to ``test_scan_out[k]``. Release 1.2
-(run r25) has 8,130 scan flip-flops, in chains 3 and 7 of 1,017 and in
-the other six of 1,016; the 236 spare flip-flops (section 6.3) are on no
+chain k from ``test_scan_in[k]`` to ``test_scan_out[k]``. Release 1.3
+(run r26) has 8,147 scan flip-flops, in chains 2, 5 and 7 of 1,019 and in
+the other five of 1,018; the 236 spare flip-flops (section 6.3) are on no
 chain. Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops,
 with a lockup latch at each of its two changes of clock, and the other
 chains are on ``clk_core`` alone. The shift mode is set as below, and a
-full shift takes 1,017 cycles, 40.7 us at 25 MHz.
+full shift takes 1,019 cycles, 40.8 us at 25 MHz.
 
 ================  =======  =====================================================
 Port              Value    Effect
@@ -349,7 +349,7 @@ Port              Value    Effect
 
 In functional use ``test_mode`` and ``test_scan_en`` must be tied low and
 ``test_scan_in`` may be left low. The shift simulation in the sign-off
-so25 passed every chain of the final netlist of run r25.
+so26 passed every chain of the final netlist of run r26.
 
 6.2 Memory BIST
 ---------------
@@ -401,12 +401,13 @@ chain.
 7.1 Power at the workload
 -------------------------
 
-The block draws 80.4 mW at the typical corner (1.2 V, 25 C) on the
+The block draws 80.6 mW at the typical corner (1.2 V, 25 C) on the
 sustained 8PSK workload, one burst through four passes with every lane
-busy, in the sign-off so25 of release 1.2 (80.9 mW in release 1.1). Of
-that the 2,360 spare cells draw 0.4 uW, the 3 clock port buffers and 45
-trunk repeaters 1.24 mW, and the 50 hold delay cells 0.6 uW, by the
-sign-off's power of each instance. The power is derived and its margins
+busy, in the sign-off so26 of release 1.3 (80.4 mW in release 1.2, 80.9
+mW in release 1.1). In release 1.2 (so25) the 2,360 spare cells drew
+0.4 uW, the 3 clock port buffers and 45 trunk repeaters 1.24 mW, and the
+50 hold delay cells 0.6 uW, by the sign-off's power of each instance;
+that share was not read again for release 1.3. The power is derived and its margins
 given in the *Bhaktapur-EQ block datasheet*, section 13.
 
 7.2 IR drop
@@ -415,10 +416,10 @@ given in the *Bhaktapur-EQ block datasheet*, section 13.
 The specification allows each rail a static drop of 2% at 1.25 times peak
 power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
 in the block's add up, so this limit is to be shared between them. In
-release 1.2 (sign-off so25) the block's own grid, fed from ideal taps,
-drops 1.91 mV (0.16%) on ``VDD`` and 1.81 mV (0.15%) on ``VSS`` at peak
-power, which is 0.20% and 0.19% at 1.25 times peak (release 1.1: 1.80 mV
-and 1.99 mV). Release 1.0 dropped 7.98 mV
+release 1.3 (sign-off so26) the block's own grid, fed from ideal taps,
+drops 1.84 mV (0.15%) on ``VDD`` and 1.89 mV (0.16%) on ``VSS`` at peak
+power, which is 0.19% and 0.20% at 1.25 times peak (release 1.2: 1.91 mV
+and 1.81 mV; release 1.1: 1.80 mV and 1.99 mV). Release 1.0 dropped 7.98 mV
 on ``VSS``, at the west end of a rail along ``sample_ram[0]`` that was
 fed from one end only (*Bhaktapur-EQ block datasheet*, section 13.1.1).
 The block takes a share of 0.2% of the 2% on each rail, and the chip's
@@ -430,10 +431,11 @@ grid may use the rest up to the taps, 1.8%.
 The specification holds every segment and via of the block's grid to 60%
 of the technology LEF's DC current limit at 1.25 times peak power, which
 derates the kit's limit for 15 years at 125 C junction, and the block
-holds itself to 45%. In release 1.2 (sign-off so25) the worst element is
-a ``VSS`` Metal1 rail in the core at (891.0, 1,092.4) um, at 14.2% of the
-LEF limit, and the worst on TopMetal2 is the ``VDD`` strap beside the
-north-east tap at 8.5% (release 1.1: 16.1% and 8.6%). Release 1.0's worst element was a ``VSS`` rail
+holds itself to 45%. In release 1.3 (sign-off so26, ``make em``) the
+worst element is a ``VDD`` Metal1 rail in the core at (1,891.2, 1,149.1)
+um, at 17.4% of the LEF limit, and the worst on TopMetal2 is a ``VDD``
+strap at 8.4% (release 1.2: 14.2% and 8.5%; release 1.1: 16.1% and
+8.6%). Release 1.0's worst element was a ``VSS`` rail
 beside the sample column at 35.1%, which its documents gave as 58.5% of
 the specification's 60%. The chip's straps that land on the taps must
 carry the tap currents of section 2.2 at 1.25 times under the same rule,
@@ -485,20 +487,21 @@ models of r26.
 9 Open items
 ============
 
-Release 1.2 is not signed off, because its clock skew (0.642 ns against
-the specification's 0.6 ns) and one trunk buffer input (152.9 ps against
-150 ps) fail the block's own clock check on the final extraction.
-Release 1.2 is run r25, laid out from an empty build folder with the
-grid, spare cells, clock and ECO stages of commit bb9267a. Its sign-off
-so25, ``make signoff SIGNOFF_ARGS=--record THREADS=11`` at commit
-bb9267a, ends with ``SIGNOFF PASS bhaktapur_eq: 30 passed``: setup and hold in every mode
-and corner (worst setup +0.096 ns at the slow corner, worst hold
-+0.019 ns at the fast corner), slew, capacitance and fanout, clocks,
-antennas, routing, DRC, LVS, the grid, IR drop, power and the rebuilt
-views. The BIST simulation with extracted
-delays (``make bist-final``) passed at the slow and fast corners, clean
-and with one stuck bit, on the final netlist of r25. The release run
-(``signoff run --release``) has not been made on release 1.2.
+Release 1.3 is not signed off. Its sign-off so26, ``make signoff
+SIGNOFF_ARGS=--record THREADS=14`` at commit 094bf0d on run r26's build
+folder, ends with ``SIGNOFF PASS bhaktapur_eq: 30 passed``: setup and
+hold in every mode and corner (worst setup +0.136 ns at the slow corner,
+worst hold +0.013 ns at the fast corner), slew, capacitance and fanout,
+clocks, antennas, routing, DRC, LVS, the grid, IR drop, power and the
+rebuilt views. Two of the block's own checks fail on it: the clock check
+on the final extraction (one trunk net's two far loads at 240.3 ps of
+transition against 150 ps, and single-width trunk wire at the pins), and
+the four-state reset check (three simulation assertions that fire on
+unknown grants during reset). The BIST simulation with extracted delays
+(``make bist-final``) @@BISTFINAL@@ The release run (``signoff run
+--release``) has not been made on release 1.2 or 1.3. Release 1.2 (run
+r25, sign-off so25, commit bb9267a) was not signed off either: its skew
+was 0.642 ns and one trunk buffer input saw 152.9 ps.
 
 What the chip team should still know:
 
@@ -507,18 +510,20 @@ What the chip team should still know:
   *Bhaktapur-EQ ports and registers*, sections 3.2 and 3.6 (a return
   just after a wait ends, a stalled return that ends before its abort
   leaves, an overrun in the cycle of a block end, and the order of
-  transfers behind a held abort). The RTL that mends them is not yet
-  laid out to the end (release 1.3).
-
-- The clock skew over the core sinks is 0.642 ns on the final
-  extraction, against the specification's 0.6 ns, and one trunk buffer
-  input (``clkbuf_read_12/A``) sees 152.9 ps of transition at the
-  typical corner, against 150 ps. Setup and hold are met with these
-  arrivals in every mode and corner. The trunk repeaters are added after
-  the tree is balanced; a base-layer revision must build the tree with
-  them inside the balancing.
-- Hold inside the block is met by 19 ps at the fast corner (sign-off
-  so25), against the block's own target of 10 ps; the ECO mends every
+  transfers behind a held abort). Release 1.3 mends them; its ports,
+  pins and outline are release 1.2's.
+- One trunk net of ``front_clk``, ``clknet_5_17_0_front_clk``, gives its
+  two leaf buffers above ``param_ram`` 240.3 ps of transition at the
+  typical corner, against 150 ps; every register and macro clock pin is
+  within 150 ps, the skew over the core sinks is 0.590 ns against the
+  specification's 0.6 ns, and setup and hold are met with these arrivals
+  in every mode and corner.
+- The clock trunk nets carry twice the minimum width and spacing on
+  Metal1 to Metal5 except at their pins, where the router leaves
+  single-width Metal2 stubs (1,107.3 um on 318 of 451 nets); the worst
+  driver stub carries 21% of the derated current limit.
+- Hold inside the block is met by 13 ps at the fast corner (sign-off
+  so26), against the block's own target of 10 ps; the ECO mends every
   endpoint within 20 ps of hold on its extraction.
 - The TopMetal2 density over the block (section 2.3) is not checked by
   the block's DRC deck; the SRAMs are the kit's black boxes in DRC and

@@ -205,7 +205,8 @@ e26b   (51)         ECO         +0.128     0.00       +0.025     n/a       0    
 cr26   (51)         clock       n/r        n/r        n/r        n/a       n/a      n/r       n/r
                     route (54)
 f26    (51)         final       +0.128     0.00       +0.025     n/a       n/a      n/r       n/r
-SO26ROW
+so26   (51)         sign-off    +0.136     0.00       +0.013     n/a       0        103,589   1.428
+                    (55)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -380,7 +381,10 @@ Notes to the table:
   stage of commit 121eb7f, which routes again only nets with a pin over
   150 ps and keeps ``clknet_5_17_0_front_clk``, routed none. The clock
   route, final and GDS stages ran at 10 threads.
-SO26NOTE
+- (55) ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone
+  of commit 094bf0d on r26's build folder, no layout stage redone:
+  ``SIGNOFF PASS bhaktapur_eq: 30 passed``; the project's clock check on
+  the final extraction fails two rules (``route_r26.rst``, section 5).
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

@@ -194,3 +194,29 @@ The whole-tree transition misses 150 ps at the two far leaf buffers of
 ``clknet_5_17_0_front_clk`` (section 4); every register and SRAM clock
 pin is within it. Both misses stand in ``signoff/pending``.
 
+6 Sign-off so26
+===============
+
+``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone of
+commit 094bf0d beside the project, on r26's build folder, redid no
+layout stage (it wrote the views again, equal to the committed ones) and
+gave:
+
+.. code-block:: text
+
+   figures: bench_front_cycles=8371 bench_pass_cycles=9067 synth_cells=83884 die_area_um2=3.9514e+06 core_area_um2=3.8605e+06 cell_area_um2=1.4283e+06 wire_length_um=6.0401e+06 power_mw=80.57 period_ns=8.333 setup_slack_ns=0.13564 hold_slack_ns=0.01283 timed_endpoints=58092 exceptions=39 excepted_endpoints=3582 max_delays_ns=14
+   SIGNOFF PASS bhaktapur_eq: 30 passed; not applicable: frozen, levels, faults, record
+
+Its DRC passed 3 of 3 items with no marker (5,522 s; density not
+checked, the SRAMs as the kit's black boxes), LVS 13 of 13, the RTL
+comparison 7 of 7 with 2 of 27,871 compare points
+(``u_chest.u_whiten.training_q[15]`` and ``u_control.abort_tag[0][0]``)
+matched in 20,000 random cycles and the rest proved, mutants 29 of 30
+and 20 of 20 (the survivor holds the BIST clock gate open), the
+gate-level bench 24 of 24, and the static IR drop 1.84 mV on ``VDD`` and
+1.89 mV on ``VSS``. Hold is +0.013 ns at the fast corner, within the
+block's own margin of 10 ps, against the flow's +0.025 ns on its own
+extraction.
+
+The project's own checks that ``make signoff`` runs after the sign-off:
+@@OWNCHECKS@@

@@ -90,9 +90,9 @@ The rail-feed rule (``make feed``, ``flow/check_em.py --feed-only``)
 reads the grid stage's DEF before placement and fails unless every run
 of rail has a stack within the pitch of each end and no two stacks
 farther apart than the pitch. On release 1.1's grid stage it fails on
-27 stretches; on run r25's it passes: 489 runs of rail, the farthest end
-34.66 um from a stack, the widest gap 37.80 um, and no stretch
-explained. ``make em`` applies the same rule to the final layout.
+27 stretches; on run r25's and run r26's it passes: 489 runs of rail,
+the farthest end 34.66 um from a stack, the widest gap 37.80 um, and no
+stretch explained. ``make em`` applies the same rule to the final layout.
 
 13.2 Supply taps
 ----------------
@@ -192,7 +192,10 @@ and the block's limit of section 13.4, and the margin is the block's
 limit over the use. Release 1.0's use is given beside it, and release
 1.2's (sign-off so25 on run r25, ``make em``) after it: Metal1 rail
 14.2%, rail stacks 2.7%, Metal4 landings 1.9%, Metal5 4.3%, TopVia1 1.6%,
-TopMetal1 1.7%, TopVia2 2.7% and TopMetal2 8.5%.
+TopMetal1 1.7%, TopVia2 2.7% and TopMetal2 8.5%. Release 1.3's (sign-off
+so26 on run r26, ``make em``): Metal1 rail 17.4%, Via1 to Via4 2.7%,
+Metal4 1.9%, Metal5 4.4%, TopVia1 1.9%, TopMetal1 1.7%, TopVia2 2.7% and
+TopMetal2 8.4%.
 
 ==============================  ===========  ===========  ========  =========  =========  ======
 Element                         Current at   Least width  Chosen    Use, 1.0   Use, 1.1   Margin
@@ -247,7 +250,8 @@ Rail       Release 1.0 (run r24 before the grid ECO)  Release 1.1 (run ge24c)
 =========  =========================================  =========================================
 
 In release 1.2 (sign-off so25 on run r25) the worst drops are 1.91 mV
-(0.16%) on ``VDD`` and 1.81 mV (0.15%) on ``VSS``.
+(0.16%) on ``VDD`` and 1.81 mV (0.15%) on ``VSS``, and in release 1.3
+(sign-off so26 on run r26) 1.84 mV (0.15%) and 1.89 mV (0.16%).
 
 In release 1.0 the worst ``VSS`` drop was at the west end of the rail at
 y = 132.30 um, 615 um from its first stack. The margin on the limit is

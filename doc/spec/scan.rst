@@ -73,6 +73,9 @@ The chains of release 1.2 (run r25, stitched at global placement and
 unchanged in the final layout), with 8,130 scan flip-flops (441 on
 ``clk_fe``, 79 on ``clk_apb`` and 7,610 on ``clk_core``), are listed
 below. The 236 spare flip-flops of section 12.6 are on no chain.
+Release 1.3 (run r26) has 8,147 scan flip-flops, in chains of 1,018 and
+1,019 (0.1% apart, ``check_floorplan`` in sign-off so26); its chains'
+domains were not listed again.
 
 =======  ===========  ====================================  ==============
 Chain    Flip-flops   Domains in order                      Lockup latches

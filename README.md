@@ -7,25 +7,22 @@ the channel against a cochannel interferer, equalizes each burst with a
 16-lane sliding-window max-log-MAP trellis, and exchanges extrinsic LLRs with
 the convolutional decoder for up to four passes. It holds 15 SRAM macros.
 
-![Routed block, release 1.2](runs/route.png)
+![Routed block, release 1.3](runs/route.png)
 
-**Release 1.2: not signed off**, because `make check-clock-final` fails on
-the core clock skew (0.642 ns against the specification's 0.6 ns) and on
-one trunk buffer input (152.9 ps against 150 ps), both listed in
-`signoff/pending`, although the sign-off command itself gives `SIGNOFF PASS
-bhaktapur_eq: 30 passed` (so25). Release 1.2
-is a base-layer revision of release 1.1 (base commit a40b11b, which stays
-buildable) with 118 spare-cell groups, the LLR read register, clock trunk
-repeaters, every rail stack made by the grid stage, and a hold margin.
-Its figures come from run r25 and sign-off so25 at commit bb9267a; the
-run record is `runs/route_r25.rst`.
+**Release 1.3: not signed off.** The sign-off command gives `SIGNOFF PASS bhaktapur_eq: 30 passed` (so26), but two of the project's own
+checks fail, and their items stand in `signoff/pending`: the four-state
+reset check (`make fourstate`), on three assertions that fire on unknown
+grants during reset, and the clock check on the final extraction (`make
+check-clock-final`), on two rules: the whole-tree clock transition
+(240.3 ps at two leaf buffer inputs of one trunk net against 150 ps at
+the typical corner) and the trunk rule's width at the pins (single-width
+Metal2 stubs on 318 of 451 trunk nets, which the installed router draws
+and has no command to avoid). The core clock skew, which release 1.2
+missed, is met (0.590 ns against 0.6 ns). Release 1.3 is a base-layer
+revision of release 1.2 with the same ports, pins and outline:
 
-**Release 1.3: in work, not laid out to the end and not signed off.** The
-RTL and flow on `main` differ from release 1.2 in five fixes at the ports
-and one flow rule:
-
-- GMSK LLRs now carry the data bit d(n), not d(n) xor d(n-1) (datasheet
-  sections 7.3 and 7.5). Release 1.2's GMSK LLRs are wrong in about half
+- GMSK LLRs carry the data bit d(n), not d(n) xor d(n-1) (datasheet
+  sections 7.3 and 7.5); release 1.2's GMSK LLRs are wrong in about half
   of the bits on bursts modulated as 3GPP TS 45.004 does.
 - A wait for a decoder return ends in the cycle in which it ends, a
   stalled return is dropped at its deadline and its abort carries the
@@ -36,97 +33,108 @@ and one flow rule:
 - The clock trunk rule covers Metal1 to Metal5, and `check_clock`
   measures every routed trunk segment (`trunk_wires`).
 
-On the RTL of commit e934d4a (with the bench of commit f65fd22) the bench
-passes 17 of 17 items, coverage is 99.7% of lines and 99.0% of
-branches, mutants are caught 29 of 30 and 20 of 20, `make unit` passes
-13 of 13 runs, `make bench-checks` 12 of 12, and `make unit-bad` and
-`make formal` pass. Synthesis gives 77,889 cells and 8,147 flip-flops.
-Run r26 (`runs/route_r26.rst`) routed this design with 0 violations and
-setup +0.057 ns on its extraction before the ECO. The router leaves
-single-width trunk stubs at pins (1,107.3 um of Metal2 on 318 of 451
-trunk nets, the worst driver stub at 17% of the derated current limit),
-listed in `signoff/pending`. The ECO, the final layout, the views and
-the sign-off of release 1.3 are still to run, so the figures below are
-release 1.2's.
+Its figures come from run r26 (`make gds THREADS=14`, the RTL of commit
+e934d4a with the flow of commits cee7cc5 to 121eb7f, `runs/route_r26.rst`)
+and sign-off so26, `make signoff SIGNOFF_ARGS=--record THREADS=14` in a
+clean clone of commit 094bf0d on r26's build folder. Release 1.2
+(run r25, sign-off so25, commit bb9267a) stays buildable from that commit
+with `make gds`; it was not signed off either (skew 0.642 ns and one pin
+at 152.9 ps). No ECO script or metal patch of release 1.2 was made that
+release 1.3 no longer needs: release 1.3 is a new layout, and the ECO
+stages (`flow/eco.tcl`, `flow/eco2.tcl`) and the clock route stage are
+part of its flow.
 
 ## Targets
 
-The figures below come from release 1.2 on the RTL of commit c629ea3 and
-the flow of commit bb9267a: run r25 (`make gds THREADS=11`, synthesis to
-the final database, `runs/route_r25.rst`) and sign-off so25, `make
-signoff SIGNOFF_ARGS=--record THREADS=11` in a clean clone of commit
-bb9267a on r25's build folder, which redid no stage. The figures of so25
-are recorded in `runs/signoff.csv`. Setup is at the slow corner and hold
-at the fast corner unless named otherwise, on extracted parasitics.
+The figures below come from release 1.3: run r26 and sign-off so26 (see
+above), recorded in `runs/signoff.csv`. Setup is at the slow corner and
+hold at the fast corner unless named otherwise, on extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,057 logic cells at synthesis, 8,130 registers; 102,546 placed cells in the final layout, of which 2,360 are spare cells (100,186 without them) | sign-off so25 (size), run r25 |
-| Spare cells | groups at most 150 um apart, a group within about 110 um, 2 to 3% of the placed cells | 118 groups of 20 cells (115 on a 142.0 x 145.4 um grid, 3 beside the APB registers, pass sequencer and BIST controller), farthest row point 110.3 um from a group, 2,360 cells, 2.30% of the final placed cells; an ECO reserve, not function | `check_floorplan` spares rule in so25 |
-| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles, a quarter of the cycles from a return's last word to the next pass's first extrinsic word; `PASS_CYCLES` reads 9,063, the trellis's own count of one burst pass | sign-off so25, bench `workload` |
-| Bench, 17 runs | all pass | 17 of 17 | sign-off so25 |
-| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so25 |
-| Memory BIST, final netlist | clean run passes, stuck bit found | both pass at the slow and fast corners with extracted delays on the final netlist of r25 (`BIST_RESULT` 0x0000 and 0x0020), and the self-test passes | `make bist-final` (`runs/bist_final.rst`) |
-| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so25 |
-| Final netlist against RTL | proved or matched | 7 of 7 items; 1 of 27,819 compare points (`u_chest.u_whiten.training_q[15]`) matched in random runs of 20,000 cycles, the rest proved | sign-off so25 |
-| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so25 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor holds the BIST clock gate open, proved to change no output | sign-off so25, `make formal` |
-| Coverage | 90% lines and branches | 99.7% lines (2,506 of 2,514), 99.0% branches (1,070 of 1,081) | sign-off so25 |
-| Outline and pins | 3:2; pins as release 1.1 | 2,434.56 x 1,623.04 um, 3,951,388 um2; 251 ports, every pin shape and the die equal to release 1.1's abstract; abstract LEF and pin table rebuilt equal to the committed ones | sign-off so25 (goals, rebuilt), `make check-interface-final` |
-| Setup | 0; the block holds +0.05 ns in func and bist | met in every mode and corner: +0.096 ns at the slow corner in func and bist, +2.78 ns in shift; recovery met | sign-off so25 |
-| Hold, fast corner | 0; the block holds +10 ps | met in every mode: +0.019 ns at the fast corner in func, bist and shift (release 1.1: +0.0003 ns) | sign-off so25 |
-| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3, clocks 33 of 33 | sign-off so25 |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.461 ns; skew 0.642 ns, **missed** by 42 ps (on the final extraction) | `check_clock` on the final database in so25 |
-| Clock transition, whole tree | 150 ps at the typical corner at every pin of every clock net | 152.9 ps typical, **missed** at one trunk buffer input (`clkbuf_read_12/A`); 195.5 ps slow (8 pins over 150 ps), 120.8 ps fast; within 150 ps at register and macro clock pins | `check_clock` in so25; sign-off so25 (clocks) |
-| Trunk rule | 2x width and spacing | 469 of 469 trunk nets | `check_clock` in so25 |
-| Routing | no overflow, no violation | global overflow 0; detailed route 0 after 8 passes and after both antenna rounds; ECO and clock routes 0; the sign-off's routing check passes 6 of 6 | run r25; sign-off so25 |
-| Antennas | none | none (1 of 1) | sign-off so25 |
-| Slew, capacitance, fanout | Liberty limits | within every limit at every corner (28 of 28) | sign-off so25 |
-| Power at the workload | none given | 80.4 mW (release 1.1: 80.9 mW); spare cells 0.4 uW, clock port buffers and repeaters 1.24 mW, hold cells 0.6 uW, by instance | sign-off so25 |
-| Static IR drop | 1.6% at peak power | 1.91 mV on VDD (0.16%), 1.81 mV on VSS (0.15%) | sign-off so25, `make maps` (`runs/ir_map.png`) |
-| Electromigration | 60% of the LEF limit at 1.25x; the block holds 45% | worst 14.2% of the LEF limit, a Metal1 VSS rail at (891.0, 1,092.4) um in the core; vias at most 2.7% | `make em`, `make maps` in so25 (`runs/em_map.png`) |
-| Rail feed | every run of rail fed at both ends, stacks at most the 37.8 um core pitch apart, none explained | 489 of 489 runs fed at both ends (ends within 34.7 um of a stack), every stretch within the pitch, none explained | `make feed` (grid stage), `make em` in so25 |
-| DRC | clean | clean, 862 KLayout rules, 0 markers (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so25 |
-| LVS | clean | clean, 13 of 13 items (SRAMs as the kit's black boxes) | sign-off so25 |
-| Scan | 8 chains within 10% | 8 chains of 1,016 and 1,017 flops, 0.1% apart, spare flops on none; shift simulation through all 8 chains of the final netlist passes | `check_floorplan`, `make scan-sim-final` in so25 |
-| No control output unknown after reset | four-state RTL simulation | passes | `make fourstate` in so25 |
+| Cells | about 77,000 logic cells planned at synthesis, 160,000 ceiling | 77,889 logic cells at synthesis, 8,147 registers; 103,589 placed cells in the final layout, of which 2,360 are spare cells | sign-off so26 (size), run r26, `check_floorplan` in so26 |
+| Spare cells | groups at most 150 um apart, a group within about 110 um, 2 to 3% of the placed cells | 118 groups of 20 cells, 2,360 cells, 2.28% of the final placed cells; an ECO reserve, not function | `check_floorplan` spares rule in so26 |
+| Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles, a quarter of the cycles from a return's last word to the next pass's first extrinsic word; `PASS_CYCLES` reads 9,063, the trellis's own count of one burst pass | sign-off so26, bench `workload` |
+| Bench, 17 runs | all pass | 17 of 17 | sign-off so26 |
+| Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so26 |
+| Memory BIST, final netlist with extracted delays | clean run passes, stuck bit found | not run on release 1.3; release 1.2's final netlist passed at the slow and fast corners (`runs/bist_final.rst`). The bench's BIST runs pass on release 1.3's final netlist without delays (gate-level bench) | `make bist-final` on r25 |
+| Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so26 |
+| Final netlist against RTL | proved or matched | 7 of 7 items; 2 of 27,871 compare points (`u_chest.u_whiten.training_q[15]`, `u_control.abort_tag[0][0]`) matched in random runs of 20,000 cycles, the rest proved | sign-off so26 |
+| Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so26 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor holds the BIST clock gate open, proved to change no output | sign-off so26, `make formal` |
+| Coverage | 90% lines and branches | 99.7% lines (2,524 of 2,532), 99.0% branches (1,082 of 1,093) | sign-off so26 |
+| Outline and pins | 3:2; pins as release 1.1 | 2,434.56 x 1,623.04 um, 3,951,388 um2; 251 ports, every pin shape and the die equal to release 1.1's abstract; abstract LEF and pin table rebuilt equal to the committed ones | sign-off so26 (rebuilt), `make check-interface-final` |
+| Setup | 0; the block holds +0.05 ns in func and bist | met in every mode and corner: +0.136 ns at the slow corner in func and bist | sign-off so26 |
+| Hold, fast corner | 0; the block holds +10 ps | met in every mode: +0.013 ns at the fast corner | sign-off so26 |
+| Port budgets and SDC | as locked | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3, clocks 33 of 33 | sign-off so26 |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | 2.515 ns; skew 0.590 ns (release 1.2: 0.642 ns) | `check_clock` on the final extraction, run r26 |
+| Clock transition, whole tree | 150 ps at the typical corner at every pin of every clock net | 240.3 ps typical, **missed** at two leaf buffer inputs on `clknet_5_17_0_front_clk` (`clkbuf_leaf_4/A`, `clkbuf_leaf_35_front_clk/A`); 313.7 ps slow (16 pins over 150 ps), 184.7 ps fast (2); within 150 ps at register and macro clock pins | `check_clock` on the final extraction, run r26; sign-off so26 (clocks) |
+| Trunk rule | 2x width and spacing on every layer | 451 of 451 trunk nets carry the rule on Metal1 to Metal5; **missed** at the pins: 318 nets with single-width Metal2 stubs, 1,107.3 um in all, worst driver stub 50.0 uA against 240 uA (21%) | `check_clock` (`trunk_rule`, `trunk_wires`), run r26 |
+| Routing | no overflow, no violation | global overflow 0; detailed route 0 after 11 passes and after both antenna rounds; ECO routes 0; the sign-off's routing check passes 6 of 6 | run r26; sign-off so26 |
+| Antennas | none | none (1 of 1) | sign-off so26 |
+| Slew, capacitance, fanout | Liberty limits | within every limit at every corner (28 of 28) | sign-off so26 |
+| Power at the workload | none given | 80.6 mW (release 1.2: 80.4 mW) | sign-off so26 |
+| Static IR drop | 1.6% at peak power | 1.84 mV on VDD (0.15%), 1.89 mV on VSS (0.16%) | sign-off so26, `make maps` (`runs/ir_map.png`) |
+| Electromigration | 60% of the LEF limit at 1.25x; the block holds 45% | worst 17.4% of the LEF limit, a Metal1 VDD rail at (1,891.2, 1,149.1) um in the core; vias at most 2.7%, TopMetal2 8.4% | `make em`, `make maps` in so26 (`runs/em_map.png`) |
+| Rail feed | every run of rail fed at both ends, stacks at most the 37.8 um core pitch apart, none explained | 489 of 489 runs fed at both ends (ends within 34.7 um of a stack), every stretch within the pitch, none explained | `make feed` (grid stage), `make em` in so26 |
+| DRC | clean | clean, 3 of 3 items, no marker (density not checked by the deck; SRAMs as the kit's black boxes) | sign-off so26 |
+| LVS | clean | clean, 13 of 13 items (SRAMs as the kit's black boxes) | sign-off so26 |
+| Scan | 8 chains within 10% | 8 chains of 1,018 and 1,019 flops, 0.1% apart, 8,147 scan flops, spare flops on none; shift simulation through all 8 chains of the final netlist passes (8,147 flops, 2 lockup latches, 236 spare flops off the chains) | `check_floorplan`, `make scan-sim-final` in so26 |
+| No control output unknown after reset | four-state RTL simulation | **fails**: the three grant assertions of `eq_control.sv` added with the transfer-order fix fire on unknown grants at the first core clock edge in reset (listed in `signoff/pending`); the bench's own verdict reads FOURSTATE PASS, 8,482 samples | `make fourstate` in so26 |
 
-## Release 1.2 against release 1.1
+## Release 1.3 against release 1.2
 
-Release 1.1's figures are those of sign-off so24 and run ge24c, release
-1.2's those of so25 and run r25.
+Release 1.2's figures are those of sign-off so25 and run r25, release
+1.3's those of so26 and run r26.
 
-| Figure | Release 1.1 | Release 1.2 |
+| Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Logic cells at synthesis, registers | 77,443, 8,258 | 77,057, 8,130 |
-| Placed cells in the final layout | 102,186 | 102,546, of which 2,360 spare (100,186 without) |
-| Spare cells | none | 118 groups, 2,360 cells |
-| Setup, slow corner, func and bist | +0.072 ns | +0.096 ns |
-| Hold, fast corner | +0.0003 ns | +0.019 ns |
-| LLR `A_DOUT` paths, slow corner (flow's final extraction) | +0.056 ns, two loads a bit | +0.950 ns, one load a bit |
-| Whole-tree clock transition, typical | 245.0 ps, 11 pins over 150 ps | 152.9 ps, 1 pin over 150 ps |
-| Clock insertion, skew | 2.628 ns, 0.476 ns (placement estimate) | 2.461 ns, 0.642 ns (extraction) |
-| Worst EM element | 16.1% of the LEF limit | 14.2% of the LEF limit |
-| Static IR drop, VDD and VSS | 1.80 mV, 1.99 mV | 1.91 mV, 1.81 mV |
-| Power at the workload | 80.9 mW | 80.4 mW |
-| Rail feed | 488 of 489 runs within the pitch, one gap of 75.6 um explained | 489 of 489, none explained |
-
-The spare cells draw leakage alone, 0.8 uW; the 3 port buffers and 45
-trunk repeaters 1.32 mW and the 50 hold cells 0.025 mW at the timing
-tool's default data activity (`make power-share`, run r25), which is not
-the workload's. The ECO's hold target of 20 ps added 3 delay cells.
+| Logic cells at synthesis, registers | 77,057, 8,130 | 77,889, 8,147 |
+| Placed cells in the final layout | 102,546, of which 2,360 spare | 103,589, of which 2,360 spare |
+| GMSK LLR signs against the data bits, two clean blocks at 35 dB | 264 and 231 of 464 wrong | 0 of 928 wrong |
+| Setup, slow corner, func and bist | +0.096 ns | +0.136 ns |
+| Hold, fast corner | +0.019 ns | +0.013 ns |
+| Clock insertion, skew (final extraction) | 2.461 ns, 0.642 ns | 2.515 ns, 0.590 ns |
+| Whole-tree clock transition, typical | 152.9 ps, 1 pin over 150 ps | 240.3 ps, 2 pins over 150 ps |
+| Trunk rule | Metal3 to Metal5, 469 nets | Metal1 to Metal5, 451 nets; 1,107.3 um of single-width Metal2 pin stubs on 318 |
+| Worst EM element | 14.2% of the LEF limit | 17.4% of the LEF limit |
+| Static IR drop, VDD and VSS | 1.91 mV, 1.81 mV | 1.84 mV, 1.89 mV |
+| Power at the workload | 80.4 mW | 80.6 mW |
 
 ## Open items
 
-Three items stand in `signoff/pending`, so neither release 1.2 nor the
-design on `main` is signed off. Open:
+Three items stand in `signoff/pending`, so release 1.3 is not signed
+off. Open:
 
-- Release 1.3's layout from its first ECO round on, and its whole
-  sign-off (`runs/route_r26.rst`, section 3).
+- `make fourstate` fails on release 1.3's RTL: the three grant
+  assertions at the end of `eq_control.sv` (no two timeslots granted one
+  unit), added with the transfer-order fix, are evaluated at the first
+  core clock edge while the core reset is held and the inputs are
+  unknown. They are simulation checks, not logic; they need the reset as
+  a guard, which changes the RTL and waits for the next layout.
+
+- Whole-tree clock transition, the project's rule of 150 ps at every pin
+  of every clock net at the typical corner: 240.3 ps at the two leaf
+  buffers above `param_ram` on the trunk net `clknet_5_17_0_front_clk`,
+  whose route through the corridor at the macro's east end is 1,621 um
+  for a half-perimeter of 518 um. Routing it again with the other clock
+  wires held made it longer, or left a short and dropped trunk rules
+  (`runs/route_r26.rst`, section 4); the clock route stage keeps it by
+  name. A base-layer change must build that part of the tree again.
 - Trunk rule at the pins: the detailed router narrows the double-width
-  trunk wire to the default width where it enters a pin, 755 Metal2
-  stubs of at most 2.72 um on the routed database of r26 (`check_clock`
-  rule `trunk_wires`, datasheet section 10.6.3).
+  trunk wire to the default width near each pin, 1,107.3 um of Metal2 on
+  318 of 451 trunk nets in the final layout, the worst driver stub at
+  21% of the derated current limit (`check_clock` rule `trunk_wires`,
+  datasheet section 10.6.3). The installed OpenROAD (26Q2) has no command
+  to keep the width; none was tried by other means.
+- `make check-clock-final` fails on both, and with `make fourstate` it
+  makes `make signoff` end with a failure, although the sign-off command
+  gives `SIGNOFF PASS bhaktapur_eq: 30 passed`.
+- `make bist-final` (the BIST simulation with extracted delays) has not
+  been run on release 1.3's final netlist; its last pass is release
+  1.2's.
+- The release run, `signoff run --release` on its own output folder, has
+  not been made on release 1.2 or release 1.3.
 - With `DEC_TIMEOUT` 0 the deadline of a stalled return falls one cycle
   late, and the first word after it is still written. For 1 and more it
   is exact. Found by reading the RTL; no test covers it.
@@ -141,31 +149,12 @@ design on `main` is signed off. Open:
   block-end cycle and one cycle before, not over the whole sweep of
   -8 to 16 cycles. Both were run in a separate directed simulation of
   the control and LLR units, which is not kept.
-- The RTL simulation of the twelve bench runs took 38.7 s in the last
-  sign-off of the bench on a loaded machine, close to the 40 s budget.
-
-Open in release 1.2:
-
-- Core clock skew, the specification's target of 0.6 ns: 0.642 ns over
-  the core sinks on the final extraction (`check_clock`). The trunk
-  repeaters are added after the builder balances the tree, and the
-  latest sinks are behind them. A base-layer change must build the tree
-  with the repeaters inside the balancing.
-- Whole-tree clock transition, the project's rule of 150 ps at every pin
-  of every clock net at the typical corner (`check_clock`): one trunk
-  buffer input, `clkbuf_read_12/A`, sees 152.9 ps, on a repeater net
-  routed round `param_ram` (`runs/route_r25.rst`, section 3). `make
-  check-clock-final` fails on both items, and so `make signoff` ends with
-  `failed: check-clock-final`.
-- The release run, `signoff run --release` on its own output folder, has
-  not been made on release 1.2.
+- The RTL simulation of the twelve bench runs took 38.7 s in a sign-off
+  of the bench on a loaded machine, close to the 40 s budget.
 - `flow/floorplan.tcl` still says that the SRAM grid keeps a 2 um halo on
   every side, which release 1.2's grid stage changed to 1.5 um above and
-  below a macro; the comment was left, since a change to that file
-  would redo every stage of the released layout.
-- `flow/wires.tcl` repeats the wire procedures of `flow/eco.tcl`, which
-  was left unchanged so that the ECO stages of r25 stand; the next
-  base-layer release sources the file there.
+  below a macro, and `flow/wires.tcl` repeats the wire procedures of
+  `flow/eco.tcl`; both were left so that the stages of r26 stand.
 - The RTL comparison of the whole run on the first routed database of r12
   reported 593 registers differing while a second sign-off run's
   comparison ran at the same time; alone on the same files it passed, as
