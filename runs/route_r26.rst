@@ -219,4 +219,32 @@ block's own margin of 10 ps, against the flow's +0.025 ns on its own
 extraction.
 
 The project's own checks that ``make signoff`` runs after the sign-off:
-@@OWNCHECKS@@
+
+.. code-block:: text
+
+   check_floorplan: all rules passed   (spares: 118 of 118 groups, 2360 cells, 2.28% of 103589 placed cells;
+                                         scan_balance: lengths 1018/1018/1019/1018/1018/1019/1018/1019, spread 0.1%)
+   check_floorplan rejected the bad floorplan on every rule
+   check_clock: 2 rules failed          (tree_transition, trunk_wires: section 5)
+   PASS interface: outline, ports and pins equal the released abstract
+   check_interface rejected the moved pin and the unparsed abstract
+   fourstate: FAIL FOURSTATE PASS 8482 samples, 7 reads, 9488.3 ns
+   scan: PASS chains 8 lengths 1018 1018 1019 1018 1018 1019 1018 1019, 8147 flops, 2 lockup latches, 236 spare flops off the chains
+   PASS em: worst 17.4% of the LEF limit on Metal1
+   PASS feed: 489 rail runs, 0 explained stretches beyond the pitch
+   picture runs/ir_map.png: worst drop VDD 1.84 mV, VSS 1.89 mV
+   PASS views: LEF, 3 Liberty, 2 netlists and 3 SDC agree on every port, direction and width
+   check_views passed the small block's views and rejected every fault
+   signoff: failed: check-clock-final fourstate
+
+The bad-input cases of the clock check, the scan simulation and the EM
+check passed as well (each fails its bad input). ``make fourstate``
+fails on three assertions of ``eq_control.sv`` (lines 670 to 672, no two
+timeslots granted one unit), added with the transfer-order fix: the
+simulator reports them at 4.167 ns, the first ``clk_core`` edge, while
+``rst_core_n`` is held low and the inputs are unknown, so the grants are
+unknown. The bench's own verdict line is ``FOURSTATE PASS``, but the
+check counts the three errors and fails. The assertions are simulation
+checks and not in the netlist; guarding them by the reset changes the
+RTL and waits for the next layout. The item stands in
+``signoff/pending``.
