@@ -365,9 +365,10 @@ finishes the work in hand and stops taking bursts and returns, then runs
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
 failed, and ``BIST_RESULT`` holds one bit per macro. Both pins hold until
 the next start or core reset. The bench's BIST tests passed on the final
-netlist of run r25 in its sign-off so25, which simulates without cell
-delays, and ``make bist-final`` passed on the same netlist with the
-extracted delays of the slow and fast corners.
+netlist of run r26 in its sign-off so26, which simulates without cell
+delays. ``make bist-final``, with the extracted delays of the slow and
+fast corners, passed on release 1.2's final netlist (run r25) and has not
+been run to its end on release 1.3's.
 
 A tester can run the BIST with the three clocks running, ``clk_core`` at
 120 MHz, ``test_bist_en`` held high from reset and the other inputs idle,
@@ -498,7 +499,8 @@ on the final extraction (one trunk net's two far loads at 240.3 ps of
 transition against 150 ps, and single-width trunk wire at the pins), and
 the four-state reset check (three simulation assertions that fire on
 unknown grants during reset). The BIST simulation with extracted delays
-(``make bist-final``) @@BISTFINAL@@ The release run (``signoff run
+(``make bist-final``) was started on release 1.3's final netlist and
+stopped before its end; its last pass is release 1.2's (run r25). The release run (``signoff run
 --release``) has not been made on release 1.2 or 1.3. Release 1.2 (run
 r25, sign-off so25, commit bb9267a) was not signed off either: its skew
 was 0.642 ns and one trunk buffer input saw 152.9 ps.

@@ -248,3 +248,12 @@ check counts the three errors and fails. The assertions are simulation
 checks and not in the netlist; guarding them by the reset changes the
 RTL and waits for the next layout. The item stands in
 ``signoff/pending``.
+7 What was not run
+==================
+
+``make bist-final`` was started on r26's final netlist after the
+sign-off's DRC began and stopped unfinished, 45 minutes in, when these
+records were written; release 1.3 has no BIST simulation with extracted
+delays. The release run (``signoff run --release``) was not made. The
+power share of the spare cells, repeaters and hold cells (``make
+power-share``) was not read on r26.

@@ -36,7 +36,9 @@ revision of release 1.2 with the same ports, pins and outline:
 Its figures come from run r26 (`make gds THREADS=14`, the RTL of commit
 e934d4a with the flow of commits cee7cc5 to 121eb7f, `runs/route_r26.rst`)
 and sign-off so26, `make signoff SIGNOFF_ARGS=--record THREADS=14` in a
-clean clone of commit 094bf0d on r26's build folder. Release 1.2
+clean clone of commit 094bf0d on r26's build folder, which redid no
+layout stage: release 1.3 is built from that commit with `make gds`. The
+commits after it change documents and records only. Release 1.2
 (run r25, sign-off so25, commit bb9267a) stays buildable from that commit
 with `make gds`; it was not signed off either (skew 0.642 ns and one pin
 at 152.9 ps). No ECO script or metal patch of release 1.2 was made that
@@ -57,7 +59,7 @@ hold at the fast corner unless named otherwise, on extracted parasitics.
 | Burst pass, 8PSK, 16 lanes | at most 10,125 cycles | 9,067 cycles, a quarter of the cycles from a return's last word to the next pass's first extrinsic word; `PASS_CYCLES` reads 9,063, the trellis's own count of one burst pass | sign-off so26, bench `workload` |
 | Bench, 17 runs | all pass | 17 of 17 | sign-off so26 |
 | Gate-level bench | all pass | 24 of 24 on the synthesized and final netlists, the BIST run included | sign-off so26 |
-| Memory BIST, final netlist with extracted delays | clean run passes, stuck bit found | not run on release 1.3; release 1.2's final netlist passed at the slow and fast corners (`runs/bist_final.rst`). The bench's BIST runs pass on release 1.3's final netlist without delays (gate-level bench) | `make bist-final` on r25 |
+| Memory BIST, final netlist with extracted delays | clean run passes, stuck bit found | not run to its end on release 1.3 (started on r26's final netlist and stopped unfinished); release 1.2's final netlist passed at the slow and fast corners (`runs/bist_final.rst`). The bench's BIST runs pass on release 1.3's final netlist without delays (gate-level bench) | `make bist-final` on r25 |
 | Equivalence, final to synthesized | proved | 6 of 6 items | sign-off so26 |
 | Final netlist against RTL | proved or matched | 7 of 7 items; 2 of 27,871 compare points (`u_chest.u_whiten.training_q[15]`, `u_control.abort_tag[0][0]`) matched in random runs of 20,000 cycles, the rest proved | sign-off so26 |
 | Crossings | every crossing by its scheme | 13 of 13 pass | sign-off so26 |
@@ -130,9 +132,9 @@ off. Open:
 - `make check-clock-final` fails on both, and with `make fourstate` it
   makes `make signoff` end with a failure, although the sign-off command
   gives `SIGNOFF PASS bhaktapur_eq: 30 passed`.
-- `make bist-final` (the BIST simulation with extracted delays) has not
-  been run on release 1.3's final netlist; its last pass is release
-  1.2's.
+- `make bist-final` (the BIST simulation with extracted delays) was
+  started on release 1.3's final netlist and stopped before its end; its
+  last pass is release 1.2's.
 - The release run, `signoff run --release` on its own output folder, has
   not been made on release 1.2 or release 1.3.
 - With `DEC_TIMEOUT` 0 the deadline of a stalled return falls one cycle
@@ -175,7 +177,7 @@ off. Open:
 | `make check-interface`, `make check-interface-final`, `make check-interface-bad` | ports, pin shapes, pin order and die against release 1.1's committed abstract `views/bhaktapur_eq.lef`, and the moved pin and unreadable abstract on which it must fail |
 | `make feed` | the rail-feed rule on the grid stage's DEF before placement |
 | `make power-share` | power of the spare cells, clock repeaters and hold cells on the final layout (an estimate at the tool's default activity) |
-| `make global-route`, `make route`, `make eco`, `make eco2`, `make clock-route`, `make final` | global route with repair on its parasitics, then antenna repair and fill; detailed route with antenna rounds; extraction and the ECO (one round of setup, hold with a 20 ps target, slew and capacitance repair on each corner's extraction in every mode, with the pins over a limit read from the extraction and mended at their drivers and SRAM pins, the clock nets held, kept only if no class ends worse), run on the routed database and again on its own result; the clock nets that the router detoured, routed again; and the final database `9_final`, its DEF, netlist and extracted timing |
+| `make global-route`, `make route`, `make eco`, `make eco2`, `make clock-route`, `make final` | global route with repair on its parasitics, then antenna repair and fill; detailed route with antenna rounds; extraction and the ECO (one round of setup, hold with a 20 ps target, slew and capacitance repair on each corner's extraction in every mode, with the pins over a limit read from the extraction and mended at their drivers and SRAM pins, the clock nets held, kept only if no class ends worse), run on the routed database and again on its own result; the clock nets that the router detoured and that have a pin over 150 ps on the ECO's extraction, routed again; and the final database `9_final`, its DEF, netlist and extracted timing |
 | `make gds` | the GDS, streamed by KLayout from the final DEF |
 | `make views` | hand-off views in `build/pnr/views`: GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, and the pin table of the integration notes; `FINAL_DIR` may name another build's layout folder |
 | `make eco-check-bad` | the ECO's comparison of every class before and after, on figure files that must pass or stop it |
