@@ -334,7 +334,7 @@ module eq_chest (
     // ======================================================================
 
     always_ff @(posedge clk) begin
-        if (burst_start) begin
+        if (rst_n && burst_start) begin
             assert (!burst_busy);
         end
     end

@@ -651,27 +651,29 @@ module eq_control (
     // ======================================================================
 
     always_ff @(posedge clk) begin
-        if (capture_started) begin
-            assert ((buffer_state[event_buffer] == EMPTY)
-                    || (capture_lost && (lost_buffer == event_buffer)));
-        end
-        if (capture_done) begin
-            assert (buffer_state[event_buffer] == CAPTURING);
-        end
-        if (front_done) begin
-            assert (front_running);
-        end
-        if (tr_done) begin
-            assert (trellis_waiting);
-        end
-        if (stream_done) begin
-            assert (stream_running);
-        end
-        assert (!(front_grant[0] && front_grant[1]));
-        assert (!(trellis_grant[0] && trellis_grant[1]));
-        assert (!(stream_grant[0] && stream_grant[1]));
-        if (bist_done) begin
-            assert (bist_state == BIST_RUN);
+        if (rst_n) begin
+            if (capture_started) begin
+                assert ((buffer_state[event_buffer] == EMPTY)
+                        || (capture_lost && (lost_buffer == event_buffer)));
+            end
+            if (capture_done) begin
+                assert (buffer_state[event_buffer] == CAPTURING);
+            end
+            if (front_done) begin
+                assert (front_running);
+            end
+            if (tr_done) begin
+                assert (trellis_waiting);
+            end
+            if (stream_done) begin
+                assert (stream_running);
+            end
+            assert (!(front_grant[0] && front_grant[1]));
+            assert (!(trellis_grant[0] && trellis_grant[1]));
+            assert (!(stream_grant[0] && stream_grant[1]));
+            if (bist_done) begin
+                assert (bist_state == BIST_RUN);
+            end
         end
     end
 

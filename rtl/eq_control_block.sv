@@ -136,9 +136,12 @@ module eq_control_block #(
     // Stalled return
     // The timer is loaded with return_started, a cycle after the LLR bank
     // matched the first word, so the first late word reaches the bank at a
-    // count of one. The block ends in that cycle as on a time-out.
-    assign stalled = (state == AWAIT) && return_active && !return_done
-                   && (return_timer[23:1] == 23'd0);
+    // count of one. The block ends in that cycle as on a time-out. With
+    // DEC_TIMEOUT at zero that cycle is the one of return_started itself,
+    // in which the value is loaded.
+    assign stalled = (state == AWAIT) && !return_done
+                   && ((return_active && (return_timer[23:1] == 23'd0))
+                       || (return_started && (dec_timeout == 24'd0)));
 
     assign timeout = return_expired || stalled;
     assign returning = return_active;
@@ -288,14 +291,16 @@ module eq_control_block #(
 
     // Hazards
     always_ff @(posedge clk) begin
-        if (front_done) begin
-            assert (state == FRONT);
-        end
-        if (pass_done) begin
-            assert (state == PASS);
-        end
-        if (stream_done) begin
-            assert (state == SEND);
+        if (rst_n) begin
+            if (front_done) begin
+                assert (state == FRONT);
+            end
+            if (pass_done) begin
+                assert (state == PASS);
+            end
+            if (stream_done) begin
+                assert (state == SEND);
+            end
         end
     end
 

@@ -1190,7 +1190,9 @@ module eq_trellis #(
         assign ram_addr[m] = write_here ? forward_address : alpha_address;
 
         always_ff @(posedge clk) begin
-            assert (!(write_here && read_here));
+            if (rst_n) begin
+                assert (!(write_here && read_here));
+            end
         end
 
         eq_sram_256x64 u_forward_ram (
@@ -1326,7 +1328,9 @@ module eq_trellis #(
     // ======================================================================
 
     always_ff @(posedge clk) begin
-        assert (LANES == GROUPS * 8);
+        if (rst_n) begin
+            assert (LANES == GROUPS * 8);
+        end
     end
 
     // Forward words in use

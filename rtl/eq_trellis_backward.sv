@@ -245,7 +245,7 @@ module eq_trellis_backward (
         end
 
         always_ff @(posedge clk) begin
-            if (last_q3 && (modulation || (e < 16))) begin
+            if (rst_n && last_q3 && (modulation || (e < 16))) begin
                 assert (written[e]);
             end
         end
@@ -262,7 +262,7 @@ module eq_trellis_backward (
     end
 
     always_ff @(posedge clk) begin
-        if (slot_valid) begin
+        if (rst_n && slot_valid) begin
             for (int g = 0; g < 2; g++) begin
                 for (int q = 0; q < 4; q++) begin
                     if (!modulation) begin
@@ -368,7 +368,7 @@ module eq_trellis_backward (
     end
 
     always_ff @(posedge clk) begin
-        if (slot_valid) begin
+        if (rst_n && slot_valid) begin
             assert (steps_written == (slot_first ? steps_issued : steps_issued - 8'd1));
         end
     end

@@ -211,7 +211,7 @@ module eq_trellis_forward (
         end
 
         always_ff @(posedge clk) begin
-            if (last_q3 && (modulation || (e < 16))) begin
+            if (rst_n && last_q3 && (modulation || (e < 16))) begin
                 assert (written[e]);
             end
         end
@@ -228,7 +228,7 @@ module eq_trellis_forward (
     end
 
     always_ff @(posedge clk) begin
-        if (read_valid) begin
+        if (rst_n && read_valid) begin
             for (int p = 0; p < 8; p++) begin
                 if (modulation && transposed) begin
                     assert (!written[{3'(p), read_k}]);

@@ -1124,14 +1124,16 @@ module eq_whiten (
     // ======================================================================
 
     always_ff @(posedge clk) begin
-        if (est_en) begin
-            assert (phase == PHASE_IDLE);
-        end
-        if (phase == PHASE_FLOOR) begin
-            assert (!det[57]);
-        end
-        if (phase == PHASE_WHITEN) begin
-            assert ((round_shift >= 6'd1) && (round_shift <= 6'd30));
+        if (rst_n) begin
+            if (est_en) begin
+                assert (phase == PHASE_IDLE);
+            end
+            if (phase == PHASE_FLOOR) begin
+                assert (!det[57]);
+            end
+            if (phase == PHASE_WHITEN) begin
+                assert ((round_shift >= 6'd1) && (round_shift <= 6'd30));
+            end
         end
     end
 
