@@ -331,8 +331,10 @@ word, and a return that has begun is taken through its last word. If a
 return with an awaited tag does not end within ``DEC_TIMEOUT`` cycles of its
 first word, a one-word abort transfer (tag bit 7 set, data 0,
 ``dec_ext_last`` high) is sent, telling the decoder to drop what it holds, and
-its block ends as on a time-out (section 3.2). The rest of that return is not
-taken before the BIST ends. A return whose tag is not awaited writes no memory
+its block ends as on a time-out (section 3.2). Of the rest of that return,
+the words offered in the two cycles after the deadline may be taken and are
+discarded, and the others are not taken before the BIST ends. A return whose
+tag is not awaited writes no memory
 and is taken through its last word whenever it comes.
 
 When the block is quiet, every block is dropped without setting

@@ -117,8 +117,9 @@ The rest of the dropped return is therefore discarded and counted once.
 ``dec_apr_ready`` is driven by a flip-flop. It is high when ``return_enable``
 is high or when a return has begun and its last word has not been taken, so a
 return in progress is taken through its last word after control stops new
-ones. A dropped return no longer counts as begun, and while
-``return_enable`` is low its rest waits.
+ones. A dropped return no longer counts as begun. While ``return_enable`` is
+low, the words of its rest offered in the two cycles after the deadline can
+still be taken and are discarded, and from the third cycle on its rest waits.
 
 8.6 Reset
 ---------

@@ -140,10 +140,6 @@ off. Open:
 - With `DEC_TIMEOUT` 0 the deadline of a stalled return falls one cycle
   late, and the first word after it is still written. For 1 and more it
   is exact. Found by reading the RTL; no test covers it.
-- Under a BIST quiesce, the two words of a dropped return that arrive in
-  the two cycles after its deadline are still taken (and discarded),
-  where *Ports and registers*, section 3.5, says the rest is not taken
-  before the BIST ends. Found by reading the RTL.
 - The bench covers the abort cases of a stalled return that ends after
   its deadline (a lone return, and one behind a held transfer), but not
   the case where an overrun cuts the block while it awaits the return;
