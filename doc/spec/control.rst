@@ -120,9 +120,10 @@ and it is passed to the trellis with every burst pass and to the LLR bank.
 The ``BLOCK_WAIT`` timer is loaded at every captured burst of the timeslot and
 counts down to zero. The block's ``DEC_TIMEOUT`` timer is loaded when the
 transfer ends and again at ``return_started`` of the awaited return. If it
-reaches zero before a return starts, the block ends on a time-out. If it
-reaches one during the return, the return has passed its deadline (section
-9.4). The reload comes a cycle after the LLR bank matched the first word,
+reaches zero before a return starts, the block ends on a time-out. The
+return has passed its deadline (section 9.4) when the timer reaches one
+during the return, or in the cycle of the reload when it is reloaded with
+zero. The reload comes a cycle after the LLR bank matched the first word,
 hence the count of one.
 
 ``await_valid`` is high in ``AWAIT`` except in the cycle in which the wait
