@@ -229,25 +229,10 @@ foreach net $detoured {
         lappend moved_to $best
     }
 }
-# Nets that keep their route although a pin is over the limit. The
-# trunk net clknet_5_17_0_front_clk runs from below param_ram's east end to
-# two leaf buffers above it, through the corridor at that end that
-# clknet_clkbuf_repeat_26 and clknet_2_3_0_param_clk also take. In run
-# r26, routed again alone with every other clock wire held, it came back
-# at 2,041 um for 1,621 um; routed with the seven other detoured nets it
-# came back at 788 um, but with a short of clknet_clkbuf_repeat_26 to VSS
-# on Metal4 and with the trunk rule dropped by the global router on three
-# nets. Its 240 ps at the typical corner stays a listed miss of the clock
-# transition rule until the tree is built again.
-set keep_routes {clknet_5_17_0_front_clk}
 set rerouted {}
 foreach net $detoured {
     set over [dict get $over_limit [$net getName]]
-    if {[$net getName] in $keep_routes && $net ni $moved_from} {
-        lassign [dict get $before [$net getName]] length half_perimeter
-        utl::report [format "clock route: %-36s half-perimeter %6.0f um, route %6.0f um, %d pins over the limit, kept (keep_routes)" \
-            [$net getName] $half_perimeter $length $over]
-    } elseif {$over > 0 || $net in $moved_from} {
+    if {$over > 0 || $net in $moved_from} {
         lappend rerouted $net
     } else {
         lassign [dict get $before [$net getName]] length half_perimeter

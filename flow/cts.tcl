@@ -594,9 +594,37 @@ foreach inst [$block getInsts] {
 # point along either L is taken. With one repeater a net at 700 um (run
 # ck1), the repeaters' own nets still spanned up to 942 um and read up to
 # 368 ps at the typical corner on the placement estimate; with groups and
-# chains (run ck2) the worst read 172 ps.
+# chains (run ck2) the worst read 172 ps. Only an L that crosses no macro
+# is used when there is one. In run r26 the repeaters of param_ram's read
+# tree stood halfway along the L below sample_ram[3], their loads lay
+# above param_ram, and the router took their nets round both macros' ends
+# at two to three times their half-perimeter.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc segment_clear {x0 y0 x1 y1} {
+    set x_low [expr {min($x0, $x1)}]
+    set x_high [expr {max($x0, $x1)}]
+    set y_low [expr {min($y0, $y1)}]
+    set y_high [expr {max($y0, $y1)}]
+    foreach box $::macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x_high > $x_min && $x_low < $x_max && $y_high > $y_min && $y_low < $y_max} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc repeater_site {x0 y0 x1 y1} {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set across_clear [expr {[segment_clear $x0 $y0 $x1 $y0] && [segment_clear $x1 $y0 $x1 $y1]}]
+    set up_clear [expr {[segment_clear $x0 $y0 $x0 $y1] && [segment_clear $x0 $y1 $x1 $y1]}]
     foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
         set step [expr {$share * $length}]
         set dx [expr {abs($x1 - $x0)}]
@@ -613,7 +641,13 @@ proc repeater_site {x0 y0 x1 y1} {
         } else {
             set up [list [expr {$x0 + $sx * ($step - $dy)}] $y1]
         }
-        foreach point [list $across $up] {
+        set points [list $across $up]
+        if {$across_clear && !$up_clear} {
+            set points [list $across]
+        } elseif {$up_clear && !$across_clear} {
+            set points [list $up]
+        }
+        foreach point $points {
             lassign $point x y
             set x [expr {int($x)}]
             set y [expr {int($y)}]
@@ -731,6 +765,158 @@ while {[llength $queue] > 0} {
     }
 }
 utl::report "clock roots: $port_buffers port buffers, $gate_buffers gate buffers, $repeaters trunk repeaters"
+
+# --------------------------------------------------------------------------
+# Loads behind a macro
+# --------------------------------------------------------------------------
+# A clock buffer with loads on both sides of a macro drives a wire round
+# the macro's end. In run r26 a buf_16 below the east end of param_ram
+# drove two leaf buffers above it, and its net was routed in 1,621 um for
+# a half-perimeter of 518 um and reached 240 ps at the typical corner. A
+# load lies behind a macro when the macro spans the gap between it and the
+# driver in one direction, and its side, widened by 20 um, holds both of
+# them in the other, so that no wire of the half-perimeter's length can
+# pass. The loads behind each side of a macro move to a copy of the driver
+# placed at their centre and fed from the driver's input, or the driver
+# itself moves there when every load is behind. The input net is then
+# checked again, so a copy that its own driver cannot reach splits that
+# driver in turn.
+proc behind_side {x0 y0 x1 y1} {
+    set margin [ord::microns_to_dbu 20.0]
+    set x_low [expr {min($x0, $x1)}]
+    set x_high [expr {max($x0, $x1)}]
+    set y_low [expr {min($y0, $y1)}]
+    set y_high [expr {max($y0, $y1)}]
+    set index 0
+    foreach box $::macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$y_low < $y_min && $y_high > $y_max
+            && $x_low >= $x_min - $margin && $x_high <= $x_max + $margin} {
+            return "$index:[expr {$y1 > $y_max ? "above" : "below"}]"
+        }
+        if {$x_low < $x_min && $x_high > $x_max
+            && $y_low >= $y_min - $margin && $y_high <= $y_max + $margin} {
+            return "$index:[expr {$x1 > $x_max ? "right" : "left"}]"
+        }
+        incr index
+    }
+    return ""
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The nearest point outside every macro widened by 10 um, for a centre
+# that falls on a macro's edge.
+proc free_point {x y} {
+    set margin [ord::microns_to_dbu 10.0]
+    foreach box $::macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x > $x_min - $margin && $x < $x_max + $margin && $y > $y_min - $margin && $y < $y_max + $margin} {
+            set best ""
+            foreach point [list [list $x [expr {$y_max + $margin}]] [list $x [expr {$y_min - $margin}]] \
+                               [list [expr {$x_max + $margin}] $y] [list [expr {$x_min - $margin}] $y]] {
+                if {[inside_macro {*}$point]} {
+                    continue
+                }
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance {*}$point]
+                }
+            }
+            if {$best eq ""} {
+                return ""
+            }
+            return [lrange $best 1 2]
+        }
+    }
+    return [list $x $y]
+}
+
+# The pass reads legal positions, since the tree builder's buffers can
+# stand over a macro's edge until they are placed.
+detailed_placement
+
+set side_copies 0
+set side_moves 0
+set queue [clock_nets]
+set visited [dict create]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [driver_of $net]
+    if {![dict exists $visited [$net getName]]} {
+        dict set visited [$net getName] 1
+        foreach iterm [clock_loads $net] {
+            set output [[$iterm getInst] findITerm X]
+            if {$output eq "NULL"} {
+                set output [[$iterm getInst] findITerm GCLK]
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [inst_centre $driver] x_driver y_driver
+    set sides [dict create]
+    set count 0
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        incr count
+        lassign [inst_centre $inst] x y
+        set side [behind_side $x_driver $y_driver $x $y]
+        if {$side ne ""} {
+            dict lappend sides $side $iterm
+        }
+    }
+    if {[dict size $sides] == 0} {
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set left $count
+    dict for {side loads} $sides {
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $loads {
+            lassign [inst_centre [$iterm getInst]] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set point [free_point [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
+        if {$point eq ""} {
+            utl::warn FLW 29 "[$net getName]: no free point for [llength $loads] loads behind a macro; left as built"
+            continue
+        }
+        lassign $point x y
+        if {[llength $loads] == $left} {
+            $driver setLocation $x $y
+            utl::info FLW 30 [format "%s: last loads behind a macro, %s moved to (%.1f, %.1f)" [$net getName] \
+                [$driver getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr side_moves
+        } elseif {[load_count $input] >= 8} {
+            utl::warn FLW 33 "[$net getName]: [llength $loads] loads behind a macro, but [$input getName] has no room for a copy of its driver; left as built"
+        } else {
+            if {$side_copies >= 50} {
+                utl::error FLW 31 "more than 50 clock buffers copied for loads behind a macro"
+            }
+            insert_repeater $input $loads [$driver getMaster] clkbuf_side_$side_copies $x $y
+            utl::info FLW 32 [format "%s: %d of %d loads behind a macro, now on clkbuf_side_%d at (%.1f, %.1f)" [$net getName] \
+                [llength $loads] $count $side_copies [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr side_copies
+        }
+        incr left -[llength $loads]
+    }
+    lappend queue $input
+}
+utl::report "clock sides: $side_copies buffers copied and $side_moves moved for loads behind a macro"
 
 # --------------------------------------------------------------------------
 # Trunk rule
