@@ -346,7 +346,37 @@ proc leaf_sink {inst} {
     return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[^y])} [$master getName]]}]
 }
 
+# A net's loads are cut in two along the longer side of their box until
+# each group spans at most the limit. Registers on one branch net can lie
+# far apart: in run r27's first tree a leaf took two registers of the
+# stream skid buffer and one of sample_ram[0]'s BIST flags, 1,061 um apart.
+proc load_groups {loads limit} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $dx + $dy <= $limit} {
+        return [list $loads]
+    }
+    set index [expr {$dx >= $dy ? 0 : 1}]
+    set placed {}
+    foreach iterm $loads {
+        lappend placed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set low  [lmap entry [lrange $placed 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $placed $half end] {lindex $entry 1}]
+    return [concat [load_groups $low $limit] [load_groups $high $limit]]
+}
+
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_span [ord::microns_to_dbu 100.0]
 set branch_leaves 0
 set queue [clock_nets]
 while {[llength $queue] > 0} {
@@ -363,31 +393,33 @@ while {[llength $queue] > 0} {
     if {[llength $buffers] == 0 || [llength $sinks] == 0} {
         continue
     }
-    set placed {}
-    foreach iterm $sinks {
-        lappend placed [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    for {set first 0} {$first < [llength $placed]} {incr first 8} {
-        set members [lrange $placed $first [expr {$first + 7}]]
-        set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_$branch_leaves]
-        set leaf [odb::dbNet_create $block clknet_leaf_$branch_leaves]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-        set x_sum 0
-        set y_sum 0
-        foreach member $members {
-            set iterm [lindex $member 1]
-            lassign [[$iterm getInst] getLocation] x y
-            incr x_sum $x
-            incr y_sum $y
-            $iterm disconnect
-            $iterm connect $leaf
+    foreach group [load_groups $sinks $leaf_span] {
+        set placed {}
+        foreach iterm $group {
+            lappend placed [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
         }
-        $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
-        $buffer setPlacementStatus PLACED
-        incr branch_leaves
+        set placed [lsort -integer -index 0 $placed]
+        for {set first 0} {$first < [llength $placed]} {incr first 8} {
+            set members [lrange $placed $first [expr {$first + 7}]]
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_$branch_leaves]
+            set leaf [odb::dbNet_create $block clknet_leaf_$branch_leaves]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf
+            set x_sum 0
+            set y_sum 0
+            foreach member $members {
+                set iterm [lindex $member 1]
+                lassign [[$iterm getInst] getLocation] x y
+                incr x_sum $x
+                incr y_sum $y
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            incr branch_leaves
+        }
     }
 }
 utl::report "clock leaves: $branch_leaves leaf buffers added for registers on branch nets"
@@ -666,31 +698,6 @@ proc repeater_site {x0 y0 x1 y1} {
 # chain.
 set long_limit [ord::microns_to_dbu 600.0]
 set group_limit [expr {$long_limit / 2}]
-
-proc load_groups {loads limit} {
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] == 1 || $dx + $dy <= $limit} {
-        return [list $loads]
-    }
-    set index [expr {$dx >= $dy ? 0 : 1}]
-    set placed {}
-    foreach iterm $loads {
-        lappend placed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    set half [expr {[llength $placed] / 2}]
-    set low  [lmap entry [lrange $placed 0 [expr {$half - 1}]] {lindex $entry 1}]
-    set high [lmap entry [lrange $placed $half end] {lindex $entry 1}]
-    return [concat [load_groups $low $limit] [load_groups $high $limit]]
-}
 
 proc insert_repeater {net loads master name x y} {
     set block [ord::get_db_block]
