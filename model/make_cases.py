@@ -97,6 +97,10 @@ def short_return(words):
     return decoder_return(words)[:-1]
 
 
+def first_word(words):
+    return decoder_return(words)[:1]
+
+
 def answers(count):
     """Decoder that answers the first count passes and then stays silent."""
     given = []
@@ -208,6 +212,18 @@ def stalls():
     block = model.burst(1, 3, sent[3]).run(decoder=answers(1))
     assert len(block.extrinsic) == 2
     case.add(block, sent)
+    model.end_block(1)
+
+    # burst 3 alone, answered under DEC_TIMEOUT 0: returns of 2 and 116
+    # words are dropped at their first word, a one-word return ends in time
+    model.iterations = 1
+    for seed, decoder in ((403, silent), (404, silent), (405, first_word)):
+        sent = words_of(make_block(seed, GMSK, 5, sir_db=3.0))
+        block = model.burst(1, 3, sent[3]).run(decoder=decoder)
+        assert block.modulation == GMSK
+        case.add(block, sent)
+        model.end_block(1)
+    assert block.extrinsic[1] == block.extrinsic[0]
     return case
 
 

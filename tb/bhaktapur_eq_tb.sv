@@ -1085,15 +1085,93 @@ module bhaktapur_eq_tb;
     // Run: stalls
     // ----------------------------------------------------------------------
     localparam int STALLS_TIMEOUT = 300;
+    localparam int ABORT_CYCLES   = 8;
+
+    // Blocks 2 to 4 leave their transfer's timer at DEC_TIMEOUT 300 and
+    // load the return's timer with 0, so the deadline is the cycle m of the
+    // first word. A return of two or more words is dropped at m, and a
+    // return of one word ends in time with the wrong length.
+    task automatic return_at_zero(input int n, input int words);
+        logic [7:0]  tag;
+        string       label;
+        int          aborts;
+        logic [31:0] timeouts;
+        logic [31:0] discards;
+        longint      sent;
+        longint      first;
+        longint      span;
+
+        label = $sformatf("stalls block %0d", n);
+        aborts = u_decoder.aborts_seen;
+        apb_read(TIMEOUTS_ADDRESS, timeouts);
+        apb_read(DISCARDS_ADDRESS, discards);
+        clear_irq();
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'(STALLS_TIMEOUT));
+        configure_block(n);
+        send_block(n, u_decoder.block_present(n), u_decoder.RETURN_SILENT);
+        tag = u_decoder.block_tag(n, 0);
+        wait_transfers(n, 1, pass_limit(n) + 20_000, label);
+
+        // The write completes once the core holds the new value.
+        apb_write(DEC_TIMEOUT_ADDRESS, 32'h0);
+        if (words > 1) begin
+            u_decoder.expect_abort(tag | 8'h80);
+        end
+        u_decoder.queue_return(n, 0, tag, 0, words, 1'b1);
+        wait_returns(1_000, label);
+
+        sent = u_decoder.final_word_cycle[n][0];
+        first = u_decoder.return_first[n][0];
+        span = u_decoder.return_last[n][0] - first;
+        note($sformatf("%s: transfer ended in cycle %0d, %0d-word return taken in cycles %0d to %0d",
+                       label, sent, words, first, first + span));
+        if (span != longint'(words - 1)) begin
+            fail($sformatf("stalls: the return of block %0d took %0d cycles for %0d words, not one word a cycle",
+                           n, span + 1, words));
+        end
+
+        if (words > 1) begin
+            wait_aborts(aborts + 1, 200, label);
+            wait_irq(slot_of(n), 200, label);
+            irq_expected[slot_of(n)] = 1'b1;
+            if (u_decoder.aborts_seen > aborts && u_decoder.abort_offered != first + ABORT_CYCLES) begin
+                fail($sformatf("stalls: with DEC_TIMEOUT 0 the abort of block %0d was offered in cycle m + %0d, not m + %0d (m = %0d, the first word of its %0d-word return)",
+                               n, u_decoder.abort_offered - first, ABORT_CYCLES, first, words));
+            end
+            expect_register(TIMEOUTS_ADDRESS, timeouts + 32'd1, 32'hffff_ffff,
+                            $sformatf("stalls: a return of %0d words with DEC_TIMEOUT 0 must end block %0d as on a time-out", words, n));
+            expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_TIMEOUT, 32'h1 << IRQ_TIMEOUT,
+                            $sformatf("stalls: the dropped return of block %0d must set IRQ_STATUS.3", n));
+            irq_expected[IRQ_TIMEOUT] = 1'b1;
+        end else begin
+            wait_block_end(n, label);
+            expect_register(TIMEOUTS_ADDRESS, timeouts, 32'hffff_ffff,
+                            $sformatf("stalls: a one-word return with DEC_TIMEOUT 0 must end in time (block %0d)", n));
+        end
+        expect_register(DISCARDS_ADDRESS, discards + 32'd1, 32'hffff_ffff,
+                        $sformatf("stalls: the return of block %0d must be counted once in DISCARDS", n));
+        expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
+                        $sformatf("stalls: the return of block %0d must set IRQ_STATUS.5", n));
+        irq_expected[IRQ_DISCARD] = 1'b1;
+        check_end_state(2'(1 << slot_of(n)), 2'b00, label);
+    endtask
 
     task automatic run_stalls();
         int     last;
+        int     erasures;
         longint span;
 
-        if (!require_blocks(2)) return;
+        if (!require_blocks(5)) return;
         if (slot_of(1) != slot_of(0) || u_decoder.block_iterations(1) != 2 || u_decoder.block_transfers(1) != 2) begin
             fail("case stalls: block 1 must follow block 0 in its timeslot and await two returns");
             return;
+        end
+        for (int n = 2; n < 5; n++) begin
+            if (slot_of(n) != slot_of(0) || u_decoder.block_mod(n) || u_decoder.block_iterations(n) != 1
+                || u_decoder.block_transfers(n) != ((n == 4) ? 2 : 1)) begin
+                fail("case stalls: blocks 2 to 4 must be GMSK blocks of block 0's timeslot with one iteration, and only block 4 may give pass 1");
+                return;
+            end
         end
         power_up();
         u_fe.gap_percent = 30;
@@ -1147,10 +1225,24 @@ module bhaktapur_eq_tb;
                         "stalls: the words of block 1's return from its deadline on must be discarded once");
         expect_register(IRQ_STATUS_ADDRESS, 32'h1 << IRQ_DISCARD, 32'h1 << IRQ_DISCARD,
                         "stalls: the discarded end of block 1's return must set IRQ_STATUS.5");
+        if (u_decoder.abort_offered != u_decoder.return_first[1][1] + longint'(STALLS_TIMEOUT + ABORT_CYCLES)) begin
+            fail($sformatf("stalls: the abort of block 1 was offered %0d cycles after the first word of its return, not %0d",
+                           u_decoder.abort_offered - u_decoder.return_first[1][1], STALLS_TIMEOUT + ABORT_CYCLES));
+        end
         irq_expected[IRQ_TIMEOUT] = 1'b1;
         irq_expected[IRQ_DISCARD] = 1'b1;
-        check_counters(0, 1, 1, erasures_of(0) + erasures_of(1), "stalls end");
-        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "stalls end");
+        check_counters(0, 1, 1, erasures_of(0) + erasures_of(1), "stalls block 1");
+        check_end_state(2'(1 << slot_of(1)), 2'(u_decoder.block_mod(1)) << slot_of(1), "stalls block 1");
+
+        // Returns under DEC_TIMEOUT 0
+        return_at_zero(2, 2);
+        return_at_zero(3, u_decoder.block_length(3));
+        return_at_zero(4, 1);
+        erasures = 0;
+        for (int n = 0; n < 5; n++) begin
+            erasures += erasures_of(n);
+        end
+        check_counters(0, 3, 4, erasures, "stalls end");
     endtask
 
     // ----------------------------------------------------------------------

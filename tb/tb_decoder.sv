@@ -103,6 +103,7 @@ module tb_decoder (
     logic [7:0]  abort_tag = '0;
     int          aborts_seen = 0;
     longint      abort_cycle = -1;
+    longint      abort_offered = -1;
 
     int          stretch_left = 0;
     bit          stretch_high = 1'b1;
@@ -342,6 +343,7 @@ module tb_decoder (
 
         if (ext_tag[7]) begin
             transfer_length = 1;
+            abort_offered = offer_cycle;
             if (!abort_expected) begin
                 fail($sformatf("abort transfer with tag 0x%02x where none was expected", ext_tag));
             end else if (ext_tag !== abort_tag) begin

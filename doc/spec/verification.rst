@@ -203,6 +203,10 @@ two_slots    5      0     GMSK  6    0           1        1
 two_slots    6      1     GMSK  3    0           8        1
 stalls       0      1     8PSK  5    1           f        2
 stalls       1      1     GMSK  5    2           8        2          return of pass 1 dropped
+stalls       2      1     GMSK  5    1           8        1          return dropped at its first
+                                                                     word
+stalls       3      1     GMSK  5    1           8        1          as block 2
+stalls       4      1     GMSK  5    1           8        2          one-word return
 registers    none
 reset_core   0      0     8PSK  1    1           f        1          core reset in pass 1
 reset_core   1      0     8PSK  4    1           f        2
@@ -264,7 +268,10 @@ their returns are dropped at the deadline. Block 5 holds burst 0 of
 timeslot 0, which is captured while block 4 is in work.
 
 *stalls*. The decoder's return of pass 1 of block 1 is dropped, so the
-block ends after pass 1.
+block ends after pass 1. The returns of blocks 2 and 3 are dropped at the
+deadline, so their decoder is silent in the model. Block 4's return is
+its first word alone, so pass 1 has no a priori input and
+``ext_4_1.hex`` equals ``ext_4_0.hex``.
 
 *bist* and *bist_return*. Block 0 gives its pass-0 transfer only. In
 *bist_return* the decoder sends the first 100 words of ``apr_0_0.hex`` and
@@ -469,9 +476,18 @@ Run              Stimulus                                            Added check
                  seeded by ``+seed``
 
                  then block 1 on quiet streams with ``DEC_TIMEOUT``  pass 1 is compared with the model's, one abort
-                 300, the last word of each return held back to      with pass 1's tag and bit 7, no pass 2,
-                 300 cycles (pass 0) and 301 cycles (pass 1) after   ``TIMEOUTS`` 1, ``DISCARDS`` 1, ``IRQ_STATUS``
-                 its first word                                      bits 3 and 5
+                 300, the last word of each return held back to      with pass 1's tag and bit 7, offered 308 cycles
+                 300 cycles (pass 0) and 301 cycles (pass 1) after   after the first word of the return, no pass 2,
+                 its first word                                      ``TIMEOUTS`` 1, ``DISCARDS`` 1, ``IRQ_STATUS``
+                                                                     bits 3 and 5
+
+                 then blocks 2 to 4, each with ``DEC_TIMEOUT`` 300   blocks 2 and 3 end at the first word m of the
+                 at the end of its transfer and then written to 0,   return, the abort with the awaited tag and bit 7
+                 and a return about 20 cycles after the transfer,    offered in cycle m + 8, no pass 1, ``TIMEOUTS``
+                 one word a cycle, of 2 words (block 2), 116 words   and ``DISCARDS`` 1 more each, ``IRQ_STATUS``
+                 (block 3) or 1 word (block 4)                       bits 1, 3 and 5, and block 4 ends normally with
+                                                                     pass 1 compared with the model's, ``DISCARDS``
+                                                                     1 more and ``TIMEOUTS`` unchanged
 ``registers``    register accesses and one return with tag 0 that    ``apb_pslverr`` and read 0 in core reset, reset
                  no block awaits                                     values, RW masks, RO writes ignored, byte address
                                                                      bits 1:0 ignored, unmapped addresses, ``DISCARDS``
