@@ -585,8 +585,9 @@ from ``clk_fe``. The workload block has F = 8,363 and N = 8,371.
 Some rules of the units cannot be seen at the block's ports, or only as
 wrong LLRs far from their cause: a clock gate that stays open, whitened
 words that no pass reads (symbols 0 to 2 and 145 to 155), extra writes of
-``param_ram`` that a later write corrects, and a sample register loaded
-in the wrong cycle.
+``param_ram`` that a later write corrects, a sample register loaded
+in the wrong cycle, and a word of a dropped return written into
+``apriori_ram``, which the next return of the expected length overwrites.
 The checkers in ``tb/checks`` are bound into the units that carry these
 rules, and ``tb/checks/run.sh`` (``make bench-checks``) builds the
 top-level testbench with them and runs every run of ``design.json``. The
@@ -625,6 +626,11 @@ Checker               Bound into           Checks
                                            the recursion's sample register from after the
                                            last issue of the previous step through every
                                            issue of the step
+``tb_apriori_check``  ``bhaktapur_eq``     no word of a return written into ``apriori_ram``
+                                           that the ``dec_apr_`` port took after the
+                                           return's deadline (the cycle of its first word
+                                           plus ``DEC_TIMEOUT`` as read at
+                                           ``return_started``, section 9.4)
 ====================  ===================  ================================================
 
 The whitening of a timeslot's burst 0 begins the next block of that

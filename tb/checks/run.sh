@@ -41,7 +41,7 @@ models=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/models/*.v)
 libraries=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
 library_args=(-v "${libraries[0]}" -v "${libraries[1]}")
 checkers=(tb/checks/tb_gate_check.sv tb/checks/tb_whiten_check.sv tb/checks/tb_trellis_check.sv
-          tb/checks/tb_binds.sv)
+          tb/checks/tb_apriori_check.sv tb/checks/tb_binds.sv)
 [[ $bound -eq 1 ]] || checkers=()
 
 read_design() {

@@ -38,3 +38,15 @@ bind eq_trellis tb_trellis_check #(.READ_LATENCY(3)) u_sample_check (
     .current     (current),
     .sample      (sample)
 );
+
+// Return words against the deadline that DEC_TIMEOUT sets
+bind bhaktapur_eq tb_apriori_check u_apriori_check (
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .apr_valid      (dec_apr_valid),
+    .apr_ready      (dec_apr_ready),
+    .apr_last       (dec_apr_last),
+    .return_started (return_started),
+    .dec_timeout    (u_control.dec_timeout),
+    .apriori_write  (u_extrinsic.apriori_return)
+);

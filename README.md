@@ -188,7 +188,7 @@ off. Open:
 | `make cases` | regenerates the bench's case files from the reference model |
 | `make unit`, `make unit-bad` | the unit benches of capture, LLR bank, BIST, estimator with whitening, and trellis, and the runs on which their runner must fail |
 | `make formal` | the proof that the BIST controller behind its clock gate held open changes no output, and its bad tasks |
-| `make bench-checks` | every run of the top-level bench, with checkers bound into the clock gates, the whitening and the trellis |
+| `make bench-checks` | every run of the top-level bench, with checkers bound into the clock gates, the whitening, the trellis and the a priori writes of decoder returns |
 | `make fourstate` | four-state reset check of the RTL in Icarus, and its self-test |
 | `make scan-sim`, `make scan-sim-final` | shift simulation through all eight scan chains of the placed or final netlist, and its self-test |
 | `make bist-final` | memory BIST simulation of the final netlist with the kit's SRAM models and the extracted delays of each corner. The BIST is started by pin and by register and followed by a clean burst, a second run with one stuck bit in `sample_ram[5]` must raise `test_bist_fail` and set bit 5 of `BIST_RESULT`, and the bench's self-test follows. `BIST_DESIGN` names another database or netlist, and `BIST_DELAYS` its delays (`placement`, `loads` or `unit`) |
