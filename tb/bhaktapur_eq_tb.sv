@@ -1134,9 +1134,13 @@ module bhaktapur_eq_tb;
             wait_aborts(aborts + 1, 200, label);
             wait_irq(slot_of(n), 200, label);
             irq_expected[slot_of(n)] = 1'b1;
-            if (u_decoder.aborts_seen > aborts && u_decoder.abort_offered != first + ABORT_CYCLES) begin
-                fail($sformatf("stalls: with DEC_TIMEOUT 0 the abort of block %0d was offered in cycle m + %0d, not m + %0d (m = %0d, the first word of its %0d-word return)",
-                               n, u_decoder.abort_offered - first, ABORT_CYCLES, first, words));
+            if (u_decoder.aborts_seen > aborts) begin
+                note($sformatf("%s: abort 0x%02x offered in cycle m + %0d", label, tag | 8'h80,
+                               u_decoder.abort_offered - first));
+                if (u_decoder.abort_offered != first + ABORT_CYCLES) begin
+                    fail($sformatf("stalls: with DEC_TIMEOUT 0 the abort of block %0d was offered in cycle m + %0d, not m + %0d (m = %0d, the first word of its %0d-word return)",
+                                   n, u_decoder.abort_offered - first, ABORT_CYCLES, first, words));
+                end
             end
             expect_register(TIMEOUTS_ADDRESS, timeouts + 32'd1, 32'hffff_ffff,
                             $sformatf("stalls: a return of %0d words with DEC_TIMEOUT 0 must end block %0d as on a time-out", words, n));
