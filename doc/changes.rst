@@ -249,6 +249,23 @@ the sequencer and the LLR bank.
 * Stream requests are granted in the order in which they were made, since
   a waiting abort can hold both timeslots' transfers (commit 607124b).
 
+2.9 Return deadline at a zero timeout and assertions in reset, commit 740c1c5
+-----------------------------------------------------------------------------
+
+A return whose timer is reloaded with ``DEC_TIMEOUT`` 0 now stalls in the
+cycle of ``return_started``, which is its deadline's cycle plus two as for
+every other value (*Bhaktapur-EQ block datasheet*, section 9.3). The stall
+waited for the return to be marked active a cycle later, so a return of
+two words ended as a return of the wrong length, a longer one had its
+second word written into ``apriori_ram`` and its abort word came at m + 9.
+The *stalls* run of the bench now answers three blocks with the timeout
+written to 0 after their transfers and fails on the RTL before the change.
+
+Every hazard assertion of the RTL is now evaluated only out of reset. The
+three grant assertions of ``eq_control`` stood unconditionally in their
+clocked block and failed on unknown grants at the first ``clk_core`` edge
+in reset, so the four-state reset check failed on them.
+
 
 3 Checks of each version
 ========================

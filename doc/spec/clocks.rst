@@ -162,7 +162,10 @@ from its registers. In run r12 the leaf of five ``tr_rdata`` registers of
 it, and its net, routed round the macro, reached 0.230 ns of slew at the
 typical corner against the limit of 0.150 ns. A leaf buffer more than
 40 um from the centre of its registers is therefore moved to that centre
-before the tree is legalized (27 leaves in run c13).
+before the tree is legalized (27 leaves in run c13). The builder can also
+hang registers on a branch net beside the buffers it drives. Such
+registers get leaf buffers of their own, each for at most 8 registers
+within 100 um, found by halving the registers' box along its longer side.
 
 From release 1.2 each clock port drives an ``sg13g2_buf_16`` root buffer
 beside its pin, so that the port's own net is a few microns long, and
@@ -172,13 +175,26 @@ along the longer side of their box until each group spans at most
 300 um, and each group more than 300 um from the driver gets an
 ``sg13g2_buf_16`` halfway along an L from the driver to the group's
 centre, or at the nearest point along either L that is not over a macro.
-The repeaters' own nets are measured again, so a net longer than twice
+Where only one of the two Ls crosses no macro, the repeater stands on
+that one. The repeaters' own nets are measured again, so a net longer than twice
 the limit gets a chain. A clock gate whose loads take more than 20 fF
 drives one ``sg13g2_buf_8`` beside it. In release 1.1 the clock ports'
 nets, the parameter gate's output and trunk nets of 750 to 1,160 um had
 transitions of 150 to 245 ps at the typical corner on extraction
 (section 10.6.4). Run r26 has 3 port buffers, 1 gate buffer and 28
 repeaters (``flow/cts.tcl``).
+
+No clock net may have to run round a macro. A load lies behind a macro
+when the macro spans the whole gap between the load and its driver in one
+direction and the macro's side, widened by 20 um, holds both of them in
+the other, so that no route of the half-perimeter's length exists. The
+loads behind each side of a macro move to a copy of their driver placed
+at their centre and fed from the driver's input, or the driver moves
+there when no other load remains. The input net is then checked in turn,
+so a whole branch can be copied on that side at the same depth. In run
+r26 the trunk net ``clknet_5_17_0_front_clk`` drove two leaf buffers
+above ``param_ram`` from below its east end and was routed in 1,621 um
+for a half-perimeter of 518 um.
 
 The detailed router can take a clock net far round a macro. After the
 ECO, which holds every clock wire, the clock route stage
@@ -187,13 +203,12 @@ more than 1.8 times its half-perimeter plus 20 um and longer than
 300 um and which has a pin over 150 ps at the typical corner on the
 ECO's extraction, with every other clock wire held, and moves a register
 that stands across a macro from its leaf buffer to the nearest leaf of
-its clock that has room; such a leaf is routed again too. A net named in
-the stage's keep list keeps its route. In run r25 the stage routed six
+its clock that has room; such a leaf is routed again too. In run r25 the stage routed six
 nets again and moved one register of ``trellis_clk``
 (``u_trellis/rotate_sum[9]``, whose leaf net had been routed 1,301 um
 round ``param_ram`` and read 349.5 ps). In run r26 it routed none: of
 eight detoured nets only ``clknet_5_17_0_front_clk`` had a pin over the
-limit, and it is kept (section 10.6.4).
+limit, and it was held, because routing it again made it longer.
 
 10.6.2 Buffer levels
 ~~~~~~~~~~~~~~~~~~~~
