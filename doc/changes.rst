@@ -266,6 +266,11 @@ three grant assertions of ``eq_control`` stood unconditionally in their
 clocked block and failed on unknown grants at the first ``clk_core`` edge
 in reset, so the four-state reset check failed on them.
 
+On the new RTL the sign-off's coverage read 98.7% of branches (1,089 of
+1,103) against 99.0% before. Three of the uncovered branches are the
+reset side of the new guards in ``eq_trellis`` and ``eq_whiten``, whose
+gated clocks see no edge during reset in the bench (run ci1).
+
 
 3 Checks of each version
 ========================
@@ -292,5 +297,7 @@ d3efb88    17 of 17  9,067      99.7%, 99.0%    29 of 30,    12 of 12  77,443   
 c629ea3    17 of 17  9,067      99.7%, 99.0%    29 of 30,    12 of 12  77,057   r25
                                                 20 of 20
 e934d4a    17 of 17  9,067      99.7%, 99.0%    29 of 30,    13 of 13  77,889   r26, so26
+                                                20 of 20
+740c1c5    17 of 17  9,067      99.7%, 98.7%    29 of 30,    13 of 13  77,598   r27
                                                 20 of 20
 =========  ========  =========  ==============  ===========  ========  =======  ==========

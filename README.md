@@ -150,8 +150,10 @@ off. Open:
   block-end cycle and one cycle before, not over the whole sweep of
   -8 to 16 cycles. Both were run in a separate directed simulation of
   the control and LLR units, which is not kept.
-- The RTL simulation of the twelve bench runs took 38.7 s in a sign-off
-  of the bench on a loaded machine, close to the 40 s budget.
+- The RTL simulation of the bench runs took 36.3 s in the sign-off's
+  bench on release 1.4's RTL (run ci1, on a machine that was routing r27
+  at the same time), against the 40 s budget; the *stalls* run's three
+  blocks with `DEC_TIMEOUT` 0 added 137 us of simulated time.
 - `flow/floorplan.tcl` still says that the SRAM grid keeps a 2 um halo on
   every side, which release 1.2's grid stage changed to 1.5 um above and
   below a macro, and `flow/wires.tcl` repeats the wire procedures of
