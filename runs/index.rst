@@ -207,6 +207,13 @@ cr26   (51)         clock       n/r        n/r        n/r        n/a       n/a  
 f26    (51)         final       +0.128     0.00       +0.025     n/a       n/a      n/r       n/r
 so26   (51)         sign-off    +0.136     0.00       +0.013     n/a       0        103,589   1.428
                     (55)
+s27    740c1c5      synthesis   n/a        n/a        n/a        n/a       n/a      77,598    1.005
+       (56)
+p27    (56)         placement   +0.033     n/r        n/r        n/a       n/a      102,446   1.358
+c27    (56)         clock tree  -0.075     -0.17      +0.039     n/a       n/a      n/r       n/r
+                    (57)
+g27    (56)         global      -0.200     -0.27      +0.001     0         n/a      n/r       n/r
+                    route
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -385,6 +392,16 @@ Notes to the table:
   of commit 094bf0d on r26's build folder, no layout stage redone:
   ``SIGNOFF PASS bhaktapur_eq: 30 passed``; the project's clock check on
   the final extraction fails two rules (``route_r26.rst``, section 5).
+- (56) the RTL of change history 2.9; run r27, ``make place
+  THREADS=10`` in a clone of commit 740c1c5, then ``make gds
+  THREADS=10`` in the same clone at commit 6ef2667, whose flow up to
+  placement is the same (``route_r27.rst``).
+- (57) 3 port buffers, 25 trunk repeaters, 8 buffers copied and 1 moved
+  for loads behind a macro, 460 trunk nets with the rule; placement
+  estimate of the clock check: insertion 2.473 ns, skew 0.516 ns, worst
+  transition 111.8 ps typical. A first tree at commit 793e5de, made in
+  the same clone and stopped in global route, read 269.4 ps on a leaf
+  of three registers 1,061 um apart.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -428,6 +445,9 @@ The runs that decided something have records of their own:
 - ``route_r23.rst``: run r23, the closing layout made by ``make
   signoff`` from an empty build folder, and its sign-off so23b
   (SIGNOFF PASS).
+- ``route_r27.rst``: release 1.4, run r27 with the deadline fix at a
+  zero timeout, the guarded assertions and the clock tree rebuilt so that
+  no clock net runs round a macro.
 - ``route_r26.rst``: release 1.3, run r26 with the GMSK data-bit rule,
   the control fixes and the trunk rule on every layer, its ECO rounds,
   the clock route attempts, the final clock tree, the single-width pin

@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. route_r27.rst : release 1.4, zero-timeout deadline and the rebuilt tree
+.. ===========================================================================
+
+====================================================
+Run r27: release 1.4, deadline fix and rebuilt tree
+====================================================
+
+1 The run
+=========
+
+Run r27 is ``make gds THREADS=10`` from an empty build folder, in a clone
+of commit 6ef2667: the RTL of commit 740c1c5 (change history 2.9) and the
+clock tree stage of commits 793e5de and 6ef2667. Synthesis and placement
+were made with ``make place`` at commit 740c1c5, whose flow up to
+placement is the same. It started at 18:07 UTC.
+
+.. code-block:: text
+
+   stage              figure
+   synthesis s27      77,598 cells, 8,147 flip-flops (make synth)
+   spares             118 groups of 20 cells, 2,360 cells, 2.35% of
+                      100,228 placed cells
+   placement          102,446 cells, 2,360 of them spare, 64.2%;
+                      worst slack +0.033 ns (func, slow)
+   clock tree         3 port buffers, 25 repeaters, 60 leaves for branch
+                      registers, 8 buffers copied and 1 moved for loads
+                      behind a macro, 460 trunk nets with the rule;
+                      setup -0.075 ns, hold +0.039 ns; insertion
+                      2.473 ns, skew 0.516 ns (placement estimate)
+   global route       overflow 0; setup -0.555 ns before repair,
+                      +0.033 ns after, -0.200 ns (TNS -0.27 ns) after
+                      the antenna diodes, hold +0.001 ns
+
+2 Clock tree
+============
+
+Run r26's transition miss was one trunk net, ``clknet_5_17_0_front_clk``,
+whose ``buf_16`` below the east end of ``param_ram`` drove two leaf
+buffers above it. The router took it 1,621 um for a half-perimeter of
+518 um. Five of the eight nets that the router detoured in r26 were of
+the same kind: the repeaters of ``param_ram``'s read tree stood below
+``sample_ram[3]`` with their leaves above ``param_ram``, and repeaters
+beside ``ext_ram[1]`` drove leaves across it.
+
+The tree stage now finds every load that lies behind a macro as seen from
+its driver (datasheet section 10.6.1) and builds the loads of each far
+side on a copy of the driver placed among them, fed from the driver's
+input. The copy's input net is checked in turn. Trunk repeaters stand on
+an L from driver to loads that crosses no macro where one exists. A
+script on the tree database counts, for every clock net, the loads that
+are behind a macro by the same rule. The trial ran the stage of commit
+793e5de on r26's placement at 4 threads:
+
+.. code-block:: text
+
+                                     r26 tree      trial on r26's placement
+   loads behind a macro              25            0
+   clock nets over 500 um            29            32
+
+On r27's placement the first tree with these two rules left no load
+behind a macro, but one leaf of the branch registers, built by bands of 8
+sorted by x, took three registers 1,061 um apart (two of the stream skid
+buffer and one BIST flag of ``sample_ram[0]``) and read 269.4 ps at the
+typical corner on the placement estimate. Leaves for branch registers are
+now built from groups that span at most 100 um, 60 leaves against 51.
+``check_clock`` on the tree database, placement estimate:
+
+.. code-block:: text
+
+                                     first tree    r27 tree
+   insertion (ns)                    2.473         2.473
+   skew (ns)                         0.516         0.516
+   worst transition, typical (ps)    269.4         111.8
+   worst transition, slow (ps)       437.2         150.5 (1 pin over 150)
+   loads behind a macro              0             0
+   trunk nets with the rule          458           460
+
+The placement estimate reads two to three times the extraction on trunk
+nets, so the tree is judged on the final extraction.
+
+3 Not yet run
+=============
+
+Detailed routing, the ECO rounds, the clock route stage, the final stage,
+the GDS, the views, the sign-off, the project's checks on the final layout
+and ``make bist-final`` have not yet been run on r27.
