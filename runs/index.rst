@@ -214,6 +214,8 @@ c27    (56)         clock tree  -0.075     -0.17      +0.039     n/a       n/a  
                     (57)
 g27    (56)         global      -0.200     -0.27      +0.001     0         n/a      n/r       n/r
                     route
+r27    (56)         detailed    n/r        n/r        n/r        0         0        n/r       n/r
+                    route (58)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -402,6 +404,9 @@ Notes to the table:
   transition 111.8 ps typical. A first tree at commit 793e5de, made in
   the same clone and stopped in global route, read 269.4 ps on a leaf
   of three registers 1,061 um apart.
+- (58) 0 violations after 12 passes and two antenna rounds (77 and 3
+  nets, 113 diodes); the slack of its extraction is read by the ECO
+  stage, which had not reported when the table was written.
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

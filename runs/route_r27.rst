@@ -31,6 +31,10 @@ placement is the same. It started at 18:07 UTC.
    global route       overflow 0; setup -0.555 ns before repair,
                       +0.033 ns after, -0.200 ns (TNS -0.27 ns) after
                       the antenna diodes, hold +0.001 ns
+   detailed route     0 violations in the 12th pass (50,783, 27,128,
+                      24,524, 995, 50, 3, 2, 2, 1, 1, 1, 0) in 2 h 06 min,
+                      antenna rounds of 77 and 3 nets (106 and 7 diodes)
+                      to 0; 9_route written at 22:40 UTC
 
 2 Clock tree
 ============
@@ -82,6 +86,8 @@ nets, so the tree is judged on the final extraction.
 3 Not yet run
 =============
 
-Detailed routing, the ECO rounds, the clock route stage, the final stage,
-the GDS, the views, the sign-off, the project's checks on the final layout
-and ``make bist-final`` have not yet been run on r27.
+The first ECO round began at 22:43 UTC on the routed database and had
+not written its first reading of the extraction when this record was
+written. The ECO rounds, the clock route stage, the final stage, the GDS,
+the views, the sign-off, the project's checks on the final layout and
+``make bist-final`` have not yet been run on r27.

@@ -16,8 +16,11 @@ assertion only out of reset, so `make fourstate` passes (8,482 samples).
 Its flow (commits 793e5de and 6ef2667) builds the clock tree so that no
 clock net has to run round a macro and no leaf spans more than 100 um.
 Run r27 (`make gds THREADS=10` in a clean clone of commit 6ef2667) is
-laying it out; its state is given in `runs/index.rst`. The figures below
-are release 1.3's until r27 and its sign-off are made.
+laying it out: it is routed with no violation (global overflow 0,
+setup -0.200 ns and hold +0.001 ns at global route), and its ECO, clock
+route, final stage, sign-off and BIST simulation of the final netlist
+are not yet made (`runs/route_r27.rst`). The figures below are release
+1.3's until r27 and its sign-off are made.
 
 **Release 1.3: not signed off.** The sign-off command gives `SIGNOFF PASS bhaktapur_eq: 30 passed` (so26), but two of the project's own
 checks fail on it: the four-state
