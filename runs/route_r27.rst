@@ -83,7 +83,35 @@ now built from groups that span at most 100 um, 60 leaves against 51.
 The placement estimate reads two to three times the extraction on trunk
 nets, so the tree is judged on the final extraction.
 
-3 Not yet run
+3 Clock tree on the routed extraction
+=====================================
+
+``check_clock`` on the routed database with its extraction at the three
+corners (``CHECK_ODB=build/pnr/9_route.odb CHECK_SPEF=build/pnr/9_route``,
+before any ECO) reads:
+
+.. code-block:: text
+
+   PASS insertion: 2.435 ns at u_param_bank/param_ram/dout_q\[8\]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS skew: 0.517 ns, u_control/burst_cycles\[3\]$_DFFE_PN0P_/CLK at 1.918 ns to u_param_bank/param_ram/dout_q\[8\]$_DFF_P_/CLK at 2.435 ns (limit 0.6 ns)
+   clock tree slow  11894 pins, worst 206.2 ps at clkbuf_leaf_27_clk_core_regs/A (clknet_6_18__leaf_clk_core_regs), 1 over 150 ps
+   clock tree fast  11894 pins, worst 117.8 ps at clkbuf_leaf_27_clk_core_regs/A (clknet_6_18__leaf_clk_core_regs), 0 over 150 ps
+   clock tree typ   11894 pins, worst 154.9 ps at clkbuf_leaf_27_clk_core_regs/A (clknet_6_18__leaf_clk_core_regs), 1 over 150 ps
+   FAIL trunk_wires: 460 of 460 trunk nets routed, 307 with single-width wire; single width by layer: Metal1 0.0 um, Metal2 1053.2 um, Metal3 0.0 um, Metal4 0.0 um, Metal5 0.0 um; worst driver stub: clknet_5_2_0_clk_core_regs on Metal2, 0.200 um wide, 31.9 uA against 240.0 uA (13%)
+
+The trunk net that missed in r26 is gone, and one pin is over the limit,
+against two at 240.3 ps in r26's final extraction and one at 152.9 ps in
+release 1.2's. The net ``clknet_6_18__leaf_clk_core_regs`` is a
+``buf_16`` above ``param_ram`` (733, 830 um) that drives two leaf
+buffers above the macro and ``clkbuf_leaf_27_clk_core_regs`` at
+(852, 622 um), below and east of its end, a half-perimeter of 579 um;
+no load of it is behind the macro by the rule of section 2, and it is
+under the 600 um at which a trunk net gets a repeater. 154.9 ps is worse
+than release 1.2's 152.9 ps, so this reading would miss the release's
+target. The ECO and the clock route stage had not run on it when this
+record was written, and the net's route length was not read.
+
+4 Not yet run
 =============
 
 The first ECO round began at 22:43 UTC on the routed database and had

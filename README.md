@@ -17,9 +17,13 @@ Its flow (commits 793e5de and 6ef2667) builds the clock tree so that no
 clock net has to run round a macro and no leaf spans more than 100 um.
 Run r27 (`make gds THREADS=10` in a clean clone of commit 6ef2667) is
 laying it out: it is routed with no violation (global overflow 0,
-setup -0.200 ns and hold +0.001 ns at global route), and its ECO, clock
-route, final stage, sign-off and BIST simulation of the final netlist
-are not yet made (`runs/route_r27.rst`). The figures below are release
+setup -0.200 ns and hold +0.001 ns at global route). On the routed
+extraction the clock check reads 0.517 ns of skew and one clock pin at
+154.9 ps at the typical corner, on a trunk net of 579 um that runs past
+`param_ram`'s east end (r26: two pins at 240.3 ps; release 1.2: one at
+152.9 ps). Its ECO was begun, and its clock route, final stage,
+sign-off and BIST simulation of the final netlist are not yet made
+(`runs/route_r27.rst`). The figures below are release
 1.3's until r27 and its sign-off are made.
 
 **Release 1.3: not signed off.** The sign-off command gives `SIGNOFF PASS bhaktapur_eq: 30 passed` (so26), but two of the project's own
