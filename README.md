@@ -134,8 +134,11 @@ off. Open:
   wires held made it longer, or left a short and dropped trunk rules
   (`runs/route_r26.rst`, section 4). Release 1.4's tree builds the loads
   behind a macro on copies of their driver on the macro's far side
-  (datasheet section 10.6.1); run r27 has not yet reached the extraction
-  that judges it.
+  (datasheet section 10.6.1). On r27's routed extraction, before its ECO,
+  one pin reads 154.9 ps, still over the limit and over release 1.2's
+  152.9 ps, on `clknet_6_18__leaf_clk_core_regs`, a trunk net of 579 um
+  just under the 600 um at which a repeater is added; the final
+  extraction has not been read.
 - Trunk rule at the pins: the detailed router narrows the double-width
   trunk wire to the default width near each pin, 1,107.3 um of Metal2 on
   318 of 451 trunk nets in the final layout, the worst driver stub at
