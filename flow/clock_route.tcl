@@ -11,7 +11,9 @@
 # 20 um and longer than 300 um and which either has a pin over 150 ps at
 # the typical corner on the ECO's own extraction (its clock transition
 # report) or is a leaf whose register moves across a macro (below), holds
-# every other clock wire, and routes those nets again. A detoured net
+# every other clock wire, and routes those nets again. A load whose pin
+# is over the limit on such a net first moves to a nearer net of the same
+# level of the tree, where there is one (below). A detoured net
 # within the limit keeps its route: in run r26, routing all eight detoured
 # nets again brought clknet_2_3_0_param_clk back at 1,488 um for 690 um,
 # left a short of clknet_clkbuf_repeat_26 to VSS on Metal4, and the global
@@ -21,6 +23,9 @@
 # spread: clknet_clkbuf_repeat_41 came back 3 um longer in trial cr), or
 # with a routing violation.
 
+# The libraries are read without corners, so that the typical corner's
+# scene can be made below.
+set timing_modes {func}
 source flow/setup.tcl
 set input  [expr {[info exists ::env(CLOCK_ROUTE_INPUT)] ? $::env(CLOCK_ROUTE_INPUT) : "9_eco2"}]
 set transitions_report [expr {[info exists ::env(CLOCK_ROUTE_TRANSITIONS)] ? $::env(CLOCK_ROUTE_TRANSITIONS) : "$build/reports/eco2_clock_transitions.rpt"}]
@@ -227,6 +232,139 @@ foreach net $detoured {
         $iterm connect $best
         lappend moved_from $net
         lappend moved_to $best
+    }
+}
+
+# --------------------------------------------------------------------------
+# Loads over the limit on a detoured trunk net
+# --------------------------------------------------------------------------
+# In run r27 the trunk net clknet_6_18__leaf_clk_core_regs, whose buf_16
+# stands above param_ram near its east end, drove two leaf buffers beside
+# it and clkbuf_leaf_27_clk_core_regs 327 um away below the macro's end.
+# The detailed router took the net east round the crowded corridor at that
+# end, 1,260 um for a half-perimeter of 572 um, and the routed extraction
+# read 154.9 ps at the far leaf buffer's input at the typical corner. The
+# same route again with the other clock wires held came back longer in
+# run r26 (clknet_5_17_0_front_clk). A load of a detoured net whose pin is
+# over the limit on the input's own typical extraction therefore moves to
+# the net of the same clock root and the same number of buffers below it
+# whose driver is nearest to it, if that driver is nearer than its own,
+# has fewer than 8 loads and sees it past no macro. The tree keeps its
+# depth, and the load's arrival moves by the difference of the two nets'
+# arrivals, which the final stage times.
+proc clock_depth {net} {
+    set depth 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return $depth
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            return $depth
+        }
+        incr depth
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set over_nets {}
+foreach net $detoured {
+    if {[dict get $over_limit [$net getName]] > 0 && ![is_leaf $net]} {
+        lappend over_nets $net
+    }
+}
+if {[llength $over_nets] > 0} {
+    # The input's extraction, in a session of its own (flow/eco.tcl)
+    set ::env(EXTRACT_STAGE) $input
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/extract.tcl \
+        >& $build/logs/extract_${input}_clock_route.log
+    if {![file readable $build/$input.spef]} {
+        utl::error FLW 76 "clock route: no extraction $build/$input.spef"
+    }
+    set ::clock_tree_built 1
+    read_spef -name typ $build/$input.spef
+    set_mode func
+    define_scene func_typ -mode func -liberty [lmap file $liberty_files(typ) {file rootname [file tail $file]}] -spef typ
+    sta::set_cmd_scene [sta::find_scene func_typ]
+    read_mode func -mode func
+    set_propagated_clock [all_clocks]
+    set scenes [list [sta::find_scene func_typ]]
+    set transition_limit 0.150
+
+    set trunk_drivers {}
+    foreach net $clock_nets {
+        set driver [net_driver $net]
+        if {$driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            lappend trunk_drivers [list $net [clock_root $net] [clock_depth $net] {*}[pin_point $driver]]
+        }
+    }
+    foreach net $over_nets {
+        lassign [pin_point [net_driver $net]] dx dy
+        set root [clock_root $net]
+        set depth [clock_depth $net]
+        set found 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                utl::error FLW 77 "clock route: pin $name is not in the timing netlist once"
+            }
+            set transition 0.0
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set transition [expr {max($transition, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+                }
+            }
+            if {$transition <= $transition_limit} {
+                continue
+            }
+            incr found
+            lassign [pin_point $iterm] sx sy
+            set own_distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
+            set best ""
+            set best_distance $own_distance
+            foreach entry $trunk_drivers {
+                lassign $entry other other_root other_depth lx ly
+                if {$other eq $net || $other_root ne $root || $other_depth != $depth || [load_count $other] >= 8} {
+                    continue
+                }
+                set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
+                if {$distance < $best_distance && ![crosses_macro $lx $ly $sx $sy]} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                utl::warn FLW 78 [format "clock route: %s at %.1f ps on %s has no nearer net of its level; its net is routed again" \
+                    $name [expr {$transition * 1e3}] [$net getName]]
+                continue
+            }
+            utl::report [format "clock route: %s at %.1f ps typical moves from %s (%.0f um) to %s (%.0f um)" \
+                $name [expr {$transition * 1e3}] [$net getName] [ord::dbu_to_microns $own_distance] \
+                [$best getName] [ord::dbu_to_microns $best_distance]]
+            $iterm disconnect
+            $iterm connect $best
+            lappend moved_from $net
+            lappend moved_to $best
+        }
+        if {$found != [dict get $over_limit [$net getName]]} {
+            utl::warn FLW 79 "clock route: [$net getName] has $found pins over the limit on this extraction,\
+                [dict get $over_limit [$net getName]] in $transitions_report"
+        }
     }
 }
 set rerouted {}
