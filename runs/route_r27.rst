@@ -111,11 +111,74 @@ than release 1.2's 152.9 ps, so this reading would miss the release's
 target. The ECO and the clock route stage had not run on it when this
 record was written, and the net's route length was not read.
 
-4 Not yet run
+4 ECO
+=====
+
+The first ECO ran from 00:00 to 01:55 UTC at 10 threads on the routed
+database (the session that began it at 22:43 had ended before its first
+reading). One round, kept:
+
+.. code-block:: text
+
+   eco round_1: 23 pins over an electrical limit on the extraction
+   eco round_1: 8 size-1 drivers of long nets within 1 ns of a setup miss sized up
+   eco round_1: 9 hold endpoints mended with sg13g2_dlygate4sd3_1, 1 of 9 below 0
+   eco round_1: 5 drivers sized up, 18 buffers at SRAM inputs, 0 buffers at drivers, 0 left
+   eco round_1: 82 nets to route again; antenna passes of 10 and 1 pins
+
+                                       before     after
+   setup WNS func/bist slow (ns)       +0.313     +0.321
+   hold WNS func slow (ns)             +0.033     +0.113
+   hold WNS func fast (ns)             -0.003     -0.002
+   slew pins                           18         1
+   capacitance pins                    5          0
+   clock pins over 150 ps typical      1          1
+   antenna nets, router DRC            3, 0       0, 0
+   trunk nets with the rule, intact    460, 460   460, 460
+
+The ECO holds every clock wire, so the clock pin over the limit stays
+(155.1 ps on the ECO's extraction).
+
+5 Clock route trial
+===================
+
+On the routed database the net ``clknet_6_18__leaf_clk_core_regs`` was
+routed in 1,248 um for a half-perimeter of 579 um: from its ``buf_16``
+at (727, 828) um above ``param_ram`` east to x 1,152 um and back west
+to ``clkbuf_leaf_27_clk_core_regs`` at (846, 620) um, below the macro's
+east end (x 795 um), round the corridor at that end. Routed again alone
+with every other clock wire held (the clock route stage of commit
+6ef2667 on a copy of ``9_route``, 4 threads), the router had 84
+violations left after its fourth pass, 70 minutes in, and the trial was
+stopped.
+
+The clock route stage of commit f00385e moves a load whose pin is over
+150 ps on a detoured net to a nearer net of the same tree level
+(datasheet section 10.6.1). The trial on a copy of ``9_route`` at 4
+threads, followed by the extraction and ``check_clock``:
+
+.. code-block:: text
+
+   clock route: clkbuf_leaf_27_clk_core_regs/A at 154.9 ps typical moves from
+                clknet_6_18__leaf_clk_core_regs (327 um) to clknet_6_7__leaf_clk_core_regs (31 um)
+   clock route: clknet_6_18__leaf_clk_core_regs  half-perimeter 579 um, route 1248 um before, 246 um after
+   clock route: clknet_6_7__leaf_clk_core_regs   route 195 um before, 232 um after
+   clock route: 0 routing violations
+   PASS insertion: 2.435 ns; PASS skew: 0.517 ns
+   clock tree slow  11894 pins, worst 139.0 ps at u_mbist/check_q[0]$_DFF_PN0_/CLK, 0 over 150 ps
+   clock tree fast  11894 pins, worst  74.1 ps at clkbuf_leaf_133_clk_core_regs/A, 0 over 150 ps
+   clock tree typ   11894 pins, worst  93.8 ps at u_mbist/check_q[0]$_DFF_PN0_/CLK, 0 over 150 ps
+   FAIL trunk_wires: 307 of 460 trunk nets with single-width wire, Metal2 1055.1 um; worst driver stub 13%
+
+The three registers of the moved leaf had +0.126 ns of hold slack at the
+fast corner and +0.385 ns at the slow corner on paths from them, and
++3.941 ns of setup on paths into them, on the routed extraction; the
+leaf's arrival moves earlier by the difference between the two nets.
+
+6 Not yet run
 =============
 
-The first ECO round began at 22:43 UTC on the routed database and had
-not written its first reading of the extraction when this record was
-written. The ECO rounds, the clock route stage, the final stage, the GDS,
-the views, the sign-off, the project's checks on the final layout and
-``make bist-final`` have not yet been run on r27.
+The second ECO began at 01:55 UTC on the first one's result. The clock
+route stage of commit f00385e, the final stage, the GDS, the views, the
+sign-off, the project's checks on the final layout and ``make
+bist-final`` follow it.

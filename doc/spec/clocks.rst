@@ -203,12 +203,26 @@ more than 1.8 times its half-perimeter plus 20 um and longer than
 300 um and which has a pin over 150 ps at the typical corner on the
 ECO's extraction, with every other clock wire held, and moves a register
 that stands across a macro from its leaf buffer to the nearest leaf of
-its clock that has room; such a leaf is routed again too. In run r25 the stage routed six
+its clock that has room; such a leaf is routed again too. A load whose
+pin is over 150 ps on such a net, on the stage's own typical extraction
+of its input, first moves to the net of the same clock root and the same
+number of buffers below it whose driver is nearest to the load, if that
+driver is nearer than its own, drives fewer than 8 loads and sees the
+load past no macro; both nets are then routed again. The tree keeps its
+depth, and the load's arrival moves by the difference between the two
+nets, which the final stage times. In run r25 the stage routed six
 nets again and moved one register of ``trellis_clk``
 (``u_trellis/rotate_sum[9]``, whose leaf net had been routed 1,301 um
 round ``param_ram`` and read 349.5 ps). In run r26 it routed none: of
 eight detoured nets only ``clknet_5_17_0_front_clk`` had a pin over the
-limit, and it was held, because routing it again made it longer.
+limit, and it was held, because routing it again made it longer. In run
+r27 the trunk net ``clknet_6_18__leaf_clk_core_regs``, a ``buf_16``
+above ``param_ram`` near its east end, drove two leaf buffers beside it
+and ``clkbuf_leaf_27_clk_core_regs`` 327 um away below the macro's end;
+the router took it 1,248 um east round the corridor at that end (a
+half-perimeter of 579 um), and the far leaf buffer read 154.9 ps. The
+stage moves that leaf buffer to ``clknet_6_7__leaf_clk_core_regs``,
+whose driver stands 31 um from it.
 
 10.6.2 Buffer levels
 ~~~~~~~~~~~~~~~~~~~~
