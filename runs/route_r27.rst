@@ -148,9 +148,9 @@ at (727, 828) um above ``param_ram`` east to x 1,152 um and back west
 to ``clkbuf_leaf_27_clk_core_regs`` at (846, 620) um, below the macro's
 east end (x 795 um), round the corridor at that end. Routed again alone
 with every other clock wire held (the clock route stage of commit
-6ef2667 on a copy of ``9_route``, 4 threads), the router had 84
-violations left after its fourth pass, 70 minutes in, and the trial was
-stopped.
+6ef2667 on a copy of ``9_route``, 4 threads), the router had 180, 119
+and 84 violations after its first three passes, about an hour in, and
+the trial was stopped.
 
 The clock route stage of commit f00385e moves a load whose pin is over
 150 ps on a detoured net to a nearer net of the same tree level
