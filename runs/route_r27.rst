@@ -114,7 +114,7 @@ record was written, and the net's route length was not read.
 4 ECO
 =====
 
-The first ECO ran from 00:00 to 01:55 UTC at 10 threads on the routed
+The first ECO ran from 00:00 to 01:47 UTC at 10 threads on the routed
 database (the session that began it at 22:43 had ended before its first
 reading). One round, kept:
 
@@ -175,10 +175,53 @@ fast corner and +0.385 ns at the slow corner on paths from them, and
 +3.941 ns of setup on paths into them, on the routed extraction; the
 leaf's arrival moves earlier by the difference between the two nets.
 
-6 Not yet run
+6 Second ECO
+============
+
+The second ECO ran from 01:47 to 02:38 UTC on the first one's result.
+Its round mended the last slew pin (a buffer at an SRAM input) and two
+hold endpoints, sized up one driver, routed 8 nets again and needed no
+antenna diode; it was kept:
+
+.. code-block:: text
+
+                                       before     after
+   setup WNS func/bist slow (ns)       +0.321     +0.321
+   hold WNS func fast (ns)             -0.002     +0.020
+   slew, capacitance pins              1, 0       0, 0
+   fanout nets                         2          2
+   clock pins over 150 ps typical      1          1 (155.1 ps)
+   antenna nets, router DRC            0, 0       0, 0
+   trunk nets with the rule, intact    460, 460   460, 460
+
+The two fanout nets are counted by the ECO and mended by neither round;
+the sign-off's electrical check judges them.
+
+7 Clock route
 =============
 
-The second ECO began at 01:55 UTC on the first one's result. The clock
-route stage of commit f00385e, the final stage, the GDS, the views, the
-sign-off, the project's checks on the final layout and ``make
-bist-final`` follow it.
+The clock route stage of commit f00385e ran from 02:38 to 03:00 UTC on
+the second ECO's result, as in the trial of section 5:
+
+.. code-block:: text
+
+   clock route: 2 of 1860 clock nets detoured
+   clock route: clkbuf_leaf_27_clk_core_regs/A at 155.1 ps typical moves from
+                clknet_6_18__leaf_clk_core_regs (327 um) to clknet_6_7__leaf_clk_core_regs (31 um)
+   clock route: clknet_clkbuf_repeat_10  half-perimeter 596 um, route 1139 um, no pin over the limit, kept
+   clock route: clknet_6_18__leaf_clk_core_regs  half-perimeter 579 um, route 1248 um before, 246 um after
+   clock route: clknet_6_7__leaf_clk_core_regs   route 195 um before, 237 um after
+   clock route: 0 routing violations
+
+8 Final database
+================
+
+The final stage reads setup +0.321 ns at the slow corner and hold
++0.020 ns at the fast corner on its extraction; the GDS was written at
+03:07 UTC.
+
+9 Not yet run
+=============
+
+The views, the sign-off, the project's checks on the final layout and
+``make bist-final`` follow.
