@@ -11,23 +11,24 @@ Bhaktapur-EQ integration notes
 
 ``bhaktapur_eq`` is a flat hard block in IHP SG13G2 that equalizes the
 GSM/EDGE bursts of two receive antennas and exchanges LLRs with the
-convolutional decoder. It holds 15 SRAM macros and about 102,000 placed
+convolutional decoder. It holds 15 SRAM macros and about 105,000 placed
 cells (2,360 of them spare cells), has one supply pair (``VDD`` and
 ``VSS``, 1.2 V nominal) and runs from three mutually asynchronous
 clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-The figures below are from release 1.3, run r26: the RTL of commit
-e934d4a laid out by the flow of commits cee7cc5 to 121eb7f from an empty
-build folder, with its sign-off run so26, unless they name an earlier
-run. Release 1.3 is a base-layer revision of release 1.2: its GMSK LLRs
-carry the data bit, its decoder port follows *Bhaktapur-EQ ports and
-registers*, sections 3.2 and 3.6, in four more cases, and its clock trunk
-rule covers Metal1 to Metal5. Its ports, pins and outline are those of
-releases 1.1 and 1.2. Releases 1.0, 1.1 and 1.2 are runs r23, ge24c and
-r25, with sign-off runs so23b, so24 and so25. Each measured figure names
-the run that made it.
+The figures below are from release 1.4, run r27: the RTL of commit
+740c1c5 laid out by the flow of commit 6ef2667 from an empty build
+folder, its clock route stage and the stages after it at commit
+f00385e, with its sign-off run so27, unless they name an earlier run.
+Release 1.4 is a new layout of release 1.3's design: a decoder return
+whose timer is loaded with ``DEC_TIMEOUT`` 0 is dropped at its deadline,
+every hazard assertion is evaluated only out of reset, and the clock
+tree no longer runs a net round a macro. Its ports, pins and outline are
+those of releases 1.1 to 1.3. Releases 1.0, 1.1, 1.2 and 1.3 are runs
+r23, ge24c, r25 and r26, with sign-off runs so23b, so24, so25 and so26.
+Each measured figure names the run that made it.
 
 1.1 Outline and orientation
 ---------------------------
@@ -35,7 +36,7 @@ the run that made it.
 The outline is a rectangle of 2,434.56 um by 1,623.04 um (3.951 mm2) with
 its origin at the lower left corner, unchanged since the freeze outline.
 The project's interface check (``make check-interface-final``) finds the
-die, the 251 ports and every pin shape of run r26's final database equal
+die, the 251 ports and every pin shape of run r27's final database equal
 to release 1.1's committed abstract. Coordinates in this document
 are in the block's own frame, orientation R0. The signal pins are on the
 west, south and east edges, and the north edge has none. The block's top
@@ -78,27 +79,28 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the static analysis of release 1.3 (the sign-off's power
-and IR checks in so26 on run r26), with all ten taps held at 1.2 V. The
+at peak power in the static analysis of release 1.4 (the sign-off's power
+and IR checks in so27 on run r27), with all ten taps held at 1.2 V. The
 currents are read by ``make em`` from the analysis's current files and
-add up to 67.14 mA on each rail, the workload's 80.6 mW at 1.2 V.
+add up to 67.86 mA on ``VDD`` and 67.87 mA on ``VSS``, the workload's
+81.4 mW at 1.2 V.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
                                                          (mA)
 ========  ========  ==========  ==========  ===========  ===============
-``VDD``   SW        608.64      437.14      10.33        12.91
-``VDD``   SE        1,825.92    437.14      14.89        18.62
-``VDD``   centre    1,217.28    815.14      14.81        18.51
-``VDD``   NW        608.64      1,193.14    11.47        14.34
-``VDD``   NE        1,825.92    1,193.14    15.63        19.54
-``VDD``   all                               67.14        83.93
-``VSS``   SW        608.64      474.94      10.32        12.90
-``VSS``   SE        1,825.92    474.94      15.76        19.70
-``VSS``   centre    1,217.28    852.94      14.18        17.72
-``VSS``   NW        608.64      1,230.94    11.05        13.82
-``VSS``   NE        1,825.92    1,230.94    15.84        19.80
-``VSS``   all                               67.14        83.93
+``VDD``   SW        608.64      437.14      10.43        13.04
+``VDD``   SE        1,825.92    437.14      15.06        18.82
+``VDD``   centre    1,217.28    815.14      14.99        18.73
+``VDD``   NW        608.64      1,193.14    11.53        14.41
+``VDD``   NE        1,825.92    1,193.14    15.87        19.83
+``VDD``   all                               67.86        84.83
+``VSS``   SW        608.64      474.94      10.41        13.01
+``VSS``   SE        1,825.92    474.94      15.91        19.89
+``VSS``   centre    1,217.28    852.94      14.39        17.98
+``VSS``   NW        608.64      1,230.94    11.09        13.87
+``VSS``   NE        1,825.92    1,230.94    16.07        20.08
+``VSS``   all                               67.87        84.83
 ========  ========  ==========  ==========  ===========  ===============
 
 The western taps carry less, since the sample bank under them draws little
@@ -136,23 +138,23 @@ listed frequency or up to 3% slower, never faster, because sign-off times
 exactly these periods. They are listed below
 with the clock insertion from the clock pin to the block's registers at
 the slow and the fast corner, as given by the timing models of release
-1.3, written from run r26 (section 8).
+1.4, written from run r27 (section 8).
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
 =============  =========  ===============  =======================  =======================
-``clk_core``   120 MHz    all but the two  1.78 to 2.42             0.78 to 1.06
+``clk_core``   120 MHz    all but the two  1.77 to 2.32             0.78 to 1.02
                           below, 15 SRAMs
-``clk_fe``     26 MHz     capture FIFO     0.88 to 0.95             0.38 to 0.42
+``clk_fe``     26 MHz     capture FIFO     0.82 to 0.90             0.36 to 0.39
                           write side
-``clk_apb``    50 MHz     APB slave        0.38 to 0.42             0.17 to 0.20
+``clk_apb``    50 MHz     APB slave        0.39 to 0.42             0.17 to 0.19
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
 ``clk_core`` at its pin, where a root buffer stands beside the pin from
-release 1.2. On the final extraction of release 1.3 (run r26) the
-project's clock check finds an insertion of at most 2.515 ns and a skew
-of 0.590 ns over the 7,657 core sinks at the slow corner, against the
+release 1.2. On the final extraction of release 1.4 (run r27) the
+project's clock check finds an insertion of at most 2.436 ns and a skew
+of 0.517 ns over the 7,657 core sinks at the slow corner, against the
 specification's 3.0 ns and 0.6 ns. Over the whole tree, from the clock
 pins through every buffer to the register and macro clock pins, the
 worst transitions are those below.
@@ -160,18 +162,16 @@ worst transitions are those below.
 ========  ==============  ===================  ======================
 Corner    Worst           Pins over 150 ps     Worst at
 ========  ==============  ===================  ======================
-slow      313.7 ps        16                   ``clkbuf_leaf_4/A``
-typical   240.3 ps        2                    ``clkbuf_leaf_4/A``
-fast      184.7 ps        2                    ``clkbuf_leaf_4/A``
+slow      139.0 ps        0                    ``u_mbist/check_q[0]``, CLK
+typical   93.8 ps         0                    ``u_mbist/check_q[0]``, CLK
+fast      74.1 ps         0                    ``clkbuf_leaf_133_clk_core_regs/A``
 ========  ==============  ===================  ======================
 
-Release 1.2 read 195.5 ps, 152.9 ps and 120.8 ps, with 1 pin over
-150 ps at the typical corner, and release 1.1 245.0 ps typical with 11.
-The two pins over the limit in release 1.3 are the inputs of two leaf
-buffers of ``front_clk`` above ``param_ram``, on the trunk net
-``clknet_5_17_0_front_clk``, which is routed 1,621 um through the
-corridor at the macro's east end; every register and macro clock pin is
-within 150 ps (section 9). The duty cycle is not
+Every pin of every clock net is within 150 ps at the three corners.
+Release 1.3 read 313.7 ps, 240.3 ps and 184.7 ps, with 2 pins over
+150 ps at the typical corner on a trunk net of ``front_clk`` routed
+round the east end of ``param_ram``; release 1.2 152.9 ps typical with 1,
+and release 1.1 245.0 ps typical with 11. The duty cycle is not
 constrained beyond the kit's minimum pulse widths, which sign-off checks.
 In scan shift the tester drives all three clock pins from one clock of
 25 MHz (section 6.1).
@@ -258,8 +258,8 @@ Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. The figures of the release 1.3 models, written from run
-r26 and kept in ``views/``, are summarized below. Setup and clock to
+at each corner. The figures of the release 1.4 models, written from run
+r27 and kept in ``views/``, are summarized below. Setup and clock to
 output are at the slow corner, hold and the fastest clock to output at
 the fast corner, all at the pin and with a 10 fF load.
 
@@ -267,21 +267,23 @@ the fast corner, all at the pin and with a 10 fF load.
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
-``fe_*``                   4.32            0.03            1.17 to 3.88
-``dec_*``                  1.82            0.65            1.08 to 3.32
-``apb_*``                  2.45            -0.03           0.40 to 1.08
-``test_scan_in``           0.35            0.58            (input)
-``test_scan_out``,         (output)        (output)        1.12 to 3.71
+``fe_*``                   4.30            0.03            1.11 to 3.17
+``dec_*``                  1.50            0.66            1.10 to 3.58
+``apb_*``                  2.38            -0.03           0.39 to 1.10
+``test_scan_in``           0.28            0.58            (input)
+``test_scan_out``,         (output)        (output)        1.10 to 3.65
 ``test_bist_*``
 =========================  ==============  ==============  ======================
 
-The ``dec_*`` inputs thus leave the chip 8.33 - 1.82 - 0.25 = 6.26 ns for
+The ``dec_*`` inputs thus leave the chip 8.33 - 1.50 - 0.25 = 6.58 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
-outputs are valid at most 3.32 ns after the edge at the pin.
+outputs are valid at most 3.58 ns after the edge at the pin.
 
 ``python3 flow/model_figures.py views`` prints the figures of this table
-and the insertion of section 3.1 from the committed models. Release 1.2's
-models (run r25) gave 4.07, 1.82, 1.93 and 0.05 ns of setup and clock to
+and the insertion of section 3.1 from the committed models. Release 1.3's
+models (run r26) gave 4.32, 1.82, 2.45 and 0.35 ns of setup and clock to
+output up to 3.88, 3.32, 1.08 and 3.71 ns, release 1.2's
+models (run r25) 4.07, 1.82, 1.93 and 0.05 ns of setup and clock to
 output up to 4.16, 3.33, 1.05 and 3.56 ns for the four groups, and
 release 1.1's (run ge24c) 4.59, 1.43, 2.47 and 0.49 ns and up to 3.03,
 3.15, 0.97 and 3.21 ns; the root buffers at the clock pins from release
@@ -329,8 +331,8 @@ not begun, never into the middle of one. The rules are given in full in
 --------
 
 Every functional flip-flop of the block is in one of eight scan chains,
-chain k from ``test_scan_in[k]`` to ``test_scan_out[k]``. Release 1.3
-(run r26) has 8,147 scan flip-flops, in chains 2, 5 and 7 of 1,019 and in
+chain k from ``test_scan_in[k]`` to ``test_scan_out[k]``. Release 1.4
+(run r27) has 8,147 scan flip-flops, in chains 2, 5 and 7 of 1,019 and in
 the other five of 1,018; the 236 spare flip-flops (section 6.3) are on no
 chain. Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops,
 with a lockup latch at each of its two changes of clock, and the other
@@ -348,8 +350,11 @@ Port              Value    Effect
 ================  =======  =====================================================
 
 In functional use ``test_mode`` and ``test_scan_en`` must be tied low and
-``test_scan_in`` may be left low. The shift simulation in the sign-off
-so26 passed every chain of the final netlist of run r26.
+``test_scan_in`` may be left low. The shift simulation of release 1.4's
+final netlist (run r27) passes every chain with the extracted delays of
+the slow and of the fast corner written into the netlist; the project's
+own shift simulation without delays (``make scan-sim-final``) brings
+chain 4 out one shift edge early and fails (section 9).
 
 6.2 Memory BIST
 ---------------
@@ -365,10 +370,9 @@ finishes the work in hand and stops taking bursts and returns, then runs
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
 failed, and ``BIST_RESULT`` holds one bit per macro. Both pins hold until
 the next start or core reset. The bench's BIST tests passed on the final
-netlist of run r26 in its sign-off so26, which simulates without cell
-delays. ``make bist-final``, with the extracted delays of the slow and
-fast corners, passed on release 1.2's final netlist (run r25) and has not
-been run to its end on release 1.3's.
+netlist of run r27 in its sign-off so27, which simulates without cell
+delays, and ``make bist-final``, with the extracted delays of the slow
+and fast corners, passed on it, clean and with a stuck bit.
 
 A tester can run the BIST with the three clocks running, ``clk_core`` at
 120 MHz, ``test_bist_en`` held high from reset and the other inputs idle,
@@ -402,13 +406,13 @@ chain.
 7.1 Power at the workload
 -------------------------
 
-The block draws 80.6 mW at the typical corner (1.2 V, 25 C) on the
+The block draws 81.4 mW at the typical corner (1.2 V, 25 C) on the
 sustained 8PSK workload, one burst through four passes with every lane
-busy, in the sign-off so26 of release 1.3 (80.4 mW in release 1.2, 80.9
-mW in release 1.1). In release 1.2 (so25) the 2,360 spare cells drew
+busy, in the sign-off so27 of release 1.4 (80.6 mW in release 1.3, 80.4
+mW in release 1.2, 80.9 mW in release 1.1). In release 1.2 (so25) the 2,360 spare cells drew
 0.4 uW, the 3 clock port buffers and 45 trunk repeaters 1.24 mW, and the
 50 hold delay cells 0.6 uW, by the sign-off's power of each instance;
-that share was not read again for release 1.3. The power is derived and its margins
+that share was not read again for releases 1.3 and 1.4. The power is derived and its margins
 given in the *Bhaktapur-EQ block datasheet*, section 13.
 
 7.2 IR drop
@@ -417,10 +421,11 @@ given in the *Bhaktapur-EQ block datasheet*, section 13.
 The specification allows each rail a static drop of 2% at 1.25 times peak
 power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
 in the block's add up, so this limit is to be shared between them. In
-release 1.3 (sign-off so26) the block's own grid, fed from ideal taps,
-drops 1.84 mV (0.15%) on ``VDD`` and 1.89 mV (0.16%) on ``VSS`` at peak
-power, which is 0.19% and 0.20% at 1.25 times peak (release 1.2: 1.91 mV
-and 1.81 mV; release 1.1: 1.80 mV and 1.99 mV). Release 1.0 dropped 7.98 mV
+release 1.4 (sign-off so27) the block's own grid, fed from ideal taps,
+drops 1.84 mV (0.15%) on ``VDD`` and 1.78 mV (0.15%) on ``VSS`` at peak
+power, which is 0.19% and 0.19% at 1.25 times peak (release 1.3: 1.84 mV
+and 1.89 mV; release 1.2: 1.91 mV and 1.81 mV; release 1.1: 1.80 mV and
+1.99 mV). Release 1.0 dropped 7.98 mV
 on ``VSS``, at the west end of a rail along ``sample_ram[0]`` that was
 fed from one end only (*Bhaktapur-EQ block datasheet*, section 13.1.1).
 The block takes a share of 0.2% of the 2% on each rail, and the chip's
@@ -432,15 +437,15 @@ grid may use the rest up to the taps, 1.8%.
 The specification holds every segment and via of the block's grid to 60%
 of the technology LEF's DC current limit at 1.25 times peak power, which
 derates the kit's limit for 15 years at 125 C junction, and the block
-holds itself to 45%. In release 1.3 (sign-off so26, ``make em``) the
-worst element is a ``VDD`` Metal1 rail in the core at (1,891.2, 1,149.1)
-um, at 17.4% of the LEF limit, and the worst on TopMetal2 is a ``VDD``
-strap at 8.4% (release 1.2: 14.2% and 8.5%; release 1.1: 16.1% and
-8.6%). Release 1.0's worst element was a ``VSS`` rail
+holds itself to 45%. In release 1.4 (sign-off so27, ``make em``) the
+worst element is a ``VDD`` Metal1 rail in the core at (1,266.4, 423.4)
+um, at 17.1% of the LEF limit, and the worst on TopMetal2 is a ``VDD``
+strap at 8.6% (release 1.3: 17.4% and 8.4%; release 1.2: 14.2% and 8.5%;
+release 1.1: 16.1% and 8.6%). Release 1.0's worst element was a ``VSS`` rail
 beside the sample column at 35.1%, which its documents gave as 58.5% of
 the specification's 60%. The chip's straps that land on the taps must
 carry the tap currents of section 2.2 at 1.25 times under the same rule,
-at least 19.9 mA each.
+at least 20.1 mA each.
 
 8 Views
 =======
@@ -476,34 +481,31 @@ register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
 and supply pin. The timing models kept in ``views/`` are those of
-release 1.3 (run r26), each written in a session with one corner
+release 1.4 (run r27), each written in a session with one corner
 loaded, and the abstract and the pin table are release 1.1's: ``make
-views`` on r26 wrote them again byte for byte, since the abstract
+views`` on r27 wrote them again byte for byte, since the abstract
 obstructs Metal1 to TopMetal1 over the whole outline and the pins have
-not moved. The sign-off so26 finds the committed abstract, timing
-models and pin table equal to those that ``make views`` wrote from its
-final layout. The model figures of sections 3.1 and 4 are read from the
-models of r26.
+not moved. The sign-off so27 finds the committed abstract, timing models and pin
+table equal to those that ``make views`` wrote from its final layout. The model figures of sections 3.1 and 4 are read
+from the models of r27.
 
 9 Open items
 ============
 
-Release 1.3 is not signed off. Its sign-off so26, ``make signoff
-SIGNOFF_ARGS=--record THREADS=14`` at commit 094bf0d on run r26's build
-folder, ends with ``SIGNOFF PASS bhaktapur_eq: 30 passed``: setup and
-hold in every mode and corner (worst setup +0.136 ns at the slow corner,
-worst hold +0.013 ns at the fast corner), slew, capacitance and fanout,
-clocks, antennas, routing, DRC, LVS, the grid, IR drop, power and the
-rebuilt views. Two of the block's own checks fail on it: the clock check
-on the final extraction (one trunk net's two far loads at 240.3 ps of
-transition against 150 ps, and single-width trunk wire at the pins), and
-the four-state reset check (three simulation assertions that fire on
-unknown grants during reset). The BIST simulation with extracted delays
-(``make bist-final``) was started on release 1.3's final netlist and
-stopped before its end; its last pass is release 1.2's (run r25). The release run (``signoff run
---release``) has not been made on release 1.2 or 1.3. Release 1.2 (run
-r25, sign-off so25, commit bb9267a) was not signed off either: its skew
-was 0.642 ns and one trunk buffer input saw 152.9 ps.
+Release 1.4 is not signed off. Its sign-off so27, ``make signoff
+SIGNOFF_ARGS=--record THREADS=12`` at commit 5301cc6 on run r27's build
+folder, ends with ``SIGNOFF PASS bhaktapur_eq: 30 passed``: setup and hold in every mode and corner (worst setup +0.329 ns at the slow corner, worst hold +0.021 ns at the fast corner), slew, capacitance and fanout, clocks, antennas, routing, DRC, LVS, the grid, IR drop, power and the rebuilt views. Two of the block's
+own checks fail on it: the clock check on the final extraction, on the
+single-width trunk wire at the pins (every pin of every clock net is
+within 150 ps, and insertion and skew are met), and the zero-delay shift
+simulation of the final netlist, in which chain 4 comes out one shift
+edge early while every chain shifts correctly with the extracted delays
+of either corner. The BIST simulation with extracted delays (``make
+bist-final``) passes at both corners, clean and with a stuck bit, and its self-test
+fails as it must. The release run
+(``signoff run --release``) has not been made on release 1.2, 1.3 or
+1.4. Releases 1.3 (run r26, sign-off so26, commit 094bf0d) and 1.2 (run
+r25, sign-off so25, commit bb9267a) were not signed off either.
 
 What the chip team should still know:
 
@@ -512,21 +514,20 @@ What the chip team should still know:
   *Bhaktapur-EQ ports and registers*, sections 3.2 and 3.6 (a return
   just after a wait ends, a stalled return that ends before its abort
   leaves, an overrun in the cycle of a block end, and the order of
-  transfers behind a held abort). Release 1.3 mends them; its ports,
-  pins and outline are release 1.2's.
-- One trunk net of ``front_clk``, ``clknet_5_17_0_front_clk``, gives its
-  two leaf buffers above ``param_ram`` 240.3 ps of transition at the
-  typical corner, against 150 ps; every register and macro clock pin is
-  within 150 ps, the skew over the core sinks is 0.590 ns against the
-  specification's 0.6 ns, and setup and hold are met with these arrivals
-  in every mode and corner.
+  transfers behind a held abort). Release 1.3 mends them, and release
+  1.4 drops a return whose timer is loaded with ``DEC_TIMEOUT`` 0 at its
+  deadline, which release 1.3 did one cycle late. The ports, pins and
+  outline of releases 1.2 to 1.4 are the same.
 - The clock trunk nets carry twice the minimum width and spacing on
   Metal1 to Metal5 except at their pins, where the router leaves
-  single-width Metal2 stubs (1,107.3 um on 318 of 451 nets); the worst
-  driver stub carries 21% of the derated current limit.
-- Hold inside the block is met by 13 ps at the fast corner (sign-off
-  so26), against the block's own target of 10 ps; the ECO mends every
+  single-width Metal2 stubs (1,055.1 um on 307 of 460 nets); the worst
+  driver stub carries 13% of the derated current limit.
+- Hold inside the block is met by 21 ps at the fast corner (sign-off
+  so27), against the block's own target of 10 ps; the ECO mends every
   endpoint within 20 ps of hold on its extraction.
+- The scan chains shift correctly in a simulation with the extracted
+  delays of the slow and of the fast corner; the block's zero-delay shift
+  simulation fails on chain 4 (section 6.1).
 - The TopMetal2 density over the block (section 2.3) is not checked by
   the block's DRC deck; the SRAMs are the kit's black boxes in DRC and
   LVS.

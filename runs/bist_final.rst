@@ -22,9 +22,34 @@ same burst.
 
 The final netlists simulated are those of run r18 (RTL of commit
 3c00045), of run r21 (RTL of commit d3efb88), of runs r22b, r23 and
-ge24c (RTL of commit 2442f2b) and of run r25 (RTL of commit c629ea3), each read where the flow
+ge24c (RTL of commit 2442f2b), of run r25 (RTL of commit c629ea3) and of
+run r27 (RTL of commit 740c1c5), each read where the flow
 left it with the slow and fast extraction beside it. The runs made before
 a routed database existed are in section 4.
+
+On the final database of run r27, release 1.4 (RTL of commit 740c1c5),
+``make bist-final`` in r27's clone passed at both corners, clean and
+with the stuck bit (2,940 s, while the sign-off so27 and two hand-made
+scan simulations ran beside it), and its self-test passed: the stuck-bit run with a clean expectation failed on 4 errors (994 s). The
+1,712 unannotated drivers were not sorted again (r25: 1,709, the spare
+cells' open outputs and 56 older ones). On release 1.3's final netlist (run r26) the
+script was started and stopped before its end.
+
+.. code-block:: text
+
+   bist-final: build/pnr/9_final.odb; sdf delays: extracted parasitics of each corner, unannotated drivers slow 1712, fast 1712; placed 1; clock buffers 1376
+   BIST_FINAL slow clean: pin BIST: test_bist_done 15249 to 15249 clk_core cycles after the request
+   BIST_FINAL slow clean: pin BIST: BIST_RESULT 0x00000000, STATUS 0x00000004, test_bist_done 1, test_bist_fail 0
+   BIST_FINAL slow clean: register BIST: test_bist_done 15239 to 15258 clk_core cycles after the request
+   BIST_FINAL slow clean: functional check: 256 of 256 words of sample_ram[6] as expected, 156 words taken
+   BIST_FINAL PASS slow clean on build/pnr/9_final.odb
+   BIST_FINAL slow stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS slow stuck on build/pnr/9_final.odb
+   BIST_FINAL fast clean: register BIST: test_bist_done 15241 to 15258 clk_core cycles after the request
+   BIST_FINAL PASS fast clean on build/pnr/9_final.odb
+   BIST_FINAL fast stuck: pin BIST: BIST_RESULT 0x00000020, STATUS 0x0000000c, test_bist_done 1, test_bist_fail 1
+   BIST_FINAL PASS fast stuck on build/pnr/9_final.odb
+   bist-final: PASS slow fast, clean and stuck-bit runs (2940 s)
 
 On the final database of run r25, release 1.2 (RTL of commit c629ea3),
 ``make bist-final`` passed at both corners, clean and with the stuck bit

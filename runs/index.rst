@@ -214,8 +214,15 @@ c27    (56)         clock tree  -0.075     -0.17      +0.039     n/a       n/a  
                     (57)
 g27    (56)         global      -0.200     -0.27      +0.001     0         n/a      n/r       n/r
                     route
-r27    (56)         detailed    n/r        n/r        n/r        0         0        n/r       n/r
+r27    (56)         detailed    +0.313     0.00       -0.003     0         0        n/r       n/r
                     route (58)
+e27    (56)         ECO         +0.321     0.00       -0.002     n/a       0        n/r       n/r
+e27b   (56)         ECO         +0.321     0.00       +0.020     n/a       0        n/r       n/r
+cr27   (59)         clock       n/r        n/r        n/r        n/a       0        n/r       n/r
+                    route
+f27    (59)         final       +0.321     0.00       +0.020     n/a       n/a      105,452   n/r
+so27   (59)         sign-off    +0.329     0.00       +0.021     n/a       0        105,452   1.451
+                    (60)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -405,8 +412,17 @@ Notes to the table:
   the same clone and stopped in global route, read 269.4 ps on a leaf
   of three registers 1,061 um apart.
 - (58) 0 violations after 12 passes and two antenna rounds (77 and 3
-  nets, 113 diodes); the slack of its extraction is read by the ECO
-  stage, which had not reported when the table was written.
+  nets, 113 diodes); slack of its extraction as the first ECO read it.
+- (59) the clock route stage of commit f00385e, run in r27's clone
+  after a pull to that commit (only the stage's script differs), moved
+  one leaf buffer to a nearer net of its tree level and routed both nets
+  again; the final stage followed (``route_r27.rst``, sections 7 and 8).
+- (60) ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a clean clone
+  of commit 5301cc6 on r27's build folder, no layout stage redone:
+  ``SIGNOFF PASS bhaktapur_eq: 30 passed``; the project's clock check on
+  the final extraction fails only its trunk-wire rule, and the zero-delay
+  scan shift simulation fails on chain 4 (``route_r27.rst``, sections 9
+  to 11).
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:

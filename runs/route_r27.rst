@@ -220,8 +220,69 @@ The final stage reads setup +0.321 ns at the slow corner and hold
 +0.020 ns at the fast corner on its extraction; the GDS was written at
 03:07 UTC.
 
-9 Not yet run
-=============
+9 Checks of the final layout
+============================
 
-The views, the sign-off, the project's checks on the final layout and
-``make bist-final`` follow.
+In r27's clone after the final stage (03:07 UTC), each on its own:
+
+.. code-block:: text
+
+   make check-clock-final
+   PASS insertion: 2.436 ns at u_param_bank/param_ram/dout_q\[8\]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS skew: 0.517 ns, u_control/burst_cycles\[3\]$_DFFE_PN0P_/CLK at 1.918 ns to u_param_bank/param_ram/dout_q\[8\]$_DFF_P_/CLK at 2.436 ns (limit 0.6 ns)
+   clock tree slow  11894 pins, worst 139.0 ps at u_mbist/check_q[0]$_DFF_PN0_/CLK (clknet_4_4__leaf_mbist_clk), 0 over 150 ps
+   clock tree fast  11894 pins, worst  74.1 ps at clkbuf_leaf_133_clk_core_regs/A (clknet_6_15__leaf_clk_core_regs), 0 over 150 ps
+   clock tree typ   11894 pins, worst  93.8 ps at u_mbist/check_q[0]$_DFF_PN0_/CLK (clknet_4_4__leaf_mbist_clk), 0 over 150 ps
+   PASS tree_transition, fanout (1860 clock nets, 8), trunk_rule (460 nets), leaf_only, clock_pins, clock_reach
+   FAIL trunk_wires: 460 of 460 trunk nets routed, 307 with single-width wire; Metal2 1055.1 um;
+        worst driver stub: clknet_5_2_0_clk_core_regs on Metal2, 0.200 um wide, 31.9 uA against 240.0 uA (13%)
+   levels: clk_core 15 to 16, trellis_clk 9 to 10, front_clk 7 to 8, param_clk 3 to 4,
+           mbist_clk 4, clk_fe 6, clk_apb 3
+
+   make check-floorplan-final        all rules passed; 105,452 placed cells, 66.7% of the core,
+                                     spares 2,360 cells in 118 groups (2.24%), 8 chains of
+                                     1,018 and 1,019 flops
+   make check-interface-final        outline, 251 ports and every pin shape equal the released abstract
+   make views                        abstract LEF and pin table written equal to the committed
+                                     ones; the three timing models written anew and committed
+   make scan-sim-final               FAIL (section 10)
+
+10 Scan shift simulation
+========================
+
+``make scan-sim-final`` simulates the final netlist with the kit's cell
+models and no delays. On r27 chain 4 fails and the other seven pass:
+
+.. code-block:: text
+
+   SCAN FAIL chain 4: bit 0 out after edge 1017 is 1, expected 0
+   SCAN FAIL chain 4: first known output after edge 1016, expected 1017
+   SCAN FAIL chain 4: 138 of 272 bits wrong
+   SCAN FAIL 2 chain errors, lengths 1018 1018 1019 1018 1018 1019 1018 1019
+
+The chain's bits come out one shift edge early, as if one flip-flop took
+its predecessor's new value in the same edge. Without delays, a clock
+edge reaches each register after as many zero-delay events as there are
+buffers and gates on its clock path, and r27's chains step between
+registers whose clock paths differ by two such cells. A partial trace of
+the chains through their scan inputs found such a step in chain 4 (from
+``u_trellis/u_backward/one_q[0][8]``, 14 cells behind the
+``trellis_clk`` gate, to ``u_extrinsic/skid_data[1][20]``, 16 cells
+behind a trunk repeater) and in five of the chains that pass, so the
+step alone does not decide it; the flop that races was not located. The same netlist with
+delays written in, as ``make bist-final`` writes them from the
+extracted SDF of each corner (``tb/bist/delay_netlist.py``), was run
+through ``tb/scan/run.sh`` by hand:
+
+.. code-block:: text
+
+   slow delays: scan: PASS chains 8 lengths 1018 1018 1019 1018 1018 1019 1018 1019, 8147 flops, 2 lockup latches, 236 spare flops off the chains (240 s)
+   fast delays: scan: PASS chains 8 lengths 1018 1018 1019 1018 1018 1019 1018 1019, 8147 flops, 2 lockup latches, 236 spare flops off the chains (245 s)
+
+The check is left as it is; its miss stands in ``signoff/pending``.
+
+11 Not yet run
+==============
+
+The sign-off so27 and ``make bist-final`` were running when this record
+was written.

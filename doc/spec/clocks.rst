@@ -181,7 +181,7 @@ the limit gets a chain. A clock gate whose loads take more than 20 fF
 drives one ``sg13g2_buf_8`` beside it. In release 1.1 the clock ports'
 nets, the parameter gate's output and trunk nets of 750 to 1,160 um had
 transitions of 150 to 245 ps at the typical corner on extraction
-(section 10.6.4). Run r26 has 3 port buffers, 1 gate buffer and 28
+(section 10.6.4). Run r27 has 3 port buffers, no gate buffer and 25
 repeaters (``flow/cts.tcl``).
 
 No clock net may have to run round a macro. A load lies behind a macro
@@ -231,8 +231,8 @@ At a fanout of 8, a tree of n sinks needs at least the smallest L with
 8^L >= n buffer levels. The H-tree branches by two and adds a buffer every
 200 um, and the port buffers, the builder's delay buffers and the trunk
 repeaters of section 10.6.1 add more, so the built trees are deeper. The
-trees of release 1.3 are listed below, as the flow's clock check counts
-them on the final database of run r26 (``make check-clock-final``): the
+trees of release 1.4 are listed below, as the flow's clock check counts
+them on the final database of run r27 (``make check-clock-final``): the
 sinks are the register, latch and SRAM clock pins, and the levels are the
 buffers from the tree's own root, the clock port or, for a gated clock,
 the gate output, to each sink.
@@ -240,11 +240,11 @@ the gate output, to each sink.
 ====================  ======  =============  =============
 Tree                  Sinks   Least levels   Built levels
 ====================  ======  =============  =============
-``clk_core``, free    1,693   4              14 to 17
-``trellis_clk``       4,711   5              9
-``front_clk``         1,104   4              7
+``clk_core``, free    1,693   4              15 to 16
+``trellis_clk``       4,711   5              9 to 10
+``front_clk``         1,104   4              7 to 8
 ``param_clk``         90      3              3 to 4
-``mbist_clk``         59      2              4 to 5
+``mbist_clk``         59      2              4
 ``clk_fe``            442     3              6
 ``clk_apb``           80      3              3
 ====================  ======  =============  =============
@@ -283,13 +283,14 @@ capacitance, against 60% of the layer's LEF ``DCCURRENTDENSITY``.
 The detailed router keeps the rule's width along each wire but narrows it
 to the default width near each pin, so the rule is not met at the pin
 access on Metal2. The router of the flow has no command to keep the width
-there. On the final database of run r26, 318 of the 451 trunk nets carry
-such stubs, 1,107.3 um of single-width Metal2 in all, none on Metal1 or
-Metal3 to Metal5; on its routed database they were 755 segments, each at
-most 2.72 um long and within 6.6 um of a pin. The worst driver stub, on
-``clknet_5_17_0_front_clk``, carries 50.0 uA against the 240 uA that 60%
-of the LEF limit allows a 0.20 um Metal2 wire (21%). This exception stands
-in ``signoff/pending``, and ``trunk_wires`` fails on it.
+there. On the final database of run r27 (release 1.4), 307 of the 460
+trunk nets carry such stubs, 1,055.1 um of single-width Metal2 in all,
+none on Metal1 or Metal3 to Metal5 (run r26: 318 of 451 nets, 1,107.3
+um, in 755 segments each at most 2.72 um long and within 6.6 um of a
+pin on its routed database). The worst driver stub, on
+``clknet_5_2_0_clk_core_regs``, carries 31.9 uA against the 240 uA that
+60% of the LEF limit allows a 0.20 um Metal2 wire (13%). This exception
+stands in ``signoff/pending``, and ``trunk_wires`` fails on it.
 
 10.6.4 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,37 +308,34 @@ the final database with its extraction at the three corners and fails
 when any target below is missed; on the placement estimate it prints the
 transitions and does not judge them, since that estimate read two to
 three times the extraction on trunk nets in release 1.1. The targets and
-the figures of release 1.3 (run r26) are given below.
+the figures of release 1.4 (run r27) are given below.
 
 ==========================  ===============  ================================
 Quantity                    Target           Measured
 ==========================  ===============  ================================
-insertion delay             3.0 ns at most   2.515 ns
-skew                        0.6 ns at most   0.590 ns
-register arrivals                            1.925 to 2.515 ns (7,627 pins)
-SRAM clock pin arrivals                      1.999 to 2.483 ns (30 pins)
-whole-tree transition,      150 ps at most   240.3 ps, missed at two pins
-typical                                      (``clkbuf_leaf_4/A``,
-                                             ``clkbuf_leaf_35_front_clk/A``)
-whole-tree transition,                       313.7 ps, 16 pins over 150 ps
+insertion delay             3.0 ns at most   2.436 ns
+skew                        0.6 ns at most   0.517 ns
+register arrivals                            1.918 to 2.436 ns (7,627 pins)
+SRAM clock pin arrivals                      1.972 to 2.401 ns (30 pins)
+whole-tree transition,      150 ps at most   93.8 ps (``u_mbist/check_q[0]``
+typical                                      clock pin), 0 pins over 150 ps
+whole-tree transition,                       139.0 ps, 0 pins over 150 ps
 slow
-whole-tree transition,                       184.7 ps, 2 pins over 150 ps
+whole-tree transition,                       74.1 ps, 0 pins over 150 ps
 fast
-fanout of any clock net     8 at most        8 (1,839 clock nets)
-trunk nets with the rule    all              451 of 451
-trunk wires at the rule's   all              318 of 451 nets with
+fanout of any clock net     8 at most        8 (1,860 clock nets)
+trunk nets with the rule    all              460 of 460
+trunk wires at the rule's   all              307 of 460 nets with
 width                                        single-width pin stubs, missed
 ==========================  ===============  ================================
 
 Release 1.2 gave 2.461 ns of insertion, 0.642 ns of skew and 152.9 ps
-at the typical corner at one trunk buffer input (run r25). The transition
-miss of release 1.3 is on one trunk net, ``clknet_5_17_0_front_clk``: its
-``buf_16`` below the east end of ``param_ram`` drives two leaf buffers
-above the macro, and the route through the corridor at that end is
-1,621 um for a half-perimeter of 518 um. Routing it again with the other
-clock wires held did not shorten it (run record of r26, section 4); the
-register and SRAM clock pins are all within 150 ps. Both misses stand in
-``signoff/pending`` until the tree is built again.
+at the typical corner at one trunk buffer input (run r25), and release
+1.3 2.515 ns, 0.590 ns and 240.3 ps at two leaf buffer inputs of a
+trunk net routed round the east end of ``param_ram`` (run r26). In
+release 1.4 every pin of every clock net is within 150 ps at all three
+corners; the trunk wires' pin stubs of section 10.6.3 stand in
+``signoff/pending``.
 
 The check also fails when a flop or SRAM clock pin hangs on none of the
 three trees. A database built to break each rule is kept with its generator
