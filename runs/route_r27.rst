@@ -281,8 +281,52 @@ through ``tb/scan/run.sh`` by hand:
 
 The check is left as it is; its miss stands in ``signoff/pending``.
 
-11 Not yet run
-==============
+11 Sign-off so27
+================
 
-The sign-off so27 and ``make bist-final`` were running when this record
-was written.
+``make signoff SIGNOFF_ARGS=--record THREADS=12`` in a clean clone of
+commit 5301cc6 (the views of r27 committed) on r27's build folder,
+from 03:23 UTC. It redid no layout stage: ``make views`` wrote the
+abstract and pin table equal to the committed ones and the timing
+models equal to those just committed. The sign-off run took 5,339 s,
+most of it in DRC:
+
+.. code-block:: text
+
+   PASS  rebuilt 5 of 5, design 14 of 14, size 2 of 2, placement 3 of 3, structure 7 of 7
+   PASS  grid 7 of 7, antenna 1 of 1, equiv 6 of 6, crossings 13 of 13
+   PASS  bench 17 of 17 (RTL simulation 34.4 s), coverage 3 of 3 (lines 99.7%, branches 98.7%)
+   PASS  electrical 28 of 28, parasitics, corners, slack 60 of 60, routing 6 of 6
+   PASS  exceptions 3 of 3, constrained 26 of 26, clocks 33 of 33, sdc 31 of 31, macros 19 of 19
+   PASS  power 5 of 5 (81.44 mW), gatesim 24 of 24, mutants 2 of 2 (29 of 30, 20 of 20)
+   PASS  ir 2 of 2 (VDD 1.84 mV, VSS 1.78 mV), rtl 7 of 7, lvs 13 of 13, drc 3 of 3
+   figures: synth_cells=83483 cell_area_um2=1.4514e+06 wire_length_um=6.0964e+06 power_mw=81.439
+            setup_slack_ns=0.32876 hold_slack_ns=0.021203 timed_endpoints=58091
+   SIGNOFF PASS bhaktapur_eq: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup is +0.329 ns at the slow corner in func and bist (the flow's final
+stage read +0.321 ns), and hold +0.021 ns at the fast corner (+0.020 ns
+in the flow). The RTL comparison rests 2 of 27,871 compare points on
+random runs, as in so26. ``make em`` reads 17.1% of the LEF limit at
+worst, a ``VDD`` Metal1 rail at (1,266.4, 423.4) um, and the rail-feed
+rule passes on 489 runs.
+
+The project's checks that ``make signoff`` runs after the sign-off:
+
+.. code-block:: text
+
+   check-floorplan-final     all rules passed
+   check-floorplan-bad       rejected on every rule
+   check-clock-final         FAIL trunk_wires (307 of 460 nets, Metal2 1055.1 um, worst stub 13%);
+                             every other rule passes (section 9)
+   check-clock-bad           every rule fails on the bad tree
+   check-interface-final     outline, ports and pins equal the released abstract
+   check-interface-bad       rejected the moved pin and the unparsed abstract
+   fourstate                 PASS 8482 samples, 7 reads; self-test fails as it must
+   scan-sim-final            FAIL, chain 4 (section 10)
+   em-bad, em                bad inputs rejected; PASS em: worst 17.1%; PASS feed: 489 rail runs
+   maps                      ir_map.png (VDD 1.84 mV, VSS 1.78 mV), em_map.png (17.1%)
+   check-views, -bad         PASS views; every fault rejected
+   signoff: failed: check-clock-final scan-sim-final
+
+``runs/signoff.csv`` is the record this run wrote.
