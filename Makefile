@@ -79,11 +79,11 @@ $(eval $(call stage,global_place,flow/global_place.tcl,5_global_place.odb,$(BUIL
 $(eval $(call stage,spares,flow/spares.tcl,5_spares.odb,$(BUILD_DIR)/5_global_place.odb flow/spare_sites.tcl))
 $(eval $(call stage,place,flow/place.tcl,6_place.odb,$(BUILD_DIR)/5_spares.odb))
 $(eval $(call stage,cts,flow/cts.tcl,7_cts.odb,$(BUILD_DIR)/6_place.odb))
-$(eval $(call stage,global_route,flow/global_route.tcl,8_global_route.odb,$(BUILD_DIR)/7_cts.odb))
+$(eval $(call stage,global_route,flow/global_route.tcl,8_global_route.odb,$(BUILD_DIR)/7_cts.odb flow/macro_diodes.tcl))
 $(eval $(call stage,detail_route,flow/detail_route.tcl,9_route.odb,$(BUILD_DIR)/8_global_route.odb))
 $(eval $(call stage,extract,flow/extract.tcl,9_route.spef,$(BUILD_DIR)/9_route.odb flow/parasitics.tcl))
-$(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
-$(eval $(call stage,eco2,flow/eco2.tcl,9_eco2.odb,$(BUILD_DIR)/9_eco.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl))
+$(eval $(call stage,eco,flow/eco.tcl,9_eco.odb,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl flow/macro_diodes.tcl))
+$(eval $(call stage,eco2,flow/eco2.tcl,9_eco2.odb,$(BUILD_DIR)/9_eco.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/parasitics.tcl flow/macro_diodes.tcl))
 $(eval $(call stage,clock_route,flow/clock_route.tcl,9_clock.odb,$(BUILD_DIR)/9_eco2.odb $(BUILD_DIR)/reports/eco2_clock_transitions.rpt flow/wires.tcl))
 $(eval $(call stage,final,flow/final.tcl,9_final.odb,$(BUILD_DIR)/9_clock.odb flow/parasitics.tcl))
 
@@ -224,7 +224,7 @@ check-interface-bad: $(BUILD_DIR)/4_pdn.odb flow/check_interface.tcl tests/cases
 
 ci-flow: spares
 	signoff run $(CONFIG) --early $(BUILD_DIR)/5_spares.odb
-	$(MAKE) check-floorplan check-floorplan-bad check-interface check-interface-bad feed
+	$(MAKE) check-floorplan check-floorplan-bad check-interface check-interface-bad check-macro-diodes-bad check-antenna-strict-bad feed
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
@@ -478,6 +478,76 @@ $(BUILD_DIR)/bhaktapur_eq.gds: $(FINAL_ODB) $(BUILD_DIR)/klayout.lyt
 
 gds: $(BUILD_DIR)/bhaktapur_eq.gds
 
+# --------------------------------------------------------------------------
+# Antennas at the SRAMs
+# --------------------------------------------------------------------------
+# The diode rule of flow/macro_diodes.tcl on the final database, and its
+# bad case: the placed database, which has no diodes yet, must fail it.
+.PHONY: check-macro-diodes check-macro-diodes-bad check-antenna-strict check-antenna-strict-bad
+
+check-macro-diodes: $(FINAL_ODB) flow/check_macro_diodes.tcl flow/macro_diodes.tcl
+	CHECK_ODB=$< $(OPENROAD) flow/check_macro_diodes.tcl
+
+check-macro-diodes-bad: $(BUILD_DIR)/5_spares.odb flow/check_macro_diodes.tcl flow/macro_diodes.tcl
+	@mkdir -p build/cases
+	if CHECK_ODB=$< $(OPENROAD) flow/check_macro_diodes.tcl > build/cases/macro_diodes_bad.log 2>&1; then \
+	    echo "check_macro_diodes passed a database without diodes"; exit 1; \
+	fi
+	grep -q "^FAIL macro_diodes: .* without a diode within" build/cases/macro_diodes_bad.log || \
+	    { echo "check_macro_diodes ended without its verdict"; tail -5 build/cases/macro_diodes_bad.log; exit 1; }
+	grep "^FAIL" build/cases/macro_diodes_bad.log
+
+# The kit's antenna deck counts a diode or driver that only a higher metal
+# joins to the gate. Its strict copy, written here at run time and never
+# kept, counts each from the metal that joins it, and reads the metal and
+# gates inside the SRAMs (flow/check_antenna_strict.py). On the whole GDS
+# it takes over half an hour.
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_DECK      := build/antenna_strict.drc
+
+$(STRICT_DECK): $(KIT_ANTENNA_DECK)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECK)'|" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "the kit's antenna deck no longer takes the strict edits"; rm -f $@; exit 1; }
+
+check-antenna-strict: $(BUILD_DIR)/bhaktapur_eq.gds $(STRICT_DECK) flow/check_antenna_strict.py
+	@mkdir -p $(BUILD_DIR)/logs
+	rm -f $(BUILD_DIR)/antenna_strict.lyrdb
+	klayout -b -r $(STRICT_DECK) -rd input=$< -rd topcell=bhaktapur_eq -rd report=$(abspath $(BUILD_DIR))/antenna_strict.lyrdb \
+	    -rd threads=$(THREADS) > $(BUILD_DIR)/logs/antenna_strict.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/antenna_strict.log; exit 1; }
+	python3 flow/check_antenna_strict.py $(BUILD_DIR)/antenna_strict.lyrdb $(BUILD_DIR)/logs/antenna_strict.log \
+	    > $(BUILD_DIR)/antenna_strict.txt || { tail -20 $(BUILD_DIR)/antenna_strict.txt; exit 1; }
+	tail -1 $(BUILD_DIR)/antenna_strict.txt
+
+# Four gates of tests/cases/antenna_bad.py: the strict deck must mark the
+# bare one and the one whose diode joins only on Metal5, and pass the one
+# with a diode on Metal1 and the short wire; the kit's deck marks only the
+# bare one. A report without its rule categories must fail too.
+check-antenna-strict-bad: $(STRICT_DECK) flow/check_antenna_strict.py tests/cases/antenna_bad.py
+	rm -rf build/cases/antenna && mkdir -p build/cases/antenna
+	klayout -b -r tests/cases/antenna_bad.py -rd out=build/cases/antenna/bad.gds
+	for deck in strict kit; do \
+	    file=$(STRICT_DECK); [ $$deck = kit ] && file=$(KIT_ANTENNA_DECK)/antenna.drc; \
+	    klayout -b -r $$file -rd input=build/cases/antenna/bad.gds -rd topcell=antenna_bad \
+	        -rd report=$(CURDIR)/build/cases/antenna/$$deck.lyrdb -rd threads=1 > build/cases/antenna/$$deck.log 2>&1; \
+	    if python3 flow/check_antenna_strict.py build/cases/antenna/$$deck.lyrdb build/cases/antenna/$$deck.log \
+	            > build/cases/antenna/check_$$deck.log; then \
+	        echo "check_antenna_strict passed the bad layout under the $$deck deck"; exit 1; \
+	    fi; \
+	done
+	grep -q "^FAIL antenna_strict: 2 gates" build/cases/antenna/check_strict.log || { echo "strict deck: not 2 gates marked"; exit 1; }
+	grep -q "^marker: Ant.b_Metal4 in cell antenna_bad, polygon: (-0.065,0;" build/cases/antenna/check_strict.log || { echo "strict deck missed the bare gate"; exit 1; }
+	grep -q "^marker: Ant.b_Metal4 in cell antenna_bad, polygon: (39.935,0;" build/cases/antenna/check_strict.log || { echo "strict deck missed the late diode"; exit 1; }
+	grep -q "^FAIL antenna_strict: 1 gates" build/cases/antenna/check_kit.log || { echo "kit deck: not 1 gate marked"; exit 1; }
+	sed "s|<name>Ant.b_Metal4</name>|<name>Ant.x_Metal4</name>|" build/cases/antenna/strict.lyrdb > build/cases/antenna/cut.lyrdb
+	if python3 flow/check_antenna_strict.py build/cases/antenna/cut.lyrdb build/cases/antenna/strict.log > build/cases/antenna/check_cut.log; then \
+	    echo "check_antenna_strict passed a report without its categories"; exit 1; \
+	fi
+	grep -q "^FAIL antenna_strict: report .* lacks the rule categories" build/cases/antenna/check_cut.log || { echo "check_antenna_strict missed the cut report"; exit 1; }
+	cat build/cases/antenna/check_strict.log
+	@echo "check_antenna_strict marked the two bad gates, passed the two good ones and stopped on a cut report"
+
 # runs/route.png is written by flow/layout_picture.py from the GDS, and
 # runs/channel.png shows the west end of the sample channel between
 # sample_ram[0] and sample_ram[1], where the VSS rails at y 132.30 and
@@ -612,7 +682,8 @@ signoff: gds
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || failed="$$failed signoff"; \
 	for check in check-floorplan-final check-floorplan-bad check-clock-final check-clock-bad \
-	             check-interface-final check-interface-bad \
+	             check-interface-final check-interface-bad check-macro-diodes check-macro-diodes-bad \
+	             check-antenna-strict check-antenna-strict-bad \
 	             fourstate scan-sim-final em-bad em maps check-views check-views-bad; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -73,10 +73,16 @@ proc verdict {rule ok detail} {
 # --------------------------------------------------------------------------
 # Nets are followed from each clock port through every standard cell that
 # is not a register, so that a sink behind a delay cell or a gate is still
-# found. Registers, latches and macros are the sinks of the tree.
+# found. Registers, latches and macros are the sinks of the tree. Antenna
+# diodes (the SRAM clock pins have one each, macro_diodes.tcl) are neither
+# sinks nor tree cells, and count in no fanout, as in the sign-off's rule.
 proc is_sink {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[^y])} [$master getName]]}]
+}
+
+proc is_diode {inst} {
+    return [string match sg13g2_antenna* [[$inst getMaster] getName]]
 }
 
 proc clock_network {port} {
@@ -92,6 +98,9 @@ proc clock_network {port} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[is_diode $inst]} {
+                continue
+            }
             if {![is_sink $inst]} {
                 set drives_tree 1
                 foreach output [$inst getITerms] {
@@ -290,7 +299,7 @@ foreach port {clk_core clk_fe clk_apb} {
         set net [lindex $entry 0]
         set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
                 incr loads
             }
         }

@@ -167,7 +167,8 @@ verdict keepout [expr {$channels > 0}] "$channels pin channels found"
 # --------------------------------------------------------------------------
 # Macro read registers
 # --------------------------------------------------------------------------
-# Every A_DOUT bit of a macro drives one register within 50 um.
+# Every A_DOUT bit of a macro drives one register within 50 um; its antenna
+# diodes (macro_diodes.tcl) are no load.
 set read_nets 0
 set long_nets {}
 foreach inst $macros {
@@ -184,7 +185,8 @@ foreach inst $macros {
         set loads 0
         set registers 0
         foreach other [[$iterm getNet] getITerms] {
-            if {$other eq $iterm || ![$other isInputSignal]} {
+            if {$other eq $iterm || ![$other isInputSignal]
+                || [string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} {
                 continue
             }
             incr loads

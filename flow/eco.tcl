@@ -5,6 +5,7 @@
 set timing_modes {func shift bist}
 source flow/setup.tcl
 source flow/eco_check.tcl
+source flow/macro_diodes.tcl
 
 # The stage runs twice (eco2.tcl): on the routed block, and again on its
 # own result, whose extraction shows the pins that the first run's edits
@@ -569,35 +570,36 @@ proc antenna_pins {report} {
     return $iterms
 }
 
-# A diode goes in beside each pin that check_antennas names, and its net is
-# routed again. The global router's antenna repair is not used: on the
-# routed block it took the wire off a clock leaf net that it did not
-# repair. Clock nets are left as they are.
+# A diode goes in beside each pin that check_antennas names, and beside
+# each SRAM pin and SRAM-driven gate that the rule of macro_diodes.tcl
+# finds without one (a repair buffer or hold buffer at an SRAM pin moves
+# the pin to a new net), and its net is routed again. The global router's
+# antenna repair is not used: on the routed block it took the wire off a
+# clock leaf net that it did not repair. Clock nets are left as they are.
 proc repair_antennas_by_diodes {label} {
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
     for {set pass 1} {$pass <= 2} {incr pass} {
         set report $::build/reports/antenna_${::eco_name}_${label}_$pass.rpt
         check_antennas -report_file $report
+        set over [antenna_pins $report]
+        set macro_pins {}
+        foreach fault [macro_diode_faults] {
+            lappend macro_pins [lindex $fault 0]
+        }
         set pins {}
-        foreach iterm [antenna_pins $report] {
+        foreach iterm [lsort -unique [concat $over $macro_pins]] {
             set net [$iterm getNet]
             if {[dict exists $::clock_wires [$net getName]]} {
-                utl::warn FLW 55 "clock net [$net getName] over the antenna ratio left as it is"
+                utl::warn FLW 55 "clock net [$net getName] over the antenna ratio or without its SRAM pin diode left as it is"
             } else {
                 lappend pins $iterm
             }
         }
-        utl::report "eco $label antenna pass $pass: [llength $pins] pins over the ratio"
+        utl::report "eco $label antenna pass $pass: [llength $pins] pins, [llength $over] over the ratio and [llength $macro_pins] at SRAM pins without a diode"
         if {[llength $pins] == 0} {
             return
         }
         begin_round
-        foreach iterm $pins {
-            set diode [odb::dbInst_create [ord::get_db_block] $master ${::eco_name}_diode_[incr ::diode_count]]
-            $diode setLocation {*}[[$iterm getInst] getLocation]
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect [$iterm getNet]
-        }
+        insert_macro_diodes $pins ${::eco_name}_diode
         end_round ${label}_antenna_$pass
         extract_stage ${::eco_output}_${label}_antenna_$pass
         mend_open_nets ${::eco_output}_${label}_antenna_$pass
@@ -902,7 +904,6 @@ remove_fillers
 set strong_master(sg13g2_buf_1) [[ord::get_db] findMaster sg13g2_buf_4]
 set strong_master(sg13g2_inv_1) [[ord::get_db] findMaster sg13g2_inv_4]
 set delay_cell sg13g2_dlygate4sd3_1
-set diode_count 0
 
 set best_label   before
 set best_figures $before

@@ -7,6 +7,7 @@ read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_mode func
 source flow/wire_rc.tcl
+source flow/macro_diodes.tcl
 set block [ord::get_db_block]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -75,7 +76,17 @@ pad_clock_buffers
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports test_scan_en]
+
+# Diodes at the SRAMs' pins (macro_diodes.tcl) go in after the repairs,
+# which move SRAM pins to new nets, and share their incremental route.
+report_macro_diodes "before insertion"
+set macro_pins {}
+foreach fault [macro_diode_faults] {
+    lappend macro_pins [lindex $fault 0]
+}
+utl::report "macro diodes: [llength [insert_macro_diodes $macro_pins macro_diode]] inserted"
 detailed_placement
+report_macro_diodes "after placement"
 global_route -end_incremental -congestion_iterations 40 -allow_congestion \
     -congestion_report_file $build/reports/congestion_repair.rpt
 
