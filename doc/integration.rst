@@ -65,6 +65,12 @@ Ports                                       Edge    Layer   Pins   Span
 ``dec_*``                                   east    Metal3  86     y 757.68 to 864.78
 ==========================================  ======  ======  =====  =====================
 
+The abstract gives the pins no antenna values, so a top's router can't
+count the block's side of a net across its edge. Put an antenna diode
+beside each of the block's input pins and beside each gate that one of
+its outputs drives, as the block does at its own SRAMs (datasheet section
+12.7).
+
 The position of every pin is listed in the tables below. They are
 generated from the abstract LEF by ``flow/pin_table.py`` (``make views``),
 and each sign-off run proves them equal to the tables built from the

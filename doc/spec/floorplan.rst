@@ -261,3 +261,55 @@ The floorplan check (section 12.5) counts the groups in every run. The
 faulty database of its test cases removes one group's cell, moves one
 and connects three inputs of a spare to a functional net, and the check
 fails on each.
+
+12.7 Antennas at the SRAMs
+--------------------------
+
+The SRAMs' abstracts give each input pin its gate area and the metal of
+its first stretch inside the macro, but not the rest of the macro's own
+wiring, and an output's driver inside the macro joins its pin only
+through that wiring. The router's antenna check (``check_antennas``)
+and the sign-off's antenna check read the abstracts, and so pass nets
+that break the kit's ratio once the macro's metal and gates are counted.
+An SRAM's own wire can take up to 41% of the ratio on an input.
+
+Every net across an SRAM edge is therefore protected at the edge, in
+every release from 1.5 on:
+
+- every input pin of each of the 15 SRAMs, clock, BIST and tied pins
+  included, has an ``sg13g2_antennanp`` on its net within 40 um of the
+  pin, in the pin channel, and
+- every gate pin that an SRAM drives (the ``A_DOUT`` read registers of
+  section 12.5) has one within 40 um of it.
+
+The global route stage (``flow/global_route.tcl`` with
+``flow/macro_diodes.tcl``) puts these diodes in after its timing repair,
+which is the last step that can move an SRAM pin to a new net, places
+each one at its pin, outside the SRAM's 2 um row halo, legalizes them and
+routes their nets in the same incremental route. The ECO stages add a
+diode wherever a repair or hold buffer has moved such a pin to a net
+without one. The router's own antenna repair still runs on every net
+after them. The diode joins its net beside the pin on Metal1 or Metal2,
+so it protects the SRAM's gates from the first metal up; the 40 um
+radius is the farthest that legalization spread the diodes of a dense
+pin group along its edge and over the channel's rows (37.8 um on run
+r28's tree database; most lie 8 to 16 um from their pins).
+
+Two checks hold the rule:
+
+- ``make check-macro-diodes`` reads the final database and fails on any
+  such pin without its diode within the radius, or on a database without
+  SRAM inputs; ``make check-macro-diodes-bad`` runs it on the placed
+  database, which has no diodes yet, and it must fail there.
+- ``make check-antenna-strict`` reads the GDS, with the SRAMs' own metal
+  and gates, through a copy of the kit's antenna deck that is written at
+  run time into the build folder and counts a diode or driver only from
+  the metal level that joins it to the gate (the kit's deck counts one
+  that only a higher metal joins). It fails on any marker of any antenna
+  rule of the deck (a cumulative metal ratio of 200, a via ratio of 20);
+  it takes over half an hour on the block. ``make
+  check-antenna-strict-bad`` runs both decks on four gates drawn by
+  ``tests/cases/antenna_bad.py``: the strict deck must mark the gate with
+  no diode and the one whose diode joins only on Metal5 above its Metal4
+  wire, and pass the one with a diode on Metal1 and the one with a short
+  wire, while the kit's deck marks only the first.
