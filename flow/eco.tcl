@@ -724,8 +724,12 @@ proc electrical_violations {} {
     return [dict keys $found]
 }
 
+# A register has no stronger master here: a larger one moves its clock
+# pin, and no clock net may be routed again (section "Clock nets held").
+# Its net gets a buffer at the driver instead.
 proc stronger_master {master} {
-    if {![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> stem size]} {
+    if {[$master getName] in $::registers
+        || ![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> stem size]} {
         return NULL
     }
     set sizes [dict create]
