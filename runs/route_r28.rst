@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. route_r28.rst : release 1.5, antenna diodes at the SRAM pins
+.. ===========================================================================
+
+====================================================
+Run r28: release 1.5, antenna diodes at the SRAMs
+====================================================
+
+1 The run
+=========
+
+Run r28 lays out release 1.4's RTL (commit 740c1c5) with the antenna
+diodes of datasheet section 12.7, from an empty build folder. ``make
+cts THREADS=12`` ran at commit 47ac241, whose flow up to the clock tree
+is that of commit 7f9d5cd; ``make gds THREADS=12`` continued from the
+tree database at commit 7f9d5cd and, after the first ECO stopped, at
+commit 896df55 (section 5). It started at 07:27 UTC.
+
+Synthesis, placement and the tree gave the figures of run r27 to the
+last digit: 102,446 placed cells, 2,360 of them spare, 64.2%; tree
+setup -0.075 ns and hold +0.039 ns (the stages and their inputs are
+the same).
+
+.. code-block:: text
+
+   stage              figure
+   global route       overflow 0; setup -0.555 ns before repair, +0.020 ns
+                      after, +0.004 ns after the antenna repair; hold
+                      +0.000 ns; 3,914 diodes at SRAM pins, 527 from the
+                      router's antenna repair (210, 15 and 1 nets)
+   detailed route     0 violations in the 9th pass (51,003, 27,362,
+                      24,229, 1,147, 111, 50, 3, 3, 0) in 43 min, antenna
+                      rounds of 61 and 4 nets (106 and 4 diodes) to 0;
+                      9_route written at 08:51 UTC
+
+2 Diodes at the SRAM pins
+=========================
+
+The global route stage found 3,914 pins under the rule of datasheet
+section 12.7 on the repaired netlist: 3,210 SRAM inputs (clock, BIST and
+tied pins included) and 704 gates that the SRAMs drive, none with a
+diode. It put one beside each, and after legalization every pin had its
+diode within the 40 um radius:
+
+.. code-block:: text
+
+   macro diodes before insertion: 3914 pins (3210 block inputs, 704 driven gates), 3914 without a diode within 40.0 um
+   macro diodes: 3914 inserted
+   macro diodes after placement: 3914 pins (3210 block inputs, 704 driven gates), 0 without a diode within 40.0 um
+
+The same insertion on the tree database, in a scratch session, gave the
+distances: SRAM inputs 4 to 36 um from their diodes (most 8 to 16 um),
+driven gates 2 to 26 um; the legalizer moved the diodes 0.3 um on
+average and at most 33.8 um. The floorplan check on that database
+passed every rule, the channel keep-outs at 19.5% to 28.1% cells
+against 30%.
+
+3 Global route
+==============
+
+The repair before the diodes left setup at +0.020 ns and hold at
++0.023 ns; after the diodes and the router's antenna repair (527 diodes
+and 121 jumpers) setup read +0.004 ns and hold +0.000 ns on the
+global-route estimate. Run r27 read -0.200 ns at the same point.
+
+4 Strict antenna deck on the routed database
+============================================
+
+A GDS written from ``9_route.odb`` (before any ECO, in a scratch folder)
+was read by the strict antenna deck of ``make check-antenna-strict``
+with 3 threads in 22 min:
+
+.. code-block:: text
+
+   marker: Ant.b_Metal4 in cell bhaktapur_eq, polygon: (876.19,1106.21;...;876.32,1106.21) (ratio 200.0)
+   marker: Ant.b_Metal4 in cell bhaktapur_eq, polygon: (876.19,1104.36;...;876.32,1104.36) (ratio 200.0)
+   FAIL antenna_strict: 2 gates over an antenna rule, worst ratio 200.0
+
+No gate of an SRAM and no gate that an SRAM drives is marked. The two
+gates are the two transistors of input A of ``u_trellis/_27057_``
+(``sg13g2_nand2_1`` at 875.04, 1,103.76 um) on ``u_trellis/net36589``,
+a net of standard cells only, at the limit itself (the deck fails a
+ratio of 200 and above). ``check_antennas -verbose`` on the same
+database reads that pin at a cumulative ratio of 199.46 on Metal4
+against 200, and counts the driver's diffusion from Metal5 up, as the
+deck does; the two differ by 0.3% in the area they count, and the
+router's repair, which acts only on nets over its own count of the
+limit, left it.
