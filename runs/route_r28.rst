@@ -86,3 +86,44 @@ against 200, and counts the driver's diffusion from Metal5 up, as the
 deck does; the two differ by 0.3% in the area they count, and the
 router's repair, which acts only on nets over its own count of the
 limit, left it.
+
+5 ECO
+=====
+
+The first ECO, at commit 7f9d5cd, stopped in its first round with
+``FLW-0045``: the round would have routed the clock net
+``clknet_leaf_4_front_clk`` again. That net's loads are eight
+``u_chest/u_whiten`` registers and its driver is held, so only a change
+of a register's master moves one of its pins, and the electrical repair
+had sized up 3 drivers by the next larger master of their family,
+registers not excepted. Commit 896df55 gives a register driver a buffer
+instead. The ECO ran again from 09:16 to 10:04 UTC at 12 threads; its
+round, kept:
+
+.. code-block:: text
+
+   eco round_1: 53 pins over an electrical limit on the extraction
+   eco round_1: 9 size-1 drivers of long nets within 1 ns of a setup miss sized up
+   eco round_1: 5 hold endpoints mended with sg13g2_dlygate4sd3_1, 1 of 7 below 0
+   eco round_1: 35 nets: 1 driver sized up, 32 buffers at SRAM inputs, 2 buffers at drivers, 0 left
+   eco round_1: 103 nets to route again
+   eco round_1 antenna pass 1: 64 pins, 3 over the ratio and 61 at SRAM pins without a diode
+   eco round_1 antenna pass 2: 0 pins
+
+                                       before     after
+   setup WNS func/bist slow (ns)       +0.230     +0.247
+   hold WNS func slow (ns)             +0.108     +0.113
+   hold WNS func fast (ns)             -0.001     +0.004
+   slew pins                           50         1
+   capacitance pins                    3          0
+   fanout nets                         2          2
+   clock pins over 150 ps typical      1          1
+   antenna nets, router DRC            0, 0       0, 0
+   trunk nets with the rule, intact    460, 460   460, 460
+
+Of the 53 pins over a slew or capacitance limit on the extraction
+before the ECO (run r27: 23), 50 are SRAM inputs (``A_DIN`` and
+``A_BIST_DIN`` of ``sample_ram`` 1, 3, 5 and 6 and of ``param_ram``, up
+to 0.63 ns against 0.60 ns), whose nets now carry a diode and its wire. The 32 buffers at SRAM inputs
+moved 61 SRAM pins to new nets, and the ECO's antenna pass put a diode
+beside each of them.
