@@ -218,7 +218,8 @@ verdict macro_read [expr {$read_nets > 0 && [llength $long_nets] == 0}] \
 # Macro tie cells
 # --------------------------------------------------------------------------
 # A tie cell of a macro pin or of a pin register lies within 50 um of its
-# load, so that its net stays in the pin channel.
+# load, so that its net stays in the pin channel. The antenna diodes on
+# the net are no load; macro_diodes.tcl holds them to their pins.
 proc is_pin_register {inst} {
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
@@ -249,7 +250,7 @@ foreach inst [$block getInsts] {
         set y1 [$box yMax]
         set at_macro 0
         foreach other [[$iterm getNet] getITerms] {
-            if {$other eq $iterm} {
+            if {$other eq $iterm || [string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} {
                 continue
             }
             set load [$other getInst]
