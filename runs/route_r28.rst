@@ -97,7 +97,7 @@ The first ECO, at commit 7f9d5cd, stopped in its first round with
 of a register's master moves one of its pins, and the electrical repair
 had sized up 3 drivers by the next larger master of their family,
 registers not excepted. Commit 896df55 gives a register driver a buffer
-instead. The ECO ran again from 09:16 to 10:04 UTC at 12 threads; its
+instead. The ECO ran again from 09:16 to 09:50 UTC at 12 threads; its
 round, kept:
 
 .. code-block:: text
@@ -124,6 +124,81 @@ round, kept:
 Of the 53 pins over a slew or capacitance limit on the extraction
 before the ECO (run r27: 23), 50 are SRAM inputs (``A_DIN`` and
 ``A_BIST_DIN`` of ``sample_ram`` 1, 3, 5 and 6 and of ``param_ram``, up
-to 0.63 ns against 0.60 ns), whose nets now carry a diode and its wire. The 32 buffers at SRAM inputs
-moved 61 SRAM pins to new nets, and the ECO's antenna pass put a diode
-beside each of them.
+to 0.63 ns against 0.60 ns), whose nets now carry a diode and its wire. The antenna pass put in 64 diodes; by their nets and
+drivers in the final database, 50 stand beside SRAM pins that the 32
+buffers at SRAM inputs had moved to new nets, 5 on nets of the new hold
+delay cells, 6 on tie nets of SRAM pins whose first diode a later
+legalization of the global or detailed route stage (the router's antenna
+repair places its diodes with one) had moved more than 40 um from the
+pin, and 3 on nets of other buffers.
+
+6 Second ECO, clock route and final
+===================================
+
+The second ECO ran from 09:50 to 10:16 UTC. Its round mended the last
+slew pin with a buffer at an SRAM input, three hold endpoints with delay
+cells, routed 8 nets again and put 4 diodes in (1 behind the buffer, 3
+on the delay cells' nets); kept:
+
+.. code-block:: text
+
+                                       before     after
+   setup WNS func/bist slow (ns)       +0.247     +0.247
+   hold WNS func fast (ns)             +0.004     +0.027
+   slew, capacitance pins              1, 0       0, 0
+   fanout nets                         2          2
+   clock pins over 150 ps typical      1          1
+   antenna nets, router DRC            0, 0       0, 0
+   trunk nets with the rule, intact    460, 460   460, 460
+
+The clock route stage (10:16 to 10:23) found the same leaf as in run
+r27 over the limit and moved it:
+
+.. code-block:: text
+
+   clock route: 2 of 1860 clock nets detoured
+   clock route: clkbuf_leaf_27_clk_core_regs/A at 151.5 ps typical moves from
+                clknet_6_18__leaf_clk_core_regs (327 um) to clknet_6_7__leaf_clk_core_regs (31 um)
+   clock route: clknet_clkbuf_repeat_10  half-perimeter 596 um, route 1139 um, no pin over the limit, kept
+   clock route: clknet_6_18__leaf_clk_core_regs  half-perimeter 579 um, route 1230 um before, 247 um after
+   clock route: clknet_6_7__leaf_clk_core_regs   route 194 um before, 226 um after
+   clock route: 0 routing violations
+
+The final stage (10:25) reads setup +0.247 ns at the slow corner and
+hold +0.027 ns at the fast corner on its extraction, and no antenna
+violation; the GDS was written at 10:26 UTC.
+
+7 Checks on the final layout
+============================
+
+The project's own checks on the final database and its extraction
+(``make check-macro-diodes``, ``check-clock-final``,
+``check-floorplan-final``, ``check-interface-final``, 2 threads each):
+
+.. code-block:: text
+
+   PASS macro_diodes: 3914 pins (3210 block inputs, 704 driven gates), 0 without a diode within 40.0 um; farthest diode that counts 39.6 um
+   PASS insertion: 2.435 ns; PASS skew: 0.516 ns
+   clock tree slow  11924 pins, worst 138.8 ps at u_mbist/check_q[0]$_DFF_PN0_/CLK, 0 over 150 ps
+   clock tree fast  11924 pins, worst  72.0 ps at clkbuf_leaf_115_clk_core_regs/A, 0 over 150 ps
+   clock tree typ   11924 pins, worst  93.7 ps at u_mbist/check_q[0]$_DFF_PN0_/CLK, 0 over 150 ps
+   PASS fanout: 1860 clock nets, largest fanout 8; PASS trunk_rule: 460 trunk nets
+   FAIL trunk_wires: 307 of 460 trunk nets with single-width wire, Metal2 991.4 um; worst driver stub
+        clknet_5_2_0_clk_core_regs, 31.7 uA against 240.0 uA (13%)
+   PASS utilization: 67.2% of the core
+   PASS keepout: channel cells 20.0% to 28.3%
+   PASS macro_read: 704 A_DOUT nets, 0 with other than one register load within 50 um
+   PASS macro_tie: 2066 tie nets at macro pins and pin registers, 0 longer than 50 um
+   PASS spares: 118 of 118 groups, 2360 cells, 2.16% of 109400 placed cells
+   PASS interface: outline, ports and pins equal the released abstract
+
+The first reading of ``macro_tie`` failed on 7 tie nets of
+``forward_ram[1]`` (55 to 62 um): the rule measured the span of every
+pin on the net, the new diodes included. Five of the seven were traced:
+their tie cells stand 12.7 to 15.7 um from their SRAM pins (pin boxes),
+and each net carries a second diode from the ECO, since the first had
+been moved more than 40 um from its pin before the ECO (for example
+``macro_diode_3646`` stands 46 um from ``A_BIST_BM[24]``). Commit
+f6641df measures a tie cell against its loads without the diodes, as
+``macro_read`` does; the diodes are held to their pins by
+``macro_diodes``.
