@@ -82,12 +82,12 @@ def main(report, log):
             gates[key] = (order, category, ratio)
 
     for (cell, shape), (_, category, ratio) in sorted(gates.items(), key=lambda g: (g[1][2] or 0), reverse=True):
-        figure = f"ratio {ratio:.1f}" if ratio is not None else "no ratio"
+        figure = f"ratio {ratio:.2f}" if ratio is not None else "no ratio"
         print(f"marker: {category} in cell {cell}, {shape} ({figure})")
     summary = ", ".join(f"{name} {count}" for name, count in sorted(counts.items())) or "no markers"
     if gates:
         worst = max((g[2] for g in gates.values() if g[2] is not None), default=None)
-        worst_text = f", worst ratio {worst:.1f}" if worst is not None else ""
+        worst_text = f", worst ratio {worst:.2f}" if worst is not None else ""
         fail(f"{len(gates)} gates over an antenna rule{worst_text} ({summary})")
     print(f"PASS antenna_strict: no gate over an antenna rule in {len(names)} rule categories")
 

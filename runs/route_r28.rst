@@ -76,10 +76,12 @@ with 3 threads in 22 min:
    marker: Ant.b_Metal4 in cell bhaktapur_eq, polygon: (876.19,1104.36;...;876.32,1104.36) (ratio 200.0)
    FAIL antenna_strict: 2 gates over an antenna rule, worst ratio 200.0
 
+(The script printed one decimal then; the report holds 200.044.)
+
 No gate of an SRAM and no gate that an SRAM drives is marked. The two
 gates are the two transistors of input A of ``u_trellis/_27057_``
 (``sg13g2_nand2_1`` at 875.04, 1,103.76 um) on ``u_trellis/net36589``,
-a net of standard cells only, at the limit itself (the deck fails a
+a net of standard cells only, 0.02% over the limit (the deck fails a
 ratio of 200 and above). ``check_antennas -verbose`` on the same
 database reads that pin at a cumulative ratio of 199.46 on Metal4
 against 200, and counts the driver's diffusion from Metal5 up, as the
@@ -202,3 +204,24 @@ been moved more than 40 um from its pin before the ECO (for example
 f6641df measures a tie cell against its loads without the diodes, as
 ``macro_read`` does; the diodes are held to their pins by
 ``macro_diodes``.
+
+8 Strict antenna deck on the final GDS
+======================================
+
+``make check-antenna-strict THREADS=3`` on the final GDS (10:30 to
+10:54 UTC, beside the sign-off), its report read again by the script
+of the next commit, which prints two decimals:
+
+.. code-block:: text
+
+   marker: Ant.b_Metal4 in cell bhaktapur_eq, polygon: (876.19,1106.21;876.19,1106.95;876.32,1106.95;876.32,1106.21) (ratio 200.04)
+   marker: Ant.b_Metal4 in cell bhaktapur_eq, polygon: (876.19,1104.36;876.19,1105.48;876.32,1105.48;876.32,1104.36) (ratio 200.04)
+   FAIL antenna_strict: 2 gates over an antenna rule, worst ratio 200.04 (Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2)
+
+The same two gates as on the routed database (section 4), input A of
+``u_trellis/_27057_``, which the ECOs did not touch. No gate inside an
+SRAM, at an SRAM pin or driven by an SRAM is marked. The check fails on
+this net and stands in ``signoff/pending``. A diode there would need a
+flow whose antenna repair acts below the limit as the router counts it
+(199.46 on this pin), with the margin for the 0.3% by which the deck's
+count exceeds it; none was made in this run.

@@ -177,7 +177,9 @@ any of the following:
 - a pair of facing pin edges without a blockage of at most 25%, or with more
   than 30% of its channel taken by cells,
 - an ``A_DOUT`` bit of any of the 15 macros with other than one load, a
-  flip-flop, within 50 um,
+  flip-flop, within 50 um, or a tie cell of a macro pin more than 50 um
+  from its load (antenna diodes count as no load in either, section
+  12.7),
 - a signal port off its edge, a supply pin off TopMetal2, or a tap count
   other than five per rail,
 - signal routing outside Metal2 to Metal5,
