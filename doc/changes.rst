@@ -298,6 +298,6 @@ c629ea3    17 of 17  9,067      99.7%, 99.0%    29 of 30,    12 of 12  77,057   
                                                 20 of 20
 e934d4a    17 of 17  9,067      99.7%, 99.0%    29 of 30,    13 of 13  77,889   r26, so26
                                                 20 of 20
-740c1c5    17 of 17  9,067      99.7%, 98.7%    29 of 30,    13 of 13  77,598   r27, so27
-                                                20 of 20
+740c1c5    17 of 17  9,067      99.7%, 98.7%    29 of 30,    13 of 13  77,598   r27, so27,
+                                                20 of 20                       r28, so28
 =========  ========  =========  ==============  ===========  ========  =======  ==========

@@ -18,16 +18,15 @@ clocks. Its ports and registers are
 specified in *Bhaktapur-EQ ports and registers* and its design in the
 *Bhaktapur-EQ block datasheet*.
 
-The figures below are from release 1.4, run r27: the RTL of commit
-740c1c5 laid out by the flow of commit 6ef2667 from an empty build
-folder, its clock route stage and the stages after it at commit
-f00385e, with its sign-off run so27, unless they name an earlier run.
-Release 1.4 is a new layout of release 1.3's design: a decoder return
-whose timer is loaded with ``DEC_TIMEOUT`` 0 is dropped at its deadline,
-every hazard assertion is evaluated only out of reset, and the clock
-tree no longer runs a net round a macro. Its ports, pins and outline are
-those of releases 1.1 to 1.3. Releases 1.0, 1.1, 1.2 and 1.3 are runs
-r23, ge24c, r25 and r26, with sign-off runs so23b, so24, so25 and so26.
+The figures below are from release 1.5, run r28: the RTL of commit
+740c1c5 laid out by the flow of commit f6641df (its layout stages are
+those of commit 896df55) from an empty build folder, with its sign-off
+run so28, unless they name an earlier run. Release 1.5 is a new layout
+of release 1.4's RTL with an antenna diode beside every SRAM input and
+every gate that an SRAM drives (datasheet section 12.7). Its ports, pins
+and outline are those of releases 1.1 to 1.4. Releases 1.0, 1.1, 1.2,
+1.3 and 1.4 are runs r23, ge24c, r25, r26 and r27, with sign-off runs
+so23b, so24, so25, so26 and so27.
 Each measured figure names the run that made it.
 
 1.1 Outline and orientation
@@ -36,7 +35,7 @@ Each measured figure names the run that made it.
 The outline is a rectangle of 2,434.56 um by 1,623.04 um (3.951 mm2) with
 its origin at the lower left corner, unchanged since the freeze outline.
 The project's interface check (``make check-interface-final``) finds the
-die, the 251 ports and every pin shape of run r27's final database equal
+die, the 251 ports and every pin shape of run r28's final database equal
 to release 1.1's committed abstract. Coordinates in this document
 are in the block's own frame, orientation R0. The signal pins are on the
 west, south and east edges, and the north edge has none. The block's top
@@ -85,28 +84,28 @@ Each rail enters the block at five taps on TopMetal2, which are its only
 supply pins. A tap is 20 um long and 8 um wide, centred on one of the
 block's TopMetal2 straps, and the chip's TopMetal2 strap of the same net
 lands on it. The taps are listed below with the current that each carried
-at peak power in the static analysis of release 1.4 (the sign-off's power
-and IR checks in so27 on run r27), with all ten taps held at 1.2 V. The
+at peak power in the static analysis of release 1.5 (the sign-off's power
+and IR checks in so28 on run r28), with all ten taps held at 1.2 V. The
 currents are read by ``make em`` from the analysis's current files and
-add up to 67.86 mA on ``VDD`` and 67.87 mA on ``VSS``, the workload's
-81.4 mW at 1.2 V.
+add up to 67.89 mA on ``VDD`` and 67.89 mA on ``VSS``, the workload's
+81.5 mW at 1.2 V.
 
 ========  ========  ==========  ==========  ===========  ===============
 Rail      Place     x (um)      y (um)      Peak (mA)    1.25 x peak
                                                          (mA)
 ========  ========  ==========  ==========  ===========  ===============
-``VDD``   SW        608.64      437.14      10.43        13.04
-``VDD``   SE        1,825.92    437.14      15.06        18.82
-``VDD``   centre    1,217.28    815.14      14.99        18.73
+``VDD``   SW        608.64      437.14      10.44        13.05
+``VDD``   SE        1,825.92    437.14      15.06        18.83
+``VDD``   centre    1,217.28    815.14      14.99        18.74
 ``VDD``   NW        608.64      1,193.14    11.53        14.41
-``VDD``   NE        1,825.92    1,193.14    15.87        19.83
-``VDD``   all                               67.86        84.83
-``VSS``   SW        608.64      474.94      10.41        13.01
-``VSS``   SE        1,825.92    474.94      15.91        19.89
-``VSS``   centre    1,217.28    852.94      14.39        17.98
-``VSS``   NW        608.64      1,230.94    11.09        13.87
-``VSS``   NE        1,825.92    1,230.94    16.07        20.08
-``VSS``   all                               67.87        84.83
+``VDD``   NE        1,825.92    1,193.14    15.87        19.84
+``VDD``   all                               67.89        84.87
+``VSS``   SW        608.64      474.94      10.42        13.02
+``VSS``   SE        1,825.92    474.94      15.92        19.90
+``VSS``   centre    1,217.28    852.94      14.39        17.99
+``VSS``   NW        608.64      1,230.94    11.10        13.87
+``VSS``   NE        1,825.92    1,230.94    16.07        20.09
+``VSS``   all                               67.89        84.87
 ========  ========  ==========  ==========  ===========  ===============
 
 The western taps carry less, since the sample bank under them draws little
@@ -144,23 +143,23 @@ listed frequency or up to 3% slower, never faster, because sign-off times
 exactly these periods. They are listed below
 with the clock insertion from the clock pin to the block's registers at
 the slow and the fast corner, as given by the timing models of release
-1.4, written from run r27 (section 8).
+1.5, written from run r28 (section 8).
 
 =============  =========  ===============  =======================  =======================
 Clock          Frequency  Logic            Insertion, slow (ns)     Insertion, fast (ns)
 =============  =========  ===============  =======================  =======================
 ``clk_core``   120 MHz    all but the two  1.77 to 2.32             0.78 to 1.02
                           below, 15 SRAMs
-``clk_fe``     26 MHz     capture FIFO     0.82 to 0.90             0.36 to 0.39
+``clk_fe``     26 MHz     capture FIFO     0.82 to 0.89             0.36 to 0.39
                           write side
 ``clk_apb``    50 MHz     APB slave        0.39 to 0.42             0.17 to 0.19
 =============  =========  ===============  =======================  =======================
 
 The core clock's tree is built inside the block, so the chip delivers
 ``clk_core`` at its pin, where a root buffer stands beside the pin from
-release 1.2. On the final extraction of release 1.4 (run r27) the
-project's clock check finds an insertion of at most 2.436 ns and a skew
-of 0.517 ns over the 7,657 core sinks at the slow corner, against the
+release 1.2. On the final extraction of release 1.5 (run r28) the
+project's clock check finds an insertion of at most 2.435 ns and a skew
+of 0.516 ns over the 7,657 core sinks at the slow corner, against the
 specification's 3.0 ns and 0.6 ns. Over the whole tree, from the clock
 pins through every buffer to the register and macro clock pins, the
 worst transitions are those below.
@@ -168,13 +167,13 @@ worst transitions are those below.
 ========  ==============  ===================  ======================
 Corner    Worst           Pins over 150 ps     Worst at
 ========  ==============  ===================  ======================
-slow      139.0 ps        0                    ``u_mbist/check_q[0]``, CLK
-typical   93.8 ps         0                    ``u_mbist/check_q[0]``, CLK
-fast      74.1 ps         0                    ``clkbuf_leaf_133_clk_core_regs/A``
+slow      138.8 ps        0                    ``u_mbist/check_q[0]``, CLK
+typical   93.7 ps         0                    ``u_mbist/check_q[0]``, CLK
+fast      72.0 ps         0                    ``clkbuf_leaf_115_clk_core_regs/A``
 ========  ==============  ===================  ======================
 
 Every pin of every clock net is within 150 ps at the three corners.
-Release 1.3 read 313.7 ps, 240.3 ps and 184.7 ps, with 2 pins over
+Release 1.4 read 139.0 ps, 93.8 ps and 74.1 ps; release 1.3 313.7 ps, 240.3 ps and 184.7 ps, with 2 pins over
 150 ps at the typical corner on a trunk net of ``front_clk`` routed
 round the east end of ``param_ram``; release 1.2 152.9 ps typical with 1,
 and release 1.1 245.0 ps typical with 11. The duty cycle is not
@@ -264,8 +263,8 @@ Clock         Port registers  Mean (ns)     Offset (ns)     Limit (ns)
 ============  ==============  ============  ==============  ==========
 
 The timing models of section 8 give what the chip's timing analysis needs
-at each corner. The figures of the release 1.4 models, written from run
-r27 and kept in ``views/``, are summarized below. Setup and clock to
+at each corner. The figures of the release 1.5 models, written from run
+r28 and kept in ``views/``, are summarized below. Setup and clock to
 output are at the slow corner, hold and the fastest clock to output at
 the fast corner, all at the pin and with a 10 fF load.
 
@@ -273,21 +272,23 @@ the fast corner, all at the pin and with a 10 fF load.
 Ports                      Setup, slow     Hold, fast      Clock to output
                            (ns)            (ns)            (ns)
 =========================  ==============  ==============  ======================
-``fe_*``                   4.30            0.03            1.11 to 3.17
-``dec_*``                  1.50            0.66            1.10 to 3.58
-``apb_*``                  2.38            -0.03           0.39 to 1.10
-``test_scan_in``           0.28            0.58            (input)
-``test_scan_out``,         (output)        (output)        1.10 to 3.65
+``fe_*``                   4.38            0.03            1.11 to 3.17
+``dec_*``                  1.47            0.66            1.10 to 3.55
+``apb_*``                  2.40            -0.03           0.39 to 1.10
+``test_scan_in``           0.41            0.57            (input)
+``test_scan_out``,         (output)        (output)        1.11 to 3.67
 ``test_bist_*``
 =========================  ==============  ==============  ======================
 
-The ``dec_*`` inputs thus leave the chip 8.33 - 1.50 - 0.25 = 6.58 ns for
+The ``dec_*`` inputs thus leave the chip 8.33 - 1.47 - 0.25 = 6.61 ns for
 the path from the decoder's flops, against the 3.3 ns budget, and the
-outputs are valid at most 3.58 ns after the edge at the pin.
+outputs are valid at most 3.55 ns after the edge at the pin.
 
 ``python3 flow/model_figures.py views`` prints the figures of this table
-and the insertion of section 3.1 from the committed models. Release 1.3's
-models (run r26) gave 4.32, 1.82, 2.45 and 0.35 ns of setup and clock to
+and the insertion of section 3.1 from the committed models. Release 1.4's
+models (run r27) gave 4.30, 1.50, 2.38 and 0.28 ns of setup and clock to
+output up to 3.17, 3.58, 1.10 and 3.65 ns, release 1.3's
+models (run r26) 4.32, 1.82, 2.45 and 0.35 ns of setup and clock to
 output up to 3.88, 3.32, 1.08 and 3.71 ns, release 1.2's
 models (run r25) 4.07, 1.82, 1.93 and 0.05 ns of setup and clock to
 output up to 4.16, 3.33, 1.05 and 3.56 ns for the four groups, and
@@ -337,8 +338,8 @@ not begun, never into the middle of one. The rules are given in full in
 --------
 
 Every functional flip-flop of the block is in one of eight scan chains,
-chain k from ``test_scan_in[k]`` to ``test_scan_out[k]``. Release 1.4
-(run r27) has 8,147 scan flip-flops, in chains 2, 5 and 7 of 1,019 and in
+chain k from ``test_scan_in[k]`` to ``test_scan_out[k]``. Release 1.5
+(run r28) has 8,147 scan flip-flops, in chains 2, 5 and 7 of 1,019 and in
 the other five of 1,018; the 236 spare flip-flops (section 6.3) are on no
 chain. Chain 0 begins with the ``clk_fe`` and ``clk_apb`` flip-flops,
 with a lockup latch at each of its two changes of clock, and the other
@@ -356,8 +357,8 @@ Port              Value    Effect
 ================  =======  =====================================================
 
 In functional use ``test_mode`` and ``test_scan_en`` must be tied low and
-``test_scan_in`` may be left low. The shift simulation of release 1.4's
-final netlist (run r27) passes every chain with the extracted delays of
+``test_scan_in`` may be left low. The shift simulation of release 1.5's
+final netlist (run r28) passes every chain with the extracted delays of
 the slow and of the fast corner written into the netlist; the project's
 own shift simulation without delays (``make scan-sim-final``) brings
 chain 4 out one shift edge early and fails (section 9).
@@ -376,7 +377,7 @@ finishes the work in hand and stops taking bursts and returns, then runs
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
 failed, and ``BIST_RESULT`` holds one bit per macro. Both pins hold until
 the next start or core reset. The bench's BIST tests passed on the final
-netlist of run r27 in its sign-off so27, which simulates without cell
+netlist of run r28 in its sign-off so28, which simulates without cell
 delays, and ``make bist-final``, with the extracted delays of the slow
 and fast corners, passed on it, clean and with a stuck bit.
 
@@ -412,13 +413,14 @@ chain.
 7.1 Power at the workload
 -------------------------
 
-The block draws 81.4 mW at the typical corner (1.2 V, 25 C) on the
+The block draws 81.5 mW at the typical corner (1.2 V, 25 C) on the
 sustained 8PSK workload, one burst through four passes with every lane
-busy, in the sign-off so27 of release 1.4 (80.6 mW in release 1.3, 80.4
+busy, in the sign-off so28 of release 1.5 (81.4 mW in release 1.4,
+80.6 mW in release 1.3, 80.4
 mW in release 1.2, 80.9 mW in release 1.1). In release 1.2 (so25) the 2,360 spare cells drew
 0.4 uW, the 3 clock port buffers and 45 trunk repeaters 1.24 mW, and the
 50 hold delay cells 0.6 uW, by the sign-off's power of each instance;
-that share was not read again for releases 1.3 and 1.4. The power is derived and its margins
+that share was not read again for releases 1.3 to 1.5. The power is derived and its margins
 given in the *Bhaktapur-EQ block datasheet*, section 13.
 
 7.2 IR drop
@@ -427,9 +429,10 @@ given in the *Bhaktapur-EQ block datasheet*, section 13.
 The specification allows each rail a static drop of 2% at 1.25 times peak
 power, that is 1.6% (19.2 mV) at peak power. Drops in the chip's grid and
 in the block's add up, so this limit is to be shared between them. In
-release 1.4 (sign-off so27) the block's own grid, fed from ideal taps,
+release 1.5 (sign-off so28) the block's own grid, fed from ideal taps,
 drops 1.84 mV (0.15%) on ``VDD`` and 1.78 mV (0.15%) on ``VSS`` at peak
-power, which is 0.19% and 0.19% at 1.25 times peak (release 1.3: 1.84 mV
+power, which is 0.19% and 0.19% at 1.25 times peak (release 1.4: the
+same; release 1.3: 1.84 mV
 and 1.89 mV; release 1.2: 1.91 mV and 1.81 mV; release 1.1: 1.80 mV and
 1.99 mV). Release 1.0 dropped 7.98 mV
 on ``VSS``, at the west end of a rail along ``sample_ram[0]`` that was
@@ -443,10 +446,10 @@ grid may use the rest up to the taps, 1.8%.
 The specification holds every segment and via of the block's grid to 60%
 of the technology LEF's DC current limit at 1.25 times peak power, which
 derates the kit's limit for 15 years at 125 C junction, and the block
-holds itself to 45%. In release 1.4 (sign-off so27, ``make em``) the
+holds itself to 45%. In release 1.5 (sign-off so28, ``make em``) the
 worst element is a ``VDD`` Metal1 rail in the core at (1,266.4, 423.4)
-um, at 17.1% of the LEF limit, and the worst on TopMetal2 is a ``VDD``
-strap at 8.6% (release 1.3: 17.4% and 8.4%; release 1.2: 14.2% and 8.5%;
+um, at 17.0% of the LEF limit, and the worst on TopMetal2 is a ``VDD``
+strap at 8.6% (release 1.4: 17.1% and 8.6%; release 1.3: 17.4% and 8.4%; release 1.2: 14.2% and 8.5%;
 release 1.1: 16.1% and 8.6%). Release 1.0's worst element was a ``VSS`` rail
 beside the sample column at 35.1%, which its documents gave as 58.5% of
 the specification's 60%. The chip's straps that land on the taps must
@@ -487,31 +490,39 @@ register clock pin near the mean arrival, chosen on the slow extraction.
 ``make check-views`` fails unless the abstract, the three models, both
 netlists and the three SDC files agree on every port, direction, bus width
 and supply pin. The timing models kept in ``views/`` are those of
-release 1.4 (run r27), each written in a session with one corner
+release 1.5 (run r28), each written in a session with one corner
 loaded, and the abstract and the pin table are release 1.1's: ``make
-views`` on r27 wrote them again byte for byte, since the abstract
+views`` on r28 wrote them again byte for byte, since the abstract
 obstructs Metal1 to TopMetal1 over the whole outline and the pins have
-not moved. The sign-off so27 finds the committed abstract, timing models and pin
+not moved. The sign-off so28 finds the committed abstract, timing models and pin
 table equal to those that ``make views`` wrote from its final layout. The model figures of sections 3.1 and 4 are read
-from the models of r27.
+from the models of r28.
 
 9 Open items
 ============
 
-Release 1.4 is not signed off. Its sign-off so27, ``make signoff
-SIGNOFF_ARGS=--record THREADS=12`` at commit 5301cc6 on run r27's build
-folder, ends with ``SIGNOFF PASS bhaktapur_eq: 30 passed``: setup and hold in every mode and corner (worst setup +0.329 ns at the slow corner, worst hold +0.021 ns at the fast corner), slew, capacitance and fanout, clocks, antennas, routing, DRC, LVS, the grid, IR drop, power and the rebuilt views. Two of the block's
-own checks fail on it: the clock check on the final extraction, on the
+Release 1.5 is not signed off. Its sign-off so28, ``signoff run
+--record -j 10`` at commit f6641df on run r28's build folder after
+``make views``, ends with ``SIGNOFF PASS bhaktapur_eq: 30 passed``:
+setup and hold in every mode and corner (worst setup +0.254 ns at the
+slow corner, worst hold +0.025 ns at the fast corner), slew,
+capacitance and fanout, clocks, antennas, routing, DRC, LVS, the grid,
+IR drop, power and the rebuilt views. Three of the block's own checks
+fail on it: the strict antenna deck on the GDS, on one standard-cell
+input at a ratio of 200.04 against 200 (no gate inside, at or driven by
+an SRAM is marked; the block's diodes at the SRAM pins are described in
+datasheet section 12.7), the clock check on the final extraction, on the
 single-width trunk wire at the pins (every pin of every clock net is
 within 150 ps, and insertion and skew are met), and the zero-delay shift
 simulation of the final netlist, in which chain 4 comes out one shift
 edge early while every chain shifts correctly with the extracted delays
 of either corner. The BIST simulation with extracted delays (``make
-bist-final``) passes at both corners, clean and with a stuck bit, and its self-test
-fails as it must. The release run
-(``signoff run --release``) has not been made on release 1.2, 1.3 or
-1.4. Releases 1.3 (run r26, sign-off so26, commit 094bf0d) and 1.2 (run
-r25, sign-off so25, commit bb9267a) were not signed off either.
+bist-final``) passes at both corners, clean and with a stuck bit, and
+its self-test fails as it must. The release run (``signoff run
+--release``) has not been made on releases 1.2 to 1.5. Releases 1.4
+(run r27, sign-off so27, commit 5301cc6), 1.3 (run r26, sign-off so26,
+commit 094bf0d) and 1.2 (run r25, sign-off so25, commit bb9267a) were
+not signed off either.
 
 What the chip team should still know:
 
@@ -523,13 +534,19 @@ What the chip team should still know:
   transfers behind a held abort). Release 1.3 mends them, and release
   1.4 drops a return whose timer is loaded with ``DEC_TIMEOUT`` 0 at its
   deadline, which release 1.3 did one cycle late. The ports, pins and
-  outline of releases 1.2 to 1.4 are the same.
+  outline of releases 1.2 to 1.5 are the same; release 1.5 adds antenna
+  diodes at the SRAM pins and changes no function.
+- Release 1.4's GDS was not read with the strict antenna deck. Its SRAM
+  nets have no diodes by the rule of datasheet section 12.7, only those
+  of the router's repair, and a net across an SRAM edge can break the
+  kit's ratio there while the router's and the sign-off's checks pass
+  it.
 - The clock trunk nets carry twice the minimum width and spacing on
   Metal1 to Metal5 except at their pins, where the router leaves
-  single-width Metal2 stubs (1,055.1 um on 307 of 460 nets); the worst
+  single-width Metal2 stubs (991.4 um on 307 of 460 nets); the worst
   driver stub carries 13% of the derated current limit.
-- Hold inside the block is met by 21 ps at the fast corner (sign-off
-  so27), against the block's own target of 10 ps; the ECO mends every
+- Hold inside the block is met by 25 ps at the fast corner (sign-off
+  so28), against the block's own target of 10 ps; the ECO mends every
   endpoint within 20 ps of hold on its extraction.
 - The scan chains shift correctly in a simulation with the extracted
   delays of the slow and of the fast corner; the block's zero-delay shift

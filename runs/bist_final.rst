@@ -35,6 +35,13 @@ scan simulations ran beside it), and its self-test passed: the stuck-bit run wit
 cells' open outputs and 56 older ones). On release 1.3's final netlist (run r26) the
 script was started and stopped before its end.
 
+On the final database of run r28, release 1.5 (the same RTL, with the
+antenna diodes at the SRAM pins), ``make bist-final`` in the main
+checkout passed at both corners, clean and with the stuck bit (1,461 s,
+beside the sign-off so28), and its self-test passed: the stuck-bit run
+with a clean expectation failed (542 s). The delays came from 1,712
+unannotated drivers at each corner, as in r27.
+
 .. code-block:: text
 
    bist-final: build/pnr/9_final.odb; sdf delays: extracted parasitics of each corner, unannotated drivers slow 1712, fast 1712; placed 1; clock buffers 1376

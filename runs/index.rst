@@ -223,6 +223,21 @@ cr27   (59)         clock       n/r        n/r        n/r        n/a       0    
 f27    (59)         final       +0.321     0.00       +0.020     n/a       n/a      105,452   n/r
 so27   (59)         sign-off    +0.329     0.00       +0.021     n/a       0        105,452   1.451
                     (60)
+s28    740c1c5      synthesis   n/a        n/a        n/a        n/a       n/a      77,598    n/r
+       (61)
+p28    (61)         placement   +0.033     n/r        n/r        n/a       n/a      102,446   1.358
+c28    (61)         clock tree  -0.075     -0.17      +0.039     n/a       n/a      n/r       n/r
+g28    (61)         global      +0.004     0.00       +0.000     0         n/a      n/r       n/r
+                    route (62)
+r28    (61)         detailed    +0.230     0.00       -0.001     0         0        n/r       n/r
+                    route (63)
+e28    (64)         ECO         +0.247     0.00       +0.004     n/a       0        n/r       n/r
+e28b   (64)         ECO         +0.247     0.00       +0.027     n/a       0        n/r       n/r
+cr28   (64)         clock       n/r        n/r        n/r        n/a       0        n/r       n/r
+                    route
+f28    (64)         final       +0.247     0.00       +0.027     n/a       n/a      109,400   n/r
+so28   (64)         sign-off    +0.254     0.00       +0.025     n/a       0        109,400   1.473
+                    (65)
 =====  ===========  ==========  =========  =========  =========  ========  =======  ========  ==========
 
 Notes to the table:
@@ -423,6 +438,28 @@ Notes to the table:
   the final extraction fails only its trunk-wire rule, and the zero-delay
   scan shift simulation fails on chain 4 (``route_r27.rst``, sections 9
   to 11).
+- (61) the RTL of change history 2.9 with the antenna diodes at the
+  SRAM pins of datasheet 12.7; run r28, ``make cts THREADS=12`` at
+  commit 47ac241, then ``make gds THREADS=12`` at commit 7f9d5cd, in
+  the main checkout on an empty build folder. Synthesis, placement and
+  the tree repeat run r27's figures (``route_r28.rst``).
+- (62) 3,914 diodes at SRAM pins after repair, then the router's antenna
+  repair (527 diodes); +0.020 ns and +0.023 ns hold before the diodes.
+- (63) 0 violations after 9 passes and two antenna rounds (61 and 4 nets,
+  110 diodes) in 56 min; slack of its extraction as the ECO read it.
+- (64) the ECO of commit 896df55 (a register driver gets a buffer, not a
+  larger master), after the first ECO stopped with FLW-0045; the second
+  ECO, the clock route (one leaf moved, as in r27), final and GDS
+  followed in the same make (``route_r28.rst``, sections 5 to 7). Cells
+  in f28: placed cells read by the floorplan check, 3,914 SRAM-pin
+  diodes among them.
+- (65) ``signoff run --record -j 10`` in a clean clone of commit f6641df
+  on r28's build folder after ``make views`` there, no layout stage
+  redone: ``SIGNOFF PASS bhaktapur_eq: 30 passed``; the project's own
+  checks beside it in the main checkout: the strict antenna deck fails on
+  one standard-cell input at 200.04, the clock check on its trunk-wire
+  rule and the zero-delay scan simulation on chain 4 (``route_r28.rst``,
+  sections 7 to 9).
 - n/a: the stage does not give the figure. n/r: not recorded.
 
 The runs that decided something have records of their own:
@@ -466,6 +503,9 @@ The runs that decided something have records of their own:
 - ``route_r23.rst``: run r23, the closing layout made by ``make
   signoff`` from an empty build folder, and its sign-off so23b
   (SIGNOFF PASS).
+- ``route_r28.rst``: release 1.5, run r28 with the antenna diodes at the
+  SRAM pins, the ECO's stop on a register's larger master, and the strict
+  antenna deck on the routed and final layouts.
 - ``route_r27.rst``: release 1.4, run r27 with the deadline fix at a
   zero timeout, the guarded assertions and the clock tree rebuilt so that
   no clock net runs round a macro.

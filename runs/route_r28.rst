@@ -225,3 +225,50 @@ this net and stands in ``signoff/pending``. A diode there would need a
 flow whose antenna repair acts below the limit as the router counts it
 (199.46 on this pin), with the margin for the 0.3% by which the deck's
 count exceeds it; none was made in this run.
+
+9 Sign-off so28 and the checks beside it
+========================================
+
+The sign-off ran in a clean clone of commit f6641df whose build folder
+was r28's, after ``make views THREADS=10`` there (the views of commit
+f6641df are the ones it wrote), as ``signoff run
+signoff/bhaktapur_eq.toml --out build/signoff/bhaktapur_eq -j 10
+--record``, from 10:37 to 11:24 UTC (2,422 s); it redid no layout
+stage. A first start was stopped after three checks, since the committed
+timing models were still release 1.4's. The steps of ``make signoff``
+after the sign-off run were made in the main checkout on the same build
+folder, beside it:
+
+.. code-block:: text
+
+   SIGNOFF PASS bhaktapur_eq: 30 passed; not applicable: frozen, levels, faults, record
+   setup +0.254 ns (func and bist, slow), hold +0.025 ns (fast); power 81.47 mW; IR 1.836 mV
+   bench 17 of 17 (RTL simulation 10.2 s), coverage 99.7% lines, 98.7% branches,
+   mutants 29 of 30 and 20 of 20, gatesim 24 of 24, drc 3 of 3, lvs 13 of 13
+   placed cells 109,400, cell area 1.473 mm2, utilization 67.2%
+
+   make em          PASS em: worst 17.0% of the LEF limit on Metal1; PASS feed: 489 rail runs
+   make maps        worst drop VDD 1.84 mV, VSS 1.78 mV; worst 17.0% of the LEF limit
+   make em-bad      check_em passed the grid within its limit and rejected every bad input
+   make fourstate   PASS 8482 samples, 7 reads; PASS selftest
+   make check-views PASS views: LEF, 3 Liberty, 2 netlists and 3 SDC agree on every port, direction and width
+   make check-floorplan-bad, check-clock-bad, check-macro-diodes-bad, check-antenna-strict-bad,
+        check-views-bad, check-interface-bad: each fails its bad case as it must
+   make scan-sim-final   FAIL chain 4 (138 of 272 bits), the other seven pass
+
+``make bist-final`` on r28's final database (1,461 s for the four runs,
+542 s for the self-test):
+
+.. code-block:: text
+
+   BIST_FINAL PASS slow clean, slow stuck, fast clean, fast stuck on build/pnr/9_final.odb
+   pin BIST: test_bist_done 15249 cycles after the request; stuck: BIST_RESULT 0x00000020, test_bist_fail 1
+   bist-final: PASS selftest, the stuck bit with a clean expectation failed
+
+The delayed netlists that it wrote for each corner were run through
+``tb/scan/run.sh``, as for release 1.4:
+
+.. code-block:: text
+
+   slow delays: scan: PASS chains 8 lengths 1018 1018 1019 1018 1018 1019 1018 1019, 8147 flops, 2 lockup latches, 236 spare flops off the chains (118 s)
+   fast delays: scan: PASS chains 8 lengths 1018 1018 1019 1018 1018 1019 1018 1019, 8147 flops, 2 lockup latches, 236 spare flops off the chains (114 s)

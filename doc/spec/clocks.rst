@@ -181,8 +181,8 @@ the limit gets a chain. A clock gate whose loads take more than 20 fF
 drives one ``sg13g2_buf_8`` beside it. In release 1.1 the clock ports'
 nets, the parameter gate's output and trunk nets of 750 to 1,160 um had
 transitions of 150 to 245 ps at the typical corner on extraction
-(section 10.6.4). Run r27 has 3 port buffers, no gate buffer and 25
-repeaters (``flow/cts.tcl``).
+(section 10.6.4). Runs r27 and r28 have 3 port buffers, no gate buffer
+and 25 repeaters (``flow/cts.tcl``).
 
 No clock net may have to run round a macro. A load lies behind a macro
 when the macro spans the whole gap between the load and its driver in one
@@ -222,7 +222,8 @@ and ``clkbuf_leaf_27_clk_core_regs`` 327 um away below the macro's end;
 the router took it 1,248 um east round the corridor at that end (a
 half-perimeter of 579 um), and the far leaf buffer read 154.9 ps. The
 stage moves that leaf buffer to ``clknet_6_7__leaf_clk_core_regs``,
-whose driver stands 31 um from it.
+whose driver stands 31 um from it. Run r28 built the same tree, and the
+stage moved the same leaf buffer (151.5 ps on the ECO's extraction).
 
 10.6.2 Buffer levels
 ~~~~~~~~~~~~~~~~~~~~
@@ -231,8 +232,8 @@ At a fanout of 8, a tree of n sinks needs at least the smallest L with
 8^L >= n buffer levels. The H-tree branches by two and adds a buffer every
 200 um, and the port buffers, the builder's delay buffers and the trunk
 repeaters of section 10.6.1 add more, so the built trees are deeper. The
-trees of release 1.4 are listed below, as the flow's clock check counts
-them on the final database of run r27 (``make check-clock-final``): the
+trees of release 1.5 are listed below, as the flow's clock check counts
+them on the final database of run r28 (``make check-clock-final``): the
 sinks are the register, latch and SRAM clock pins, and the levels are the
 buffers from the tree's own root, the clock port or, for a gated clock,
 the gate output, to each sink.
@@ -283,12 +284,13 @@ capacitance, against 60% of the layer's LEF ``DCCURRENTDENSITY``.
 The detailed router keeps the rule's width along each wire but narrows it
 to the default width near each pin, so the rule is not met at the pin
 access on Metal2. The router of the flow has no command to keep the width
-there. On the final database of run r27 (release 1.4), 307 of the 460
-trunk nets carry such stubs, 1,055.1 um of single-width Metal2 in all,
-none on Metal1 or Metal3 to Metal5 (run r26: 318 of 451 nets, 1,107.3
-um, in 755 segments each at most 2.72 um long and within 6.6 um of a
-pin on its routed database). The worst driver stub, on
-``clknet_5_2_0_clk_core_regs``, carries 31.9 uA against the 240 uA that
+there. On the final database of run r28 (release 1.5), 307 of the 460
+trunk nets carry such stubs, 991.4 um of single-width Metal2 in all,
+none on Metal1 or Metal3 to Metal5 (run r27: 307 of 460 nets, 1,055.1
+um; run r26: 318 of 451 nets, 1,107.3 um, in 755 segments each at most
+2.72 um long and within 6.6 um of a pin on its routed database). The
+worst driver stub, on ``clknet_5_2_0_clk_core_regs``, carries 31.7 uA
+against the 240 uA that
 60% of the LEF limit allows a 0.20 um Metal2 wire (13%). This exception
 stands in ``signoff/pending``, and ``trunk_wires`` fails on it.
 
@@ -308,20 +310,20 @@ the final database with its extraction at the three corners and fails
 when any target below is missed; on the placement estimate it prints the
 transitions and does not judge them, since that estimate read two to
 three times the extraction on trunk nets in release 1.1. The targets and
-the figures of release 1.4 (run r27) are given below.
+the figures of release 1.5 (run r28) are given below.
 
 ==========================  ===============  ================================
 Quantity                    Target           Measured
 ==========================  ===============  ================================
-insertion delay             3.0 ns at most   2.436 ns
-skew                        0.6 ns at most   0.517 ns
-register arrivals                            1.918 to 2.436 ns (7,627 pins)
-SRAM clock pin arrivals                      1.972 to 2.401 ns (30 pins)
-whole-tree transition,      150 ps at most   93.8 ps (``u_mbist/check_q[0]``
+insertion delay             3.0 ns at most   2.435 ns
+skew                        0.6 ns at most   0.516 ns
+register arrivals                            1.919 to 2.435 ns (7,627 pins)
+SRAM clock pin arrivals                      1.975 to 2.403 ns (30 pins)
+whole-tree transition,      150 ps at most   93.7 ps (``u_mbist/check_q[0]``
 typical                                      clock pin), 0 pins over 150 ps
-whole-tree transition,                       139.0 ps, 0 pins over 150 ps
+whole-tree transition,                       138.8 ps, 0 pins over 150 ps
 slow
-whole-tree transition,                       74.1 ps, 0 pins over 150 ps
+whole-tree transition,                       72.0 ps, 0 pins over 150 ps
 fast
 fanout of any clock net     8 at most        8 (1,860 clock nets)
 trunk nets with the rule    all              460 of 460
@@ -332,10 +334,15 @@ width                                        single-width pin stubs, missed
 Release 1.2 gave 2.461 ns of insertion, 0.642 ns of skew and 152.9 ps
 at the typical corner at one trunk buffer input (run r25), and release
 1.3 2.515 ns, 0.590 ns and 240.3 ps at two leaf buffer inputs of a
-trunk net routed round the east end of ``param_ram`` (run r26). In
-release 1.4 every pin of every clock net is within 150 ps at all three
+trunk net routed round the east end of ``param_ram`` (run r26), and
+release 1.4 2.436 ns, 0.517 ns and 93.8 ps (run r27). In releases 1.4
+and 1.5 every pin of every clock net is within 150 ps at all three
 corners; the trunk wires' pin stubs of section 10.6.3 stand in
 ``signoff/pending``.
+
+From release 1.5 every SRAM clock pin has an antenna diode on its net
+(section 12.7); the check counts a diode neither as a sink nor as a
+load of the fanout rule, as the sign-off's fanout rule does not.
 
 The check also fails when a flop or SRAM clock pin hangs on none of the
 three trees. A database built to break each rule is kept with its generator

@@ -315,3 +315,13 @@ Two checks hold the rule:
   no diode and the one whose diode joins only on Metal5 above its Metal4
   wire, and pass the one with a diode on Metal1 and the one with a short
   wire, while the kit's deck marks only the first.
+
+On release 1.5's final database (run r28) ``make check-macro-diodes``
+passes: 3,914 pins (3,210 SRAM inputs and 704 driven gates), each with
+its diode, the farthest 39.6 um away. ``make check-antenna-strict`` on
+its GDS marks no gate inside an SRAM, at an SRAM pin or driven by one,
+and fails on the two gates of one standard-cell input,
+``u_trellis/_27057_/A``, at a cumulative Metal4 ratio of 200.04 against
+200. ``check_antennas`` counts 199.46 there, and the flow's antenna
+repairs act only on pins over its own count; this miss stands in
+``signoff/pending``.

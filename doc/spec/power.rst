@@ -197,7 +197,10 @@ so26 on run r26, ``make em``): Metal1 rail 17.4%, Via1 to Via4 2.7%,
 Metal4 1.9%, Metal5 4.4%, TopVia1 1.9%, TopMetal1 1.7%, TopVia2 2.7% and
 TopMetal2 8.4%. Release 1.4's (sign-off so27 on run r27, ``make em``):
 Metal1 rail 17.1%, Via1 to Via4 2.6%, Metal4 1.9%, Metal5 4.4%, TopVia1
-1.6%, TopMetal1 1.8%, TopVia2 2.7% and TopMetal2 8.6%.
+1.6%, TopMetal1 1.8%, TopVia2 2.7% and TopMetal2 8.6%. Release 1.5's (sign-off
+so28 on run r28, ``make em``): Metal1 rail 17.0%, Via1 to Via4 2.6%,
+Metal4 1.9%, Metal5 4.4%, TopVia1 1.6%, TopMetal1 1.8%, TopVia2 2.7% and
+TopMetal2 8.6%.
 
 ==============================  ===========  ===========  ========  =========  =========  ======
 Element                         Current at   Least width  Chosen    Use, 1.0   Use, 1.1   Margin
@@ -255,7 +258,8 @@ In release 1.2 (sign-off so25 on run r25) the worst drops are 1.91 mV
 (0.16%) on ``VDD`` and 1.81 mV (0.15%) on ``VSS``, in release 1.3
 (sign-off so26 on run r26) 1.84 mV (0.15%) and 1.89 mV (0.16%), and in
 release 1.4 (sign-off so27 on run r27) 1.84 mV (0.15%) and 1.78 mV
-(0.15%).
+(0.15%), and in release 1.5 (sign-off so28 on run r28) 1.84 mV (0.15%)
+and 1.78 mV (0.15%).
 
 In release 1.0 the worst ``VSS`` drop was at the west end of the rail at
 y = 132.30 um, 615 um from its first stack. The margin on the limit is

@@ -73,10 +73,10 @@ The chains of release 1.2 (run r25, stitched at global placement and
 unchanged in the final layout), with 8,130 scan flip-flops (441 on
 ``clk_fe``, 79 on ``clk_apb`` and 7,610 on ``clk_core``), are listed
 below. The 236 spare flip-flops of section 12.6 are on no chain.
-Releases 1.3 (run r26) and 1.4 (run r27) have 8,147 scan flip-flops, in
-chains of 1,018 and 1,019 (0.1% apart, ``check_floorplan`` in sign-off
-so26 and on r27's final database); their chains' domains were not
-listed again.
+Releases 1.3 (run r26), 1.4 (run r27) and 1.5 (run r28) have 8,147
+scan flip-flops, in chains of 1,018 and 1,019 (0.1% apart,
+``check_floorplan`` in sign-off so26 and on r27's and r28's final
+databases); their chains' domains were not listed again.
 
 =======  ===========  ====================================  ==============
 Chain    Flip-flops   Domains in order                      Lockup latches
@@ -98,4 +98,6 @@ clock path has cells. On release 1.4's final netlist (run r27) chain 4
 comes out one shift edge early in it, as if one flip-flop took its
 predecessor's new value in the same edge, while the same netlist with
 the extracted delays of the slow or the fast corner written in shifts
-every chain correctly; the miss stands in ``signoff/pending``.
+every chain correctly; release 1.5's final netlist (run r28) gives the
+same results in both simulations. The miss stands in
+``signoff/pending``.
