@@ -482,7 +482,8 @@ gds: $(BUILD_DIR)/bhaktapur_eq.gds
 # Antennas at the SRAMs
 # --------------------------------------------------------------------------
 # The diode rule of flow/macro_diodes.tcl on the final database, and its
-# bad case: the placed database, which has no diodes yet, must fail it.
+# bad case: the spare-cell stage's database, globally placed and without
+# diodes, must fail it.
 .PHONY: check-macro-diodes check-macro-diodes-bad check-antenna-strict check-antenna-strict-bad
 
 check-macro-diodes: $(FINAL_ODB) flow/check_macro_diodes.tcl flow/macro_diodes.tcl

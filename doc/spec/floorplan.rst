@@ -301,8 +301,9 @@ Two checks hold the rule:
 
 - ``make check-macro-diodes`` reads the final database and fails on any
   such pin without its diode within the radius, or on a database without
-  SRAM inputs; ``make check-macro-diodes-bad`` runs it on the placed
-  database, which has no diodes yet, and it must fail there.
+  SRAM inputs; ``make check-macro-diodes-bad`` runs it on the database
+  of the spare-cell stage (globally placed, no diodes yet), and it must
+  fail there.
 - ``make check-antenna-strict`` reads the GDS, with the SRAMs' own metal
   and gates, through a copy of the kit's antenna deck that is written at
   run time into the build folder and counts a diode or driver only from

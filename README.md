@@ -42,7 +42,7 @@ build folder; `runs/route_r28.rst`) and sign-off so28, `signoff run
 --record -j 10` in a clean clone of commit f6641df on r28's build folder,
 which redid no layout stage, with `make views` before it and the
 project's own checks beside it (the steps of `make signoff`, run side by
-side). Release 1.5 is built from commit f6641df with `make gds
+side; `runs/route_r28.rst`, section 9). Release 1.5 is built from commit f6641df with `make gds
 THREADS=12`; the commits after it change documents, records, the
 pending list and the strict check's print format only. Release 1.4 (run r27, sign-off so27,
 commit 5301cc6), 1.3 (run r26, commit 094bf0d) and 1.2 (run r25, commit
@@ -178,7 +178,7 @@ signed off. Open:
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan rules, spare groups and macro read registers included, and the faulty database that fails every rule |
 | `make check-interface`, `make check-interface-final`, `make check-interface-bad` | ports, pin shapes, pin order and die against release 1.1's committed abstract `views/bhaktapur_eq.lef`, and the moved pin and unreadable abstract on which it must fail |
 | `make feed` | the rail-feed rule on the grid stage's DEF before placement |
-| `make check-macro-diodes`, `make check-macro-diodes-bad` | the rule that every SRAM input and every gate an SRAM drives has an antenna diode within 40 um (datasheet 12.7) on the final database, and the placed database without diodes, on which it must fail |
+| `make check-macro-diodes`, `make check-macro-diodes-bad` | the rule that every SRAM input and every gate an SRAM drives has an antenna diode within 40 um (datasheet 12.7) on the final database, and the spare-cell stage's database (globally placed, no diodes yet), on which it must fail |
 | `make check-antenna-strict`, `make check-antenna-strict-bad` | the final GDS, with the SRAMs' own metal and gates, through a copy of the kit's antenna deck, written at run time, that counts a diode or driver only from the metal joining it (over half an hour); and four drawn gates, two of which it must mark while the kit's deck marks one |
 | `make power-share` | power of the spare cells, clock repeaters and hold cells on the final layout (an estimate at the tool's default activity) |
 | `make global-route`, `make route`, `make eco`, `make eco2`, `make clock-route`, `make final` | global route with repair on its parasitics, the antenna diodes at the SRAM pins, then antenna repair and fill; detailed route with antenna rounds; extraction and the ECO (one round of setup, hold with a 20 ps target, slew and capacitance repair on each corner's extraction in every mode, with the pins over a limit read from the extraction and mended at their drivers and SRAM pins, diodes beside the SRAM pins it moved, the clock nets held, kept only if no class ends worse), run on the routed database and again on its own result; the clock nets that the router detoured and that have a pin over 150 ps on the ECO's extraction, routed again; and the final database `9_final`, its DEF, netlist and extracted timing |
