@@ -44,7 +44,8 @@ which redid no layout stage, with `make views` before it and the
 project's own checks beside it (the steps of `make signoff`, run side by
 side; `runs/route_r28.rst`, section 9). Release 1.5 is built from commit f6641df with `make gds
 THREADS=12`; the commits after it change documents, records, the
-pending list and the strict check's print format only. Release 1.4 (run r27, sign-off so27,
+pending list, a Makefile comment and the strict check's print format
+only. Release 1.4 (run r27, sign-off so27,
 commit 5301cc6), 1.3 (run r26, commit 094bf0d) and 1.2 (run r25, commit
 bb9267a) stay buildable from their commits with `make gds`; none of them
 was signed off, and release 1.4's GDS was not read with the strict deck
