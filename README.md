@@ -137,11 +137,10 @@ signed off. Open:
   its zero-delay simulation chain 4's first bit comes out one shift edge
   early (138 of 272 bits wrong), on release 1.5's netlist as on release
   1.4's, as if one flip-flop took its predecessor's new value in the same
-  edge; the flop was not located. On release 1.4's netlist the same
-  simulation with the extracted delays of either corner written in
-  shifted all eight chains correctly (`runs/route_r27.rst`, section 10);
-  that was not repeated on release 1.5's. The sign-off times hold in the
-  shift mode. The check is left as it is, and it makes `make signoff`
+  edge; the flop was not located. Release 1.5's netlist with the
+  extracted delays of either corner written in shifts all eight chains
+  correctly (`runs/route_r28.rst`, section 9), and the sign-off times
+  hold in the shift mode. The check is left as it is, and it makes `make signoff`
   end with a failure too.
 - The release run, `signoff run --release` on its own output folder, has
   not been made on release 1.2, 1.3, 1.4 or 1.5.
